@@ -1,0 +1,1 @@
+localparam integer CHANNELS = 32;
