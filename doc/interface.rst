@@ -37,10 +37,12 @@ Clocks and resets
      - Bus reset (HRESETn), active low. It must be driven synchronously to
        ``fab_clk`` on both edges, and it is timed like the AHB inputs.
 
-``vec_clk`` must run while ``vec_rst_n`` is low. Every register of the
-vector domain, in the top and in the partitions, is reset synchronously by
-the synchronized reset, so a reset takes effect only at a clock edge and
-never cuts an SRAM write or a decision in half.
+``vec_clk`` must run while ``vec_rst_n`` is low. Every control register of
+the vector domain, in the top and in the partitions, is reset synchronously
+by the synchronized reset, so a reset takes effect only at a clock edge and
+never cuts an SRAM write or a decision in half. Data registers that are read
+only under a valid flag (compare data, SRAM output registers, the crossing's
+payload) have no reset.
 
 Each reset must stay low for at least 16 ``fab_clk`` cycles (160 ns). This
 covers the 4 edges of the ``vec_clk`` synchronizer, the two further edges
@@ -247,7 +249,9 @@ continue counter K are 16 bits.
    label on ``dec_label``.
 7. Else the action is MASK.
 
-C is the value after step 2 in every comparison. A threshold of 0 is met
+C is the value after step 2 in every comparison. Because the clear of
+step 1 travels with the group, a COUNTERS read between the rise of RUN and
+the first group with RUN set still shows the previous test's C and K. A threshold of 0 is met
 by the first failing group, and one of 65535 only once C has saturated.
 A group with RUN clear at the west registers gets PASS and changes neither
 C nor K, nor any fail history or capture bank. CLEAR sets C and K to 0.
@@ -298,8 +302,9 @@ taken in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
 transfer with ``ahb_hsize`` other than 2 or with ``ahb_haddr[1:0]`` not 0
 ends with ERROR and has no effect. Every other transfer crosses to the
 vector domain, which serves it and returns the response. A transfer
-therefore takes several wait states: typically 6 to 8 ``fab_clk`` cycles,
-more while it waits for the drain or for a partition.
+therefore takes several wait states: about 8 ``fab_clk`` cycles for a
+control register, 10 for the policy table and 12 for a partition, and more
+while it waits for the drain.
 
 Address map
 -----------
