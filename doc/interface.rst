@@ -27,7 +27,9 @@ Clocks and resets
      - Vector domain reset, active low, asynchronous to ``vec_clk`` on both
        edges. It passes a two-stage synchronizer and one more register, so
        the top's registers enter and leave reset at the fourth ``vec_clk``
-       edge after the pin changes, and the partitions' two edges later.
+       edge after the pin changes (the fifth when the change falls inside
+       the first stage's sampling window), and the partitions' two edges
+       later.
    * - ``fab_clk``
      - in
      - Fabric clock of the AHB slave, 100 MHz (10 ns), asynchronous to
@@ -42,7 +44,7 @@ the vector domain, in the top and in the partitions, is reset synchronously
 by the synchronized reset, so a reset takes effect only at a clock edge and
 never cuts an SRAM write or a decision in half. Data registers that are read
 only under a valid flag (compare data, SRAM output registers, the crossing's
-payload) have no reset.
+payload) and the synchronizer stages have no reset.
 
 Each reset must stay low for at least 16 ``fab_clk`` cycles (160 ns). This
 covers the 4 edges of the ``vec_clk`` synchronizer, the two further edges
@@ -63,17 +65,19 @@ for both clocks. Shorter pulses are not supported.
        access engine, the vector half of the bus crossing
      - Every SRAM word (mask tables, capture banks, policy table)
      - ``seq_ready`` is 0 and no group is taken. ``dec_valid`` is 0.
-       Every AHB transfer ends with ERROR. Decisions of groups in flight
+       Every NONSEQ or SEQ transfer ends with ERROR. Decisions of groups in flight
        are dropped.
    * - ``fab_rst_n``
-     - The AHB slave and the fabric half of the bus crossing
-     - Everything in the vector domain: a running test goes on and its
-       decisions leave as usual
+     - The AHB slave, the fabric half of the bus crossing and the
+       handshake registers of its vector half
+     - Everything else in the vector domain: a running test goes on and
+       its decisions leave as usual
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY (the bus master is
        in reset too)
 
 A transfer that starts in the first cycle after ``fab_rst_n`` rises is
-served normally. A group or a transfer offered in the first cycle after
+served normally, with a few more wait states while the vector half of the
+crossing leaves reset, and never with ERROR. A group or a transfer offered in the first cycle after
 ``vec_rst_n``'s release has taken effect is served normally: the
 sequencer sees this as ``seq_ready`` rising, and the slave answers OKAY
 from the first transfer that follows the end of the ERROR period.
@@ -443,7 +447,9 @@ another. The rules below settle every other meeting.
        served.
    * - A capture write of the pipeline and a bus readout of the same bank
      - Cannot meet: readout is served only after the drain, when no group
-       is in the pipeline.
+       with RUN set is in the pipeline. Groups with RUN clear read and write
+       no SRAM, so they never meet a bus access of the mask, capture or
+       policy SRAMs.
    * - CTRL write with CLEAR while RUN is 1
      - ERROR, no effect on RUN or on any state.
    * - CTRL write with CLEAR while RUN is 0
