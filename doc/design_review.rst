@@ -1,0 +1,149 @@
+Readfield-FMC design review
+===========================
+
+This table keeps every fault that the reviews of the plan showed with a
+failing case (R1 to R10 from the first review, S1 to S4 from a second),
+with its severity, the fix or the reason for none, and the testbench run
+(by its ``test=`` plusarg) or run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Each end of the bus handshake was reset by the other domain's reset,
+       released on the other clock. A release inside the recovery window of
+       a fabric flip-flop let the slave answer ERROR while the request
+       rose. The vector side then did a write that the master was told had
+       failed, and its late acknowledge ended the next transfer with the
+       wrong response.
+     - high
+     - Each end of the handshake is held idle by either reset, each
+       brought to that end's clock. The slave sees the state of the vector
+       side only through a ``fab_clk`` synchronizer.
+     - ``test=reset_phase``, ``test=vec_reset``, ``test=fab_reset``
+   * - R2
+     - A ``vec_rst_n`` assertion 0.4 ns after a write edge cleared the
+       address register inside the SRAM's address hold window (up to 0.85
+       ns at the slow corner). A table or capture write could land in word
+       0 or at a mixed address, and ``dec_*`` could change in mid-cycle.
+     - medium
+     - The registers on the SRAM pins and ``dec_*`` change only at a clock
+       edge, now as part of the fix of S1.
+     - ``test=vec_reset``
+   * - R3
+     - ``fab_rst_n`` passed a two-stage synchronizer, so a NONSEQ write in
+       the first cycle after its release met a slave still in reset
+       (HREADYOUT high, OKAY) and was lost.
+     - medium
+     - ``fab_rst_n`` is the bus HRESETn, released synchronously by the
+       fabric, and is used without a synchronizer.
+     - ``test=fab_reset``, ``test=vec_reset``
+   * - R4
+     - RUN changes at a clock that the sequencer cannot see. A
+       ``seq_start`` group one clock before RUN rose was dropped without a
+       decision, and C = 65535 and K left from the last test turned the
+       first fail of the next test into STOP.
+     - medium
+     - C and K are cleared by CLEAR, by a ``seq_start`` group and by the
+       first group with RUN set after RUN rose. Each transferred group gets
+       one decision, PASS while RUN is 0. Only a vector reset drops
+       decisions.
+     - ``test=run_toggle``, ``test=decision``
+   * - R5
+     - A capture read issued right after a write of RUN = 0 reached the
+       vector side 10.4 to 17.2 clocks later, around the end of the
+       16-clock drain, so it ended with ERROR or OKAY by clock phase.
+     - medium
+     - An SRAM access during the drain waits with HREADYOUT low until the
+       drain ends. ERROR is given only while RUN is 1.
+     - ``test=bus``
+   * - R6
+     - With two tests in one run, a mode-2 channel that failed in the first
+       test stayed masked through the second, so the same data gave PASS
+       where it gives MASK or STOP after a CLEAR.
+     - medium
+     - Mode 2 uses a mask flag per channel, cleared by the start group of a
+       test before that group's fails apply. Count, sticky flag, first fail
+       and captures hold until CLEAR.
+     - ``test=modes``
+   * - R7
+     - With the stock 40 um macro halo, the column of five 256x64 SRAMs and
+       three 60 um strips is over 1,090 um tall in a 940 um partition, and
+       no utilization formula was given (at those halos the cells would sit
+       at 109%).
+     - high
+     - Halos of 10 um on the pin side and 5 um elsewhere, strips of about
+       60 um and a core margin of 5 um or less. Utilization is cell area
+       over the core less the SRAMs with halos and the notch, starting at
+       62%.
+     - ``runs/fmc_part-placement.rst``
+   * - R8
+     - A 128-bit fail count in one cycle needs 8 to 9 adder levels (the kit
+       has no full-adder cell, and a level takes about 0.45 ns at the slow
+       corner), 5.9 to 6.4 ns against 6.25 ns.
+     - medium
+     - A 3-bit count per channel at edge 2 and the sum of the counts at
+       edge 3.
+     - ``runs/fmc_part-placement.rst``
+   * - R9
+     - Partition outputs were to leave by 1.5 ns, but clock-to-output (0.41
+       to 0.47 ns) plus the insertion delay of a gated tree (1.1 to 1.4 ns)
+       gives 1.55 to 1.9 ns from the partition's clock pin, in all four
+       contexts.
+     - medium
+     - Outputs leave by 2.5 ns, counted from the mean clock arrival at the
+       partition's registers, so the insertion delay drops out.
+     - ``runs/flat-timing.rst``
+   * - R10
+     - The sizing rule can set ``CHANNELS`` below 32 for a small area gain,
+       which gives up throughput and changes the compare port widths.
+     - low
+     - None. ``CHANNELS`` is the sizing parameter and 16 to 32 is accepted
+       after trial synthesis. The throughput limit is per channel, and the
+       ports scale as 8 x ``CHANNELS``.
+     - ``runs/first-synthesis.rst``
+   * - S1
+     - Only the registers on the SRAM pins and ``dec_*`` had a synchronously
+       asserted reset. An asynchronous assertion cleared the logic feeding
+       them in mid-cycle, so an unrelated SRAM word could be written or a
+       false decision sent.
+     - high
+     - Every vector register is reset synchronously from the synchronized
+       reset (two stages and one register), so a reset takes effect only at
+       a clock edge.
+     - ``test=vec_reset``, ``test=reset_phase``
+   * - S2
+     - The sequencer port had no flow control. Groups offered while the
+       vector domain was still in reset were accepted and lost without a
+       decision.
+     - high
+     - A registered ``seq_ready``, 0 while the vector domain is in reset. A
+       group is transferred only at an edge at which ``seq_valid`` and
+       ``seq_ready`` are both 1.
+     - ``test=vec_reset``
+   * - S3
+     - A count-only fail (mode 3) set the mask flag, so a channel that a
+       later label puts in mode 2 was masked before its first real fail.
+     - medium
+     - Only a counted fail of a group whose mode for the channel is 2 sets
+       the flag.
+     - ``test=modes``
+   * - S4
+     - The vector address of lanes 1 to 3 was not defined, so neither a
+       capture record nor the first failing address could be checked.
+     - medium
+     - Lane ``i`` is ``seq_vaddr + i``. A capture record holds its lane's
+       address, and the first fail takes the lowest counted failing lane.
+     - ``test=capture``, ``test=modes``
+
+The first review also worked through the die, keep-out, notch and channel
+geometry, the pin counts of each edge, the eight-cycle latency, the SRAM
+read path with its register at the pins, the one-cycle loops of the mask
+flag and of the decision counters, the IR-drop split and the size limits of
+the sign-off machine, and found no fault in them.

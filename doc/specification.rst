@@ -1,0 +1,741 @@
+Readfield-FMC specification
+===========================
+
+Readfield-FMC is the fail-mask and continue-on-fail controller of a tester
+pin-card ASIC in IHP SG13G2. It takes the compare results of 128 channels,
+four vectors in each 160 MHz clock, applies a per-label mode to each
+channel, keeps a fail history and a capture of failing vectors, and returns
+one decision (PASS, MASK, BRANCH or STOP) to the pattern sequencer for each
+group of four vectors. Four identical hardened partitions (``fmc_part``, 32
+channels each) do the per-channel work. The top (``fmc_top``) carries the
+tags to them, merges their fail summaries into decisions and serves a 32-bit
+AHB-Lite slave on the fabric clock.
+
+Ports, registers, the address map and the outcome wherever requests meet
+are given in the interface manual (Readfield-FMC interface) and are not
+repeated here.
+
+Structure
+---------
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - partition
+     - ``fmc_part``
+     - ``u_part_nw``, ``u_part_ne`` (R0), ``u_part_sw``, ``u_part_se`` (MX)
+   * - top
+     - ``fmc_top``
+     - the die
+
+The number of channels in a partition is the parameter ``CHANNELS`` in
+``rtl/fmc_config.vh``, set to 32. It may be set between 16 and 32 after
+trial synthesis. The compare bus of a partition is 8 x ``CHANNELS`` bits
+wide and the throughput scales with it.
+
+.. list-table:: Units of the partition
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - compare front end
+     - Registers ``cmp_data`` and ``cmp_valid`` at the pins.
+   * - mask unit
+     - One 256x64 SRAM holding a 2-bit mode per channel and label. It is
+       read with the tag's label so that the mode is in a register when the
+       group's compare data arrives.
+   * - channel slices
+     - For each channel, the fail test of the four lanes, the mode-2 mask
+       flag and the fail history (16-bit saturating count, first failing
+       vector address and label, sticky flag).
+   * - capture
+     - Four 256x64 banks, one per lane, each with a 9-bit write pointer and
+       a full flag.
+   * - summary
+     - The group's count of decision-eligible failing channel-vectors (0
+       to 128), in two steps, registered at the pins.
+   * - access port
+     - Bus reads and writes of the mask table and capture banks, and reads
+       of the fail history and bank status.
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - sequencer input
+     - ``vec_clk``
+     - Input registers at the west pins, ``seq_ready``, qualification by
+       RUN, and the mark of the first group after RUN rose.
+   * - stations
+     - ``vec_clk``
+     - One for the west pair and one for the east pair, in the band between
+       the partitions' inner edges. A station registers everything that
+       passes between the top and its two partitions: the tag, the
+       partition reset, ``clear``, the access request and response, and the
+       summaries.
+   * - decision merge
+     - ``vec_clk``
+     - Policy table in two 256x32 SRAMs (word A and word B of the entry),
+       the sum of the four summaries, counters C and K, and the decision
+       output registers at the west pins.
+   * - control and access engine
+     - ``vec_clk``
+     - CTRL, STATUS and COUNTERS, the drain counter, and the access engine,
+       which serves one bus transfer at a time in a partition, in the
+       policy SRAMs or in the control registers.
+   * - AHB slave
+     - ``fab_clk``
+     - AHB-Lite protocol and the fabric end of the bus crossing.
+   * - reset control
+     - both
+     - The ``vec_rst_n`` synchronizer and reset register, and the
+       synchronizers that carry each reset and the state of the vector
+       side across the crossing.
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``fmc_sram_256x64``, ``fmc_sram_256x32``, ``fmc_clock_gate`` on
+``sg13g2_slgcp_1``, and ``fmc_sync`` with two stages and no reset). The
+SRAMs are the kit's single-port ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, with the BIST inputs tied inactive and
+``A_DLY`` tied to 1. There are 22: five in each partition and two in the
+top.
+
+Pipeline
+--------
+
+Edges of ``vec_clk`` are numbered from the edge at which the pin electronics
+launch a group's compare data (edge 0).
+
+.. list-table:: Pipeline of one group
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Registers loaded
+   * - -4
+     - sequencer
+     - The sequencer launches the tag (``seq_valid``, ``seq_start``,
+       ``seq_vaddr``, ``seq_label``).
+   * - -3
+     - top, west pins
+     - Sequencer input registers. The group is taken when ``seq_ready`` is
+       1, qualified by RUN, and marked if it is the first group with RUN
+       set since RUN rose.
+   * - -2
+     - top, station
+     - Tag of the pair (``tag_valid``, ``tag_start``, ``tag_vaddr``,
+       ``tag_label``).
+   * - -1
+     - partition
+     - Tag input register. Its label is the mask SRAM address.
+   * - 0
+     - partition
+     - Mask SRAM read. The pin electronics launch the compare data.
+   * - 1
+     - partition
+     - Compare input register and mode register. The mode register is
+       loaded straight from the mask SRAM outputs.
+   * - 2
+     - partition
+     - Fail history and mask flag of each channel, lane fail maps, capture
+       records with their bank addresses and write enables, and each
+       channel's 3-bit count of decision-eligible fails.
+   * - 3
+     - partition
+     - Capture SRAM writes. Sum of the channel counts (0 to 128).
+   * - 4
+     - partition
+     - Summary output register (``sum_valid``, ``sum_fails``).
+   * - 5
+     - top, station
+     - Summaries of the pair. Policy SRAMs read with the group's label.
+   * - 6
+     - top, decision merge
+     - F, the sum of the four summaries (0 to 512), and the policy fields,
+       loaded straight from the SRAM outputs.
+   * - 7
+     - top, decision merge
+     - C, K and the decision.
+   * - 8
+     - top, west pins
+     - Decision output register (``dec_*``).
+
+Beside this pipeline the top carries each group's address, label, start
+bit and first-group mark from edge -3 to edge 8. The decision therefore
+leaves with the group's ``seq_vaddr`` and label, and the policy SRAMs
+are addressed by the label registered at edge 4.
+
+The tag leads the compare data by four clocks at the pins, and the decision
+register is loaded eight clocks after the data was launched. Eight clocks
+is the sequencer's prefetch depth, so the pipeline has no spare stage. The
+partition holds four stages of the data (edges 1 to 4) and the top four
+(edges 5 to 8). Neither level may add one.
+
+The pipeline never stalls. Each partition takes one group of 4 x
+``CHANNELS`` channel-vectors (128) in each clock, and the design 512. The
+sustained-workload run of the testbench reports this as
+``FIGURE channel_vectors_per_clock`` over ``FIGURE channels``, and the
+limit is 4 channel-vectors per channel per clock.
+
+The fail count of a partition is split over two edges. A sum of 128 fail
+bits in one cycle needs 8 to 9 adder levels. The kit has no full-adder
+cell and a level costs about 0.45 ns at the slow corner (an estimate), so
+the path needs 5.9 to 6.4 ns with clock-to-output and setup, against a
+period of 6.25 ns. Each channel slice therefore registers a 3-bit count of
+its four lanes at edge 2, and the 32 counts are summed at edge 3.
+
+The SRAM read time at the slow corner is 5.2 ns from the clock (5.04 to
+5.46 ns over the load and clock slew range of the kit's slow Liberty). Of the
+6.25 ns period this leaves 1.05 ns, and 0.86 ns after the setup
+uncertainty, for the wire and the setup of the next register. Every SRAM
+output is therefore loaded into a register placed at the SRAM's pins, with
+no logic before it.
+
+Channel modes
+-------------
+
+The four modes and what each counts are given in the interface manual,
+section Channel modes. A channel slice works between edges 1 and 2. From
+the mode register, the compare register and the mask flag it decides which
+fails are counted and which count in the decision and capture, and it loads
+its fail history at edge 2.
+
+Lane ``i`` of a group is vector ``seq_vaddr + i`` (modulo 2^24), and the
+sequencer advances ``seq_vaddr`` by four from one group to the next. A
+capture record holds the address of its lane. The first failing vector
+of a channel is taken from the lowest lane with a counted fail in the first
+group that has one.
+
+The mask flag of a mode-2 channel forms a loop of one clock. Between edges
+1 and 2 the slice reads the flag, masks the group when its mode for the
+channel is 2 and the flag is set, tests the four lanes, and loads the new
+flag at edge 2. The next group reads the new flag in the following cycle,
+so the channel is masked from the group after its first fail on. All four
+lanes of the group with the first fail are compared. The loop stays within
+the channel's slice, whose cells are placed together in the strip under
+the compare pins.
+
+The flag is set only by a counted fail of a group whose mode for that
+channel is 2. A count-only fail (mode 3) is counted and sets the sticky
+flag, but leaves the mask flag alone, so it cannot hide the first real fail
+of a channel that a later label puts in mode 2. A group with ``tag_start``
+clears the flag before its own fails are applied, so the same data gives
+the same result in each test. The flag is read by groups of any label and
+masks only those whose mode for the channel is 2. CLEAR also clears it.
+
+Decision
+--------
+
+The decision rules are given in the interface manual, section Decision. F
+and the policy fields are registered at edge 6. At edge 7 the rules are
+applied and C and K are updated, so the counters form a loop of one clock
+and a group sees the counts of the group before it.
+
+RUN is applied once, at the sequencer input registers. A group with RUN
+clear gets ``tag_valid`` 0 at its stations. It reads and writes no SRAM at
+either level, changes no fail history, capture bank, C or K, and leaves as
+PASS at edge 8.
+
+When RUN rises, the next group with RUN set is marked at the input
+registers, and the mark travels with that group to edge 7. There it clears
+C and K before the group's F is added, as ``seq_start`` does. Clearing the
+counters at the rise of RUN itself could race groups of an earlier run that
+are still in flight. Note that COUNTERS read between the rise of RUN and
+the first group with RUN set still shows the old C and K. CLEAR waits for
+the drain and clears C and K at once.
+
+``seq_ready`` is a register at the west pins. It is 0 while the top's
+vector registers are in reset and 1 at all other times. A group is transferred only
+at an edge at which ``seq_valid`` and ``seq_ready`` are both 1, so no group
+is taken while the logic behind the port is in reset, and a group can be
+taken in each clock in operation.
+
+Control and access
+------------------
+
+The control registers, RUN and CLEAR are in the ``vec_clk`` domain, so a
+reset of the fabric domain alone never disturbs a test. The bus rules are
+given in the interface manual, sections Address map and Where requests
+meet.
+
+Partition and policy accesses are served only while RUN is 0 and the drain
+has ended (STATUS.DRAINED). The drain is 16 clocks after RUN falls or after
+a vector reset. The last group with RUN set reaches its decision register
+11 edges after it was qualified, and it uses an SRAM for the last time at
+edge 5, so the drain leaves five clocks of margin. Because groups with RUN
+clear touch no SRAM, the bus is the only user of all 22 SRAMs after the
+drain. After a vector reset the drain also holds the first access until
+the partitions, which leave reset two clocks after the top, are running.
+
+The access engine serves one transfer at a time. Control registers are
+read and written at once. A partition word is reached by ``acc_req``
+through the pair's station, and the partition answers with ``acc_ack``
+four of its edges after sampling the request. A policy word is read or
+written in the top's SRAM. Writes to a 64-bit SRAM word use the write mask,
+so only the addressed 32 bits change.
+
+Each bus transfer crosses to the vector domain by a four-phase request and
+acknowledge pair, each through a two-stage synchronizer. The request
+payload (address, write flag and write data) is held in fabric registers
+without reset from the rise of the request until the acknowledge is seen.
+The response payload (read data and the ERROR flag) is held in vector
+registers from the rise of the acknowledge until the request falls.
+
+The vector end of the handshake is held in reset by either reset. It gets
+``fab_rst_n`` through a ``vec_clk`` synchronizer. The slave sees the state
+of the vector side only through a ``fab_clk`` synchronizer. While that
+state shows the vector domain in reset, each NONSEQ or SEQ transfer ends
+with ERROR, and the fabric end is held idle. After ``fab_rst_n`` alone
+a request waits at the vector end until that end has left reset, and is
+then served, so a transfer that starts in the first cycle after
+``fab_rst_n`` rises may take a few more wait states but does not end with
+ERROR.
+
+Reset
+-----
+
+``vec_rst_n`` is asynchronous to ``vec_clk`` on both edges. It passes a
+two-stage synchronizer and one reset register, and the top's registers are
+reset synchronously from that register. They take the new state at the
+fourth ``vec_clk`` edge after the pin changes, or at the fifth when the
+change falls in the setup and hold window of the first stage. Each station
+registers the reset once more for its partitions' ``rst_n``, and the
+partition registers it once inside, so the partitions follow two edges
+later. This is the path of the tags, so a group taken in the first cycle
+of ``seq_ready`` reaches partitions that have already left reset.
+
+Every register of the vector domain except the synchronizer stages is
+reset synchronously. A reset therefore takes effect only at a clock edge,
+where the registers on the SRAM pins change together with the rest. No
+SRAM word other than the one written in that cycle can change, that word
+is written whole, and no decision leaves half cleared. ``dec_valid`` is 0
+from the top's first reset edge, and the decisions of groups in flight are
+dropped.
+
+``fab_rst_n`` is the bus reset (HRESETn). The fabric's reset controller
+drives it synchronously to ``fab_clk`` on both edges, so it is used without
+a synchronizer and resets the fabric registers synchronously. Only the
+request payload and the synchronizer stages have no reset. A transfer in
+the first cycle after ``fab_rst_n`` rises is taken.
+
+A reset of the vector domain alone ends a running test. It clears RUN, C
+and K, the fail histories, bank pointers and pipelines, drops the decisions
+of groups in flight and answers bus transfers with ERROR while it lasts.
+The SRAM contents are kept. A reset of the fabric domain alone resets the
+AHB slave and returns both ends of the handshake to idle. An access that
+the engine has already started in a partition or a policy SRAM is
+completed (a write changes its addressed word only), and its response is
+dropped. A running test goes on and its decisions leave as usual. The full
+lists are given in the interface manual, section Clocks and resets.
+
+Each reset must stay low for at least 16 ``fab_clk`` cycles (160 ns). The
+steps below are added as if they ran one after the other, which bounds
+any order in which they can overlap. Each synchronizer counts one edge
+to catch the change and one per stage.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Step
+     - Edges
+     - Longest time
+   * - ``vec_rst_n`` synchronizer and reset register, to the top's registers
+     - 4 of ``vec_clk``
+     - 25.0 ns
+   * - station and partition reset registers, to the partitions' registers
+     - 2 of ``vec_clk``
+     - 12.5 ns
+   * - state of the vector side to the slave, through the ``fab_clk``
+       synchronizer
+     - 3 of ``fab_clk``
+     - 30.0 ns
+   * - ``fab_rst_n`` to the vector end of the handshake, through the
+       ``vec_clk`` synchronizer
+     - 3 of ``vec_clk``
+     - 18.75 ns
+   * - request and acknowledge synchronizers (no reset) emptied while both
+       ends are held
+     - 2 of ``fab_clk``
+     - 20.0 ns
+   * - total
+     -
+     - 106.25 ns
+
+The 160 ns minimum leaves 53.75 ns, more than five ``fab_clk`` cycles, of
+margin. Both clocks must run while either reset is low, because each reset
+reaches the other domain through that domain's synchronizers.
+
+In scan mode (``scan_mode`` 1) the synchronizers are bypassed and the reset
+pins drive the synchronous resets directly, so that the tester controls
+them.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``vec_clk``
+     - 6.25 ns (160 MHz)
+     - 20 ns (50 MHz)
+     - 190 ps
+     - 50 ps
+     - partitions, sequencer input, stations, decision merge, control and
+       access engine, vector end of the crossing
+   * - ``fab_clk``
+     - 10 ns (100 MHz)
+     - 20 ns (50 MHz)
+     - 300 ps
+     - 300 ps
+     - AHB slave and the fabric end of the crossing
+
+The two clocks are asynchronous. The modes are ``func`` (``scan_en`` and
+``scan_mode`` 0) and ``shift``. The partitions have ``vec_clk`` alone, so
+all crossings between the clocks are in the top.
+
+``vec_clk`` enters on the west edge in the band. The top's clock tree
+drives the band's registers and the clock pins of the four partitions, on
+their inner edges, and allows for the insertion delay given by the
+partitions' timing views. The port registers of both levels then see one
+mean clock arrival, which is what the partition budgets count from.
+``fab_clk`` enters on the east edge and serves only the AHB slave's end of
+the band.
+
+Paths between the clocks end only at a synchronizer's first stage or at a
+payload register that the handshake holds stable. They are bounded at
+6.25 ns without clock latency, and their hold is not checked. A payload is
+used two or more receiving-clock edges after the request or acknowledge
+that qualifies it, so this bound leaves at least one whole period of the
+receiving clock. ``vec_rst_n`` is bounded the same way into its
+synchronizer. ``fab_rst_n`` is timed as an AHB input.
+
+Setup and hold are closed in both modes at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C), with extracted parasitics, on each
+level and flat across both levels.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.25:1 under 7 mm2. It is confirmed or
+resized from the first synthesis at the same ratio, and fixed at RTL
+freeze.
+
+.. list-table:: First floorplan
+   :header-rows: 1
+
+   * - Object
+     - x (um)
+     - y (um)
+     - Size (um)
+   * - die
+     - 0
+     - 0
+     - 2820 x 2256 (6.36 mm2)
+   * - SW, SE partitions (MX)
+     - 30, 1430
+     - 30
+     - 1360 x 940
+   * - NW, NE partitions (R0)
+     - 30, 1430
+     - 1286
+     - 1360 x 940
+   * - top band
+     - 0
+     - 970
+     - 2820 x 316
+   * - monitor keep-out
+     - 940
+     - 1138
+     - 300 x 300
+   * - notch of each partition, in partition R0 coordinates
+     - 900
+     - 0
+     - 320 x 162
+
+Outline
+~~~~~~~
+
+The width is two partitions, the channel between them and a margin of 30 um
+at each side: 2 x 1360 + 40 + 2 x 30 = 2820 um. The height is the width
+over 1.25, 2256 um, and the band takes what the two rows of partitions and
+their margins leave: 2256 - 2 x 940 - 2 x 30 = 316 um. The die is 2820 x
+2256 um = 6.36 mm2. The 30 um margins hold the buffers of the compare
+ports, and the 40 um between the west and east partitions is a plain
+channel at the largest width allowed. Nothing in the data flow passes
+between a west and an east partition.
+
+Keep-out and notch
+~~~~~~~~~~~~~~~~~~
+
+The monitor keep-out's west edge is a third of the width from the west
+edge (2820 / 3 = 940 um), and its south edge is 10 um north of the
+centreline (2256 / 2 + 10 = 1138 um). It spans y 1138 to 1438 and x 940 to
+1240. The band ends at y 1286, so the keep-out's upper 152 um lie in the NW
+footprint, and 168 um of band remain south of it for the decisions that
+return west. Only TopMetal2 may cross the keep-out.
+
+In NW coordinates the keep-out covers x 910 to 1210 and y 0 to 152. With
+10 um of clearance on each side this gives a notch of 320 x 162 um (x 900
+to 1220, 0.052 mm2) at the inner edge, with no cells, pins, signal wires or
+grid on Metal1 to TopMetal1. All four partitions share one master, so all
+four carry the notch. The mirrored pair has it at its inner edge as well.
+
+A band that held the whole keep-out would have to reach 320 um on both
+sides of the centreline, because the two rows of partitions are of equal
+height. That band is 640 um tall and makes a die of 2820 x 2580 um = 7.28
+mm2, above the limit, and a ratio of 1.09:1. Three unused notches cost
+0.16 mm2 of partition area, against 0.91 mm2 of die for the taller band.
+
+Partition interior
+~~~~~~~~~~~~~~~~~~
+
+In a partition (R0) the compare pins lie on the north edge in channel
+order. All other pins lie on the south (inner) edge, clear of the notch.
+The five SRAMs stand in a column on the west side, each turned so that its
+pins, all on one long edge, face a logic strip. The mask SRAM faces the
+north strip, which holds the channel slices under the compare pins. The
+capture banks face the two middle strips that build their records. Fail
+history, summary, access port and tag logic take the east part.
+
+The column is sized from the kit's macro (784.48 x 118.78 um) with halos of
+10 um on the pin side and 5 um elsewhere, and strips of about 60 um.
+
+.. list-table:: SRAM column, north to south
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+   * - core margin
+     - 5
+   * - north strip
+     - 60
+   * - mask SRAM (MX, pins north), halos 10 and 5
+     - 133.78
+   * - bank 0 (R0, pins south), halos 5 and 10
+     - 133.78
+   * - middle strip
+     - 60
+   * - bank 1 (MX, pins north), halos 10 and 5
+     - 133.78
+   * - bank 2 (R0, pins south), halos 5 and 10
+     - 133.78
+   * - middle strip
+     - 60
+   * - bank 3 (MX, pins north), halos 10 and 5
+     - 133.78
+   * - core margin
+     - 5
+   * - total
+     - 858.90
+
+This leaves 81.1 um of the 940 um height, which the strips can take if the
+first placement needs it. The column is 794.48 um wide with its halos and
+ends at about x 800, 100 um west of the notch. The stock macro halo of 40
+um on all sides would make the column 1,174 um tall, which does not fit.
+
+Partition utilization is the standard-cell area (without fill, tap and
+decap cells) over the core less the SRAMs with their halos and less the
+notch. With the 5 um core margin the core is 1350 x 930 um = 1.2555 mm2.
+Each SRAM with its halos takes 794.48 x 133.78 um = 0.1063 mm2, 0.5314 mm2
+for five, and the notch 0.0518 mm2. That leaves 0.6722 mm2 for standard
+cells. Placement starts at 62%, which is 0.417 mm2 of cells.
+
+The cell area is estimated at 0.40 mm2 for 26,000 cells. About 2,500 of
+them are scan flip-flops (the fail history alone holds 50 bits for each of
+32 channels), at 63.5 um2 for ``sg13g2_sdfrbpq_1``, which makes 0.16 mm2.
+The other 23,500 cells average about 10 um2 (a NAND2 is 7.3 um2, an XOR2
+14.5 um2), which makes 0.24 mm2. At 62% the partition then needs 0.40 /
+0.62 + 0.531 + 0.052 = 1.228 mm2 of its 1.2555 mm2 core, so the 1360 x 940
+um outline holds the estimate. The first synthesis confirms the figure.
+
+Top band
+~~~~~~~~
+
+The band holds, from west to east, the sequencer and decision pins with
+their registers, the stations, the decision merge with its two SRAMs, and
+the control, access engine and AHB slave near the east pins. Decisions
+return west through the 168 um of band south of the keep-out. The compare
+ports on the north and south edges face their partitions' pins, each with
+one input buffer in the 30 um margin. The sequencer port, ``vec_clk`` and
+``vec_rst_n`` are on the west edge, and the AHB port, ``fab_clk``,
+``fab_rst_n`` and the scan ports on the east.
+
+The band is 2820 x 316 um = 0.891 mm2. Less the keep-out's 300 x 168 um in
+it (0.050 mm2) and the two 256x32 SRAMs (416.64 x 118.78 um) with their
+halos (0.114 mm2), 0.727 mm2 remains. The top's 20,000 cells at the same
+average of 15.4 um2 take about 0.31 mm2, 42% of it (an estimate).
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length (um)
+   * - die north
+     - ``cmp_nw_*``, ``cmp_ne_*``
+     - 514
+     - 2820
+   * - die south
+     - ``cmp_sw_*``, ``cmp_se_*``
+     - 514
+     - 2820
+   * - die west, in the band
+     - ``seq_*``, ``dec_*``, ``vec_clk``, ``vec_rst_n``
+     - 72
+     - 316
+   * - die east, in the band
+     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_*``
+     - 133
+     - 316
+   * - partition outer edge
+     - ``cmp_data``, ``cmp_valid``
+     - 257
+     - 1360
+   * - partition inner edge
+     - all other pins
+     - 135
+     - 1040 clear of the notch
+
+The densest edge, the east edge of the band, needs a pitch of 2.4 um, well
+above the routing pitch of the lower metals.
+
+Power
+-----
+
+.. list-table:: Power grid by level
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+     - Supply pins
+     - Static IR-drop limit
+   * - partition
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps
+     - TopMetal1
+     - 2.0%
+   * - top
+     - up to TopMetal1
+     - Metal1 rails and TopMetal1 straps in the band, TopMetal2 straps over
+       the whole die
+     - TopMetal2
+     - 1.0%
+
+In a partition the Metal5 straps cross the SRAMs' Metal4 supply pins. In the
+top the TopMetal2 straps run over the partitions and the keep-out, and join
+the partitions' TopMetal1 supply pins and the band's TopMetal1 straps. The
+policy SRAMs are fed by Metal5 straps across their Metal4 pins, as in a
+partition.
+
+The static IR drop is at most 3% of each rail. A cell in a partition sees
+the drop of the top's grid up to the partition's pins plus the drop of the
+partition's grid, so the limit is shared: 2.0% in a partition and 1.0%
+in the top. The partition takes the larger share because its current
+passes through the thin Metal1 rails and Metal5 straps, while most of the
+top's path is the thick TopMetal2.
+
+Test
+----
+
+The design has full scan with ``scan_en``, ``scan_mode``, ``scan_in`` and
+``scan_out``. Shift runs at 50 MHz in both clock domains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+   * - 0 to 3
+     - NW partition
+     - ``vec_clk``
+   * - 4 to 7
+     - NE partition
+     - ``vec_clk``
+   * - 8 to 11
+     - SW partition
+     - ``vec_clk``
+   * - 12 to 15
+     - SE partition
+     - ``vec_clk``
+   * - 16, 17
+     - top
+     - ``vec_clk``
+   * - 18
+     - top
+     - ``fab_clk``
+
+No chain crosses a clock domain or ends on the first stage of a
+synchronizer. Scan flip-flops are put in after the floorplan and the chains
+are stitched by location after the first global placement, so their order
+follows the layout rather than the RTL. The clock gates are
+``sg13g2_slgcp_1`` with ``scan_en`` on their test-enable pin, so all
+registers shift whatever their enables. ``scan_mode`` bypasses the reset
+synchronizers (section Reset).
+
+Partition port budgets
+----------------------
+
+All four partitions are timed with one set of budgets, counted from the
+mean clock arrival at the partition's registers. The same budgets hold in
+the four placed contexts, the mirrored pair included, because the mirrored
+master keeps its pin map and the top's tree gives the port registers of
+both levels the same mean arrival.
+
+.. list-table:: Budgets at the partition pins
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+     - Launched by
+   * - ``cmp_data``, ``cmp_valid``
+     - arrive by 3.4 ns
+     - the outside, through one buffer in the top
+   * - ``tag_*``, ``rst_n``, ``clear``, ``acc_req``, ``acc_we``,
+       ``acc_addr``, ``acc_wdata``
+     - arrive by 3.0 ns
+     - the pair's station
+   * - ``sum_valid``, ``sum_fails``, ``acc_rdata``, ``acc_ack``
+     - leave by 2.5 ns (output delay 3.75 ns)
+     - a register at the partition's pins
+
+The compare bus arrives at the top's ports 2.8 ns after the clock. It passes
+one buffer in the 30 um margin, about 0.2 ns at the slow corner, and a wire
+straight across the margin to the partition pin, so it reaches the pin at
+about 3.0 ns. The budget of 3.4 ns leaves about 0.4 ns for the wire and for
+the spread between the two levels' clock arrivals. The compare register at
+the pin then has the rest of the period.
+
+The sequencer's 2.5 ns input delay ends at the input registers at the west
+pins. A tag sent on from there in the same cycle would reach the east pair
+after 2.5 ns and more than 2 mm of wire. The input registers and the
+stations instead cut the route into hops of one clock each: a full period
+from the west registers to each station, and 3.0 ns from a station to its
+partitions' pins. Of the 3.0 ns, the station's clock-to-output takes 0.41
+to 0.47 ns at the slow corner, and the rest is for at most about 1 mm of
+wire along the inner edges. The reset, ``clear`` and the access requests
+leave the same stations and have the same budget.
+
+The partition's outputs leave registers at its pins, with a clock-to-output
+of 0.41 to 0.47 ns. Counted from the mean arrival, the insertion delay of
+the partition's gated tree (1.1 to 1.4 ns) drops out, and 2.5 ns leaves
+room for the port registers' offset from the mean. The top then has 3.75
+ns, less the setup uncertainty and setup, for the wire from the partition
+pin to the station.
+
+At the die edges the sequencer inputs and the decision outputs are
+registered at the west pins against their 2.5 ns budgets, and the AHB ports
+at the east pins against 5.0 ns.
