@@ -147,10 +147,12 @@ launch a group's compare data (edge 0).
        channel's 3-bit count of decision-eligible fails.
    * - 3
      - partition
-     - Capture SRAM writes. Sum of the channel counts (0 to 128).
+     - Capture SRAM writes. Four partial sums of eight channel counts
+       each (0 to 32).
    * - 4
      - partition
-     - Summary output register (``sum_valid``, ``sum_fails``).
+     - Summary output register (``sum_valid``, ``sum_fails``), loaded
+       with the sum of the four partial sums (0 to 128).
    * - 5
      - top, station
      - Summaries of the pair. Policy SRAMs read with the group's label.
@@ -187,7 +189,10 @@ bits in one cycle needs 8 to 9 adder levels. The kit has no full-adder
 cell and a level costs about 0.45 ns at the slow corner (an estimate), so
 the path needs 5.9 to 6.4 ns with clock-to-output and setup, against a
 period of 6.25 ns. Each channel slice therefore registers a 3-bit count of
-its four lanes at edge 2, and the 32 counts are summed at edge 3.
+its four lanes at edge 2. The counts are added in four groups of eight
+by edge 3, and the two remaining adder levels sit in front of the summary
+output register at edge 4, which still leaves by 2.5 ns because nothing
+follows it.
 
 The SRAM read time at the slow corner is 5.2 ns from the clock (5.04 to
 5.46 ns over the load and clock slew range of the kit's slow Liberty). Of the
