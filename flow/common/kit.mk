@@ -1,0 +1,26 @@
+COMMON_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_ROOT := $(abspath $(COMMON_FLOW)/../..)
+
+# standard cells, as the flow's platform holds them
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_TECH_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+KIT_CELL_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+KIT_CELL_SLOW_LIB := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# SRAM macros from the PDK, whose Liberty gives the output load limits in pF
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_lef = $(KIT_SRAM)/lef/RM_IHPSG13_1P_$(1)_c2_bm_bist.lef
+sram_gds = $(KIT_SRAM)/gds/RM_IHPSG13_1P_$(1)_c2_bm_bist.gds
+sram_slow_lib = $(KIT_SRAM)/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_slow_1p08V_125C.lib
+sram_fast_lib = $(KIT_SRAM)/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_fast_1p32V_m55C.lib
+sram_typ_lib = $(KIT_SRAM)/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_typ_1p20V_25C.lib
+
+# port budget procedures that the constraints source
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# cells that synthesis leaves alone: scan flops come in by the swap after the
+# floorplan, and the clock gate only where the RTL instantiates it
+SYNTH_DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
+
+# threads of every step, fixed so that runs repeat exactly
+FLOW_THREADS := 8
