@@ -239,7 +239,7 @@ if {$level eq "fmc_part"} {
     }
   }
   set column [lsort -real -decreasing -index 0 $column]
-  set expected {{u_mask MX} {capture.0. R0} {capture.1. MX} {capture.2. R0} {capture.3. MX}}
+  set expected {{u_mask MX} {capture.0..u_bank R0} {capture.1..u_bank MX} {capture.2..u_bank R0} {capture.3..u_bank MX}}
   set faults {}
   if {[llength $column] != 5} {
     lappend faults "[llength $column] SRAMs"
@@ -248,7 +248,8 @@ if {$level eq "fmc_part"} {
     if {$entry eq "" || $want eq ""} continue
     set inst [lindex $entry 1]
     lassign $want pattern orient
-    if {![regexp $pattern [$inst getName]] || [$inst getOrient] ne $orient} {
+    set plain_name [string map {\\ {}} [$inst getName]]
+    if {![regexp $pattern $plain_name] || [$inst getOrient] ne $orient} {
       lappend faults "[$inst getName] [$inst getOrient]"
     }
     if {[um [[$inst getBBox] xMin]] > 10.0} {
@@ -412,7 +413,7 @@ foreach {first last} $chains {
         incr length
         lappend clocks [clock_root [[$inst findITerm CLK] getNet]]
         set net [[$inst findITerm SCD] getNet]
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
         set net [[$inst findITerm A] getNet]
       } else {
         lappend chain_faults "chain $index passes $master"
