@@ -1,0 +1,74 @@
+{
+  "top": "fmc_top",
+  "files": [
+    "rtl/fmc_top.v",
+    "rtl/fmc_reset_control.v",
+    "rtl/fmc_tag_input.v",
+    "rtl/fmc_station.v",
+    "rtl/fmc_decision.v",
+    "rtl/fmc_group_stage.v",
+    "rtl/fmc_policy_table.v",
+    "rtl/fmc_control.v",
+    "rtl/fmc_access_engine.v",
+    "rtl/fmc_ahb_slave.v",
+    "rtl/fmc_sram_256x32.v",
+    "rtl/fmc_clock_gate.v",
+    "rtl/fmc_sync.v",
+    "rtl/fmc_part.v",
+    "rtl/fmc_access_port.v",
+    "rtl/fmc_mask_unit.v",
+    "rtl/fmc_channel.v",
+    "rtl/fmc_capture_bank.v",
+    "rtl/fmc_summary.v",
+    "rtl/fmc_sram_256x64.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "vec_clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "vec_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/fmc_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/fmc_top/config.mk",
+    "sdc": [
+      "constraints/fmc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "vectors_per_channel_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
