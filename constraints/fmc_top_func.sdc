@@ -8,6 +8,7 @@ set_clock_uncertainty 0.30 [get_clocks fab_clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+source [file join [file dirname [info script]] fmc_top_boundary.sdc]
 source [file join [file dirname [info script]] fmc_top_interface.sdc]
 source [file join [file dirname [info script]] fmc_top_crossings.sdc]
 

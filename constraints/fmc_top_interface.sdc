@@ -1,8 +1,3 @@
-# drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
-set_max_fanout 8 [current_design]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -31,3 +26,19 @@ set_input_delay {*}$fabric_side -max 5.0 $bus_inputs
 set_input_delay {*}$fabric_side -min 0.0 $bus_inputs
 set_output_delay {*}$fabric_side -max 5.0 $bus_outputs
 set_output_delay {*}$fabric_side -min 0.0 $bus_outputs
+
+# scan, held by case analysis in functional mode; the shift mode sets the tester's own timing
+set vector_scan_inputs [get_ports {scan_en scan_mode}]
+set vector_scan_outputs {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend vector_scan_inputs [get_ports "scan_in\\[$chain\\]"]
+  lappend vector_scan_outputs [get_ports "scan_out\\[$chain\\]"]
+}
+set_input_delay {*}$vector_side -max 0.5 $vector_scan_inputs
+set_input_delay {*}$vector_side -min 0.0 $vector_scan_inputs
+set_output_delay {*}$vector_side -max 0.5 $vector_scan_outputs
+set_output_delay {*}$vector_side -min 0.0 $vector_scan_outputs
+set_input_delay {*}$fabric_side -max 0.5 [get_ports {scan_en scan_in[18]}] -add_delay
+set_input_delay {*}$fabric_side -min 0.0 [get_ports {scan_en scan_in[18]}] -add_delay
+set_output_delay {*}$fabric_side -max 0.5 [get_ports {scan_out[18]}]
+set_output_delay {*}$fabric_side -min 0.0 [get_ports {scan_out[18]}]

@@ -9,6 +9,7 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports vec_rst_n]
 set_case_analysis 1 [get_ports fab_rst_n]
 
+source [file join [file dirname [info script]] fmc_top_boundary.sdc]
 source [file join [file dirname [info script]] fmc_top_interface.sdc]
 source [file join [file dirname [info script]] fmc_top_crossings.sdc]
 

@@ -20,6 +20,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # partition budgets, counted from the mean clock arrival at the partition's registers
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -26,8 +26,11 @@ lef = "build/fmc_part/views/fmc_part.lef"
 gds = "build/fmc_part/final/fmc_part.gds"
 lib = { slow = "build/fmc_part/views/fmc_part_slow.lib", typical = "build/fmc_part/views/fmc_part_typ.lib", fast = "build/fmc_part/views/fmc_part_fast.lib" }
 
+# scan and the bus reset; the sequencer, compare and bus budgets are the specification's
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

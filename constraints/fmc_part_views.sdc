@@ -1,0 +1,9 @@
+create_clock -name vec_clk -period 6.25 [get_ports clk]
+set_clock_uncertainty -setup 0.19 [get_clocks vec_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks vec_clk]
+
+# the partition's timing views hold no driver, so the top's own drivers count once
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] fmc_part_interface.sdc]
