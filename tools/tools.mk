@@ -18,5 +18,5 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE)
 PNR_BATCH = $(PNR_EXE) -no_init -no_splash -exit
 
 # simulation and equivalence, for the rules that call them
-SIM_RUN = $(SIM_TOOL) sim
+SIM_RUN = $(SIM_TOOL) sim --threads 4 --build-threads 4
 EQUIV_RUN = $(EQUIV_TOOL) --config
