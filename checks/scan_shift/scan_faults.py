@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Each case breaks the chains of a netlist copy, and the scan check must fail on it."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist
+import scan_check
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+# cut: the link into the chain's middle flop is tied low
+# swap: the links into the flops at a third and two thirds of one chain trade places
+# cross: the links into the middle flops of two chains trade places
+def break_chains(text, level, fault, chains):
+    module = level.module
+    links = []
+    for chain in chains:
+        flops, _, _, trouble = level.chains[chain]
+        if trouble is not None or any("/" in name for name in flops):
+            raise ValueError(f"chain {chain} has no flops of this level to break")
+        links.append(flops)
+    instances = {instance.name: instance for instance in module.instances}
+
+    def scan_data(name):
+        return instances[name].pins["SCD"][0]
+
+    if fault == "cut":
+        target = links[0][len(links[0]) // 2]
+        return netlist.set_pin(text, module, target, "SCD", "1'b0"), f"{target} scan data tied low"
+    if fault == "swap":
+        first = links[0][len(links[0]) // 3]
+        second = links[0][2 * len(links[0]) // 3]
+    elif fault == "cross":
+        first = links[0][len(links[0]) // 2]
+        second = links[1][len(links[1]) // 2]
+    else:
+        raise ValueError(f"unknown fault {fault}")
+    first_net, second_net = scan_data(first), scan_data(second)
+    text = netlist.set_pin(text, module, first, "SCD", second_net)
+    text = netlist.set_pin(text, module, second, "SCD", first_net)
+    return text, f"scan data of {first} and {second} swapped"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", required=True)
+    parser.add_argument("--part-netlist", required=True)
+    parser.add_argument("--part-record", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-record", required=True)
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    library = netlist.read_cell_library(scan_check.kit_models()[1:])
+    part = scan_check.Level(netlist.read_modules(args.part_netlist)["fmc_part"], library, {})
+    top = None
+    passed = 0
+    failed = 0
+
+    with open(args.cases) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            name, level_name, fault, chains, item = line.rstrip("\n").split("\t")
+            source = args.part_netlist if level_name == "fmc_part" else args.top_netlist
+            if level_name == "fmc_part":
+                level = part
+            else:
+                if top is None:
+                    top = scan_check.Level(netlist.read_modules(args.top_netlist)["fmc_top"], library, {"fmc_part": part})
+                level = top
+            with open(source) as netlist_file:
+                text = netlist_file.read()
+            broken_text, change = break_chains(text, level, fault, [int(chain) for chain in chains.split()])
+            broken = os.path.join(args.work, f"{name}.v")
+            with open(broken, "w") as output:
+                output.write(broken_text)
+
+            command = [sys.executable, "-B", os.path.join(HERE, "scan_check.py"), "--level", level_name,
+                       "--netlist", broken, "--simulator", args.simulator, "--work", os.path.join(args.work, name)]
+            if level_name == "fmc_part":
+                command += ["--record", args.part_record]
+            else:
+                command += ["--record", args.top_record, "--part-netlist", args.part_netlist, "--part-record", args.part_record]
+            run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            with open(os.path.join(args.work, f"{name}.log"), "w") as log:
+                log.write(run.stdout)
+            failing = [row for row in run.stdout.splitlines() if " FAIL: " in row]
+            if run.returncode != 0 and any(row.startswith(f"{item} FAIL") for row in failing):
+                print(f"case {name} PASS: {change}, {item} failed as it must ({len(failing)} failing in all)")
+                for row in failing:
+                    print(f"  {row}")
+                passed += 1
+            else:
+                print(f"case {name} FAIL: {change}, exit {run.returncode}, {item} did not fail")
+                failed += 1
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

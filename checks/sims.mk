@@ -1,0 +1,67 @@
+SIMS_GOAL := $(.DEFAULT_GOAL)
+SIMS_CHECKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIMS_ROOT := $(abspath $(SIMS_CHECKS)/..)
+SIMS_BUILD ?= $(SIMS_ROOT)/build/sims
+
+# netlists: final by default, or placed (SIMS_STAGE=placed) until the back end
+# has written the final ones
+SIMS_STAGE ?= final
+SIMS_PART_RESULTS ?= $(SIMS_ROOT)/build/fmc_part/results/ihp-sg13g2/fmc_part/base
+SIMS_TOP_RESULTS ?= $(SIMS_ROOT)/build/fmc_top/results/ihp-sg13g2/fmc_top/base
+SIMS_PART_RECORD ?= $(SIMS_ROOT)/build/fmc_part/reports/ihp-sg13g2/fmc_part/base/scan_chains.txt
+SIMS_TOP_RECORD ?= $(SIMS_ROOT)/build/fmc_top/reports/ihp-sg13g2/fmc_top/base/scan_chains.txt
+
+ifeq ($(SIMS_STAGE),placed)
+SIMS_PART_NETLIST ?= $(SIMS_BUILD)/netlists/fmc_part_placed.v
+SIMS_TOP_NETLIST ?= $(SIMS_BUILD)/netlists/fmc_top_placed.v
+else
+SIMS_PART_NETLIST ?= $(SIMS_ROOT)/build/fmc_part/final/fmc_part.v
+SIMS_TOP_NETLIST ?= $(SIMS_ROOT)/build/fmc_top/final/fmc_top.v
+endif
+
+SIMS_SIM = $(SIM_RUN)
+
+.PHONY: check-scan-fmc_part check-scan-fmc_top check-reset-fmc_part check-reset-fmc_top \
+  test-scan-check test-reset-check
+
+$(SIMS_BUILD)/netlists/fmc_part_placed.v: $(SIMS_PART_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_BATCH) $(SIMS_CHECKS)/scan_shift/write_netlist.tcl
+
+$(SIMS_BUILD)/netlists/fmc_top_placed.v: $(SIMS_TOP_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_BATCH) $(SIMS_CHECKS)/scan_shift/write_netlist.tcl
+
+# scan shift through every chain at 50 MHz
+check-scan-fmc_part: $(SIMS_PART_NETLIST)
+	python3 -B $(SIMS_CHECKS)/scan_shift/scan_check.py --level fmc_part --netlist $(SIMS_PART_NETLIST) \
+	  --record $(SIMS_PART_RECORD) --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_part
+
+check-scan-fmc_top: $(SIMS_TOP_NETLIST) $(SIMS_PART_NETLIST)
+	python3 -B $(SIMS_CHECKS)/scan_shift/scan_check.py --level fmc_top --netlist $(SIMS_TOP_NETLIST) \
+	  --record $(SIMS_TOP_RECORD) --part-netlist $(SIMS_PART_NETLIST) --part-record $(SIMS_PART_RECORD) \
+	  --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_top
+
+# control outputs known after the minimum reset, from X
+check-reset-fmc_part: $(SIMS_PART_NETLIST)
+	python3 -B $(SIMS_CHECKS)/reset_xcheck/reset_check.py --level fmc_part --netlist $(SIMS_PART_NETLIST) \
+	  --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/reset_fmc_part
+
+check-reset-fmc_top: $(SIMS_TOP_NETLIST) $(SIMS_PART_NETLIST)
+	python3 -B $(SIMS_CHECKS)/reset_xcheck/reset_check.py --level fmc_top --netlist $(SIMS_TOP_NETLIST) \
+	  --part-netlist $(SIMS_PART_NETLIST) --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/reset_fmc_top
+
+# both checks must fail on netlist copies with broken chains or cut resets
+test-scan-check: $(SIMS_PART_NETLIST) $(SIMS_TOP_NETLIST)
+	python3 -B $(SIMS_CHECKS)/scan_shift/scan_faults.py --cases $(SIMS_ROOT)/tests/cases/scan_faults.tsv \
+	  --part-netlist $(SIMS_PART_NETLIST) --part-record $(SIMS_PART_RECORD) \
+	  --top-netlist $(SIMS_TOP_NETLIST) --top-record $(SIMS_TOP_RECORD) \
+	  --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_faults
+
+test-reset-check: $(SIMS_PART_NETLIST) $(SIMS_TOP_NETLIST)
+	python3 -B $(SIMS_CHECKS)/reset_xcheck/reset_faults.py --cases $(SIMS_ROOT)/tests/cases/reset_faults.tsv \
+	  --part-netlist $(SIMS_PART_NETLIST) --top-netlist $(SIMS_TOP_NETLIST) \
+	  --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/reset_faults
+
+# the including makefile keeps its own default goal
+.DEFAULT_GOAL := $(SIMS_GOAL)
