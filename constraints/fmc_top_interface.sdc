@@ -31,8 +31,8 @@ set_output_delay {*}$fabric_side -min 0.0 $bus_outputs
 set vector_scan_inputs [get_ports {scan_en scan_mode}]
 set vector_scan_outputs {}
 for {set chain 0} {$chain < 18} {incr chain} {
-  lappend vector_scan_inputs [get_ports "scan_in\\[$chain\\]"]
-  lappend vector_scan_outputs [get_ports "scan_out\\[$chain\\]"]
+  lappend vector_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend vector_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$vector_side -max 0.5 $vector_scan_inputs
 set_input_delay {*}$vector_side -min 0.0 $vector_scan_inputs
