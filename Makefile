@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/fmc_part/rules.mk
 include flow/fmc_top/rules.mk
 include checks/sims.mk
+include checks/flat.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
