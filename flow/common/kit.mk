@@ -6,6 +6,17 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_TECH_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 KIT_CELL_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
 KIT_CELL_SLOW_LIB := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_CELL_TYP_LIB := $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_CELL_FAST_LIB := $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# extraction rules, which are nominal only
+# Sign-off scales the extracted wire capacitance of the slow (max RC) and
+# fast (min RC) corners by the spread of the kit's other rule sets, and the
+# flow takes the same factors.
+KIT_RCX_RULES := $(KIT_PLATFORM)/IHP_rcx_patterns.rules
+KIT_CAP_SCALE_slow := 1.12
+KIT_CAP_SCALE_typ := 1
+KIT_CAP_SCALE_fast := 0.88
 
 # SRAM macros from the PDK, whose Liberty gives the output load limits in pF
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -250,6 +250,14 @@ if {$column_bottom < [$core yMin]} {
   utl::error FLW 921 "the SRAM column does not fit the core"
 }
 
+# no cells below the column
+# That stretch opens only to the east, past the column's corner, which also
+# takes the nets of the south pins under the column. Cells placed there
+# would add their own nets to that corner and send the rest up the narrow
+# west edge.
+set below_x2 [expr {[lindex [dict get $placed [lindex $levels end]] 2] + $halo_other}]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] $below_x2 $column_bottom
+
 # pin registers stay in their strip
 # The registers on the SRAM pins go into a region over the strip that the
 # pins face, because the read path leaves no time for a wire after the

@@ -38,6 +38,17 @@ proc spread_pins {pins x1 x2 y} {
 }
 
 # north edge: compare bus in channel order, channel 0 at the west
+# The bus lies east of the SRAM column, over the channel slices. Pins above
+# the column would send their nets east through the narrow north strip,
+# whose horizontal tracks the mask SRAM's own registers already fill.
+set sram_width 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_width [expr {max($sram_width, double([[$inst getMaster] getWidth]) / $dbu)}]
+  }
+}
+set column_x2 [expr {$core_x1 + 2 * $::env(MACRO_HALO_OTHER) + $sram_width}]
+
 set north {}
 for {set channel 0} {$channel < 32} {incr channel} {
   if {$channel == 16} {
@@ -45,7 +56,7 @@ for {set channel 0} {$channel < 32} {incr channel} {
   }
   lappend north {*}[bus cmp_data [expr {8 * $channel}] [expr {8 * $channel + 7}]]
 }
-spread_pins $north [expr {$core_x1 + $edge_margin}] [expr {$core_x2 - $edge_margin}] $die_top
+spread_pins $north [expr {$column_x2 + $edge_margin}] [expr {$core_x2 - $edge_margin}] $die_top
 
 # south edge, west of the notch: tag and summary, then clock, reset and
 # clear at the middle of the usable edge, then the access port

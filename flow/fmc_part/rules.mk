@@ -13,8 +13,17 @@ FMC_PART_SDC ?= $(REPO_ROOT)/constraints/fmc_part_flow.sdc
 FMC_PART_NETLIST := $(FMC_PART_BUILD)/synth/fmc_part.v
 FMC_PART_RESULTS := $(FMC_PART_BUILD)/results/ihp-sg13g2/fmc_part/base
 FMC_PART_REPORTS := $(FMC_PART_BUILD)/reports/ihp-sg13g2/fmc_part/base
+FMC_PART_LOGS := $(FMC_PART_BUILD)/logs/ihp-sg13g2/fmc_part/base
+FMC_PART_SESSION_LOGS := $(FMC_PART_BUILD)/sessions
 FMC_PART_PLACED_DEF := $(FMC_PART_BUILD)/fmc_part_placed.def
 FMC_PART_PICTURE := $(FMC_PART_BUILD)/fmc_part_placed.png
+FMC_PART_FINAL := $(FMC_PART_BUILD)/final
+FMC_PART_FINAL_PICTURE := $(FMC_PART_BUILD)/fmc_part_final.png
+FMC_PART_VIEWS := $(FMC_PART_BUILD)/views
+FMC_PART_CORNERS := slow typ fast
+FMC_PART_LIBS_slow := $(KIT_CELL_SLOW_LIB) $(call sram_slow_lib,256x64)
+FMC_PART_LIBS_typ := $(KIT_CELL_TYP_LIB) $(call sram_typ_lib,256x64)
+FMC_PART_LIBS_fast := $(KIT_CELL_FAST_LIB) $(call sram_fast_lib,256x64)
 
 # the flow's make, on the netlist of the synthesis step
 FMC_PART_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -22,7 +31,7 @@ FMC_PART_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_FLOW_ARGS) -o $(FMC_PART_RESULTS)/1_2_yosys.v -o $(FMC_PART_RESULTS)/1_2_yosys.sdc
 
 .PHONY: fmc_part-synth fmc_part-floorplan fmc_part-place fmc_part-placed fmc_part-cts fmc_part-route \
-  fmc_part-clean-layout fmc_part-clean
+  fmc_part-final fmc_part-views fmc_part-elapsed fmc_part-clean-layout fmc_part-clean
 
 # synthesis
 $(FMC_PART_NETLIST): $(FMC_PART_SOURCES) $(wildcard $(REPO_ROOT)/constraints/fmc_part_*.sdc) $(SYNTH_SCRIPT) \
@@ -81,9 +90,71 @@ fmc_part-placed: fmc_part-place
 	cat $(FMC_PART_REPORTS)/3_placed_floorplan.txt
 	sed -n 6p $(FMC_PART_REPORTS)/3_placed_timing_func.txt
 
+# parasitics of one corner: the extraction with its share of the capacitance
+define fmc_part_spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(KIT_CAP_SCALE_$(1)) PF/' \
+	  $(FMC_PART_FINAL)/fmc_part.spef > $(FMC_PART_FINAL)/fmc_part_$(1).spef
+
+endef
+
+# one timing session of the final layout: mode and corner
+define fmc_part_timing
+	NUM_CORES=$(FLOW_THREADS) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(FMC_PART_LIBS_$(2))" \
+	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_FINAL)/fmc_part_$(2).spef \
+	MODE_SDC=$(REPO_ROOT)/constraints/fmc_part_$(1).sdc REPORT_FILE=$(FMC_PART_REPORTS)/6_timing_$(1)_$(2).txt \
+	$(PNR_BATCH) $(FMC_PART_FLOW)/final_timing.tcl > $(FMC_PART_SESSION_LOGS)/6_timing_$(1)_$(2).log
+
+endef
+
+# timing model of one corner, in a session with that corner alone loaded
+define fmc_part_view
+	cp $(FMC_PART_FINAL)/fmc_part_$(1).spef $(FMC_PART_VIEWS)/fmc_part_$(1).spef
+	NUM_CORES=$(FLOW_THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(FMC_PART_LIBS_$(1))" \
+	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_VIEWS)/fmc_part_$(1).spef \
+	VIEW_SDC=$(REPO_ROOT)/constraints/fmc_part_views.sdc LIB_FILE=$(FMC_PART_VIEWS)/fmc_part_$(1).lib \
+	$(PNR_BATCH) $(FMC_PART_FLOW)/timing_view.tcl > $(FMC_PART_SESSION_LOGS)/7_view_$(1).log
+
+endef
+
+# routed layout, its netlist, and its parasitics and timing at each corner
+fmc_part-final: fmc_part-synth
+	$(FMC_PART_LAYOUT) finish
+	mkdir -p $(FMC_PART_FINAL) $(FMC_PART_SESSION_LOGS)
+	cp $(FMC_PART_RESULTS)/6_final.odb $(FMC_PART_FINAL)/fmc_part.odb
+	cp $(FMC_PART_RESULTS)/6_final.def $(FMC_PART_FINAL)/fmc_part.def
+	cp $(FMC_PART_RESULTS)/6_final.gds $(FMC_PART_FINAL)/fmc_part.gds
+	cp $(FMC_PART_RESULTS)/6_final.v $(FMC_PART_FINAL)/fmc_part.v
+	NUM_CORES=$(FLOW_THREADS) ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb TECH_LEF=$(KIT_TECH_LEF) \
+	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_PART_FINAL)/fmc_part.spef \
+	$(PNR_BATCH) $(COMMON_FLOW)/extract.tcl > $(FMC_PART_SESSION_LOGS)/6_extract.log
+	grep -q '^\*C_UNIT 1 PF' $(FMC_PART_FINAL)/fmc_part.spef
+	$(foreach corner,$(FMC_PART_CORNERS),$(call fmc_part_spef,$(corner)))
+	$(foreach mode,func shift,$(foreach corner,$(FMC_PART_CORNERS),$(call fmc_part_timing,$(mode),$(corner))))
+	QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)" \
+	DEF_FILE=$(FMC_PART_FINAL)/fmc_part.def PICTURE_FILE=$(FMC_PART_FINAL_PICTURE) \
+	openroad -no_init -no_splash -exit $(COMMON_FLOW)/picture.tcl > $(FMC_PART_SESSION_LOGS)/6_picture.log 2>&1
+	cat $(FMC_PART_REPORTS)/6_final_layout.txt
+	head -q -n 3 $(FMC_PART_REPORTS)/6_timing_*.txt
+
+# views for the top: the abstract, and the timing model and parasitics of
+# each corner
+fmc_part-views: fmc_part-final
+	mkdir -p $(FMC_PART_VIEWS)
+	$(foreach corner,$(FMC_PART_CORNERS),$(call fmc_part_view,$(corner)))
+	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb LEF_FILE=$(FMC_PART_VIEWS)/fmc_part.lef \
+	$(PNR_BATCH) $(FMC_PART_FLOW)/abstract.tcl > $(FMC_PART_SESSION_LOGS)/7_abstract.log
+	grep '^abstract:' $(FMC_PART_SESSION_LOGS)/7_abstract.log
+	ls -l $(FMC_PART_VIEWS)
+
+# run time of each stage
+fmc_part-elapsed:
+	$(FMC_PART_LAYOUT) elapsed
+
 fmc_part-clean-layout:
 	rm -rf $(FMC_PART_BUILD)/results $(FMC_PART_BUILD)/logs $(FMC_PART_BUILD)/reports $(FMC_PART_BUILD)/objects
-	rm -f $(FMC_PART_PLACED_DEF) $(FMC_PART_PICTURE)
+	rm -rf $(FMC_PART_FINAL) $(FMC_PART_VIEWS) $(FMC_PART_SESSION_LOGS)
+	rm -f $(FMC_PART_PLACED_DEF) $(FMC_PART_PICTURE) $(FMC_PART_FINAL_PICTURE)
 
 fmc_part-clean: fmc_part-clean-layout
 	rm -rf $(FMC_PART_BUILD)/synth

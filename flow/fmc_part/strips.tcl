@@ -1,9 +1,10 @@
-# routing room in the strips
+# routing room in the strips, as the placer sees it
 # A strip between SRAMs opens only to the east, so its horizontal layers
-# keep the adjustment that the strip heights were sized with, in place of
-# the partition-wide one. Strips are found from the column: the gap between
-# an SRAM with its pins south and the one below with its pins north, and
-# the gap above the top SRAM when its pins face north.
+# get the adjustment that the strip heights were sized with. The router
+# takes it on top of the partition-wide one, so the placer reads the strips
+# as fuller than the open core. Strips are found from the column: the gap
+# between an SRAM with its pins south and the one below with its pins
+# north, and the gap above the top SRAM when its pins face north.
 proc ::strip_boxes {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
