@@ -16,3 +16,8 @@ set_false_path -hold -from [get_ports vec_rst_n] -to [get_cells {u_reset.u_vecto
 # the tester holds the resets. The scan enable stays free, against both clocks, so that shift paths get
 # hold repair.
 set_case_analysis 0 [get_ports scan_mode]
+
+# The tester drives scan_en against each clock in that clock's own shift timing, so a launch against one
+# clock is never captured by the other clock's registers; only these cross combinations are left out.
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks vec_clk]
+set_false_path -from [get_clocks vec_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
