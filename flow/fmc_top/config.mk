@@ -16,14 +16,18 @@ export FLOW_SDC = $(SDC_FILE)
 export FUNC_SDC ?= $(REPO_ROOT)/constraints/fmc_top_func.sdc
 
 # partitions and policy srams
-# The partition is placed from the abstract that its own flow writes.
-export FMC_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part/results/ihp-sg13g2/fmc_part/base
+# The partition is placed from the abstract and timing views that its own flow
+# writes, and its layout is merged into the GDS.
+export FMC_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part/views
+export FMC_PART_GDS ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part.gds
 export ADDITIONAL_LEFS = $(call sram_lef,256x32) $(FMC_PART_VIEWS)/fmc_part.lef
-export ADDITIONAL_GDS = $(call sram_gds,256x32)
+export ADDITIONAL_GDS = $(call sram_gds,256x32) $(FMC_PART_GDS)
 export ADDITIONAL_SLOW_LIBS = $(call sram_slow_lib,256x32) $(FMC_PART_VIEWS)/fmc_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_fast_lib,256x32) $(FMC_PART_VIEWS)/fmc_part_fast.lib
-export ADDITIONAL_TYP_LIBS = $(call sram_typ_lib,256x32)
+export ADDITIONAL_TYP_LIBS = $(call sram_typ_lib,256x32) $(FMC_PART_VIEWS)/fmc_part_typ.lib
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
+export CORNER_CAP_SCALES = slow $(KIT_CAP_SCALE_slow) fast $(KIT_CAP_SCALE_fast)
 
 # floorplan
 # Rows run from the 0.48 um site grid and the 3.78 um row pitch, 595 rows.
@@ -50,10 +54,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/placed_reports.tcl
 
-# routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
-
 # scan
 # Chains 0 to 15 belong to the partitions; the top stitches 16 and 17 on vec_clk
 # and 18 on fab_clk. A synchronizer's first stage is stitched straight into its
@@ -63,3 +63,52 @@ export SCAN_FIRST_CHAIN = 16
 export SCAN_CHAIN_CLOCKS = vec_clk vec_clk fab_clk
 export SCAN_FIRST_STAGES = *_sync.stage*0*
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree too. The tree builder takes the
+# partitions' insertion delay from their timing views. The post-tree hook buffers
+# the clock and input ports left bare, reads the constraints again and repairs
+# setup and hold at both corners, with 0.1 ns in hand for the extraction.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+# Metal2 carries the cells' pin access, so global routing holds it back most. The
+# band is tightest under the policy SRAMs' pins, and the upper layers are held
+# back little so that it routes without overflow.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# antennas
+# The flow's own repair is replaced by one with a margin below the kit's ratios,
+# since the detailed routes differ from the guides.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/antennas.tcl
+export ANTENNA_RATIO_MARGIN = 30
+
+# fill
+# Fill cells only: decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# final report
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/scan_chains.tcl
+
+# stages follow their hooks
+# The flow's make knows each stage's inputs but not the hooks it sources, so a
+# changed hook restarts the stage that reads it, and the ones after it.
+TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
+  $(COMMON_FLOW)/make_tracks.tcl $(COMMON_FLOW)/routing_layers.tcl
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_FLOW)/rows.tcl $(COMMON_FLOW)/rows.tcl
+$(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/pdn.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW)/place.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/layer_rc.tcl
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_FLOW)/placed_reports.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW)/post_cts.tcl $(COMMON_FLOW)/post_cts.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/global_route.tcl $(COMMON_FLOW)/global_route.tcl $(COMMON_FLOW)/antennas.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(TOP_FLOW)/scan_chains.tcl
