@@ -3,15 +3,16 @@ include flow/fmc_part/rules.mk
 include flow/fmc_top/rules.mk
 include checks/sims.mk
 include checks/flat.mk
+include tools/equiv.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench early check-floorplan test-checks placed signoff clean
+.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat equiv placed signoff clean
 
 # what CI runs on every landing
-ci: bench placed early check-floorplan test-checks
+ci: bench routed layout-gate equiv early check-floorplan test-checks sims flat
 
 # specification checks of the RTL and testbench, each level in its own folder
 bench:
@@ -21,24 +22,50 @@ bench:
 # both levels placed at full size, with their pictures
 placed: fmc_part-placed fmc_top-placed
 
+# both levels routed to GDS, with the partition's views for the top
+routed: placed
+	$(MAKE) --no-print-directory fmc_part-final fmc_part-views
+	$(MAKE) --no-print-directory fmc_top-final
+
+# the routed layouts, judged by sign-off: slack, constraints, placement, macros, supplies, routing and antennas
+LAYOUT_GATE := slack,constrained,sdc,exceptions,placement,macros,grid,routing,antenna
+layout-gate: routed
+	$(SIGNOFF) run signoff/fmc_part.toml --only $(LAYOUT_GATE) --out build/signoff/fmc_part.layout
+	$(SIGNOFF) run signoff/fmc_top.toml --only $(LAYOUT_GATE) --out build/signoff/fmc_top.layout
+
+# the last netlist of each level's flow against its RTL
+equiv: routed
+	$(MAKE) --no-print-directory equiv-fmc_part equiv-fmc_top test-equiv
+
+# netlist simulations of scan and reset, with the cases they must fail on
+sims: routed
+	$(MAKE) --no-print-directory check-scan-fmc_part check-scan-fmc_top check-reset-fmc_part check-reset-fmc_top
+	$(MAKE) --no-print-directory test-scan-check test-reset-check
+
+# flat timing across both levels and the partition budgets in their four places
+flat: routed
+	$(MAKE) --no-print-directory check-flat test-flat-check
+
 # constraints and taps of each placed level, in every mode and corner
 early: placed
 	$(SIGNOFF) run signoff/fmc_part.toml --early $(FMC_PART_PLACED_DEF)
 	$(SIGNOFF) run signoff/fmc_top.toml --early $(FMC_TOP_PLACED_DEF)
 
-# floorplan and scan targets of the placed levels
-check-floorplan: placed
-	FMC_LEVEL=fmc_part FMC_DEF=$(FMC_PART_PLACED_DEF) FMC_CONFIG=flow/fmc_part/config.mk \
-	FMC_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)" \
-	FMC_PENDING=signoff/pending FMC_SCAN_CHAINS="0 3" $(FLOORPLAN_CHECK)
-	FMC_LEVEL=fmc_top FMC_DEF=$(FMC_TOP_PLACED_DEF) FMC_CONFIG=flow/fmc_top/config.mk \
-	FMC_LEFS="$(FMC_TOP_LEFS)" \
-	FMC_PENDING=signoff/pending FMC_SCAN_CHAINS="16 18" $(FLOORPLAN_CHECK)
+# floorplan and scan targets of both levels, placed and routed
+FMC_PART_CHECK_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)
+check-floorplan: routed
+	for stage in placed final; do \
+	  def=$(FMC_PART_PLACED_DEF); [ $$stage = final ] && def=build/fmc_part/final/fmc_part.def; \
+	  FMC_LEVEL=fmc_part FMC_STAGE=$$stage FMC_DEF=$$def FMC_CONFIG=flow/fmc_part/config.mk \
+	  FMC_LEFS="$(FMC_PART_CHECK_LEFS)" FMC_PENDING=signoff/pending FMC_SCAN_CHAINS="0 3" $(FLOORPLAN_CHECK) || exit 1; \
+	  def=$(FMC_TOP_PLACED_DEF); [ $$stage = final ] && def=build/fmc_top/final/fmc_top.def; \
+	  FMC_LEVEL=fmc_top FMC_STAGE=$$stage FMC_DEF=$$def FMC_CONFIG=flow/fmc_top/config.mk \
+	  FMC_LEFS="$(FMC_TOP_LEFS)" FMC_PENDING=signoff/pending FMC_SCAN_CHAINS="16 18" $(FLOORPLAN_CHECK) || exit 1; \
+	done
 
 # the floorplan check must fail on a layout that breaks the plan
 test-checks: placed
-	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) \
-	  "$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)"
+	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) "$(FMC_PART_CHECK_LEFS)"
 
 clean:
 	rm -rf build/*

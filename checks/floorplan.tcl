@@ -1,5 +1,6 @@
 # usage: openroad -exit -no_init checks/floorplan.tcl
-# env: FMC_LEVEL (fmc_part or fmc_top), FMC_DEF, FMC_LEFS, FMC_CONFIG, FMC_PENDING, FMC_SCAN_CHAINS
+# env: FMC_LEVEL (fmc_part or fmc_top), FMC_STAGE (placed or final), FMC_DEF, FMC_LEFS, FMC_CONFIG, FMC_PENDING,
+# FMC_SCAN_CHAINS
 
 set level $::env(FMC_LEVEL)
 foreach lef $::env(FMC_LEFS) {
@@ -104,8 +105,13 @@ foreach keepout $keepouts {
   }
   result "keepout-placement-blockage" $blocked "placement blockage over $keepout"
 
+  # The final database no longer holds the obstructions, which only steered the router. There the
+  # flow's own keep-out check reads every routed shape inside, in the DEF and in the assembled GDS.
+  if {$::env(FMC_STAGE) ne "placed"} {
+    puts "floorplan $level-keepout-routing-obstructions not judged on a $::env(FMC_STAGE) layout"
+  }
   set missing {}
-  foreach layer $keepout_layers {
+  foreach layer [expr {$::env(FMC_STAGE) eq "placed" ? $keepout_layers : {}}] {
     set found 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
@@ -117,7 +123,9 @@ foreach keepout $keepouts {
       lappend missing $layer
     }
   }
-  result "keepout-routing-obstructions" [expr {[llength $missing] == 0}] "layers without an obstruction: [join $missing {, }]"
+  if {$::env(FMC_STAGE) eq "placed"} {
+    result "keepout-routing-obstructions" [expr {[llength $missing] == 0}] "layers without an obstruction: [join $missing {, }]"
+  }
 
   set intruders {}
   foreach inst [$block getInsts] {

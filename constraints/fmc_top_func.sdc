@@ -14,4 +14,5 @@ source [file join [file dirname [info script]] fmc_top_crossings.sdc]
 
 # vec_rst_n is asynchronous and reaches only its synchronizer
 set_max_delay 6.25 -ignore_clock_latency -from [get_ports vec_rst_n] -to [get_cells {u_reset.u_vector_sync.stage*0*}]
+# no hold check on the reset's crossing
 set_false_path -hold -from [get_ports vec_rst_n] -to [get_cells {u_reset.u_vector_sync.stage*0*}]

@@ -38,7 +38,7 @@ set_input_delay {*}$vector_side -max 0.5 $vector_scan_inputs
 set_input_delay {*}$vector_side -min 0.0 $vector_scan_inputs
 set_output_delay {*}$vector_side -max 0.5 $vector_scan_outputs
 set_output_delay {*}$vector_side -min 0.0 $vector_scan_outputs
-set_input_delay {*}$fabric_side -max 0.5 [get_ports {scan_en scan_in[18]}] -add_delay
-set_input_delay {*}$fabric_side -min 0.0 [get_ports {scan_en scan_in[18]}] -add_delay
+set_input_delay {*}$fabric_side -max 0.5 [get_ports {scan_in[18]}]
+set_input_delay {*}$fabric_side -min 0.0 [get_ports {scan_in[18]}]
 set_output_delay {*}$fabric_side -max 0.5 [get_ports {scan_out[18]}]
 set_output_delay {*}$fabric_side -min 0.0 [get_ports {scan_out[18]}]

@@ -14,8 +14,8 @@ source [file join [file dirname [info script]] fmc_top_interface.sdc]
 source [file join [file dirname [info script]] fmc_top_crossings.sdc]
 
 # tester scan timing at 50 MHz; chains 0 to 17 shift on vec_clk, chain 18 on fab_clk
-# The one scan enable is timed against vec_clk alone here, which replaces its fab_clk delay, so that it is
-# never taken as launched by one clock and captured by the other in the same edge.
+# The one scan enable is timed against vec_clk alone, so that it is never taken as launched by one clock
+# and captured by the other in the same edge.
 set vector_scan_inputs [get_ports scan_en]
 set vector_scan_outputs {}
 for {set chain 0} {$chain < 18} {incr chain} {

@@ -42,13 +42,24 @@ reason = "the vector reset pin is asynchronous and reaches only its two-stage sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["fab_rst_n", "u_slave.request", "u_access.acknowledge", "u_reset.vector_ready"]
-reason = "bus reset into the vector half, the four-phase request and acknowledge, and the vector side's state seen by the slave"
+from = ["fab_rst_n"]
+to = ["u_reset.u_fabric_sync.stage*"]
+reason = "the bus reset, synchronous to fab_clk, reaches the vector half of the crossing through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slave.request", "u_access.acknowledge", "u_reset.vector_ready"]
+reason = "the four-phase request and acknowledge, and the vector side's state seen by the slave"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_slave.request_address", "u_slave.request_write", "u_slave.request_wdata", "u_access.response_rdata", "u_access.response_error"]
 reason = "request and response payload, loaded before the request or acknowledge rises and read only after its synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave serves single transfers, so NONSEQ and SEQ are treated alike and only HTRANS[1] is read"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -20,7 +20,7 @@ while IFS='	' read -r name item expression; do
     failed=$((failed + 1))
     continue
   fi
-  FMC_LEVEL=fmc_part FMC_DEF="$broken" FMC_CONFIG=flow/fmc_part/config.mk FMC_LEFS="$lefs" \
+  FMC_LEVEL=fmc_part FMC_STAGE=placed FMC_DEF="$broken" FMC_CONFIG=flow/fmc_part/config.mk FMC_LEFS="$lefs" \
     FMC_PENDING=/dev/null FMC_SCAN_CHAINS="0 3" $check > "$work/$name.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q "floorplan $item FAIL" "$work/$name.log"; then

@@ -109,7 +109,7 @@ $(PART_RESULTS)/2_1_floorplan.odb: $(PART_FLOW)/floorplan.tcl $(PART_FLOW)/pins.
 $(PART_RESULTS)/2_2_floorplan_macro.odb: $(PART_FLOW)/macro_place.tcl $(PART_FLOW)/macro_channels.tcl
 $(PART_RESULTS)/2_4_floorplan_pdn.odb: $(PART_FLOW)/pdn.tcl
 $(PART_RESULTS)/3_3_place_gp.odb: $(PART_FLOW)/place.tcl $(PART_FLOW)/strips.tcl $(PART_FLOW)/global_placed.tcl \
-  $(COMMON_FLOW)/routing_layers.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/layer_rc.tcl
+  $(COMMON_FLOW)/routing_layers.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_port_buffers.tcl $(COMMON_FLOW)/layer_rc.tcl
 $(PART_RESULTS)/3_4_place_resized.odb: $(COMMON_FLOW)/place_repair.tcl
 $(PART_RESULTS)/3_5_place_dp.odb: $(PART_FLOW)/placed_reports.tcl $(PART_FLOW)/utilization.tcl
 $(PART_RESULTS)/4_1_cts.odb: $(COMMON_FLOW)/post_cts.tcl

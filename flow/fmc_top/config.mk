@@ -62,7 +62,7 @@ export SCAN_CHAIN_COUNT = 3
 export SCAN_FIRST_CHAIN = 16
 export SCAN_CHAIN_CLOCKS = vec_clk vec_clk fab_clk
 export SCAN_FIRST_STAGES = *_sync.stage*0*
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_placed.tcl
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree too. The tree builder takes the
@@ -107,7 +107,8 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl
   $(COMMON_FLOW)/make_tracks.tcl $(COMMON_FLOW)/routing_layers.tcl
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_FLOW)/rows.tcl $(COMMON_FLOW)/rows.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/pdn.tcl
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW)/place.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/layer_rc.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/global_placed.tcl $(COMMON_FLOW)/scan_stitch.tcl \
+  $(COMMON_FLOW)/scan_port_buffers.tcl $(COMMON_FLOW)/layer_rc.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_FLOW)/placed_reports.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW)/post_cts.tcl $(COMMON_FLOW)/post_cts.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/global_route.tcl $(COMMON_FLOW)/global_route.tcl $(COMMON_FLOW)/antennas.tcl
