@@ -10,15 +10,83 @@
     "rtl/fmc_sram_256x64.v",
     "rtl/fmc_clock_gate.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 6.25, "target_ns": 6.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fmc_tb",
+    "files": [
+      "rtl/fmc_top.v",
+      "rtl/fmc_reset_control.v",
+      "rtl/fmc_tag_input.v",
+      "rtl/fmc_station.v",
+      "rtl/fmc_decision.v",
+      "rtl/fmc_group_stage.v",
+      "rtl/fmc_policy_table.v",
+      "rtl/fmc_control.v",
+      "rtl/fmc_access_engine.v",
+      "rtl/fmc_ahb_slave.v",
+      "rtl/fmc_sram_256x32.v",
+      "rtl/fmc_sync.v",
+      "model/fmc_model.sv",
+      "tb/fmc_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "data": [],
+    "seconds": 26,
+    "instance": "dut.u_part_nw",
+    "plusargs": [
+      "+test=workload",
+      "+test=decision_rules",
+      "+test=channel_modes",
+      "+test=capture",
+      "+test=bus_rules",
+      "+test=vector_reset",
+      "+test=fabric_reset",
+      "+test=reset_phases",
+      "+test=run_changes",
+      "+test=compare_valid",
+      "+test=reset_phases +seed=2",
+      "+test=run_changes +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fmc_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/fmc_part/config.mk", "sdc": ["constraints/fmc_part_func.sdc"]},
-  "goal": {"figure": "vectors_per_channel_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fmc_part/config.mk",
+    "sdc": [
+      "constraints/fmc_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "vectors_per_channel_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -49,7 +49,37 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fmc_tb",
+    "files": [
+      "model/fmc_model.sv",
+      "tb/fmc_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "data": [],
+    "seconds": 26,
+    "plusargs": [
+      "+test=workload",
+      "+test=decision_rules",
+      "+test=channel_modes",
+      "+test=capture",
+      "+test=bus_rules",
+      "+test=vector_reset",
+      "+test=fabric_reset",
+      "+test=reset_phases",
+      "+test=run_changes",
+      "+test=compare_valid",
+      "+test=reset_phases +seed=2",
+      "+test=run_changes +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fmc_model.sv",
   "macros": [
