@@ -84,7 +84,8 @@
   "model": "model/fmc_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "fmc_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -17,6 +17,10 @@ sdc = ["constraints/fmc_part_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the top's policy table, simulated with the rest of the top around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # partition budgets, counted from the mean clock arrival at the partition's registers
 [[timing.port]]
 name = "*"
