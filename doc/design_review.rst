@@ -26,7 +26,7 @@ with its severity, the fix or the reason for none, and the testbench run
      - Each end of the handshake is held idle by either reset, each
        brought to that end's clock. The slave sees the state of the vector
        side only through a ``fab_clk`` synchronizer.
-     - ``test=reset_phase``, ``test=vec_reset``, ``test=fab_reset``
+     - ``test=reset_phases``, ``test=vector_reset``, ``test=fabric_reset``
    * - R2
      - A ``vec_rst_n`` assertion 0.4 ns after a write edge cleared the
        address register inside the SRAM's address hold window (up to 0.85
@@ -35,7 +35,7 @@ with its severity, the fix or the reason for none, and the testbench run
      - medium
      - The registers on the SRAM pins and ``dec_*`` change only at a clock
        edge, now as part of the fix of S1.
-     - ``test=vec_reset``
+     - ``test=vector_reset``
    * - R3
      - ``fab_rst_n`` passed a two-stage synchronizer, so a NONSEQ write in
        the first cycle after its release met a slave still in reset
@@ -43,7 +43,7 @@ with its severity, the fix or the reason for none, and the testbench run
      - medium
      - ``fab_rst_n`` is the bus HRESETn, released synchronously by the
        fabric, and is used without a synchronizer.
-     - ``test=fab_reset``, ``test=vec_reset``
+     - ``test=fabric_reset``, ``test=vector_reset``
    * - R4
      - RUN changes at a clock that the sequencer cannot see. A
        ``seq_start`` group one clock before RUN rose was dropped without a
@@ -54,7 +54,7 @@ with its severity, the fix or the reason for none, and the testbench run
        first group with RUN set after RUN rose. Each transferred group gets
        one decision, PASS while RUN is 0. Only a vector reset drops
        decisions.
-     - ``test=run_toggle``, ``test=decision``
+     - ``test=run_changes``, ``test=decision_rules``
    * - R5
      - A capture read issued right after a write of RUN = 0 reached the
        vector side 10.4 to 17.2 clocks later, around the end of the
@@ -62,7 +62,7 @@ with its severity, the fix or the reason for none, and the testbench run
      - medium
      - An SRAM access during the drain waits with HREADYOUT low until the
        drain ends. ERROR is given only while RUN is 1.
-     - ``test=bus``
+     - ``test=bus_rules``
    * - R6
      - With two tests in one run, a mode-2 channel that failed in the first
        test stayed masked through the second, so the same data gave PASS
@@ -71,7 +71,7 @@ with its severity, the fix or the reason for none, and the testbench run
      - Mode 2 uses a mask flag per channel, cleared by the start group of a
        test before that group's fails apply. Count, sticky flag, first fail
        and captures hold until CLEAR.
-     - ``test=modes``
+     - ``test=channel_modes``
    * - R7
      - With the stock 40 um macro halo, the column of five 256x64 SRAMs and
        three 60 um strips is over 1,090 um tall in a 940 um partition, and
@@ -117,7 +117,7 @@ with its severity, the fix or the reason for none, and the testbench run
      - Every vector register is reset synchronously from the synchronized
        reset (two stages and one register), so a reset takes effect only at
        a clock edge.
-     - ``test=vec_reset``, ``test=reset_phase``
+     - ``test=vector_reset``, ``test=reset_phases``
    * - S2
      - The sequencer port had no flow control. Groups offered while the
        vector domain was still in reset were accepted and lost without a
@@ -126,21 +126,21 @@ with its severity, the fix or the reason for none, and the testbench run
      - A registered ``seq_ready``, 0 while the vector domain is in reset. A
        group is transferred only at an edge at which ``seq_valid`` and
        ``seq_ready`` are both 1.
-     - ``test=vec_reset``
+     - ``test=vector_reset``
    * - S3
      - A count-only fail (mode 3) set the mask flag, so a channel that a
        later label puts in mode 2 was masked before its first real fail.
      - medium
      - Only a counted fail of a group whose mode for the channel is 2 sets
        the flag.
-     - ``test=modes``
+     - ``test=channel_modes``
    * - S4
      - The vector address of lanes 1 to 3 was not defined, so neither a
        capture record nor the first failing address could be checked.
      - medium
      - Lane ``i`` is ``seq_vaddr + i``. A capture record holds its lane's
        address, and the first fail takes the lowest counted failing lane.
-     - ``test=capture``, ``test=modes``
+     - ``test=capture``, ``test=channel_modes``
 
 The first review also worked through the die, keep-out, notch and channel
 geometry, the pin counts of each edge, the eight-cycle latency, the SRAM

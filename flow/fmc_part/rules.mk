@@ -123,7 +123,7 @@ fmc_part-final: fmc_part-synth
 	cp $(FMC_PART_RESULTS)/6_final.odb $(FMC_PART_FINAL)/fmc_part.odb
 	cp $(FMC_PART_RESULTS)/6_final.def $(FMC_PART_FINAL)/fmc_part.def
 	cp $(FMC_PART_RESULTS)/6_final.gds $(FMC_PART_FINAL)/fmc_part.gds
-	cp $(FMC_PART_RESULTS)/6_final.v $(FMC_PART_FINAL)/fmc_part.v
+	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb NETLIST_FILE=$(FMC_PART_FINAL)/fmc_part.v $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
 	NUM_CORES=$(FLOW_THREADS) ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb TECH_LEF=$(KIT_TECH_LEF) \
 	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_PART_FINAL)/fmc_part.spef \
 	$(PNR_BATCH) $(COMMON_FLOW)/extract.tcl > $(FMC_PART_SESSION_LOGS)/6_extract.log

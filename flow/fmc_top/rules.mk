@@ -121,7 +121,7 @@ fmc_top-final: fmc_top-synth
 	cp $(FMC_TOP_RESULTS)/6_final.odb $(FMC_TOP_FINAL)/fmc_top.odb
 	cp $(FMC_TOP_RESULTS)/6_final.def $(FMC_TOP_FINAL)/fmc_top.def
 	cp $(FMC_TOP_RESULTS)/6_final.gds $(FMC_TOP_FINAL)/fmc_top.gds
-	cp $(FMC_TOP_RESULTS)/6_final.v $(FMC_TOP_FINAL)/fmc_top.v
+	ODB_FILE=$(FMC_TOP_FINAL)/fmc_top.odb NETLIST_FILE=$(FMC_TOP_FINAL)/fmc_top.v $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
 	NUM_CORES=4 ODB_FILE=$(FMC_TOP_FINAL)/fmc_top.odb TECH_LEF=$(KIT_TECH_LEF) \
 	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_TOP_FINAL)/fmc_top.spef \
 	$(PNR_BATCH) $(COMMON_FLOW)/extract.tcl > $(FMC_TOP_REPORTS)/6_extract.log
