@@ -14,10 +14,10 @@ FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 # what CI runs on every landing
 ci: bench routed layout-gate equiv early check-floorplan test-checks sims flat
 
-# specification checks of the RTL and testbench, each level in its own folder
+# the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
-	$(SIGNOFF) run signoff/fmc_part.toml --only lock,design,bench --out build/signoff/fmc_part.bench
-	$(SIGNOFF) run signoff/fmc_top.toml --only lock,design,bench --out build/signoff/fmc_top.bench
+	$(SIGNOFF) run signoff/fmc_part.toml --only lock,design,bench,mutants --out build/signoff/fmc_part.bench
+	$(SIGNOFF) run signoff/fmc_top.toml --only lock,design,bench,mutants --out build/signoff/fmc_top.bench
 
 # both levels placed at full size, with their pictures
 placed: fmc_part-placed fmc_top-placed
