@@ -1,0 +1,96 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis (first-synthesis)
+     - 1b9d2c0, dd8b286
+     - synthesis
+     - estimate met
+     - 0
+     -
+     -
+     -
+     - partition 251,474 um2 of cells
+   * - partition, first placement (fmc_part-placement)
+     - a92a4d4
+     - placement
+     - -1.565
+     -
+     -
+     -
+     -
+     - 47.4% utilization
+   * - partition, placement with strips and regions (fmc_part-placement)
+     - a92a4d4
+     - placement
+     - +0.044
+     - 0
+     - -0.287 before the tree
+     -
+     -
+     - 47.5%
+   * - partition, first route (fmc_part-route)
+     - 5269f20
+     - global route
+     - -0.182 extracted
+     -
+     -
+     - 9,828 edges
+     -
+     -
+   * - partition, final (fmc_part-route)
+     - 5269f20
+     - GDS, sign-off
+     - +0.554
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 346,200 um2, 51.1%
+   * - top, first final (fmc_top-route)
+     - 2d57637
+     - GDS, sign-off
+     - +0.083
+     - 0
+     - -1.089 (shift)
+     - 0
+     - 0
+     - 116,700 um2
+   * - top, final (fmc_top-route)
+     - 51734dc
+     - GDS, sign-off without decks
+     - +0.117
+     - 0
+     - +0.083
+     - 0
+     - not rerun
+     - 116,150 um2
+   * - flat timing (flat-timing)
+     - 8ca34ee
+     - both levels
+     - +0.109
+     - 0
+     - +0.063
+     -
+     -
+     - 4 budget items open
+   * - bench and mutants (bench)
+     - 69b1bf4
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - 4.0 vectors per channel and clock
