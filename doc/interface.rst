@@ -109,8 +109,10 @@ Sequencer port (west edge)
    * - ``seq_ready``
      - out
      - 1 while the design takes groups. It is registered, is 0 while the
-       vector domain is in reset, and rises in the cycle in which the input
-       registers leave reset.
+       vector domain is in reset. It rises at the edge at which the
+       internal reset is released, so a group offered while it is 1 is
+       taken at the next edge, and it falls at the edge at which the
+       internal reset is asserted.
    * - ``dec_valid``
      - out
      - A decision for one group is present.
@@ -475,7 +477,9 @@ another. The rules below settle every other meeting.
    * - Threshold 0, threshold 65535
      - See the decision rules.
    * - ``vec_rst_n`` during a transfer
-     - The transfer ends with ERROR. A write that reached the vector side
+     - The transfer ends with ERROR, unless its acknowledge had already
+       left the vector side, in which case it ends with OKAY and has taken
+       effect. A write that reached the vector side
        before the reset may have taken effect, on the addressed word only.
        The response of a later transfer is never affected.
    * - ``fab_rst_n`` during a transfer

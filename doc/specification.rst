@@ -222,8 +222,8 @@ channel is 2 and the flag is set, tests the four lanes, and loads the new
 flag at edge 2. The next group reads the new flag in the following cycle,
 so the channel is masked from the group after its first fail on. All four
 lanes of the group with the first fail are compared. The loop stays within
-the channel's slice, whose cells are placed together in the strip under
-the compare pins.
+the channel's slice, whose cells are placed together under the channel's
+compare pins.
 
 The flag is set only by a counted fail of a group whose mode for that
 channel is 2. A count-only fail (mode 3) is counted and sets the sticky
@@ -505,16 +505,23 @@ mm2, above the limit, and a ratio of 1.09:1. Three unused notches cost
 Partition interior
 ~~~~~~~~~~~~~~~~~~
 
-In a partition (R0) the compare pins lie on the north edge in channel
-order. All other pins lie on the south (inner) edge, clear of the notch.
-The five SRAMs stand in a column on the west side, each turned so that its
-pins, all on one long edge, face a logic strip. The mask SRAM faces the
-north strip, which holds the channel slices under the compare pins. The
-capture banks face the two middle strips that build their records. Fail
-history, summary, access port and tag logic take the east part.
+In a partition (R0) the compare pins lie on the north edge east of the
+SRAM column, in channel order, over the channel slices. All other pins lie
+on the south (inner) edge, clear of the notch. The five SRAMs stand in a
+column on the west side, each turned so that its pins, all on one long
+edge, face a logic strip. The mask SRAM faces the north strip, which holds
+its address and mode registers. The capture banks face the two middle
+strips that hold their record, address and read registers. Channel slices,
+fail history, summary, access port and tag logic take the east part, and
+no cell is placed in the dead end under the column.
 
 The column is sized from the kit's macro (784.48 x 118.78 um) with halos of
-10 um on the pin side and 5 um elsewhere, and strips of about 60 um.
+10 um on the pin side and 5 um elsewhere. The plan's strips of about 60 um
+did not route, because a strip opens only to the east: 356 nets had to
+leave the lower strip through 233 tracks. The strips are therefore sized
+from the nets of their pin registers as well as their area. The table gives
+the first sizing, the layout's is 51.6 um for the north strip and 114.5 um
+for each middle strip, a column of 899.5 um.
 
 .. list-table:: SRAM column, north to south
    :header-rows: 1
@@ -556,13 +563,15 @@ Each SRAM with its halos takes 794.48 x 133.78 um = 0.1063 mm2, 0.5314 mm2
 for five, and the notch 0.0518 mm2. That leaves 0.6722 mm2 for standard
 cells. Placement starts at 62%, which is 0.417 mm2 of cells.
 
-The cell area is estimated at 0.40 mm2 for 26,000 cells. About 2,500 of
-them are scan flip-flops (the fail history alone holds 50 bits for each of
-32 channels), at 63.5 um2 for ``sg13g2_sdfrbpq_1``, which makes 0.16 mm2.
-The other 23,500 cells average about 10 um2 (a NAND2 is 7.3 um2, an XOR2
-14.5 um2), which makes 0.24 mm2. At 62% the partition then needs 0.40 /
-0.62 + 0.531 + 0.052 = 1.228 mm2 of its 1.2555 mm2 core, so the 1360 x 940
-um outline holds the estimate. The first synthesis confirms the figure.
+The cell area was estimated at 0.40 mm2 for 26,000 cells. The first
+synthesis gave 13,800 cells at ``CHANNELS`` = 32, the top of its range, with
+0.25 mm2 of cells, and the placed partition holds 0.32 mm2 with scan and
+repair, which is 47.5% by the formula above. The outline is kept: its height
+holds the SRAM column and its strips, and its width follows from the die's
+1.25:1 ratio with two partitions and the band. A partition narrow enough for
+62% (about 1190 um) would need a die of about 2480 x 2256 um and would put
+the keep-out's notch onto the SRAM column. The starting utilization target
+is therefore not met.
 
 Top band
 ~~~~~~~~
