@@ -67,5 +67,11 @@ check-floorplan: routed
 test-checks: placed
 	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) "$(FMC_PART_CHECK_LEFS)"
 
+# every level from its sources to GDS, judged in full, with the project's own checks
+signoff: routed
+	$(SIGNOFF) run signoff/fmc_part.toml
+	$(SIGNOFF) run signoff/fmc_top.toml
+	$(MAKE) --no-print-directory check-floorplan test-checks sims flat equiv
+
 clean:
 	rm -rf build/*
