@@ -231,7 +231,7 @@
     transfers++;
   endfunction
 
-  // stimulus helpers
+  // stimulus tasks
 
   // fails of a partition with each compare bit set at a probability of 2^-density
   function void random_fails(fmc_group group, int part, int density);
