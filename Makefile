@@ -16,8 +16,8 @@ ci: bench routed layout-gate equiv early check-floorplan test-checks sims flat
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
-	$(SIGNOFF) run signoff/fmc_part.toml --only lock,design,bench,mutants --out build/signoff/fmc_part.bench
-	$(SIGNOFF) run signoff/fmc_top.toml --only lock,design,bench,mutants --out build/signoff/fmc_top.bench
+	$(SIGNOFF) run signoff/fmc_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_part.bench
+	$(SIGNOFF) run signoff/fmc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top.bench
 
 # both levels placed at full size, with their pictures
 placed: fmc_part-placed fmc_top-placed

@@ -77,7 +77,7 @@
       "+test=run_changes",
       "+test=compare_valid",
       "+test=reset_phases +seed=2",
-      "+test=run_changes +seed=2"
+      "+test=run_changes +seed=2 +scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

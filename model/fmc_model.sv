@@ -471,6 +471,8 @@ package fmc_model_pkg;
           reply.error = 1;
           return reply;
         end
+        // a CLEAR written with RUN 0 has acted by the time its write ended, with no group after it
+        settle_control(next_number);
         if (word < 12'ha00) begin
           index = part * PART_WORDS + word;
           if (write) begin

@@ -136,10 +136,14 @@
     fmc_group group;
     group = new_group(0, index == 0);
     group.fail_channel(5, 4'b1111);
-    if (index < 400)
+    if (index < 400) begin
       for (int part = 1; part < PARTS; part++)
         for (int lane = 0; lane < LANES; lane++)
           if (rng.chance(80)) group.set_fail(part, rng.below(CHANNELS), lane, 2'(1 + rng.below(3)));
+    end else begin
+      // then every channel fails on every lane, so that each count passes through every value to saturation
+      for (int channel = 0; channel < ALL_CHANNELS; channel++) group.fail_channel(channel, 4'b1111);
+    end
     return group;
   endfunction
 
@@ -169,18 +173,26 @@
       if (label == 0) write_policy(0, 65535, 0, 0, 0, 0);
       else write_policy(label, rng.below(65536), rng.below(256), rng.chance(50), rng.chance(50), rng.below(65536));
 
-    // every bank filled past 256 records, channel 5 counted to saturation
+    // every bank filled past 256 records, every channel counted to saturation (16,400 groups of four fails)
     set_run(1, 1);
-    for (int i = 0; i < 16400; i++) offer_paced(fill_group(i));
+    for (int i = 0; i < 16800; i++) offer_paced(fill_group(i));
     wait_pipeline_empty();
     set_run(0);
     wait_drained();
     for (int part = 0; part < PARTS; part++)
       for (int bank = 0; bank < LANES; bank++) bus_verify(status_address(part, bank));
     read_histories();
-    if (model.filled_banks != 16 || model.dropped_records == 0 || model.saturated_counts == 0)
-      fail($sformatf("fill reached %0d full banks, %0d dropped records, %0d saturated counts", model.filled_banks,
-                     model.dropped_records, model.saturated_counts));
+    if (model.filled_banks != 16 || model.dropped_records == 0 || model.saturated_counts != ALL_CHANNELS)
+      fail($sformatf("fill reached %0d full banks, %0d dropped records, %0d of %0d counts saturated",
+                     model.filled_banks, model.dropped_records, model.saturated_counts, ALL_CHANNELS));
+
+    // CLEAR with RUN 0 takes every saturated count, flag and history back to 0, and the bank pointers
+    bus_write(CTRL, 2);
+    wait_drained();
+    read_histories();
+    for (int channel = 0; channel < ALL_CHANNELS; channel++)
+      if (model.fail_count[channel] != 0)
+        fail($sformatf("the model kept count %0d of channel %0d through CLEAR", model.fail_count[channel], channel));
 
     // bus writes of both halves of bank words
     for (int i = 0; i < 64; i++) bus_write(part_address(rng.below(PARTS), 'h200 + rng.below('h800)), rng.next());

@@ -56,6 +56,7 @@
   task automatic run_vector_reset();
     bit [16:0] address;
     for (int label = 50; label < 58; label++) write_label_modes(label, rng.below(4) == 0 ? 2 : 0);
+    write_label_modes(58, 0);
     for (int word = 0; word < 512; word++) bus_write(POLICY + 17'(4 * word), rng.next());
 
     // three resets in mid-traffic during capture writes
@@ -86,7 +87,24 @@
     set_run(1, 1);
     for (int i = 0; i < 200; i++) offer(workload_group_from(50, 8, 3));
     wait_pipeline_empty();
+
+    // every channel counts a fail (label 58 compares all), then a vector reset takes every history back to 0
+    begin
+      fmc_group group;
+      group = new_group(58, 0);
+      for (int channel = 0; channel < ALL_CHANNELS; channel++) group.fail_channel(channel, 4'(1 + rng.below(15)));
+      offer(group);
+    end
+    wait_pipeline_empty();
     set_run(0);
+    wait_drained();
+    read_histories();
+    for (int channel = 0; channel < ALL_CHANNELS; channel++)
+      if (model.fail_count[channel] == 0) fail($sformatf("channel %0d counted nothing before the reset", channel));
+    vector_reset_pulse();
+    probe_bus(CTRL);
+    wait_drained();
+    read_histories();
 
     // resets during bus writes of table words, at each cycle of the transfer
     for (int cycles = 0; cycles < 14; cycles++) begin

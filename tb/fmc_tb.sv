@@ -47,6 +47,10 @@ module fmc_tb;
 
   wire [18:0] scan_out;
 
+  // +scan_mode runs in test mode, with the scan enable low: every register works as in function, and the
+  // reset pins reach the registers' resets without their synchronizers (interface manual, Test ports)
+  reg scan_mode;
+
   // clock edges counted since time 0
   longint vec_edges = 0;
   realtime fab_edge_time = 0;
@@ -100,7 +104,7 @@ module fmc_tb;
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(19'd0),
     .scan_out(scan_out)
   );
@@ -182,6 +186,7 @@ module fmc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    scan_mode = $test$plusargs("scan_mode");
     if (!$value$plusargs("period_ns=%f", vec_period)) vec_period = 6.25;
     fab_period = 10.0;
     rng = new(seed);
