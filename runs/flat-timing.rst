@@ -50,3 +50,51 @@ The first run failed its parasitics items: the final netlists had been
 written without the 1,595 antenna diodes that the parasitics connect. They
 are now written from the final databases with only fill removed, and the
 equivalence proofs still hold on them.
+
+Second run: the east tag budget
+-------------------------------
+
+The path behind the miss, read in the top's own timing at the slow corner:
+``u_east_station.tag_vaddr[1]`` drove a fork to both east partitions through
+an ``inv_1`` and an ``inv_2`` (0.31 pF, a 1.0 ns edge at the pins), 2.97 ns
+from the register's clock pin, with the station clocked 0.16 ns after the
+partitions' mean. The top's check at that pin had 1.83 ns of slack through
+the view, so no repair touched it. A ``set_max_delay`` to the partition
+pins was tried in a scratch session first: it is judged against the view's
+setup arc at each pin (between -1.6 and +0.6 ns), so no single value states
+the budget. The layout now applies a slew limit of 0.5 ns to the top's own
+nets once the tree is built (``constraints/fmc_top_layout.sdc``, sourced
+by the post-tree step and repaired before timing); sign-off keeps the kit's
+limits.
+
+Layouts of the commit that lands this record, ``make check-flat``: 140
+items passed, none open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func
+     - slow
+     - +0.113
+     - +0.156
+   * - func
+     - fast
+     - +0.794
+     - +0.031
+   * - shift
+     - slow
+     - +3.764
+     - +0.156
+   * - shift
+     - fast
+     - +5.270
+     - +0.031
+
+``tag_vaddr[1]`` now reaches NE and SE at 2.232 and 2.264 ns against
+3.0 ns (margins 0.768 and 0.736 ns). The worst hold, +0.031 ns at the fast
+corner, is the top's ``scan_in[18]`` into the scan input of a synchronizer's
+first stage in fab_clk, not a partition path.

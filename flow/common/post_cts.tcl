@@ -3,8 +3,15 @@
 # constraints can give only once the tree is built.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+# a level's limits for the layout alone, repaired before timing
+if {[info exists ::env(LAYOUT_SDC)]} {
+  source $::env(LAYOUT_SDC)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(LAYOUT_SDC)]} {
+  repair_design_helper
+}
 
 # setup and hold
 repair_timing_helper
