@@ -94,3 +94,30 @@ Runs
      -
      -
      - 4.0 vectors per channel and clock
+   * - bench with the saturation, CLEAR, reset and test-mode tests (bench)
+     - c3cdc4f
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - survivors 2 (partition), 1 (top)
+   * - flat timing, top with the layout slew limit (flat-timing)
+     - 453b2cc
+     - both levels
+     - +0.113
+     - 0
+     - +0.031
+     -
+     -
+     - all budgets met
+   * - full sign-off of both levels (signoff)
+     - 453b2cc
+     - GDS, SIGNOFF PASS at both levels
+     - part +0.554, top +0.121
+     - 0
+     - part +0.035, top +0.028
+     - 0
+     - 0
+     - part 346,200 um2, top 128,875 um2

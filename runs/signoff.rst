@@ -1,0 +1,29 @@
+Full sign-off of both levels
+============================
+
+``signoff run signoff/fmc_part.toml --record`` and then
+``signoff run signoff/fmc_top.toml --record``, on the layouts built by
+``make routed`` from the sources of commit 453b2cc. Both gave SIGNOFF PASS:
+the partition 29 checks passed (frozen, rebuilt, levels and faults not
+applicable), the top 30 (levels passed on the partition's run). The
+partition run took 8 minutes, the top 10, most of it the DRC deck.
+``runs/signoff.csv`` holds the recorded figures; the console reports, with
+the items of power, IR drop and slack, are in ``runs/excerpts``.
+
+An earlier pair of full runs on the layouts of commit 8ca34ee failed only
+``record`` (no ``runs/signoff.csv`` yet) and, at the top, ``levels`` (the
+partition's run had failed ``record``); every other check passed there too.
+
+What these runs rest on, and what they leave out:
+
+- The top is timed through the partitions' Liberty views; flat timing across
+  both levels is the project's own check (``runs/flat-timing.rst``).
+- Power comes from the workload run without cell delays, so glitch power is
+  left out; each partition counts with its own run's 10.44 mW.
+- Static IR drop takes the grid's own supply pins as ideal sources (27
+  TopMetal1 shapes a partition, 120 TopMetal2 shapes at the top). The plan
+  places no bumps or pads, so no package sources were given; the drop with
+  real sources would be higher.
+- DRC and LVS treat the SRAMs as the kit's black boxes, and the top treats
+  the partition as the black box that passed at its own level; DRC density
+  was not checked by the command.
