@@ -19,7 +19,14 @@ foreach bterm [$block getBTerms] {
   set pin [$bterm getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block "scan_${direction}_port_$bit"]
+  # An output's port moves to the new net, which takes the port's name, so that the
+  # netlist and the extracted parasitics name every net alike.
+  if {$direction eq "in"} {
+    set inner [odb::dbNet_create $block "scan_${direction}_port_$bit"]
+  } else {
+    $net rename "scan_${direction}_core_$bit"
+    set inner [odb::dbNet_create $block [$bterm getName]]
+  }
   if {$direction eq "in"} {
     foreach iterm $iterms {
       $iterm disconnect
