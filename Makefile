@@ -65,7 +65,8 @@ check-floorplan: routed
 
 # the floorplan check must fail on a layout that breaks the plan
 test-checks: placed
-	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) "$(FMC_PART_CHECK_LEFS)"
+	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) "$(FMC_PART_CHECK_LEFS)" \
+	  $(FMC_TOP_PLACED_DEF) "$(FMC_TOP_LEFS)"
 
 # every level from its sources to GDS, judged in full, with the project's own checks
 signoff: routed

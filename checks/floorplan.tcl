@@ -72,14 +72,14 @@ proc is_filler {master} {
 
 # expected floorplan of each level
 if {$level eq "fmc_part"} {
-  set die {0 0 1360 940}
-  set keepouts {{900 0 1220 162}}
+  set die {0 0 1268 880}
+  set keepouts {{839 0 1159 162}}
   set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
   set top_layer Metal5
   set utilization_target 62.0
 } else {
-  set die {0 0 2820 2256}
-  set keepouts {{940 1138 1240 1438}}
+  set die {0 0 2636 2136}
+  set keepouts {{879 1078 1179 1378}}
   set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
   set top_layer TopMetal1
   set utilization_target 0.0
@@ -94,6 +94,15 @@ foreach got $die_box want $die {
   }
 }
 result outline $ok "die $die_box, planned $die"
+
+# the die's shape: about 1.25:1 (within 2%), wider east-west, under 7 mm2
+if {$level eq "fmc_top"} {
+  lassign $die_box x0 y0 x1 y1
+  set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
+  set area [expr {($x1 - $x0) * ($y1 - $y0) / 1.0e6}]
+  result shape [expr {abs($ratio / 1.25 - 1.0) <= 0.02 && $area < 7.0}] \
+    [format "ratio %.3f:1 (1.25:1 within 2%%), %.2f mm2 (under 7)" $ratio $area]
+}
 
 # keep-outs: blockages and obstructions present, and nothing placed inside
 foreach keepout $keepouts {
@@ -195,7 +204,7 @@ foreach bterm [$block getBTerms] {
     } else {
       set want east
     }
-    if {$want in {west east} && ($y0 < 970 || $y1 > 1286)} {
+    if {$want in {west east} && ($y0 < 910 || $y1 > 1226)} {
       lappend wrong "$name outside the band"
     }
   }
@@ -266,7 +275,7 @@ if {$level eq "fmc_part"} {
   }
   result "sram-column" [expr {[llength $faults] == 0}] "column north to south, pins facing the strips: [join $faults {; }]"
 } else {
-  set placements {{u_part_nw 30 1286 R0} {u_part_ne 1430 1286 R0} {u_part_sw 30 30 MX} {u_part_se 1430 30 MX}}
+  set placements {{u_part_nw 30.24 1226 R0} {u_part_ne 1338.24 1226 R0} {u_part_sw 30.24 30 MX} {u_part_se 1338.24 30 MX}}
   set faults {}
   foreach placement $placements {
     lassign $placement name x y orient

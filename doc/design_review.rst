@@ -82,7 +82,7 @@ with its severity, the fix or the reason for none, and the testbench run
        60 um and a core margin of 5 um or less. Utilization is cell area
        over the core less the SRAMs with halos and the notch, starting at
        62%.
-     - ``runs/fmc_part-placement.rst``
+     - ``runs/fmc_part-placement.rst``, ``runs/fmc_part-outline.rst``
    * - R8
      - A 128-bit fail count in one cycle needs 8 to 9 adder levels (the kit
        has no full-adder cell, and a level takes about 0.45 ns at the slow

@@ -1,7 +1,7 @@
 Readfield-FMC integration notes
 ===============================
 
-Readfield-FMC is delivered as one hard block, ``fmc_top``, of 2820 x 2256
+Readfield-FMC is delivered as one hard block, ``fmc_top``, of 2636 x 2136
 um in IHP SG13G2. It contains the four hardened partitions and all 22
 SRAMs, and needs from the chip only its clocks, resets, supply straps and
 the signal ports below. Ports, registers and the address map are given in
@@ -63,10 +63,10 @@ Pins
    * - south
      - ``cmp_sw_*``, ``cmp_se_*``, in channel order
      - input 2.8 ns
-   * - west, between y 970 and 1286 um
+   * - west, between y 910 and 1226 um
      - ``seq_*``, ``dec_*``, ``vec_clk``, ``vec_rst_n``
      - input and output 2.5 ns
-   * - east, between y 970 and 1286 um
+   * - east, between y 910 and 1226 um
      - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_*``
      - AHB input and output 5.0 ns
 
@@ -116,7 +116,7 @@ Keep-out
 --------
 
 The temperature and process monitor sits in a keep-out of 300 x 300 um at
-x 940 um and y 1138 um from the block's lower left corner. The block has no
+x 879 um and y 1078 um from the block's lower left corner. The block has no
 cells, pins, wires or grid there on Metal1 to TopMetal1, and only its
 TopMetal2 straps cross it. The monitor and its wiring are the chip's.
 

@@ -432,11 +432,11 @@ level and flat across both levels.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.25:1 under 7 mm2. It is confirmed or
-resized from the first synthesis at the same ratio, and fixed at RTL
-freeze.
+The outline is a rectangle of about 1.25:1 under 7 mm2. It was resized
+from the first placement of the full-size partition and is fixed at RTL
+freeze (section RTL freeze).
 
-.. list-table:: First floorplan
+.. list-table:: Frozen floorplan
    :header-rows: 1
 
    * - Object
@@ -446,36 +446,49 @@ freeze.
    * - die
      - 0
      - 0
-     - 2820 x 2256 (6.36 mm2)
+     - 2636 x 2136 (5.63 mm2, 1.234:1)
    * - SW, SE partitions (MX)
-     - 30, 1430
+     - 30.24, 1338.24
      - 30
-     - 1360 x 940
+     - 1268 x 880
    * - NW, NE partitions (R0)
-     - 30, 1430
-     - 1286
-     - 1360 x 940
+     - 30.24, 1338.24
+     - 1226
+     - 1268 x 880
    * - top band
      - 0
-     - 970
-     - 2820 x 316
+     - 910
+     - 2636 x 316
    * - monitor keep-out
-     - 940
-     - 1138
+     - 879
+     - 1078
      - 300 x 300
    * - notch of each partition, in partition R0 coordinates
-     - 900
+     - 839
      - 0
      - 320 x 162
 
 Outline
 ~~~~~~~
 
-The width is two partitions, the channel between them and a margin of 30 um
-at each side: 2 x 1360 + 40 + 2 x 30 = 2820 um. The height is the width
-over 1.25, 2256 um, and the band takes what the two rows of partitions and
-their margins leave: 2256 - 2 x 940 - 2 x 30 = 316 um. The die is 2820 x
-2256 um = 6.36 mm2. The 30 um margins hold the buffers of the compare
+The first floorplan (die 2820 x 2256 um, partitions 1360 x 940 um) was
+drawn from the estimate of 26,000 cells a partition. The full-size
+partition has 13,800 cells and placed at 47.5% by the utilization formula
+below, against the 62% start, so the outline was resized from that
+placement.
+
+The partition's height is set by its SRAM column (below): 869.2 um, in a
+core of 231 rows of 3.78 um (873.18 um) with margins of 3.78 and 3.04 um,
+880 um in all. Its width then sets the utilization: at 1268 um the formula
+gives 63.6% for the placed cells, and 62% would be reached at about
+1290 um. The width is two partitions, the channel between them and a margin
+of about 30 um at each side: 2 x 1268 + 40 + 2 x 30 = 2636 um. The
+partitions stand at x 30.24 and 1338.24 um, on the top's 0.48 um track
+grid, so the margins are 30.24 and 29.76 um. The height is two partitions,
+the 316 um band and two 30 um margins: 2 x 880 + 316 + 60 = 2136 um. The
+die is 2636 x 2136 um = 5.63 mm2 at 1.234:1, 1.3% under 1.25:1; at exactly
+1.25:1 and this height the partitions would be 1285 um wide and start at
+61.8%, under the target. The 30 um margins hold the buffers of the compare
 ports, and the 40 um between the west and east partitions is a plain
 channel at the largest width allowed. Nothing in the data flow passes
 between a west and an east partition.
@@ -484,23 +497,24 @@ Keep-out and notch
 ~~~~~~~~~~~~~~~~~~
 
 The monitor keep-out's west edge is a third of the width from the west
-edge (2820 / 3 = 940 um), and its south edge is 10 um north of the
-centreline (2256 / 2 + 10 = 1138 um). It spans y 1138 to 1438 and x 940 to
-1240. The band ends at y 1286, so the keep-out's upper 152 um lie in the NW
+edge (2636 / 3 = 878.7, 879 um), and its south edge is 10 um north of the
+centreline (2136 / 2 + 10 = 1078 um). It spans y 1078 to 1378 and x 879 to
+1179. The band ends at y 1226, so the keep-out's upper 152 um lie in the NW
 footprint, and 168 um of band remain south of it for the decisions that
 return west. Only TopMetal2 may cross the keep-out.
 
-In NW coordinates the keep-out covers x 910 to 1210 and y 0 to 152. With
-10 um of clearance on each side this gives a notch of 320 x 162 um (x 900
-to 1220, 0.052 mm2) at the inner edge, with no cells, pins, signal wires or
-grid on Metal1 to TopMetal1. All four partitions share one master, so all
-four carry the notch. The mirrored pair has it at its inner edge as well.
+In NW coordinates the keep-out covers x 848.8 to 1148.8 and y 0 to 152.
+With about 10 um of clearance on each side this gives a notch of 320 x 162
+um (x 839 to 1159, 0.052 mm2) at the inner edge, with no cells, pins,
+signal wires or grid on Metal1 to TopMetal1. All four partitions share one
+master, so all four carry the notch. The mirrored pair has it at its inner
+edge as well.
 
 A band that held the whole keep-out would have to reach 320 um on both
 sides of the centreline, because the two rows of partitions are of equal
-height. That band is 640 um tall and makes a die of 2820 x 2580 um = 7.28
-mm2, above the limit, and a ratio of 1.09:1. Three unused notches cost
-0.16 mm2 of partition area, against 0.91 mm2 of die for the taller band.
+height. That band is 640 um tall and makes a die of 2636 x 2460 um = 6.48
+mm2 at 1.07:1, far from the ratio. Three unused notches cost 0.16 mm2 of
+partition area, against 0.85 mm2 of die for the taller band.
 
 Partition interior
 ~~~~~~~~~~~~~~~~~~
@@ -519,9 +533,10 @@ The column is sized from the kit's macro (784.48 x 118.78 um) with halos of
 10 um on the pin side and 5 um elsewhere. The plan's strips of about 60 um
 did not route, because a strip opens only to the east: 356 nets had to
 leave the lower strip through 233 tracks. The strips are therefore sized
-from the nets of their pin registers as well as their area. The table gives
-the first sizing, the layout's is 51.6 um for the north strip and 114.5 um
-for each middle strip, a column of 899.5 um.
+from the nets of their pin registers as well as their area, each middle
+strip's 280 nets taking 90% of the horizontal tracks at its open end. The
+table gives the first sizing; the layout's is 51.6 um for the north strip
+and 99.4 um for each middle strip, a column of 869.2 um.
 
 .. list-table:: SRAM column, north to south
    :header-rows: 1
@@ -551,27 +566,22 @@ for each middle strip, a column of 899.5 um.
    * - total
      - 858.90
 
-This leaves 81.1 um of the 940 um height, which the strips can take if the
-first placement needs it. The column is 794.48 um wide with its halos and
-ends at about x 800, 100 um west of the notch. The stock macro halo of 40
-um on all sides would make the column 1,174 um tall, which does not fit.
+The column is 794.48 um wide with its halos and ends at about x 800, 39 um
+west of the notch. The stock macro halo of 40 um on all sides would make
+the column 1,174 um tall, which does not fit.
 
 Partition utilization is the standard-cell area (without fill, tap and
 decap cells) over the core less the SRAMs with their halos and less the
-notch. With the 5 um core margin the core is 1350 x 930 um = 1.2555 mm2.
-Each SRAM with its halos takes 794.48 x 133.78 um = 0.1063 mm2, 0.5314 mm2
-for five, and the notch 0.0518 mm2. That leaves 0.6722 mm2 for standard
-cells. Placement starts at 62%, which is 0.417 mm2 of cells.
+notch. The core is 1258.08 x 873.18 um = 1.0985 mm2. Each SRAM with its
+halos takes 794.48 x 133.78 um = 0.1063 mm2, 0.5314 mm2 for five, and the
+notch inside the core 320 x 158.22 um = 0.0506 mm2. That leaves 0.5165 mm2
+for standard cells (the floorplan check reads 515,263 um2 from the layout).
+Placement starts at 62%, which is 0.32 mm2 of cells.
 
 The cell area was estimated at 0.40 mm2 for 26,000 cells. The first
 synthesis gave 13,800 cells at ``CHANNELS`` = 32, the top of its range, with
-0.25 mm2 of cells, and the placed partition holds 0.32 mm2 with scan and
-repair, which is 47.5% by the formula above. The outline is kept: its height
-holds the SRAM column and its strips, and its width follows from the die's
-1.25:1 ratio with two partitions and the band. A partition narrow enough for
-62% (about 1190 um) would need a die of about 2480 x 2256 um and would put
-the keep-out's notch onto the SRAM column. The starting utilization target
-is therefore not met.
+0.25 mm2 of cells. The placed partition holds 0.328 mm2 with scan and
+repair, 63.6% by the formula, and 0.346 mm2 once routed, 67.2%.
 
 Top band
 ~~~~~~~~
@@ -585,10 +595,11 @@ one input buffer in the 30 um margin. The sequencer port, ``vec_clk`` and
 ``vec_rst_n`` are on the west edge, and the AHB port, ``fab_clk``,
 ``fab_rst_n`` and the scan ports on the east.
 
-The band is 2820 x 316 um = 0.891 mm2. Less the keep-out's 300 x 168 um in
+The band is 2636 x 316 um = 0.833 mm2. Less the keep-out's 300 x 168 um in
 it (0.050 mm2) and the two 256x32 SRAMs (416.64 x 118.78 um) with their
-halos (0.114 mm2), 0.727 mm2 remains. The top's 20,000 cells at the same
-average of 15.4 um2 take about 0.31 mm2, 42% of it (an estimate).
+halos (0.114 mm2), 0.669 mm2 remains. The estimate of 20,000 cells would
+have taken about 0.31 mm2 of it; the synthesized top has 2,700 cells, and
+the placed top holds 0.098 mm2 of cells.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -600,11 +611,11 @@ average of 15.4 um2 take about 0.31 mm2, 42% of it (an estimate).
    * - die north
      - ``cmp_nw_*``, ``cmp_ne_*``
      - 514
-     - 2820
+     - 2636
    * - die south
      - ``cmp_sw_*``, ``cmp_se_*``
      - 514
-     - 2820
+     - 2636
    * - die west, in the band
      - ``seq_*``, ``dec_*``, ``vec_clk``, ``vec_rst_n``
      - 72
@@ -616,14 +627,18 @@ average of 15.4 um2 take about 0.31 mm2, 42% of it (an estimate).
    * - partition outer edge
      - ``cmp_data``, ``cmp_valid``
      - 257
-     - 1360
+     - 1268, of which 444 east of the SRAM column
    * - partition inner edge
      - all other pins
      - 135
-     - 1040 clear of the notch
+     - 948 clear of the notch
 
-The densest edge, the east edge of the band, needs a pitch of 2.4 um, well
-above the routing pitch of the lower metals.
+The densest edges are the partition's compare pins, 1.73 um apart east of
+the SRAM column, and the east edge of the band, 2.4 um, both above the
+routing pitch of the lower metals. A compare pin that would fall within
+0.6 um of a side of the notch moves one track away from it, since the
+router finds no access to a pin so close to the side of the partition's
+obstruction.
 
 Power
 -----

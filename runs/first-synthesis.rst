@@ -52,6 +52,9 @@ moves the keep-out's notch onto the SRAM column. The outline of the plan
 (die 2820 x 2256 um, partitions 1360 x 940 um) is kept, and the
 utilization target stays open in ``signoff/pending`` with this reason.
 
+A later run resized the outline from the placed partition with lower
+strips, and the start is now met (``runs/fmc_part-outline.rst``).
+
 Timing estimate
 ---------------
 

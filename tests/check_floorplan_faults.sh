@@ -1,9 +1,12 @@
 #!/bin/sh
-# Each case breaks one rule of the floorplan in a copy of the placed partition and must make the check fail on it.
+# Each case breaks one rule of the floorplan in a copy of a placed level (the partition, or the top for a case
+# whose name starts with top_) and must make the check fail on it.
 set -u
 check="$1"
-def="$2"
-lefs="$3"
+part_def="$2"
+part_lefs="$3"
+top_def="$4"
+top_lefs="$5"
 work=build/tests/floorplan
 mkdir -p "$work"
 passed=0
@@ -13,6 +16,10 @@ while IFS='	' read -r name item expression; do
   case "$name" in
     ''|'#'*) continue ;;
   esac
+  case "$name" in
+    top_*) level=fmc_top; def="$top_def"; lefs="$top_lefs"; chains="16 18" ;;
+    *) level=fmc_part; def="$part_def"; lefs="$part_lefs"; chains="0 3" ;;
+  esac
   broken="$work/$name.def"
   sed -e "$expression" "$def" > "$broken"
   if cmp -s "$def" "$broken"; then
@@ -20,8 +27,8 @@ while IFS='	' read -r name item expression; do
     failed=$((failed + 1))
     continue
   fi
-  FMC_LEVEL=fmc_part FMC_STAGE=placed FMC_DEF="$broken" FMC_CONFIG=flow/fmc_part/config.mk FMC_LEFS="$lefs" \
-    FMC_PENDING=/dev/null FMC_SCAN_CHAINS="0 3" $check > "$work/$name.log" 2>&1
+  FMC_LEVEL=$level FMC_STAGE=placed FMC_DEF="$broken" FMC_CONFIG=flow/$level/config.mk FMC_LEFS="$lefs" \
+    FMC_PENDING=/dev/null FMC_SCAN_CHAINS="$chains" $check > "$work/$name.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q "floorplan $item FAIL" "$work/$name.log"; then
     echo "case $name PASS: $item failed as it must"

@@ -32,11 +32,11 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 export CORNER_CAP_SCALES = slow $(KIT_CAP_SCALE_slow) fast $(KIT_CAP_SCALE_fast)
 
 # floorplan
-# The core holds 247 rows of 3.78 um on the 0.48 um site grid, both on the
+# The core holds 231 rows of 3.78 um on the 0.48 um site grid, both on the
 # track grid, with margins under 5 um.
-export DIE_AREA = 0 0 1360 940
-export CORE_AREA = 4.80 3.78 1355.04 937.44
-export PART_NOTCH = 900 0 1220 162
+export DIE_AREA = 0 0 1268 880
+export CORE_AREA = 4.80 3.78 1262.88 876.96
+export PART_NOTCH = 839 0 1159 162
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/routing_layers.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -50,7 +50,7 @@ export MACRO_HALO_OTHER = 5
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(PART_FLOW)/macro_channels.tcl
 export STRIP_MIN_HEIGHT = 40
-export STRIP_ROUTING_FILL = 0.75
+export STRIP_ROUTING_FILL = 0.9
 export STRIP_LAYER_ADJUSTMENT = 0.15
 
 # power grid

@@ -11,6 +11,8 @@ set core [$block getCoreArea]
 set core_x1 [expr {double([$core xMin]) / $dbu}]
 set core_x2 [expr {double([$core xMax]) / $dbu}]
 lassign $::env(PART_NOTCH) notch_x1 notch_y1 notch_x2 notch_y2
+set ::notch_x1 $notch_x1
+set ::notch_x2 $notch_x2
 
 set ::pin_layer Metal2
 set ::track 0.48
@@ -32,6 +34,14 @@ proc spread_pins {pins x1 x2 y} {
   foreach pin $pins {
     set x [expr {$x1 + ($i + 0.5) * $pitch}]
     set x [expr {round($x / $::track) * $::track}]
+    # The router reads the notch's obstruction as rectangles whose sides run the full
+    # height, and a pin within half a micron of one gets no access point at the top
+    # (DRT-0073), so such a pin moves one track away from the side.
+    foreach side [list $::notch_x1 $::notch_x2] {
+      if {abs($x - $side) < 0.6} {
+        set x [expr {$x < $side ? $x - $::track : $x + $::track}]
+      }
+    }
     place_pin -pin_name $pin -layer $::pin_layer -location [list $x $y] -force_to_die_boundary
     incr i
   }

@@ -30,9 +30,9 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 export CORNER_CAP_SCALES = slow $(KIT_CAP_SCALE_slow) fast $(KIT_CAP_SCALE_fast)
 
 # floorplan
-# Rows run from the 0.48 um site grid and the 3.78 um row pitch, 595 rows.
-export DIE_AREA = 0 0 2820 2256
-export CORE_AREA = 4.80 3.78 2815.20 2252.88
+# Rows run from the 0.48 um site grid and the 3.78 um row pitch, 563 rows.
+export DIE_AREA = 0 0 2636 2136
+export CORE_AREA = 4.80 3.78 2631.36 2131.92
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl

@@ -6,10 +6,10 @@ set tech [ord::get_db_tech]
 # top's 0.48 um Metal2 and Metal4 tracks (by 0.24 um in the west pair and 0.08 um in
 # the east pair), which the router reaches with a short jog.
 set partition_sites {
-  u_part_nw {30 1286 R0}
-  u_part_ne {1430 1286 R0}
-  u_part_sw {30 30 MX}
-  u_part_se {1430 30 MX}
+  u_part_nw {30.24 1226 R0}
+  u_part_ne {1338.24 1226 R0}
+  u_part_sw {30.24 30 MX}
+  u_part_se {1338.24 30 MX}
 }
 
 set partitions {}
@@ -35,7 +35,7 @@ foreach inst $partitions {
 # monitor keep-out
 # Only TopMetal2 may cross the monitor, so every layer from Metal1 to TopMetal1
 # gets an obstruction. The upper 152 um lie in the north-west partition's notch.
-set keepout {940 1138 1240 1438}
+set keepout {879 1078 1179 1378}
 lassign [lmap value $keepout { $block micronsToDbu $value }] x1 y1 x2 y2
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
@@ -61,7 +61,7 @@ foreach name [lsort $srams] {
   set inst [$block findInst $name]
   set width [$block dbuToMicrons [[$inst getMaster] getWidth]]
   set height [$block dbuToMicrons [[$inst getMaster] getHeight]]
-  place_macro -macro_name $name -location [list $sram_x [expr { 1286.0 - 20.0 - $height }]] \
+  place_macro -macro_name $name -location [list $sram_x [expr { 1226.0 - 20.0 - $height }]] \
     -orientation R0
   $inst setPlacementStatus FIRM
   set sram_x [expr { $sram_x + $width + 10.0 }]

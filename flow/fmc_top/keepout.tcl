@@ -7,7 +7,7 @@ read_def $::env(DEF_FILE)
 # pin, signal wire, supply wire or via whose lower layer is one of these. A
 # shape that only touches the edge is allowed.
 set block [ord::get_db_block]
-set keepout {940 1138 1240 1438}
+set keepout {879 1078 1179 1378}
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 lassign [lmap value $keepout { $block micronsToDbu $value }] keep_x1 keep_y1 keep_x2 keep_y2
 

@@ -3,7 +3,7 @@ import pya
 # GDS layers of Metal1 to TopMetal1 and the vias between them
 RESTRICTED = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3",
               50: "Metal4", 66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1"}
-KEEPOUT_UM = (940.0, 1138.0, 1240.0, 1438.0)
+KEEPOUT_UM = (879.0, 1078.0, 1179.0, 1378.0)
 
 layout = pya.Layout()
 layout.read(gds)

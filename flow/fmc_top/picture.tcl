@@ -7,4 +7,4 @@ read_def $::env(DEF_FILE)
 # Display controls are not usable without the GUI, so each image takes its options.
 set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 save_image -width 1600 {*}$options $::env(PICTURE_FILE)
-save_image -area {0 940 2820 1316} -width 2400 {*}$options $::env(PICTURE_BAND_FILE)
+save_image -area {0 880 2636 1256} -width 2400 {*}$options $::env(PICTURE_BAND_FILE)

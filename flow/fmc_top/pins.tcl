@@ -71,7 +71,7 @@ set west_ports [concat \
   dec_valid vec_rst_n vec_clk seq_ready seq_valid seq_start \
   [ports_matching {seq_label\[[0-9]+\]}] \
   [ports_matching {seq_vaddr\[[0-9]+\]}]]
-place_column $west_ports 0.5 982.38 3.78
+place_column $west_ports 0.5 922.38 3.78
 
 set east_ports [concat \
   scan_en scan_mode \
@@ -84,7 +84,7 @@ set east_ports [concat \
   [ports_matching {ahb_hwdata\[[0-9]+\]}] \
   ahb_hreadyout ahb_hresp \
   [ports_matching {ahb_hrdata\[[0-9]+\]}]]
-place_column $east_ports [expr { $die_right - 0.5 }] 994.14 2.1
+place_column $east_ports [expr { $die_right - 0.5 }] 934.14 2.1
 
 # every port has a place
 foreach bterm [$block getBTerms] {

@@ -10,8 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 # via up.
 set row_ranges {
   {0 30}
-  {974 1282}
-  {2230 2256}
+  {914 1222}
+  {2110 2136}
 }
 
 foreach row [$block getRows] {
