@@ -45,6 +45,18 @@ Failed attempts on the way
    extraction kept it. The old net now takes a name of its own and the new
    net the port's (``flow/common/scan_port_buffers.tcl``), at both levels.
 
+3. Sign-off of the top then failed ``routing`` and ``drc`` on two nets
+   (TM1.b, TopMetal1 space or notch 1.64 um): ``net2627`` and ``net2633``,
+   the access addresses to the east pair, jogged over the policy SRAMs
+   between adjacent TopMetal1 tracks, and their two via pads stood closer
+   than 1.64 um. The LEF's TopMetal1 pitch of 2.28 um is under its width and
+   spacing (3.28 um). With the TopMetal1 tracks at 3.28 um for both levels
+   the top passed both checks, but the partition, rebuilt with the new
+   tracks, came out 0.019 ns short of setup at the slow corner in sign-off
+   (its own report -0.097 ns), although it routes nothing on TopMetal1. The
+   wider pitch is now set for the top alone (``TOP_METAL1_PITCH``), and the
+   partition keeps the LEF's tracks and its earlier result.
+
 Result
 ------
 

@@ -34,6 +34,7 @@ export CORNER_CAP_SCALES = slow $(KIT_CAP_SCALE_slow) fast $(KIT_CAP_SCALE_fast)
 export DIE_AREA = 0 0 2636 2136
 export CORE_AREA = 4.80 3.78 2631.36 2131.92
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
+export TOP_METAL1_PITCH = 3.28
 export FASTROUTE_TCL = $(COMMON_FLOW)/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
