@@ -121,3 +121,39 @@ Runs
      - 0
      - 0
      - part 346,200 um2, top 128,875 um2
+   * - outline resized, first top route (fmc_part-outline)
+     - uncommitted (its fixes are in 79c8d57 and 5996d00)
+     - partition GDS; top stopped at global route (DRT-0073)
+     - part +0.269
+     - 0
+     -
+     -
+     -
+     - partition 63.5% placed
+   * - outline resized, sign-off with TopMetal1 at 2.28 um (fmc_part-outline)
+     - 5996d00
+     - GDS, SIGNOFF FAIL at the top (routing, drc: 2 TM1.b)
+     - part +0.465, top +0.217
+     - 0
+     - part +0.083
+     - 0
+     - 3 (TM1.b)
+     - partition 63.6% placed, 67.2% routed
+   * - outline resized, TopMetal1 at 3.28 um at both levels (fmc_part-outline)
+     - a387180
+     - GDS, SIGNOFF FAIL at the partition (slack)
+     - part -0.019
+     - -0.019
+     - part +0.069
+     - 0
+     - 0
+     - partition 63.8% placed
+   * - frozen outline, full sign-off of both levels (signoff)
+     - ff20eca
+     - GDS, SIGNOFF PASS at both levels
+     - part +0.465, top +0.217; flat +0.207
+     - 0
+     - part +0.083, top +0.090; flat +0.044
+     - 0
+     - 0
+     - part 346,700 um2 (63.6% placed), top 131,570 um2, die 5.63 mm2

@@ -4,35 +4,35 @@ fmc_part,bench_channels,128
 fmc_part,bench_cycles,23973
 fmc_part,bench_stream_end_ns,69680
 fmc_part,bench_stream_start_ns,45930
-fmc_part,cell_area_um2,346200
-fmc_part,core_area_um2,1.26067e+06
-fmc_part,die_area_um2,1.2784e+06
+fmc_part,cell_area_um2,346697
+fmc_part,core_area_um2,1.09853e+06
+fmc_part,die_area_um2,1.11584e+06
 fmc_part,excepted_endpoints,0
 fmc_part,exceptions,3
-fmc_part,hold_slack_ns,0.034551
+fmc_part,hold_slack_ns,0.082865
 fmc_part,period_ns,6.25
-fmc_part,power_mw,10.4426
-fmc_part,setup_slack_ns,0.553528
+fmc_part,power_mw,10.3305
+fmc_part,setup_slack_ns,0.464873
 fmc_part,synth_cells,13782
 fmc_part,timed_endpoints,16994
 fmc_part,vectors_per_channel_clock,4
-fmc_part,wire_length_um,1.56425e+06
+fmc_part,wire_length_um,1.58228e+06
 fmc_top,bench_channel_vectors_per_clock,512
 fmc_top,bench_channels,128
 fmc_top,bench_cycles,23973
 fmc_top,bench_stream_end_ns,69680
 fmc_top,bench_stream_start_ns,45930
-fmc_top,cell_area_um2,128875
-fmc_top,core_area_um2,6.32087e+06
-fmc_top,die_area_um2,6.36192e+06
+fmc_top,cell_area_um2,131575
+fmc_top,core_area_um2,5.58969e+06
+fmc_top,die_area_um2,5.6305e+06
 fmc_top,excepted_endpoints,352
 fmc_top,exceptions,19
-fmc_top,hold_slack_ns,0.027579
+fmc_top,hold_slack_ns,0.089949
 fmc_top,max_delays_ns,6.25
 fmc_top,period_ns,6.25
-fmc_top,power_mw,47.5914
-fmc_top,setup_slack_ns,0.120703
-fmc_top,synth_cells,2679
+fmc_top,power_mw,47.1845
+fmc_top,setup_slack_ns,0.217324
+fmc_top,synth_cells,2680
 fmc_top,timed_endpoints,8356
 fmc_top,vectors_per_channel_clock,4
-fmc_top,wire_length_um,674742
+fmc_top,wire_length_um,639526

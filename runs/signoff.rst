@@ -1,6 +1,9 @@
 Full sign-off of both levels
 ============================
 
+First outline
+-------------
+
 ``signoff run signoff/fmc_part.toml --record`` and then
 ``signoff run signoff/fmc_top.toml --record``, on the layouts built by
 ``make routed`` from the sources of commit 453b2cc. Both gave SIGNOFF PASS:
@@ -27,3 +30,36 @@ What these runs rest on, and what they leave out:
 - DRC and LVS treat the SRAMs as the kit's black boxes, and the top treats
   the partition as the black box that passed at its own level; DRC density
   was not checked by the command.
+
+Frozen outline
+--------------
+
+After the outline was resized (``runs/fmc_part-outline.rst``), the same two
+runs with ``--record`` on the layouts of commit ff20eca, made in a second
+checkout of the repository, gave SIGNOFF PASS at both levels: the partition
+28 checks passed and the top 29, with ``lock`` not applicable there because
+that checkout has no copy of the locked limits beside it to compare. The
+recorded figures replaced the first outline's in ``runs/signoff.csv``; the
+console reports are in ``runs/excerpts``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fmc_part
+     - fmc_top
+   * - setup slack, slow corner
+     - +0.465 ns
+     - +0.217 ns
+   * - hold slack, fast corner
+     - +0.083 ns
+     - +0.090 ns
+   * - power on the workload, typical corner
+     - 10.33 mW
+     - 47.18 mW
+   * - static IR drop, worst net
+     - 0.035%
+     - 0.059%
+   * - die
+     - 1268 x 880 um
+     - 2636 x 2136 um

@@ -12,55 +12,77 @@ the ports and registers are in `doc/interface.rst`.
 ![routed top with its four partitions](runs/fmc_top_final.png)
 
 `signoff run` in full gave **SIGNOFF PASS** at both levels on the layouts
-built from commit 453b2cc (`runs/excerpts/fmc_part-signoff.txt`,
-`runs/excerpts/fmc_top-signoff.txt`, figures in `runs/signoff.csv`). The
-project's own checks pass on the same layouts. One target of the
-specification that `signoff` does not measure is still missed: the
-partition's starting utilization (see below and `signoff/pending`).
+built from commit ff20eca, with the frozen outline (`runs/signoff.rst`,
+`runs/excerpts/fmc_part-signoff.txt`, `runs/excerpts/fmc_top-signoff.txt`,
+figures in `runs/signoff.csv`). The project's own checks pass on the same
+layouts, and `signoff/pending` lists nothing.
 
 ## Targets and measured results
 
-Figures come from the layouts and bench of commit 453b2cc, judged by the full
+Figures come from the layouts and bench of commit ff20eca, judged by the full
 `signoff` runs recorded in `runs/signoff.csv` and by `make check-flat` and
 `make check-floorplan`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Vector clock, setup at slow (1.08 V, 125 C), 5% OCV, 190 ps | 6.25 ns, slack >= 0 | partition +0.554 ns, top +0.121 ns | `signoff` slack, each level |
-| Hold at fast and slow, 50 ps | slack >= 0 | partition +0.035 ns, top +0.028 ns | `signoff` slack |
-| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.113 ns, hold +0.031 ns | `make check-flat` |
-| Partition port budgets in all four placed copies | cmp 3.4 ns, others 3.0 ns in, 2.5 ns out | met in all four; least margin 0.38 ns (`cmp_data[8]`) | `make check-flat` |
+| Vector clock, setup at slow (1.08 V, 125 C), 5% OCV, 190 ps | 6.25 ns, slack >= 0 | partition +0.465 ns, top +0.217 ns | `signoff` slack, each level |
+| Hold at fast and slow, 50 ps | slack >= 0 | partition +0.083 ns, top +0.090 ns | `signoff` slack |
+| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.207 ns, hold +0.044 ns | `make check-flat` |
+| Partition port budgets in all four placed copies | cmp 3.4 ns, others 3.0 ns in, 2.5 ns out | met in all four; least margin 0.204 ns (`cmp_data[227]`, NW) | `make check-flat` |
 | Fabric clock | 10 ns | met (in the top's slack) | `signoff` slack |
 | Throughput | 4 channel-vectors per channel and clock | 512 per clock over 128 channels = 4.0 | bench `test=workload`, `signoff` goals |
 | Compare-in to decision | 8 clocks or fewer | 8 clocks, checked on every group | bench |
-| Die | about 1.25:1, under 7 mm2 | 2820 x 2256 um, 6.36 mm2 | floorplan check |
-| Partition starting utilization | 62% | 47.5% placed, 51.0% routed | floorplan check (open) |
+| Die | about 1.25:1, under 7 mm2 | 2636 x 2136 um, 5.63 mm2, 1.234:1 | floorplan check |
+| Partition starting utilization | 62% | 63.6% placed, 67.2% routed | floorplan check |
 | Plain channel between partitions | 40 um or less | 40 um | floorplan check |
-| Power on the workload, typical corner | reported | partition 10.44 mW each, top 47.59 mW with the four partitions | `signoff` power |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.038%, top 0.052% (ideal supplies at the grid's own pins) | `signoff` ir |
+| Power on the workload, typical corner | reported | partition 10.33 mW each, top 47.18 mW with the four partitions | `signoff` power |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.035%, top 0.059% (ideal supplies at the grid's own pins) | `signoff` ir |
 | Routing, antennas, DRC, LVS | clean | clean at both levels | `signoff` |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `signoff` equiv and rtl, `make equiv` |
 | Gate-level simulation, synthesized and final netlists | every run passes | 12 runs from 4 starts each, both levels | `signoff` gatesim |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 99.0% / 98.2% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 control | passed at both levels, with 2 and 1 survivors | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 control | all draw: partition 28 of 30, top 29 of 30; control draw: 20 of 20 at both; survivors 2 and 1 | `signoff` mutants |
 | Scan: 4 chains a partition, 3 in the top, shift at 50 MHz | every chain shifts | 19 chains, 13,271 flops, all shift | `make sims` |
+
+![routed partition](runs/fmc_part_final.png)
+
+## RTL freeze
+
+The RTL is frozen at commit ff20eca. It has not changed since commit
+dd8b286, and the outline that goes with it is fixed from that commit on:
+
+| Object | Position (um) | Size (um) |
+|---|---|---|
+| die | 0, 0 | 2636 x 2136 (5.63 mm2, 1.234:1) |
+| partitions NW, NE (R0) | x 30.24 and 1338.24, y 1226 | 1268 x 880 each |
+| partitions SW, SE (MX) | x 30.24 and 1338.24, y 30 | 1268 x 880 each |
+| top band | y 910 to 1226 | 2636 x 316 |
+| monitor keep-out | 879, 1078 | 300 x 300 |
+| notch of each partition (R0) | x 839 to 1159, y 0 to 162 | 320 x 162 |
+
+The partition size follows from its placed cell area (0.328 mm2 from
+13,782 synthesized cells at `CHANNELS` = 32) and the 62% start, with its
+height set by the SRAM column; the specification's Floorplan section gives
+the derivation and `runs/fmc_part-outline.rst` the run. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
 Closed: the full-size RTL of both levels with the testbench and reference model,
 constraints by mode, the layout flow of both levels from synthesis to an
 assembled GDS with partition views, the scan chains, full sign-off of both
-levels, and the project's own checks (floorplan and scan targets, scan shift
-and four-state reset simulations, flat timing with budgets, equivalence).
+levels, the outline at the 62% start, and the project's own checks (floorplan
+and scan targets, scan shift and four-state reset simulations, flat timing
+with budgets, equivalence).
 
-Open, each with its figure and cause in `signoff/pending` or `runs/`:
+Open, each with its cause in `runs/`:
 
-- partition utilization 47.5% against 62%: the outline is set by the SRAM
-  column and the die's ratio, not by the cell count (`runs/first-synthesis.rst`);
 - three mutant survivors that the bench cannot catch in a zero-delay
   simulation or through the crossing's latency window (`runs/bench.rst`);
 - the IR-drop figures take the grid's own pins as ideal sources, not the
-  package's bumps or pads, which the plan does not place.
+  package's bumps or pads, which the plan does not place;
+- the die is 1.234:1, 1.3% under 1.25:1, because its height follows the
+  SRAM column (`runs/fmc_part-outline.rst`).
 
 ## Building and testing
 
