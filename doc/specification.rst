@@ -640,6 +640,16 @@ routing pitch of the lower metals. A compare pin that would fall within
 router finds no access to a pin so close to the side of the partition's
 obstruction.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ff20eca; it has not changed since commit
+dd8b286. The frozen outline is the table above: a die of 2636 x 2136 um
+(5.63 mm2, 1.234:1) with four partitions of 1268 x 880 um, sized from the
+partition's placed cell area and the 62% start, and its height from the
+SRAM column. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Power
 -----
 
