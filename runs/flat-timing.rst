@@ -98,3 +98,38 @@ items passed, none open.
 3.0 ns (margins 0.768 and 0.736 ns). The worst hold, +0.031 ns at the fast
 corner, is the top's ``scan_in[18]`` into the scan input of a synchronizer's
 first stage in fab_clk, not a partition path.
+
+Third run: the frozen outline
+-----------------------------
+
+``make check-flat`` on the layouts of commit ff20eca, with the resized
+outline (``runs/fmc_part-outline.rst``): 140 items passed, none open.
+``runs/excerpts/flat-timing.txt`` holds the summary, the worst slacks of
+each session and the budget table of the four copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func
+     - slow
+     - +0.207
+     - +0.196
+   * - func
+     - fast
+     - +0.826
+     - +0.044
+   * - shift
+     - slow
+     - +4.033
+     - +0.196
+   * - shift
+     - fast
+     - +5.374
+     - +0.044
+
+TNS is 0 everywhere. The least budget margin is 0.204 ns, ``cmp_data[227]``
+into NW, against 3.4 ns.

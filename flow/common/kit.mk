@@ -35,3 +35,19 @@ SYNTH_DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* 
 
 # threads of every step, fixed so that runs repeat exactly
 FLOW_THREADS := 8
+
+# content, not dates
+# Every make first gives each committed input whose content is unchanged its
+# date of last time back (content_dates.py), so a stage is redone when the
+# content of a file that it reads changes, not its date. Generated files that
+# later stages read are installed only when their content changes.
+ifndef CONTENT_DATES
+CONTENT_DATES := $(shell python3 $(COMMON_FLOW)/content_dates.py $(REPO_ROOT) $(REPO_ROOT)/build/content_dates.tsv || echo failed)
+ifeq ($(lastword $(CONTENT_DATES)),failed)
+$(error content_dates.py failed: $(CONTENT_DATES))
+endif
+install_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
+.PHONY: content-check
+content-check: ;
+endif

@@ -102,9 +102,10 @@ export POST_FINAL_REPORT_TCL = $(PART_FLOW)/final_reports.tcl
 
 # stages follow their hooks
 # The flow's make knows each stage's inputs but not the hooks it sources, so
-# a changed hook restarts the stage that reads it, and the ones after it.
+# a changed hook (or a change of these settings) restarts the stage that reads
+# it, and the ones after it.
 PART_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-$(PART_RESULTS)/2_1_floorplan.odb: $(PART_FLOW)/floorplan.tcl $(PART_FLOW)/pins.tcl $(COMMON_FLOW)/rows.tcl \
+$(PART_RESULTS)/2_1_floorplan.odb: $(PART_FLOW)/config.mk $(PART_FLOW)/floorplan.tcl $(PART_FLOW)/pins.tcl $(COMMON_FLOW)/rows.tcl \
   $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/make_tracks.tcl
 $(PART_RESULTS)/2_2_floorplan_macro.odb: $(PART_FLOW)/macro_place.tcl $(PART_FLOW)/macro_channels.tcl
 $(PART_RESULTS)/2_4_floorplan_pdn.odb: $(PART_FLOW)/pdn.tcl

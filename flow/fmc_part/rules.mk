@@ -62,7 +62,7 @@ $(FMC_PART_RESULTS)/1_2_yosys.v: $(FMC_PART_NETLIST)
 $(FMC_PART_RESULTS)/1_2_yosys.sdc: $(FMC_PART_SDC)
 	mkdir -p $(dir $@)
 	rm -f $(FMC_PART_RESULTS)/1_synth.odb $(FMC_PART_RESULTS)/1_synth.sdc
-	echo "source $<" > $@
+	echo "source $(FMC_PART_SDC)" > $@
 
 fmc_part-synth: $(FMC_PART_RESULTS)/1_2_yosys.v $(FMC_PART_RESULTS)/1_2_yosys.sdc
 
@@ -108,11 +108,12 @@ endef
 
 # timing model of one corner, in a session with that corner alone loaded
 define fmc_part_view
-	cp $(FMC_PART_FINAL)/fmc_part_$(1).spef $(FMC_PART_VIEWS)/fmc_part_$(1).spef
+	$(call install_changed,$(FMC_PART_FINAL)/fmc_part_$(1).spef,$(FMC_PART_VIEWS)/fmc_part_$(1).spef)
 	NUM_CORES=$(FLOW_THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(FMC_PART_LIBS_$(1))" \
 	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_VIEWS)/fmc_part_$(1).spef \
-	VIEW_SDC=$(REPO_ROOT)/constraints/fmc_part_views.sdc LIB_FILE=$(FMC_PART_VIEWS)/fmc_part_$(1).lib \
+	VIEW_SDC=$(REPO_ROOT)/constraints/fmc_part_views.sdc LIB_FILE=$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib \
 	$(PNR_BATCH) $(FMC_PART_FLOW)/timing_view.tcl > $(FMC_PART_SESSION_LOGS)/7_view_$(1).log
+	$(call install_changed,$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib,$(FMC_PART_VIEWS)/fmc_part_$(1).lib)
 
 endef
 
@@ -120,9 +121,9 @@ endef
 fmc_part-final: fmc_part-synth
 	$(FMC_PART_LAYOUT) finish
 	mkdir -p $(FMC_PART_FINAL) $(FMC_PART_SESSION_LOGS)
-	cp $(FMC_PART_RESULTS)/6_final.odb $(FMC_PART_FINAL)/fmc_part.odb
-	cp $(FMC_PART_RESULTS)/6_final.def $(FMC_PART_FINAL)/fmc_part.def
-	cp $(FMC_PART_RESULTS)/6_final.gds $(FMC_PART_FINAL)/fmc_part.gds
+	$(call install_changed,$(FMC_PART_RESULTS)/6_final.odb,$(FMC_PART_FINAL)/fmc_part.odb)
+	$(call install_changed,$(FMC_PART_RESULTS)/6_final.def,$(FMC_PART_FINAL)/fmc_part.def)
+	$(call install_changed,$(FMC_PART_RESULTS)/6_final.gds,$(FMC_PART_FINAL)/fmc_part.gds)
 	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb NETLIST_FILE=$(FMC_PART_FINAL)/fmc_part.v $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
 	NUM_CORES=$(FLOW_THREADS) ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb TECH_LEF=$(KIT_TECH_LEF) \
 	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_PART_FINAL)/fmc_part.spef \
@@ -140,10 +141,11 @@ fmc_part-final: fmc_part-synth
 # views for the top: the abstract, and the timing model and parasitics of
 # each corner
 fmc_part-views: fmc_part-final
-	mkdir -p $(FMC_PART_VIEWS)
+	mkdir -p $(FMC_PART_VIEWS)/new
 	$(foreach corner,$(FMC_PART_CORNERS),$(call fmc_part_view,$(corner)))
-	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb LEF_FILE=$(FMC_PART_VIEWS)/fmc_part.lef \
+	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb LEF_FILE=$(FMC_PART_VIEWS)/new/fmc_part.lef \
 	$(PNR_BATCH) $(FMC_PART_FLOW)/abstract.tcl > $(FMC_PART_SESSION_LOGS)/7_abstract.log
+	$(call install_changed,$(FMC_PART_VIEWS)/new/fmc_part.lef,$(FMC_PART_VIEWS)/fmc_part.lef)
 	grep '^abstract:' $(FMC_PART_SESSION_LOGS)/7_abstract.log
 	ls -l $(FMC_PART_VIEWS)
 

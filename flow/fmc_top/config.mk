@@ -103,15 +103,16 @@ export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/scan_chains.tcl
 
 # stages follow their hooks
 # The flow's make knows each stage's inputs but not the hooks it sources, so a
-# changed hook restarts the stage that reads it, and the ones after it.
+# changed hook (or a change of these settings) restarts the stage that reads
+# it, and the ones after it.
 TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
   $(COMMON_FLOW)/make_tracks.tcl $(COMMON_FLOW)/routing_layers.tcl
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_FLOW)/rows.tcl $(COMMON_FLOW)/rows.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/pdn.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/global_placed.tcl $(COMMON_FLOW)/scan_stitch.tcl \
   $(COMMON_FLOW)/scan_port_buffers.tcl $(COMMON_FLOW)/layer_rc.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_FLOW)/placed_reports.tcl
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW)/post_cts.tcl $(COMMON_FLOW)/post_cts.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW)/post_cts.tcl $(COMMON_FLOW)/post_cts.tcl $(LAYOUT_SDC)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/global_route.tcl $(COMMON_FLOW)/global_route.tcl $(COMMON_FLOW)/antennas.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(TOP_FLOW)/scan_chains.tcl

@@ -39,8 +39,10 @@ FMC_TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   fmc_top-clean-layout fmc_top-clean
 
 # the partition's views and layout, from its own flow
+# Its flow is asked every time and redoes only what changed; the views and the
+# GDS are installed only when their content changes, so the top follows them.
 $(FMC_PART_VIEWS)/fmc_part.lef $(FMC_PART_VIEWS)/fmc_part_slow.lib $(FMC_PART_VIEWS)/fmc_part_fast.lib \
-  $(FMC_PART_VIEWS)/fmc_part_typ.lib $(FMC_PART_GDS) &:
+  $(FMC_PART_VIEWS)/fmc_part_typ.lib $(FMC_PART_GDS) &: content-check
 	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_part-views
 
 # synthesis
@@ -72,7 +74,7 @@ $(FMC_TOP_RESULTS)/1_2_yosys.v: $(FMC_TOP_NETLIST)
 $(FMC_TOP_RESULTS)/1_2_yosys.sdc: $(FMC_TOP_SDC)
 	mkdir -p $(dir $@)
 	rm -f $(FMC_TOP_RESULTS)/1_synth.odb $(FMC_TOP_RESULTS)/1_synth.sdc
-	echo "source $<" > $@
+	echo "source $(FMC_TOP_SDC)" > $@
 
 fmc_top-synth: $(FMC_TOP_RESULTS)/1_2_yosys.v $(FMC_TOP_RESULTS)/1_2_yosys.sdc
 
@@ -118,9 +120,9 @@ endef
 fmc_top-final: fmc_top-synth
 	$(FMC_TOP_LAYOUT) finish
 	mkdir -p $(FMC_TOP_FINAL)
-	cp $(FMC_TOP_RESULTS)/6_final.odb $(FMC_TOP_FINAL)/fmc_top.odb
-	cp $(FMC_TOP_RESULTS)/6_final.def $(FMC_TOP_FINAL)/fmc_top.def
-	cp $(FMC_TOP_RESULTS)/6_final.gds $(FMC_TOP_FINAL)/fmc_top.gds
+	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.odb,$(FMC_TOP_FINAL)/fmc_top.odb)
+	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.def,$(FMC_TOP_FINAL)/fmc_top.def)
+	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.gds,$(FMC_TOP_FINAL)/fmc_top.gds)
 	ODB_FILE=$(FMC_TOP_FINAL)/fmc_top.odb NETLIST_FILE=$(FMC_TOP_FINAL)/fmc_top.v $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
 	NUM_CORES=4 ODB_FILE=$(FMC_TOP_FINAL)/fmc_top.odb TECH_LEF=$(KIT_TECH_LEF) \
 	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_TOP_FINAL)/fmc_top.spef \

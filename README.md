@@ -95,6 +95,11 @@ to GDS, judges the routed layouts with `signoff`'s layout and timing checks and
 `--early` on the placed ones, proves equivalence, and runs the project's own
 checks. `make fmc_part-final fmc_part-views fmc_top-final` builds the layouts
 alone; results go to `build/`, which is best made a link to a cache folder.
+Stages are redone when the content of a committed file that they read
+changes, not its date: every make first gives unchanged files their recorded
+dates back (`flow/common/content_dates.py`, record in
+`build/content_dates.tsv`), and the partition's views and GDS are installed
+for the top only when their content changes.
 
 The project needs the `signoff` command (its sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout and Verilator,
