@@ -63,3 +63,11 @@ console reports are in ``runs/excerpts``.
    * - die
      - 1268 x 880 um
      - 2636 x 2136 um
+
+The same runs without ``--record`` in the main checkout, on layouts rebuilt
+there by ``make routed`` from commit c72069b (the same sources as ff20eca
+for every level), gave SIGNOFF PASS at both levels: the partition 30 checks
+passed and the top 31, with ``lock`` comparing the locked limits, ``record``
+finding every figure within 2% of ``runs/signoff.csv`` and ``levels``
+passing on the partition's run. ``make check-floorplan check-flat
+test-checks`` passed on the same layouts.
