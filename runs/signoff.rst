@@ -10,8 +10,9 @@ First outline
 the partition 29 checks passed (frozen, rebuilt, levels and faults not
 applicable), the top 30 (levels passed on the partition's run). The
 partition run took 8 minutes, the top 10, most of it the DRC deck.
-``runs/signoff.csv`` holds the recorded figures; the console reports, with
-the items of power, IR drop and slack, are in ``runs/excerpts``.
+The console reports of these runs, with the items of power, IR drop and
+slack, were committed in ``runs/excerpts`` at commit eb04364, and later
+replaced by those of the frozen outline.
 
 An earlier pair of full runs on the layouts of commit 8ca34ee failed only
 ``record`` (no ``runs/signoff.csv`` yet) and, at the top, ``levels`` (the
@@ -39,8 +40,7 @@ runs with ``--record`` on the layouts of commit ff20eca, made in a second
 checkout of the repository, gave SIGNOFF PASS at both levels: the partition
 28 checks passed and the top 29, with ``lock`` not applicable there because
 that checkout has no copy of the locked limits beside it to compare. The
-recorded figures replaced the first outline's in ``runs/signoff.csv``; the
-console reports are in ``runs/excerpts``.
+recorded figures replaced the first outline's in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -70,4 +70,5 @@ for every level), gave SIGNOFF PASS at both levels: the partition 30 checks
 passed and the top 31, with ``lock`` comparing the locked limits, ``record``
 finding every figure within 2% of ``runs/signoff.csv`` and ``levels``
 passing on the partition's run. ``make check-floorplan check-flat
-test-checks`` passed on the same layouts.
+test-checks`` passed on the same layouts. The console reports of these
+confirming runs are the ones in ``runs/excerpts``.
