@@ -72,3 +72,11 @@ finding every figure within 2% of ``runs/signoff.csv`` and ``levels``
 passing on the partition's run. ``make check-floorplan check-flat
 test-checks`` passed on the same layouts. The console reports of these
 confirming runs are the ones in ``runs/excerpts``.
+
+``make signoff`` from a clean clone of commit fd7b1b3, with an empty home
+folder, rebuilt both levels to GDS, ran both full sign-off runs and the
+project's own checks (floorplan placed and routed with their fault cases,
+scan shift and four-state reset simulations, flat timing, equivalence) and
+ended with exit status 0 in 27.6 minutes: SIGNOFF PASS for ``fmc_part`` (29
+checks passed) and ``fmc_top`` (30), with ``lock`` not applicable because
+no copy of the locked limits lay beside that clone.

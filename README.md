@@ -15,7 +15,9 @@ the ports and registers are in `doc/interface.rst`.
 built from commit ff20eca, with the frozen outline (`runs/signoff.rst`,
 `runs/excerpts/fmc_part-signoff.txt`, `runs/excerpts/fmc_top-signoff.txt`,
 figures in `runs/signoff.csv`). The project's own checks pass on the same
-layouts, and `signoff/pending` lists nothing.
+layouts, and `signoff/pending` lists nothing. `make signoff` from a clean
+clone of commit fd7b1b3 rebuilt both levels and passed end to end in 28
+minutes (`runs/signoff.rst`).
 
 ## Targets and measured results
 
