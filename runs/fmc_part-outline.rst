@@ -34,10 +34,10 @@ Failed attempts on the way
    partitions onto the top's 0.48 um Metal2 track grid (x 30 to 30.24 and
    1338 to 1338.24) changed nothing, so the cause lay in the view itself.
    The pin stood 0.18 um west of x = 1159, the east side of the notch, where
-   the view's obstruction turns a corner; the router's rectangles of that
-   obstruction run the full partition height along that side. Compare pins
-   within 0.6 um of a side of the notch now move one track away from it
-   (``flow/fmc_part/pins.tcl``), and the top routed.
+   the view's obstruction turns a corner; no other object near it differed
+   from its neighbours' surroundings. Why the router refused it was not
+   established. Compare pins within 0.6 um of a side of the notch now move
+   one track away from it (``flow/fmc_part/pins.tcl``), and the top routed.
 2. Flat timing then failed its parasitics items: 32 warnings reading the
    top's SPEF (``net scan_out[0] has no pin load_slew3661:A``). The scan-port
    buffer of an output moved the port onto a new net and left the old net

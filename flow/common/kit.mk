@@ -40,14 +40,17 @@ FLOW_THREADS := 8
 # Every make first gives each committed input whose content is unchanged its
 # date of last time back (content_dates.py), so a stage is redone when the
 # content of a file that it reads changes, not its date. Generated files that
-# later stages read are installed only when their content changes.
+# later stages read are installed only when their content changes. The first
+# make exports the result, so the flow's own makes below it do not redo it.
 ifndef CONTENT_DATES
 CONTENT_DATES := $(shell python3 $(COMMON_FLOW)/content_dates.py $(REPO_ROOT) $(REPO_ROOT)/build/content_dates.tsv || echo failed)
 ifeq ($(lastword $(CONTENT_DATES)),failed)
 $(error content_dates.py failed: $(CONTENT_DATES))
 endif
+export CONTENT_DATES
+endif
 install_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: content-check
-content-check: ;
-endif
+# a rule that runs on every make
+.PHONY: every-time
+every-time: ;

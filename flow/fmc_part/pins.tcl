@@ -34,9 +34,9 @@ proc spread_pins {pins x1 x2 y} {
   foreach pin $pins {
     set x [expr {$x1 + ($i + 0.5) * $pitch}]
     set x [expr {round($x / $::track) * $::track}]
-    # The router reads the notch's obstruction as rectangles whose sides run the full
-    # height, and a pin within half a micron of one gets no access point at the top
-    # (DRT-0073), so such a pin moves one track away from the side.
+    # At the top, the one compare pin that stood 0.18 um from a side of the notch got
+    # no access point (DRT-0073), so a pin within 0.6 um of a side moves one track
+    # away from it. Why the router refused it was not established.
     foreach side [list $::notch_x1 $::notch_x2] {
       if {abs($x - $side) < 0.6} {
         set x [expr {$x < $side ? $x - $::track : $x + $::track}]

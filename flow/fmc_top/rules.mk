@@ -42,7 +42,7 @@ FMC_TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Its flow is asked every time and redoes only what changed; the views and the
 # GDS are installed only when their content changes, so the top follows them.
 $(FMC_PART_VIEWS)/fmc_part.lef $(FMC_PART_VIEWS)/fmc_part_slow.lib $(FMC_PART_VIEWS)/fmc_part_fast.lib \
-  $(FMC_PART_VIEWS)/fmc_part_typ.lib $(FMC_PART_GDS) &: content-check
+  $(FMC_PART_VIEWS)/fmc_part_typ.lib $(FMC_PART_GDS) &: every-time
 	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_part-views
 
 # synthesis
