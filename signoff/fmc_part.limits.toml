@@ -25,3 +25,9 @@ uncertainty_ns = [0.05, 0.19]
 figure = "vectors_per_channel_clock"
 value = "bench_channel_vectors_per_clock / bench_channels"
 min = 4.0
+
+# outline fixed at RTL freeze: 1268 x 880 um
+[[goal]]
+figure = "die_area_um2"
+min = 1115500
+max = 1116200

@@ -39,6 +39,11 @@ modes = ["func"]
 input_ns = [0.0, 2.8]
 
 [[timing.port]]
+name = "seq_ready"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
 name = "seq_*"
 modes = ["func"]
 input_ns = [0.0, 2.5]
@@ -58,3 +63,9 @@ output_ns = [0.0, 5.0]
 figure = "vectors_per_channel_clock"
 value = "bench_channel_vectors_per_clock / bench_channels"
 min = 4.0
+
+# outline fixed at RTL freeze: 2636 x 2136 um
+[[goal]]
+figure = "die_area_um2"
+min = 5630000
+max = 5631000
