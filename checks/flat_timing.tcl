@@ -1,6 +1,6 @@
 # usage: tclsh checks/flat_timing.tcl, from checks/flat.mk
 # env: FLAT_TIMER, FLAT_OUT, FLAT_MODES, FLAT_CORNERS, FLAT_SDC_DIR, FLAT_PENDING, FLAT_JOBS,
-#      FLAT_COPIES, FLAT_PATHS, FLAT_BUDGET_CUT, FLAT_PART_NETLIST, FLAT_TOP_NETLIST, and by corner (slow PATH fast PATH)
+#      FLAT_COPIES, FLAT_PATHS, FLAT_REPORT_PATHS, FLAT_BUDGET_CUT, FLAT_PART_NETLIST, FLAT_TOP_NETLIST, and by corner (slow PATH fast PATH)
 #      FLAT_CORNER_LIBS, FLAT_PART_SPEFS, FLAT_TOP_SPEFS
 
 proc setting {name default} {
@@ -70,6 +70,7 @@ foreach {mode corner} $sessions {
   set ::env(FLAT_COPIES) $copies
   set ::env(FLAT_BUDGET_CUT) [setting FLAT_BUDGET_CUT 0.0]
   set ::env(FLAT_PATHS) [setting FLAT_PATHS 10]
+  set ::env(FLAT_REPORT_PATHS) [setting FLAT_REPORT_PATHS 3]
   set channel [open |[list {*}$timer $here/flat/session.tcl >& $folder/session.log] w]
   lappend running [list $channel $mode $corner]
   if {[llength $running] >= $jobs} {
