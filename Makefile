@@ -4,6 +4,7 @@ include flow/fmc_top/rules.mk
 include checks/sims.mk
 include checks/flat.mk
 include tools/equiv.mk
+include flow/handoff/pins.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
