@@ -51,29 +51,186 @@ netlist with both levels' SPEF gives the reference result.
 Pins
 ----
 
+The pin map and the partition budgets are generated from the routed
+layouts by ``make handoff-pins``, which runs the flat timing check first
+and reads its results. They are written to ``build/handoff/pins/``.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Budget
-   * - north
-     - ``cmp_nw_*``, ``cmp_ne_*``, in channel order
-     - input 2.8 ns
-   * - south
-     - ``cmp_sw_*``, ``cmp_se_*``, in channel order
-     - input 2.8 ns
-   * - west, between y 910 and 1226 um
-     - ``seq_*``, ``dec_*``, ``vec_clk``, ``vec_rst_n``
-     - input and output 2.5 ns
-   * - east, between y 910 and 1226 um
-     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_*``
-     - AHB input and output 5.0 ns
+   * - File
+     - Contents
+   * - ``fmc_top_ports.csv``
+     - Every signal port of the block. The supply straps are described
+       under Power.
+   * - ``fmc_part_pins.csv``
+     - Every signal pin of ``fmc_part``, in the partition's own frame and
+       in each of its four placed copies.
+   * - ``fmc_part_budgets.csv``
+     - The budget of each partition pin group and its least margin in
+       each copy.
+   * - ``pins.txt``
+     - Pin counts by edge and group, the placement of the copies and the
+       budget table, for reading.
 
-Budgets are given against ``vec_clk`` (``fab_clk`` for the AHB ports and
-``fab_rst_n``), counted from the mean clock arrival at the block's port
-registers. Each compare port lies straight across the 30 um margin from the
-partition pin that it feeds.
+The first line of each file names the generator and the DEF files and flat
+timing results that it read. Positions are the centre of the pin shape in
+um, from the lower left corner of the block or, in the partition's own
+frame, of the partition. The columns are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``port``, ``pin``, ``direction``
+     - Name and direction as in the hand-off netlist.
+   * - ``group``
+     - Budget group, as in the tables below.
+   * - ``edge``, ``layer``, ``x_um``, ``y_um``
+     - Die edge that the pin shape touches, its layer and its position.
+   * - ``u_part_nw_edge``, ``u_part_nw_x_um``, ``u_part_nw_y_um`` and
+       the same for NE, SW and SE
+     - Edge and position of a partition pin in that copy, in the block's
+       frame.
+   * - ``budget_ns``
+     - Latest arrival of an input group or departure of an output group,
+       counted from the copy's mean clock arrival at its registers.
+   * - ``u_part_nw_margin_ns`` to ``u_part_se_margin_ns``
+     - Budget less the latest arrival or departure in that copy, the least
+       over the func and shift modes at the slow and fast corners.
+   * - ``least_margin_ns``, ``least_copy``, ``least_mode``,
+       ``least_corner``, ``least_pin``
+     - The least of the four margins and where it occurs.
+
+NW and NE are placed as drawn (R0), SW and SE mirrored about the x axis
+(MX, FS in DEF), so a pin on the partition's north edge faces south in the
+south copies. The compare pins lie on the partition's north edge and so
+face the die's outer edge in every copy. Each compare port sits at the same
+x and on the same layer (Metal2) as the partition pin that it feeds, 29.86
+um away across the 30 um margin. All other partition pins lie on the
+partition's south edge and face the top band.
+
+The top's ports are grouped by interface. Their budgets are those of the
+block's constraints, against ``vec_clk`` unless stated otherwise and
+counted from the mean clock arrival at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Budget
+   * - compare
+     - ``cmp_nw_*``, ``cmp_ne_*`` (north), ``cmp_sw_*``, ``cmp_se_*``
+       (south)
+     - north and south
+     - input 2.8 ns
+   * - sequencer
+     - ``seq_*``, ``dec_*``
+     - west
+     - input and output 2.5 ns
+   * - reset
+     - ``vec_rst_n``
+     - west
+     - asynchronous
+   * - bus
+     - ``ahb_*``, ``fab_rst_n``
+     - east
+     - input and output 5.0 ns against ``fab_clk``
+   * - clock
+     - ``vec_clk`` (west), ``fab_clk`` (east)
+     - west and east
+     - none
+   * - scan
+     - ``scan_*``
+     - east
+     - set by the tester's timing in the shift mode
+
+The west and east ports lie in the top band, between y 922 and 1211 um.
+
+The partition's pin groups and budgets are those of the specification
+(section Partition port budgets). The generator takes them from the flat
+timing check, which holds every copy to them, so they are set in one place.
+The clock pin (``clk``) and the scan pins (``scan_en``, ``scan_mode``,
+``scan_in*``, ``scan_out*``) form the groups clock and scan, which carry no
+budget. Scan paths across the partition pins are timed with the rest of the
+shift mode. The budgeted groups and the least margin of each copy are as
+follows, all in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Budget
+     - NW
+     - NE
+     - SW
+     - SE
+   * - cmp-in
+     - ``cmp_data*``, ``cmp_valid``
+     - 3.400
+     - 0.204
+     - 0.353
+     - 0.207
+     - 0.359
+   * - tag-in
+     - ``tag_*``
+     - 3.000
+     - 1.485
+     - 1.064
+     - 1.511
+     - 1.031
+   * - acc-in
+     - ``acc_req``, ``acc_we``, ``acc_addr*``, ``acc_wdata*``
+     - 3.000
+     - 0.786
+     - 1.744
+     - 1.040
+     - 1.603
+   * - clear-in
+     - ``clear``
+     - 3.000
+     - 1.891
+     - 1.922
+     - 1.891
+     - 1.958
+   * - rst_n-in
+     - ``rst_n``
+     - 3.000
+     - 2.057
+     - 2.111
+     - 2.059
+     - 2.117
+   * - sum-out
+     - ``sum_valid``, ``sum_fails*``
+     - 2.500
+     - 0.725
+     - 0.724
+     - 0.726
+     - 0.726
+   * - acc-out
+     - ``acc_rdata*``, ``acc_ack``
+     - 2.500
+     - 1.192
+     - 1.210
+     - 1.158
+     - 1.198
+
+The margins are those of ``make handoff-pins`` at commit 0d1d568, run on
+the routed layouts of commit 27d0d8c in the main checkout. Every least
+margin came from the func mode at the slow corner. The least of all is
+0.204 ns, at ``cmp_data[227]`` of the NW copy.
+
+``make handoff-timing`` puts the flat timing reports in
+``build/handoff/timing/``, one folder for each mode and corner (such as
+``func_slow``). Each holds the worst setup and hold paths of ``vec_clk`` and
+``fab_clk`` (``vec_clk_setup.txt``, ``vec_clk_hold.txt`` and so on) and, for
+each copy, the worst paths through each of its pin groups
+(``u_part_nw_setup.txt``, ``u_part_nw_hold.txt`` and so on). Paths are
+reported in full, with the clock network expanded, nets and input pins.
 
 Power
 -----
