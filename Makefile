@@ -3,6 +3,7 @@ include flow/fmc_part/rules.mk
 include flow/fmc_top/rules.mk
 include checks/sims.mk
 include checks/flat.mk
+include checks/clock_tree.mk
 include tools/equiv.mk
 include flow/handoff/pins.mk
 
