@@ -429,6 +429,73 @@ Setup and hold are closed in both modes at the slow corner (1.08 V, 125 C)
 and the fast corner (1.32 V, -40 C), with extracted parasitics, on each
 level and flat across both levels.
 
+The clock trees are bounded at every corner on the rising edge at the
+clock pins, counted from the block's clock port and without the on-chip
+variation derate, so that each arrival is the midpoint of the early and
+late arrivals that the port budgets count from. A level's mean and skew
+are taken over its registers. The SRAMs are left out of both, because the
+partition's tree clocks them ahead of its registers on purpose, for the
+mask SRAM's read path.
+
+The compare budget of 3.4 ns leaves about 0.4 ns for the wire across the
+margin and for the spread between the two levels' clock arrivals (section
+Partition port budgets). With 0.05 ns kept for the 30 um wire, the mean
+arrival of each partition copy must lie within 0.35 ns of the mean of the
+top's own registers. A copy that is early against the top loses this
+time on its compare inputs. A late copy loses it on its outputs instead,
+where the top has more room (3.75 ns less the setup uncertainty for the
+wire to the station), so the same bound is conservative on that side. The
+four copies are timed with one set of budgets against the one mean of
+the top, so their mean arrivals must also stay within 0.35 ns of each
+other.
+
+The port registers of a level can be clocked anywhere between its earliest
+and latest register, while the budgets count from the mean. A partition
+output leaves by 2.5 ns, and clock-to-output takes up to 0.47 ns of that
+at the slow corner. Half of the remaining 2.0 ns is kept for the route
+from the port register to the pin and half for the register's distance
+from the mean, so the registers of a level must span no more than 1.0 ns.
+The split is a design target, not a budget. The same bound holds for the
+top and for ``fab_clk``, whose port budgets leave more room.
+
+No budget of the block fixes the insertion delay. The chip counts the
+block's port budgets from the mean arrival at the port registers, so it
+needs the figure but sets no limit on it. The bound on the latest arrival
+is therefore a design target taken from the trees of the frozen outline:
+the latest arrival measured at each corner plus 10%, rounded up to the
+next 0.1 ns (run record Clock trees of the routed block). A tree that
+grows past it changes the chip's own I/O timing.
+
+.. list-table:: Clock tree bounds
+   :header-rows: 1
+
+   * - Quantity
+     - Clock and level
+     - Bound
+     - Set by
+   * - mean arrival of a copy against the top's own
+     - ``vec_clk``, each copy
+     - within 0.35 ns
+     - compare budget
+   * - spread of the four copies' mean arrivals
+     - ``vec_clk``
+     - 0.35 ns
+     - compare budget
+   * - skew, latest less earliest register
+     - both clocks, each copy and the top
+     - 1.0 ns
+     - output budget (design target)
+   * - latest arrival at a register or SRAM, slow, typical, fast
+     - ``vec_clk``, every level
+     - 3.4, 2.2, 1.4 ns
+     - measured tree plus 10% (design target)
+   * - latest arrival at a register, slow, typical, fast
+     - ``fab_clk``, the top
+     - 0.7, 0.4, 0.3 ns
+     - measured tree plus 10% (design target)
+
+``make check-clock-tree`` measures the routed block against these bounds.
+
 Floorplan
 ---------
 
