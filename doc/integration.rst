@@ -251,6 +251,44 @@ uncertainty of 190 ps and a hold uncertainty of 50 ps on ``vec_clk``, and
 300 ps on ``fab_clk``. The clock's jitter at the block's pins must stay
 within these.
 
+The table gives the arrival of the rising edge at the block's registers,
+counted from its clock pin, without on-chip variation, as measured on the
+routed block (``make check-clock-tree`` on the layouts built from commit
+27d0d8c, run record Clock trees of the routed block). The sequencer,
+decision and AHB ports are registered in the top, and the compare buses
+end at the compare registers of the partitions. The west partitions (NW,
+SW) have the same figures, and so have the east ones (NE, SE).
+
+.. list-table:: Clock insertion delay in ns, minimum / mean / maximum
+   :header-rows: 1
+
+   * - Clock, registers
+     - Slow
+     - Typical
+     - Fast
+   * - ``vec_clk``, top
+     - 2.885 / 2.971 / 3.072
+     - 1.815 / 1.869 / 1.918
+     - 1.205 / 1.247 / 1.270
+   * - ``vec_clk``, NW and SW partitions
+     - 2.611 / 2.704 / 2.841
+     - 1.672 / 1.728 / 1.801
+     - 1.129 / 1.165 / 1.205
+   * - ``vec_clk``, NE and SE partitions
+     - 2.754 / 2.847 / 2.984
+     - 1.744 / 1.800 / 1.873
+     - 1.162 / 1.198 / 1.238
+   * - ``fab_clk``, top (the partitions have none)
+     - 0.531 / 0.543 / 0.555
+     - 0.328 / 0.340 / 0.347
+     - 0.213 / 0.224 / 0.230
+
+The skew within a level, latest less earliest register, is at most 0.230
+ns on ``vec_clk`` (a partition, slow corner) and 0.024 ns on ``fab_clk``.
+The SRAMs are clocked up to 0.85 ns ahead of the registers and are not
+included. The specification (section Clocking) gives the bounds that the
+trees are held to.
+
 ``vec_rst_n`` may be asserted and released asynchronously.
 ``fab_rst_n`` is the bus HRESETn and must be asserted and released
 synchronously to ``fab_clk``. Each reset must stay low for at least 16
