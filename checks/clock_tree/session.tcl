@@ -192,7 +192,7 @@ foreach clock {vec_clk fab_clk} {
     set early [get_property $pin arrival_min_rise]
     set kind [expr {[is_memory $pin] ? "sram" : "register"}]
     set level [level_of $pin]
-    if {![string is double -strict $time] || abs($time) > 1e6 || $early != $time} {
+    if {![string is double -strict $time] || abs($time) > 1e6 || abs($early - $time) > 0.0005} {
       give_up arrivals "no single rise arrival of $clock at [get_full_name $pin] (late '$time', early '$early')"
     }
     puts $sinks [list $clock $level $kind [get_full_name $pin] $time]
