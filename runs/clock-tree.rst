@@ -15,7 +15,9 @@ top's rules make the other corners.
 The run used the check of commit c8ea455 on the layouts that ``make
 routed`` built from commit 27d0d8c, whose layout is that of ff20eca, with
 the check's input variables pointed at that build. The three sessions
-took 6 s together, and all 63 items passed. The figures are in
+took 6 s together, and all 63 items passed. The check of commit 7b535f8,
+which only lets the early and late arrivals differ by half a picosecond,
+gave the same figures. The figures are in
 ``build/clock_tree/clock_tree.txt``.
 
 Figures
