@@ -11,10 +11,10 @@ SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat equiv placed signoff clean
+.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat clock equiv placed signoff clean
 
 # what CI runs on every landing
-ci: bench routed layout-gate equiv early check-floorplan test-checks sims flat
+ci: bench routed layout-gate equiv early check-floorplan test-checks sims flat clock
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
@@ -46,7 +46,11 @@ sims: routed
 
 # flat timing across both levels and the partition budgets in their four places
 flat: routed
-	$(MAKE) --no-print-directory check-flat test-flat-check
+	$(MAKE) --no-print-directory check-flat test-flat-check test-handoff-pins
+
+# insertion delay and skew of both clock trees at every corner, with the cases they must fail on
+clock: routed
+	$(MAKE) --no-print-directory check-clock-tree test-clock-tree-check
 
 # constraints and taps of each placed level, in every mode and corner
 early: placed
@@ -74,7 +78,7 @@ test-checks: placed
 signoff: routed
 	$(SIGNOFF) run signoff/fmc_part.toml
 	$(SIGNOFF) run signoff/fmc_top.toml
-	$(MAKE) --no-print-directory check-floorplan test-checks sims flat equiv
+	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock equiv
 
 clean:
 	rm -rf build/*
