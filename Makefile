@@ -6,6 +6,7 @@ include checks/flat.mk
 include checks/clock_tree.mk
 include tools/equiv.mk
 include flow/handoff/pins.mk
+include flow/handoff/density.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
