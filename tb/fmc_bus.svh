@@ -28,6 +28,9 @@
   realtime drain_from_min = 0;
   realtime drain_from_max = 0;
 
+  // end of the write that cleared RUN, while that write alone times the drain; -1 otherwise
+  realtime drain_write_end = -1;
+
   // vector reset history, for judging the responses around it
   realtime vec_fall_time = -1;
   realtime vec_rise_time = -1;
@@ -131,8 +134,26 @@
     endcase
   endfunction
 
+  // DRAINED as seen by a read whose address phase ends at start, after the write that cleared RUN. The bounds run
+  // from RUN's fall to the vec_clk edge that samples DRAINED, which must be the 16th after it or later.
+  function int drained_after_write(realtime start);
+    int edges;
+    realtime launch;
+    realtime earliest;
+    realtime latest;
+    edges = int'((start - drain_write_end) / fab_period);
+    // the read's request rises at edge 3 at the earliest, once the write's acknowledge has fallen
+    launch = (edges + 2 > 3 ? edges + 2 : 3) * fab_period;
+    earliest = 3 * vec_period + 3 * fab_period + launch;
+    latest = 4 * vec_period + 4 * fab_period + launch;
+    if (latest < 16 * vec_period) return 0;
+    if (earliest >= 15 * vec_period) return 1;
+    return RUN_UNKNOWN;
+  endfunction
+
   // DRAINED as it may be seen by a read between bus_start and bus_end
   function int drained_window(realtime start, realtime finish);
+    if (drain_write_end >= 0) return drained_after_write(start);
     if (start >= drain_from_max + 17 * vec_period) return 1;
     if (finish <= drain_from_min + 15 * vec_period) return 0;
     return RUN_UNKNOWN;
@@ -255,7 +276,12 @@
     end
 
     if (control_write) begin
-      if (bus_status == OKAY && run_before != wdata[0] && !wdata[0]) drain_from_max = bus_end;
+      if (bus_status == OKAY && run_before != wdata[0] && !wdata[0]) begin
+        drain_from_max = bus_end;
+        drain_write_end = -1;
+        if (vec_fall_time < 0 || (vec_rise_time > vec_fall_time && vec_rise_time + reset_reach() < drain_from_min))
+          drain_write_end = bus_end;
+      end
       set_run_flag(model.run);
       trace($sformatf("%s: %s, RUN now %0d", what, status_name(bus_status), run_flag));
     end

@@ -25,6 +25,7 @@
     okay_since_rise = 1;
     drain_from_min = 0;
     drain_from_max = 0;
+    drain_write_end = -1;
     ready_low_from = -1;
     ready_high_at = -1;
     checking = 0;
@@ -72,6 +73,7 @@
     set_run_flag(0);
     drain_from_min = $realtime + 3 * vec_period;
     drain_from_max = $realtime + 5 * vec_period;
+    drain_write_end = -1;
   endtask
 
   // the bus reset changes after a rising edge of fab_clk, so that the master sees it at the falling edge before

@@ -18,6 +18,7 @@
     bit [16:0] address;
     bit [31:0] data;
     fmc_group group;
+    int drained_early [2] = '{0, 0};
 
     // tables written and read back
     load_random_tables(0, 16);
@@ -128,6 +129,30 @@
         fail($sformatf("capture read ended %0.1f ns after RUN was cleared, before the drain", bus_end - drain_from_min));
       if (trial % 8 == 0) bus_verify(STATUS);
     end
+
+    // STATUS polled back to back after the write that clears RUN, from 0 to 3 edges after the write ends
+    for (int trial = 0; trial < 32; trial++) begin
+      int gap;
+      int reads;
+      gap = trial % 4;
+      set_run(1);
+      if (rng.chance(50)) for (int i = 0; i < 4; i++) offer(run_group(16, 0, 6));
+      vec_cycles(rng.between(0, 12));
+      bus_check(1, CTRL, 3'd2, 0, gap == 0);
+      if (gap > 1) bus_idle(gap - 1);
+      reads = 0;
+      do begin
+        bus_check(0, STATUS, 3'd2, 0, 1);
+        if (reads == 0 && int'((bus_start - drain_write_end) / fab_period) != gap)
+          fail($sformatf("STATUS poll began %0.1f ns after the write, not %0d edges", bus_start - drain_write_end, gap));
+        if (reads == 0 && gap == 2) drained_early[bus_rdata[1]]++;
+        reads++;
+      end while (!bus_rdata[1] && reads < 4);
+      if (!bus_rdata[1]) fail($sformatf("DRAINED still 0 on read %0d after RUN was cleared", reads));
+      bus_idle(1);
+    end
+    note($sformatf("DRAINED at 2 edges after the write: %0d reads of 0, %0d of 1", drained_early[0],
+                   drained_early[1]));
   endtask
 
   // capture, readout and a vector reset in mid-traffic
