@@ -413,6 +413,45 @@ Control registers, at ``0x10000`` plus the offset:
      - reserved
      - reads 0, writes ignored
 
+DRAINED rises at the 16th ``vec_clk`` edge after the edge at which RUN
+falls (100 ns). A read of STATUS sees it through the bus crossing, so after
+a write of CTRL that clears RUN the value read depends on where the read's
+address phase ends, counted in ``fab_clk`` edges from the edge that ends
+the write (edge 0 for a read that follows the write with no idle cycle):
+
+.. list-table:: STATUS.DRAINED after a write that clears RUN
+   :header-rows: 1
+
+   * - Address phase of the read ends
+     - DRAINED
+   * - at edge 0 or 1 (0 or 10 ns after the write)
+     - 0
+   * - at edge 2 (20 ns)
+     - 0 or 1, depending on the phase of the clocks
+   * - at edge 3 (30 ns) or later, while RUN stays 0
+     - 1
+
+DRAINED can therefore first be read as 1 by a read whose address phase ends
+20 ns after the write, and every read whose address phase ends 30 ns or
+more after it reads 1. A master that polls STATUS back to back from the
+write reads 0 on its first read, which ends 9 or 10 ``fab_clk`` cycles after
+the write, and 1 on its second, which ends 18 to 20 cycles after it.
+
+The window follows from the handshake, with each two-stage synchronizer
+passing a change at the first edge of its clock after the change. RUN falls
+one ``vec_clk`` edge before the acknowledge of the write rises, and the write
+ends three ``fab_clk`` edges after the first edge that follows, so 36.25 to
+46.25 ns after RUN falls. The read's request rises two ``fab_clk`` edges
+after its address phase, but never before edge 3, because the write's
+acknowledge must first fall. The write's request falls at the edge before
+edge 0, and its acknowledge falls 12.5 to 18.75 ns later, at least 1.25 ns
+before edge 1, so that the slave sees it at edge 2. The vector side samples
+DRAINED at the third ``vec_clk`` edge after the request rises, 12.5 to
+18.75 ns later. From RUN's fall to the sampling edge this gives 78.75 to
+95 ns for edges 0 and 1, 88.75 to 105 ns for edge 2, and more than 98.75 ns
+from edge 3 on, where the sampling edge, a ``vec_clk`` edge, is then at
+100 ns or later.
+
 Policy table, at ``0x14000`` plus the offset (``ahb_haddr[13:11]`` is
 ignored): entry ``L`` is the pair of words at ``8L`` (word A) and
 ``8L + 4`` (word B).
