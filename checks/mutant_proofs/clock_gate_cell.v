@@ -1,0 +1,18 @@
+// sg13g2_slgcp_1 as its Liberty statetable gives it, for the prover, which reads no UDP
+module sg13g2_slgcp_1 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable;
+
+  always @* begin
+    if (!CLK)
+      enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
