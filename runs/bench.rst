@@ -59,9 +59,145 @@ test-mode run (before it the scan bypass at ``fmc_part.v:61`` was the one
 branch missed); top 99.0% of lines and 98.2% of branches, the misses listed
 in the sign-off report's ``coverage/uncovered.txt``.
 
-Weaknesses reported when the bench was written: DRAINED = 0 is never checked
-exactly, the vector reset run reads back a sample of the capture banks rather
-than every word (the capture run reads every word of all 22 SRAMs), and the
-length of the slave's ERROR period after a vector reset is bounded by the
-bench at 5 vec_clk plus 4 fab_clk cycles, which the interface manual does not
-state.
+Survivors answered
+------------------
+
+The bench and the interface manual were then changed, and a proof written,
+for the three survivors (commits e5df13f, eac35a8 and 8a0107b, with the same bench
+in all three). ``signoff run --only design,bench,coverage,mutants``
+was run on them at both levels, the top from commit eac35a8 and the
+partition from commit 8a0107b, one after the other:
+
+::
+
+    fmc_top
+      mutants all: pass, 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+      mutants control: pass, 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 2 set aside)
+    fmc_part
+      mutants all: pass, 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+      mutants control: pass, 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+      note: survivor 4 (all): rtl/fmc_clock_gate.v:8: capture[0].u_bank.u_data_gate.clk inverted at pin CLK
+        of slice[4].u_channel.u_first_gate.u_cell
+      note: survivor 7 (all): rtl/fmc_mask_unit.v:26: 'access_select | tag_valid' stuck at 1 in
+        'if (reset) begin', in the logic of u_mask.sram_enable
+
+The draw is the same as before, by number and place, since the RTL has not
+changed. The top's ``mutants/mutants.csv`` now gives::
+
+    16,all,caught,test=bus_rules,"rtl/fmc_control.v:28: bit 2 of 'drain_count + 4'd1' inverted, in the logic
+      of u_control.drain_count (Yosys's $add, pin Y, bit 2 of 4)"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Before
+     - After
+   * - ``fmc_control.v:28`` (top, mutant 16)
+     - survived
+     - caught by ``test=bus_rules``
+   * - ``fmc_clock_gate.v:8`` (partition, mutant 4)
+     - survived
+     - survives the bench, proved to change no output of the partition
+       (``make proof-mutants``)
+   * - ``fmc_mask_unit.v:26`` (partition, mutant 7)
+     - survived
+     - survives, kept with its reason below
+   * - Survivors counted by the mutant check
+     - partition 2, top 1
+     - partition 2, top 0
+
+Coverage stays at partition 100% of lines and branches and top 99.0% of
+lines and 98.2% of branches (497 of 502 and 222 of 226). Both benches pass
+with ``--only design,bench`` at both levels, and the twelve runs of the top
+took 24 s of simulation together (``test=bus_rules`` 1.1 s).
+
+Drain counter (``fmc_control.v:28``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface manual now gives where STATUS.DRAINED can first be read as 1
+after a write that clears RUN, counted by the ``fab_clk`` edge at which the
+read's address phase ends: 0 at edges 0 and 1, either value at edge 2, and
+1 from edge 3. It is derived there from the 16-clock drain, the two
+synchronizers and the request and acknowledge of the handshake. With the
+drain 12 clocks long, DRAINED is sampled 81.25 to 93.75 ns after RUN falls
+on a read at edge 0 or 1, after its rise at 75 ns, so such a read returns 1
+at every phase of the clocks.
+
+The bench judges every STATUS read after such a write by that rule, so
+DRAINED = 0 is now checked exactly. ``test=bus_rules`` polls STATUS back to
+back after 32 writes that clear RUN, with 0 to 3 idle cycles between the
+write and the first read, and fails when the poll does not start at the
+intended edge or ends with DRAINED still 0. In that run all eight reads at
+edge 2 returned 0. A monitor on a copy of the bench outside the repository
+printed, over the 32 polls, the time from RUN's fall to the edge that sampled
+DRAINED for the first read: 81.25, 87.5 or 93.75 ns at edges 0 and 1,
+93.75 ns at edge 2 and 100 to 112.5 ns at edge 3, all within the manual's
+bounds. A back-to-back poll from edge 0 ended its first read (0) 90 ns and
+its second (1) 180 ns after the write.
+
+The same mutant applied by hand to a copy of the RTL outside the repository
+(``drain_count <= (drain_count + 4'd1) ^ 4'd4;``), with the bench built as
+the sign-off builds it, fails ``test=bus_rules`` on the first read at edge 0:
+
+::
+
+    BENCH FAIL at 141929.970 ns:  read 0x10004 size 2 read 0x00000002, expected OKAY 0x00000000
+
+The bench of commit 27d0d8c passes ``test=bus_rules`` and ``test=run_changes``
+on that copy.
+
+First-fail clock gate (``fmc_clock_gate.v:8``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its clock inverted, the gate of channel 4's first-fail registers opens
+on the falling edge, with the enable that the rising edge would have used,
+so ``first_vaddr`` and ``first_label`` take the same value half a cycle
+early. The sticky flag rises at the next rising edge, as before, and the
+access port reads both fields only under it (``fmc_access_port.v``, lines
+111 and 112, the only readers in the partition), so no port can show the
+change, in the bench or elsewhere, while ``scan_en`` is 0.
+
+``make -f checks/mutant_proofs.mk proof-mutants`` (commit 8a0107b) proves
+it. The channel as built and a copy with that gate fed the inverted clock
+run side by side from a start of zeros, with the clock gate cell as its
+Liberty statetable gives it and a global clock that sees both edges.
+Every channel input but the reset is registered, as it is in the partition,
+and the reset may change at any time. Every output is compared at every
+tick, the first-fail fields through the sticky flag. The prover proves it
+in 5 s. ``test-proof-mutants`` runs the case of
+``tests/cases/mutant_proofs.tsv``, the count gate fed the inverted clock,
+and passes because the proof fails on the fail count at step 2. Compared
+without the sticky flag, the first-fail gate's change fails the proof too.
+
+The equivalence tool was tried first on the whole partition, its synthesized
+netlist against the RTL, and gave no answer in either mode (``tools/README.rst``),
+so this proof stands in for it. The mutant check's own proof of this
+mutant is not changed by any of this, and it stays a survivor there.
+
+Mask SRAM enable (``fmc_mask_unit.v:26``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the stuck enable the mask SRAM is read in every clock out of reset.
+The address register loads only in the clock before an access, so an extra
+read returns the word of the last access, which the macro's output already
+holds, because the macro writes through (``A_REN`` is tied to 1). An
+address loaded during reset, with no access after it, is the exception,
+and every mode load in the partition follows an access by one clock as
+long as no request comes before the previous acknowledge, which the top
+keeps. The bench reaches the partition only through the top, so no port
+that it drives can show the mutant.
+
+It stays a survivor. The mutant check's proof cuts the macro out and sees
+its enable pin differ, and a proof of the partition with both copies of the
+macro's contents was not written. A property check of the partition with
+the macros as black boxes (every mode load follows an enabled clock) fails
+on free pins, through two requests in consecutive clocks, which is outside
+what the top drives.
+
+Weaknesses reported when the bench was written: the vector reset run reads
+back a sample of the capture banks rather than every word (the capture run
+reads every word of all 22 SRAMs), and the length of the slave's ERROR
+period after a vector reset is bounded by the bench at 5 vec_clk plus 4
+fab_clk cycles, which the interface manual does not state. DRAINED = 0,
+once unchecked, is now checked exactly (above).
