@@ -1,7 +1,6 @@
-// A channel as built and a copy with one change, side by side on the same inputs. Inside the partition
-// every input of a channel but the reset leaves a register on the rising edge of clk, so the inputs here
-// are registered too, and the reset alone may change at any time. The first-fail fields are compared as the
-// access port reads them, through the sticky flag.
+// Inside the partition every input of a channel but the reset leaves a register on the rising edge of clk,
+// so the inputs are registered here too, and the reset alone may change at any time. The first-fail fields
+// are compared as the access port reads them, through the sticky flag.
 module channel_miter (
   input  wire        clk,
   input  wire        reset,
