@@ -23,12 +23,12 @@ def main():
     cell = (rtl / "fmc_clock_gate.v").read_text()
     cell = replace_once(cell, "module fmc_clock_gate (", "module fmc_clock_gate_inverted (", "fmc_clock_gate.v")
     cell = replace_once(cell, ".CLK(clk)", ".CLK(~clk)", "fmc_clock_gate.v")
-    (out / "fmc_clock_gate_inverted.v").write_text(cell)
+    (out / "fmc_clock_gate_inverted.v").write_text(f"// written by checks/mutant_proofs/mutate.py from rtl/fmc_clock_gate.v\n{cell}")
 
     channel = (rtl / "fmc_channel.v").read_text()
     channel = replace_once(channel, "module fmc_channel (", "module fmc_channel_mutant (", "fmc_channel.v")
     channel = replace_once(channel, f"fmc_clock_gate {gate} (", f"fmc_clock_gate_inverted {gate} (", "fmc_channel.v")
-    (out / "fmc_channel_mutant.v").write_text(channel)
+    (out / "fmc_channel_mutant.v").write_text(f"// written by checks/mutant_proofs/mutate.py from rtl/fmc_channel.v\n{channel}")
 
 
 if __name__ == "__main__":
