@@ -66,7 +66,8 @@ The bench and the interface manual were then changed, and a proof written,
 for the three survivors (commits e5df13f, eac35a8 and 8a0107b, with the same bench
 in all three). ``signoff run --only design,bench,coverage,mutants``
 was run on them at both levels, the top from commit eac35a8 and the
-partition from commit 8a0107b, one after the other:
+partition from commit 8a0107b, one after the other, and again on both from
+commit 26650c1 with the same figures (top 127 s, partition 103 s):
 
 ::
 
