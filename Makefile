@@ -5,6 +5,7 @@ include checks/sims.mk
 include checks/flat.mk
 include checks/clock_tree.mk
 include tools/equiv.mk
+include checks/mutant_proofs.mk
 include flow/handoff/pins.mk
 include flow/handoff/density.mk
 
@@ -12,15 +13,19 @@ SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat clock equiv placed signoff clean
+.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat clock proofs equiv placed signoff clean
 
 # what CI runs on every landing
-ci: bench routed layout-gate equiv early check-floorplan test-checks sims flat clock
+ci: bench proofs routed layout-gate equiv early check-floorplan test-checks sims flat clock
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
 	$(SIGNOFF) run signoff/fmc_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_part.bench
 	$(SIGNOFF) run signoff/fmc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top.bench
+
+# the proof that a surviving mutant changes no output, with the case it must fail on
+proofs:
+	$(MAKE) --no-print-directory proof-mutants test-proof-mutants
 
 # both levels placed at full size, with their pictures
 placed: fmc_part-placed fmc_top-placed
@@ -79,7 +84,7 @@ test-checks: placed
 signoff: routed
 	$(SIGNOFF) run signoff/fmc_part.toml
 	$(SIGNOFF) run signoff/fmc_top.toml
-	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock equiv
+	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock proofs equiv
 
 clean:
 	rm -rf build/*
