@@ -8,6 +8,7 @@ include tools/equiv.mk
 include checks/mutant_proofs.mk
 include flow/handoff/pins.mk
 include flow/handoff/density.mk
+include flow/handoff/views.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top

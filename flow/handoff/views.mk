@@ -1,0 +1,94 @@
+HANDOFF_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ifndef KIT_PLATFORM
+include $(HANDOFF_FLOW)/../common/kit.mk
+endif
+ifndef PNR_BATCH
+include $(REPO_ROOT)/tools/tools.mk
+endif
+
+# routed results of both levels, as make routed leaves them
+HANDOFF_TOP_FINAL ?= $(REPO_ROOT)/build/fmc_top/final
+HANDOFF_PART_FINAL ?= $(REPO_ROOT)/build/fmc_part/final
+HANDOFF_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part/views
+HANDOFF_DIR ?= $(REPO_ROOT)/build/handoff
+HANDOFF_WORK ?= $(REPO_ROOT)/build/handoff-work
+
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP_FINAL)/,fmc_top.odb fmc_top.gds fmc_top.v fmc_top.spef \
+  fmc_top_slow.spef fmc_top_fast.spef) \
+  $(addprefix $(HANDOFF_PART_FINAL)/,fmc_part.v fmc_part_slow.spef fmc_part_fast.spef) \
+  $(addprefix $(HANDOFF_PART_VIEWS)/,fmc_part_slow.lib fmc_part_typ.lib fmc_part_fast.lib)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_KEEPOUT ?= 879 1078 1179 1378
+
+HANDOFF_LIBS_slow := $(KIT_CELL_SLOW_LIB) $(call sram_slow_lib,256x32) $(HANDOFF_PART_VIEWS)/fmc_part_slow.lib
+HANDOFF_LIBS_typ := $(KIT_CELL_TYP_LIB) $(call sram_typ_lib,256x32) $(HANDOFF_PART_VIEWS)/fmc_part_typ.lib
+HANDOFF_LIBS_fast := $(KIT_CELL_FAST_LIB) $(call sram_fast_lib,256x32) $(HANDOFF_PART_VIEWS)/fmc_part_fast.lib
+
+# the flat netlist's cells, by corner
+HANDOFF_FLAT_LIBS_slow := $(KIT_CELL_SLOW_LIB) $(call sram_slow_lib,256x64) $(call sram_slow_lib,256x32)
+HANDOFF_FLAT_LIBS_fast := $(KIT_CELL_FAST_LIB) $(call sram_fast_lib,256x64) $(call sram_fast_lib,256x32)
+
+HANDOFF_THREADS := 4
+
+.PHONY: handoff-inputs handoff-views handoff-readback test-handoff-readback
+
+handoff-inputs:
+	@missing=""; for file in $(HANDOFF_INPUTS); do [ -r $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: routed results missing (make routed builds them):$$missing"; exit 1; fi
+
+# typical parasitics of the top, made as the rules make slow and fast
+define handoff_spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(KIT_CAP_SCALE_$(1)) PF/' \
+	  $(HANDOFF_TOP_FINAL)/fmc_top.spef > $(HANDOFF_WORK)/fmc_top_$(1).spef
+	grep -q '^\*C_UNIT $(KIT_CAP_SCALE_$(1)) PF' $(HANDOFF_WORK)/fmc_top_$(1).spef
+
+endef
+
+# timing model of one corner, in a session with that corner alone loaded
+define handoff_liberty
+	NUM_CORES=$(HANDOFF_THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
+	ODB_FILE=$(HANDOFF_TOP_FINAL)/fmc_top.odb SPEF_FILE=$(2) \
+	VIEW_SDC=$(REPO_ROOT)/constraints/fmc_top_views.sdc LIB_FILE=$(HANDOFF_DIR)/fmc_top_$(1).lib \
+	$(PNR_BATCH) $(HANDOFF_FLOW)/timing_view.tcl > $(HANDOFF_WORK)/liberty_$(1).log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/liberty_$(1).log; exit 1)
+	grep '^view:' $(HANDOFF_WORK)/liberty_$(1).log
+
+endef
+
+# constraints of one mode, standing alone
+# The budgets' reference pin is chosen at the corners that sign-off times, where it lies within a few
+# ps of the mean at both. With the typical corner as well, the choice was 0.15 ns off at slow.
+define handoff_sdc
+	NUM_CORES=$(HANDOFF_THREADS) SDC_MODE=$(1) MODE_SDC=$(REPO_ROOT)/constraints/fmc_top_$(1).sdc \
+	SDC_CORNERS="$(HANDOFF_SDC_CORNERS)" SDC_LIBS="slow {$(HANDOFF_LIBS_slow)} fast {$(HANDOFF_LIBS_fast)}" \
+	SDC_SPEFS="slow $(HANDOFF_TOP_FINAL)/fmc_top_slow.spef fast $(HANDOFF_TOP_FINAL)/fmc_top_fast.spef" \
+	ODB_FILE=$(HANDOFF_TOP_FINAL)/fmc_top.odb SDC_FILE=$(HANDOFF_DIR)/fmc_top_$(1).sdc \
+	$(PNR_BATCH) $(HANDOFF_FLOW)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/sdc_$(1).log; exit 1)
+	grep '^sdc:' $(HANDOFF_WORK)/sdc_$(1).log
+
+endef
+
+# every view of the block for the chip
+handoff-views: handoff-inputs
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_TOP_FINAL)/fmc_top.gds $(HANDOFF_DIR)/fmc_top.gds
+	klayout -b -r $(HANDOFF_FLOW)/gds_check.py -rd gds=$(HANDOFF_DIR)/fmc_top.gds \
+	  -rd keepout="$(HANDOFF_KEEPOUT)" -rd report=$(HANDOFF_WORK)/gds.txt
+	KEEPOUT="$(HANDOFF_KEEPOUT)" ODB_FILE=$(HANDOFF_TOP_FINAL)/fmc_top.odb \
+	LEF_FILE=$(HANDOFF_WORK)/fmc_top_raw.lef PINS_FILE=$(HANDOFF_WORK)/fmc_top_pins.txt \
+	$(PNR_BATCH) $(HANDOFF_FLOW)/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/abstract.log; exit 1)
+	python3 $(HANDOFF_FLOW)/abstract_lef.py $(HANDOFF_WORK)/fmc_top_raw.lef $(HANDOFF_DIR)/fmc_top.lef \
+	  --keepout $(HANDOFF_KEEPOUT) --pins $(HANDOFF_WORK)/fmc_top_pins.txt
+	$(call handoff_spef,typ)
+	$(call handoff_liberty,slow,$(HANDOFF_TOP_FINAL)/fmc_top_slow.spef)
+	$(call handoff_liberty,typ,$(HANDOFF_WORK)/fmc_top_typ.spef)
+	$(call handoff_liberty,fast,$(HANDOFF_TOP_FINAL)/fmc_top_fast.spef)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)))
+	cp $(HANDOFF_TOP_FINAL)/fmc_top.v $(HANDOFF_PART_FINAL)/fmc_part.v $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP_FINAL)/fmc_top_slow.spef $(HANDOFF_TOP_FINAL)/fmc_top_fast.spef $(HANDOFF_DIR)/
+	cp $(HANDOFF_PART_FINAL)/fmc_part_slow.spef $(HANDOFF_PART_FINAL)/fmc_part_fast.spef $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
