@@ -12,13 +12,13 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 
-# clock arrival at a pin, midway between early and late
+# early and late clock arrival at a pin
 proc pin_arrival {pin corner clock} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     utl::error FLW 951 "no rising $clock arrival at [get_full_name $pin] in $corner"
   }
-  expr {($early + $late) / 2.0}
+  format "%.3f:%.3f" $early $late
 }
 
 # The mode's constraints are copied with their comments and every sourced file in place. Each command
@@ -56,11 +56,12 @@ proc copy_file {file} {
         utl::error FLW 952 "$clock has no reference pin: $reference"
       }
       set pin [lindex $reference 3]
-      set arrivals [lmap corner $corners {format "%s %.3f" $corner [pin_arrival $pin $corner $clock]}]
+      set arrivals [lmap corner $corners {list $corner [pin_arrival $pin $corner $clock]}]
       lappend output "# The port budgets count from the mean arrival of $clock at the block's registers. The register"
       lappend output "# clock pin below lies nearest that mean. When the block is timed from its Liberty view, add"
-      lappend output "# the pin's clock arrival to the input delays and take it from the output delays."
-      lappend output "# reference arrival of $clock (ns): [join $arrivals {, }]"
+      lappend output "# the pin's late clock arrival to the -max input delays and its early arrival to the -min ones,"
+      lappend output "# and take them from the output delays in the same way."
+      lappend output "# reference arrival of $clock, early:late (ns): [join [lmap item $arrivals {join $item { }}] {, }]"
       set text "set $name \[list -clock $clock -reference_pin \[get_pins {[get_full_name $pin]}\]\]"
     }
     uplevel #0 $text
