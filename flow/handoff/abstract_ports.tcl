@@ -1,7 +1,7 @@
 # Port paths of the block from its hand-off views alone: the abstract, the Liberty model and the SDC,
 # around a wrapper that carries the block's port names.
-set out $::env(SESSION_OUT)
-set corner $::env(SESSION_CORNER)
+set out $::env(READ_OUT)
+set corner $::env(READ_CORNER)
 set status [open $out.status w]
 proc miss {what} {
   global status
@@ -22,7 +22,7 @@ proc faults_in {text} {
 }
 
 set_thread_count 1
-foreach file [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(BLOCK_LEF) $::env(BLOCK_LIB) $::env(SESSION_SDC)] {
+foreach file [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(BLOCK_LEF) $::env(BLOCK_LIB) $::env(READ_SDC)] {
   if {![file readable $file]} {
     miss "cannot read $file"
   }
@@ -130,7 +130,7 @@ note "[file tail $::env(BLOCK_LIB)] linked in a wrapper of [dict size $direction
 
 # The SDC's budget references are inner pins of the block, so each gives way to its clock arrival at
 # this corner, as the SDC's notes give it. Commands on inner cells have no object here and are left out.
-set handle [open $::env(SESSION_SDC)]
+set handle [open $::env(READ_SDC)]
 set lines [split [read $handle] \n]
 close $handle
 set arrivals {}
@@ -158,7 +158,7 @@ foreach line $lines {
   set command ""
   if {[regexp {^set (\w+) \[list -clock (\w+) -reference_pin \[get_pins \{[^\}]*\}\]\]$} $text -> name clock]} {
     if {![dict exists $arrivals $clock]} {
-      miss "no reference arrival of $clock at $corner in [file tail $::env(SESSION_SDC)]"
+      miss "no reference arrival of $clock at $corner in [file tail $::env(READ_SDC)]"
     }
     dict set sides $name $clock
     lappend kept "set $name \[list -clock $clock\]"
@@ -183,18 +183,18 @@ close $handle
 with_output_to_variable log [list read_sdc $out.sdc]
 set warnings [faults_in $log]
 if {[llength $warnings]} {
-  miss "[llength $warnings] warnings or errors reading [file tail $::env(SESSION_SDC)] on the wrapper, the first: [lindex $warnings 0]"
+  miss "[llength $warnings] warnings or errors reading [file tail $::env(READ_SDC)] on the wrapper, the first: [lindex $warnings 0]"
 }
 if {[llength [all_clocks]] != 2} {
-  miss "[file tail $::env(SESSION_SDC)] defines [llength [all_clocks]] clocks on the wrapper"
+  miss "[file tail $::env(READ_SDC)] defines [llength [all_clocks]] clocks on the wrapper"
 }
 set_propagated_clock [all_clocks]
-note "[file tail $::env(SESSION_SDC)] read on the wrapper, [llength $left_out] commands on inner cells left out"
+note "[file tail $::env(READ_SDC)] read on the wrapper, [llength $left_out] commands on inner cells left out"
 set handle [open $out.left_out.sdc w]
 puts $handle [join $left_out \n]
 close $handle
 
 source [file join [file dirname [info script]] port_groups.tcl]
-report_port_groups $out.tsv $::env(SESSION_LABEL)
+report_port_groups $out.tsv $::env(READ_LABEL)
 note "port groups reported"
 close $status

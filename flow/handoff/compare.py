@@ -49,7 +49,7 @@ def main():
             lines.append(f"{name}: {line}")
         if not text or text[-1] != "ok port groups reported" or any(line.startswith("FAIL") for line in text):
             misses.append(f"{name}: " + next((line for line in text if line.startswith("FAIL")),
-                                              "the session stopped early, see its log"))
+                                              "the run stopped early, see its log"))
             continue
         with open(folder / f"{name}.tsv") as handle:
             for row in csv.reader(handle, delimiter="\t"):
@@ -83,7 +83,7 @@ def main():
 
     lines.append("")
     lines.extend(f"MISS {miss}" for miss in misses)
-    lines.append(f"readback: {'FAIL' if misses else 'PASS'}, {len(misses)} views or sessions missed")
+    lines.append(f"readback: {'FAIL' if misses else 'PASS'}, {len(misses)} views or timing runs missed")
     args.record.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if misses:

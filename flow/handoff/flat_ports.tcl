@@ -1,5 +1,5 @@
 # Port paths of the flat block: both levels' netlists, each copy of the partition with its own parasitics.
-set out $::env(SESSION_OUT)
+set out $::env(READ_OUT)
 set status [open $out.status w]
 proc miss {what} {
   global status
@@ -22,24 +22,24 @@ proc faults_in {text} {
 if {[info commands set_thread_count] ne ""} {
   set_thread_count 1
 }
-foreach lib $::env(SESSION_LIBS) {
+foreach lib $::env(READ_LIBS) {
   read_liberty $lib
 }
-foreach name {SESSION_PART_NETLIST SESSION_TOP_NETLIST SESSION_PART_SPEF SESSION_TOP_SPEF SESSION_SDC} {
+foreach name {READ_PART_NETLIST READ_TOP_NETLIST READ_PART_SPEF READ_TOP_SPEF READ_SDC} {
   if {![file readable $::env($name)]} {
     miss "$name: cannot read $::env($name)"
   }
 }
-read_verilog $::env(SESSION_PART_NETLIST)
-read_verilog $::env(SESSION_TOP_NETLIST)
+read_verilog $::env(READ_PART_NETLIST)
+read_verilog $::env(READ_TOP_NETLIST)
 if {![link_design fmc_top]} {
   miss "fmc_top does not link"
 }
 
 # the top's parasitics first, so that nets join across the partition edge
-with_output_to_variable log [list read_spef $::env(SESSION_TOP_SPEF)]
+with_output_to_variable log [list read_spef $::env(READ_TOP_SPEF)]
 foreach copy {u_part_nw u_part_ne u_part_sw u_part_se} {
-  with_output_to_variable text [list read_spef -path $copy $::env(SESSION_PART_SPEF)]
+  with_output_to_variable text [list read_spef -path $copy $::env(READ_PART_SPEF)]
   append log $text
 }
 set warnings [faults_in $log]
@@ -50,18 +50,18 @@ note "netlists and parasitics read"
 
 set_operating_conditions -analysis_type on_chip_variation
 set ::clock_tree_built 1
-with_output_to_variable log [list read_sdc $::env(SESSION_SDC)]
+with_output_to_variable log [list read_sdc $::env(READ_SDC)]
 set warnings [faults_in $log]
 if {[llength $warnings]} {
-  miss "[llength $warnings] warnings or errors reading [file tail $::env(SESSION_SDC)], the first: [lindex $warnings 0]"
+  miss "[llength $warnings] warnings or errors reading [file tail $::env(READ_SDC)], the first: [lindex $warnings 0]"
 }
 if {[llength [all_clocks]] != 2} {
-  miss "[file tail $::env(SESSION_SDC)] defines [llength [all_clocks]] clocks"
+  miss "[file tail $::env(READ_SDC)] defines [llength [all_clocks]] clocks"
 }
 set_propagated_clock [all_clocks]
-note "[file tail $::env(SESSION_SDC)] read without warnings"
+note "[file tail $::env(READ_SDC)] read without warnings"
 
 source [file join [file dirname [info script]] port_groups.tcl]
-report_port_groups $out.tsv $::env(SESSION_LABEL)
+report_port_groups $out.tsv $::env(READ_LABEL)
 note "port groups reported"
 close $status

@@ -46,7 +46,7 @@ define handoff_spef
 
 endef
 
-# timing model of one corner, in a session with that corner alone loaded
+# timing model of one corner, with that corner alone loaded
 define handoff_liberty
 	NUM_CORES=$(HANDOFF_THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
 	ODB_FILE=$(HANDOFF_TOP_FINAL)/fmc_top.odb SPEF_FILE=$(2) \
@@ -102,22 +102,23 @@ HANDOFF_READBACK_CORNERS ?= slow fast
 
 # one mode and corner: the abstract and the flat netlist with the hand-off SDC in plain timers, and the
 # flat netlist with the project's SDC as sign-off reads it, side by side on one thread each
-define handoff_readback_session
+define handoff_readback_runs
 	( cd $(HANDOFF_READBACK) || exit 1; \
-	  SESSION_OUT=abstract_$(1)_$(2) SESSION_LABEL="abstract $(1) $(2)" SESSION_CORNER=$(2) \
-	  TECH_LEF=$(KIT_TECH_LEF) CELL_LEF=$(KIT_CELL_LEF) BLOCK_LEF=$(HANDOFF_DIR)/fmc_top.lef BLOCK_LIB=$(HANDOFF_DIR)/fmc_top_$(2).lib \
-	  CELL_LIB=$(firstword $(HANDOFF_FLAT_LIBS_$(2))) SESSION_SDC=$(HANDOFF_DIR)/fmc_top_$(1).sdc \
+	  READ_OUT=abstract_$(1)_$(2) READ_LABEL="abstract $(1) $(2)" READ_CORNER=$(2) \
+	  TECH_LEF=$(KIT_TECH_LEF) CELL_LEF=$(KIT_CELL_LEF) \
+	  BLOCK_LEF=$(HANDOFF_DIR)/fmc_top.lef BLOCK_LIB=$(HANDOFF_DIR)/fmc_top_$(2).lib \
+	  CELL_LIB=$(firstword $(HANDOFF_FLAT_LIBS_$(2))) READ_SDC=$(HANDOFF_DIR)/fmc_top_$(1).sdc \
 	  KEEPOUT="$(HANDOFF_KEEPOUT)" \
 	  openroad -no_init -no_splash -exit $(HANDOFF_FLOW)/abstract_ports.tcl > abstract_$(1)_$(2).log 2>&1 & \
-	  SESSION_OUT=handoff_$(1)_$(2) SESSION_LABEL="flat-handoff $(1) $(2)" SESSION_LIBS="$(HANDOFF_FLAT_LIBS_$(2))" \
-	  SESSION_PART_NETLIST=$(HANDOFF_DIR)/fmc_part.v SESSION_TOP_NETLIST=$(HANDOFF_DIR)/fmc_top.v \
-	  SESSION_PART_SPEF=$(HANDOFF_DIR)/fmc_part_$(2).spef SESSION_TOP_SPEF=$(HANDOFF_DIR)/fmc_top_$(2).spef \
-	  SESSION_SDC=$(HANDOFF_DIR)/fmc_top_$(1).sdc \
+	  READ_OUT=handoff_$(1)_$(2) READ_LABEL="flat-handoff $(1) $(2)" READ_LIBS="$(HANDOFF_FLAT_LIBS_$(2))" \
+	  READ_PART_NETLIST=$(HANDOFF_DIR)/fmc_part.v READ_TOP_NETLIST=$(HANDOFF_DIR)/fmc_top.v \
+	  READ_PART_SPEF=$(HANDOFF_DIR)/fmc_part_$(2).spef READ_TOP_SPEF=$(HANDOFF_DIR)/fmc_top_$(2).spef \
+	  READ_SDC=$(HANDOFF_DIR)/fmc_top_$(1).sdc \
 	  sta -no_init -no_splash -exit $(HANDOFF_FLOW)/flat_ports.tcl > handoff_$(1)_$(2).log 2>&1 & \
-	  SESSION_OUT=project_$(1)_$(2) SESSION_LABEL="flat-project $(1) $(2)" SESSION_LIBS="$(HANDOFF_FLAT_LIBS_$(2))" \
-	  SESSION_PART_NETLIST=$(HANDOFF_DIR)/fmc_part.v SESSION_TOP_NETLIST=$(HANDOFF_DIR)/fmc_top.v \
-	  SESSION_PART_SPEF=$(HANDOFF_DIR)/fmc_part_$(2).spef SESSION_TOP_SPEF=$(HANDOFF_DIR)/fmc_top_$(2).spef \
-	  SESSION_SDC=$(REPO_ROOT)/constraints/fmc_top_$(1).sdc \
+	  READ_OUT=project_$(1)_$(2) READ_LABEL="flat-project $(1) $(2)" READ_LIBS="$(HANDOFF_FLAT_LIBS_$(2))" \
+	  READ_PART_NETLIST=$(HANDOFF_DIR)/fmc_part.v READ_TOP_NETLIST=$(HANDOFF_DIR)/fmc_top.v \
+	  READ_PART_SPEF=$(HANDOFF_DIR)/fmc_part_$(2).spef READ_TOP_SPEF=$(HANDOFF_DIR)/fmc_top_$(2).spef \
+	  READ_SDC=$(REPO_ROOT)/constraints/fmc_top_$(1).sdc \
 	  $(HANDOFF_FLAT_TIMER) $(HANDOFF_FLOW)/flat_ports.tcl > project_$(1)_$(2).log 2>&1 & \
 	  wait )
 
@@ -129,7 +130,7 @@ handoff-readback:
 	-klayout -b -r $(HANDOFF_FLOW)/gds_check.py -rd gds=$(HANDOFF_DIR)/fmc_top.gds \
 	  -rd keepout="$(HANDOFF_KEEPOUT)" -rd report=$(HANDOFF_READBACK)/gds.txt > $(HANDOFF_READBACK)/gds.log 2>&1
 	$(foreach mode,$(HANDOFF_READBACK_MODES),$(foreach corner,$(HANDOFF_READBACK_CORNERS),\
-	  $(call handoff_readback_session,$(mode),$(corner))))
+	  $(call handoff_readback_runs,$(mode),$(corner))))
 	python3 $(HANDOFF_FLOW)/compare.py $(HANDOFF_READBACK) $(HANDOFF_RECORD) \
 	  --modes $(HANDOFF_READBACK_MODES) --corners $(HANDOFF_READBACK_CORNERS)
 
