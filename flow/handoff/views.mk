@@ -58,8 +58,7 @@ define handoff_liberty
 endef
 
 # constraints of one mode, standing alone
-# The budgets' reference pin is chosen at the corners that sign-off times, where it lies within a few
-# ps of the mean at both. With the typical corner as well, the choice was 0.15 ns off at slow.
+# The budgets' reference pin is chosen, and its arrival noted, at the corners that the read-back times.
 define handoff_sdc
 	NUM_CORES=$(HANDOFF_THREADS) SDC_MODE=$(1) MODE_SDC=$(REPO_ROOT)/constraints/fmc_top_$(1).sdc \
 	SDC_CORNERS="$(HANDOFF_SDC_CORNERS)" SDC_LIBS="slow {$(HANDOFF_LIBS_slow)} fast {$(HANDOFF_LIBS_fast)}" \
