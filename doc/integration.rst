@@ -11,30 +11,44 @@ and floorplan in the specification.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed databases and puts them
-in ``build/handoff/``.
+``make handoff-views`` builds the views from the routed results of both
+levels (those of ``make routed``) and puts them in ``build/handoff/``. It
+stops with a list of the missing files when a routed result is not there.
+``make handoff`` joins it with the pin map and the flat timing reports.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
-     - Contents
+     - Contents and origin
    * - GDS
      - ``fmc_top.gds``
-     - Assembled layout, with the partitions and the kit's SRAM layouts
-       merged in.
+     - The routed top with the partitions' and the kit's SRAM layouts
+       merged in, as the layout flow writes it. One top cell,
+       ``fmc_top``.
    * - LEF
      - ``fmc_top.lef``
-     - Outline, signal pins, supply pins on TopMetal2, and obstructions
-       on Metal1 to TopMetal1 outside the keep-out.
+     - Abstract of the block, 2636 x 2136 um: the signal pins with the
+       shapes and layers of the routed top's ports (Metal2 for the
+       compare ports, Metal3 for the rest), VDD and VSS as the block's
+       TopMetal2 straps, and obstructions on Metal1 to TopMetal1 over the
+       outline less the keep-out, which stays open for the chip's
+       monitor. It is written by OpenROAD's abstract writer and then
+       rewritten, because the writer also blocks TopMetal2 and the
+       keep-out and repeats each strap.
    * - Liberty
      - ``fmc_top_slow.lib``, ``fmc_top_typ.lib``, ``fmc_top_fast.lib``
-     - Timing of the block at the slow (1.08 V, 125 C), typical (1.20 V,
-       25 C) and fast (1.32 V, -40 C) corners.
+     - Timing model of the block at the slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written with
+       its corner alone loaded, from the routed top with its SPEF and the
+       partitions' views of the same corner. The constraints of the
+       model hold scan mode at 0 and leave the scan enable free, so one
+       model serves both modes. They set no drivers or loads.
    * - netlist
      - ``fmc_top.v``, ``fmc_part.v``
-     - Hierarchical netlist after routing, scan chains included.
+     - Hierarchical netlists of both levels after routing, scan chains
+       included.
    * - SPEF
      - ``fmc_top_slow.spef``, ``fmc_top_fast.spef``, ``fmc_part_slow.spef``,
        ``fmc_part_fast.spef``
@@ -43,10 +57,54 @@ in ``build/handoff/``.
        read once for each of the four instances.
    * - SDC
      - ``fmc_top_func.sdc``, ``fmc_top_shift.sdc``
-     - The block's constraints in the functional and the shift mode.
+     - The block's constraints in the functional and the shift mode, with
+       every exception's written reason. They need no other file.
 
-The Liberty views are abstracts. For timing across the chip boundary, the
-netlist with both levels' SPEF gives the reference result.
+The port budgets count from the mean clock arrival at the block's own
+registers. In the SDC each clock's budgets refer to the clock pin of the
+register nearest that mean at both the slow and the fast corner, and a
+note beside it gives that pin's early and late clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, early:late (ns)
+     - Fast, early:late (ns)
+   * - ``vec_clk``
+     - 2.821:3.118
+     - 1.185:1.310
+   * - ``fab_clk``
+     - 0.517:0.572
+     - 0.213:0.235
+
+With the netlist, the SDC reads as it is. When the block is timed from its
+Liberty view, the reference pin does not exist, so the late arrival is
+added to the ``-max`` input delays and the early one to the ``-min``
+ones, and both are taken from the output delays in the same way. The
+commands on inner cells (the crossing exceptions) are then left out.
+
+The netlist with both levels' SPEF gives the reference timing.
+``make handoff-readback`` reads every view back and compares the Liberty
+view with it at the slow and fast corners. Around a wrapper with one
+``fmc_top``, the Liberty view with the hand-off SDC came within 0.036 ns
+of flat timing with the same SDC in every port group of both modes,
+except the resets:
+
+- The model writer leaves out exceptions given with ``-to`` or
+  ``-through``. ``fab_rst_n`` therefore has setup and hold arcs against
+  ``vec_clk`` that the block does not time (the bus reset enters the
+  vector half through a synchronizer), and the Liberty view fails them,
+  down to -3.19 ns of slack. The chip must not time ``fab_rst_n`` against
+  ``vec_clk`` from the Liberty view.
+- ``vec_rst_n`` is asynchronous and is timed only up to its synchronizer
+  (6.25 ns), which the Liberty view cannot express. Its path is met by
+  4.68 ns at the slow corner in flat timing.
+
+The GDS, the abstract and both SDC files read without warnings, and the
+keep-out holds no shape of the block on Metal1 to TopMetal1 in the GDS.
+The read-back is recorded in the run record Hand-off views and their
+read-back.
 
 Pins
 ----
