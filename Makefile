@@ -14,10 +14,10 @@ SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat clock proofs equiv placed signoff clean
+.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat clock proofs handoff handoff-check equiv placed signoff clean
 
 # what CI runs on every landing
-ci: bench proofs routed layout-gate equiv early check-floorplan test-checks sims flat clock
+ci: bench proofs routed layout-gate equiv early check-floorplan test-checks sims flat clock handoff-check
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
@@ -81,11 +81,20 @@ test-checks: placed
 	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) "$(FMC_PART_CHECK_LEFS)" \
 	  $(FMC_TOP_PLACED_DEF) "$(FMC_TOP_LEFS)"
 
+# the hand-off views read back as the chip team would, with the cases the read-back must fail on
+handoff-check: routed
+	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback
+
+# everything for chip integration in build/handoff: views, pin map and budgets, flat timing
+# reports and layer densities
+handoff: handoff-check
+	$(MAKE) --no-print-directory handoff-pins handoff-timing handoff-density
+
 # every level from its sources to GDS, judged in full, with the project's own checks
 signoff: routed
 	$(SIGNOFF) run signoff/fmc_part.toml
 	$(SIGNOFF) run signoff/fmc_top.toml
-	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock proofs equiv
+	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock proofs equiv handoff
 
 clean:
 	rm -rf build/*
