@@ -1,5 +1,7 @@
 FMC_PART_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ifndef KIT_PLATFORM
 include $(FMC_PART_FLOW)/../common/kit.mk
+endif
 ifndef SYNTH_RUN
 include $(REPO_ROOT)/tools/tools.mk
 endif

@@ -1,5 +1,7 @@
 FMC_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ifndef KIT_PLATFORM
 include $(FMC_TOP_FLOW)/../common/kit.mk
+endif
 
 FMC_TOP_BUILD ?= $(REPO_ROOT)/build/fmc_top
 FMC_TOP_CONFIG := $(FMC_TOP_FLOW)/config.mk
