@@ -14,7 +14,8 @@ Hand-off views
 ``make handoff-views`` builds the views from the routed results of both
 levels (those of ``make routed``) and puts them in ``build/handoff/``. It
 stops with a list of the missing files when a routed result is not there.
-``make handoff`` joins it with the pin map and the flat timing reports.
+``make handoff`` joins it with the pin map, the flat timing reports and
+the layer densities.
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +294,41 @@ reported in full, with the clock network expanded, nets and input pins.
 Power
 -----
 
-The block has no ring. Its supply pins (VDD and VSS) are TopMetal2 straps
-that run over the whole die, partitions and keep-out included, and form
-part of the chip grid. The chip connects its grid to them. Below TopMetal2
-the block uses all layers up to TopMetal1, so chip wires may cross it only
-on TopMetal2. The block's static IR-drop limit of 3% of each rail is
-counted from these straps.
+The block has no ring. Its supply pins (VDD and VSS) are TopMetal2 straps,
+39 of each, that run over the whole die, partitions and keep-out included,
+and form part of the chip grid. The chip connects its grid to them. Below
+TopMetal2 the block uses all layers up to TopMetal1, so chip wires may
+cross it only on TopMetal2.
+
+The static IR-drop limit of 3% of each rail is counted from these straps.
+Because the drops of the two levels add, it is shared out as 2.0% to the
+partition's grid and 1.0% to the top's (specification, section Power). The
+chip's own drop up to the straps is not part of these figures.
+
+.. list-table:: Power and IR drop on the workload, typical corner (1.20 V, 25 C)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Current per rail
+     - IR drop
+     - Share of the 3% limit
+   * - ``fmc_part``, each copy
+     - 10.33 mW
+     - 8.6 mA
+     - 0.035%
+     - 2.0%
+   * - ``fmc_top``, with its four partitions
+     - 47.18 mW
+     - 39.3 mA
+     - 0.059%
+     - 1.0%
+
+The figures are those of the full sign-off runs recorded in the run record
+Sign-off. Power comes from the sustained workload of the testbench
+without cell delays, so glitch power is not included, and the current is
+the power over the nominal 1.20 V. The IR drop takes the level's own
+supply pins as ideal sources, because the plan places no bumps or pads.
 
 Clocks and resets
 -----------------
@@ -371,7 +401,9 @@ Keep-out
 The temperature and process monitor sits in a keep-out of 300 x 300 um at
 x 879 um and y 1078 um from the block's lower left corner. The block has no
 cells, pins, wires or grid there on Metal1 to TopMetal1, and only its
-TopMetal2 straps cross it. The monitor and its wiring are the chip's.
+TopMetal2 straps cross it. The monitor and its wiring are the chip's. The
+abstract leaves the keep-out open on Metal1 to TopMetal1 for them, while
+over the rest of the block the chip routes on TopMetal2 alone.
 
 Scan
 ----
@@ -395,5 +427,97 @@ Scan
      - Chain of the top, clocked by ``fab_clk``.
 
 ``scan_en`` and ``scan_mode`` must be 0 in functional mode. Shift runs at
-50 MHz. The chains are stitched by location, so their order is taken from
-the hand-off netlist.
+50 MHz in both domains, with the clock on ``vec_clk`` or ``fab_clk`` as
+the chain requires. The chains are stitched by location, so their order
+is taken from the hand-off netlist.
+
+.. list-table:: Chain lengths (``make sims``)
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+     - Clock
+   * - 0, 1, 2 of each partition (4 to 6, 8 to 10, 12 to 14 likewise)
+     - 765
+     - ``vec_clk``
+   * - 3 of each partition (7, 11, 15 likewise)
+     - 764
+     - ``vec_clk``
+   * - 16, 17
+     - 473, 472
+     - ``vec_clk``
+   * - 18
+     - 90
+     - ``fab_clk``
+
+The 19 chains hold 13,271 flip-flops. The longest chain loads in 765
+shift cycles, 15.3 us at 50 MHz.
+
+SRAMs
+-----
+
+The 22 SRAMs are the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (five in
+each partition) and ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (two in the top).
+Their BIST inputs are tied inactive, so the BIST port cannot be reached
+from the chip, and ``A_DLY`` is tied to 1. The SRAMs are not on the scan
+chains. Their timing is that of the kit's Liberty, and DRC and LVS treat
+them as the kit's black boxes.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill. ``make handoff-density`` runs
+the kit's density rules on the assembled GDS and writes the figures to
+``build/handoff/density/density.txt``. On the layouts of commit 27d0d8c
+every metal layer and Activ is under its minimum, so the chip's fill must
+cover the block, including over the partitions.
+
+.. list-table:: Density as delivered
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit minimum
+   * - Activ
+     - 30.8%
+     - 35%
+   * - Metal1
+     - 27.5%
+     - 35%
+   * - Metal2
+     - 18.3%
+     - 35%
+   * - Metal3
+     - 22.6%
+     - 35%
+   * - Metal4
+     - 22.4%
+     - 35%
+   * - Metal5
+     - 18.1%
+     - 35%
+   * - TopMetal1
+     - 13.3%
+     - 25%
+   * - TopMetal2
+     - 17.8%
+     - 25%
+
+The 800 x 800 um windows also fall under 25% in places on Metal1 to
+Metal5 (8 to 29 windows a layer). Fill on Metal1 to TopMetal1 changes the
+block's parasitics, so the chip's fill should keep its usual spacing from
+signal wires, and the timing margins above (least 0.204 ns at a partition
+pin, 0.044 ns of flat hold) are the room it has.
+
+Not checked
+-----------
+
+- The abstract LEF has not been used in a chip place-and-route, and the
+  typical Liberty view has not been timed back.
+- The Liberty view gives ``fab_rst_n`` setup and hold arcs against
+  ``vec_clk`` that the block does not time, and no arc for ``vec_rst_n``
+  (section Hand-off views).
+- IR drop with the chip's bumps or pads, electromigration, and timing
+  with metal fill in place.
+- DRC and LVS inside the SRAMs, which are the kit's black boxes.
+
