@@ -71,7 +71,8 @@ passed and the top 31, with ``lock`` comparing the locked limits, ``record``
 finding every figure within 2% of ``runs/signoff.csv`` and ``levels``
 passing on the partition's run. ``make check-floorplan check-flat
 test-checks`` passed on the same layouts. The console reports of these
-confirming runs are the ones in ``runs/excerpts``.
+confirming runs stood in ``runs/excerpts`` until the runs of the next
+section replaced them.
 
 ``make signoff`` from a clean clone of commit fd7b1b3, with an empty home
 folder, rebuilt both levels to GDS, ran both full sign-off runs and the
@@ -80,3 +81,87 @@ scan shift and four-state reset simulations, flat timing, equivalence) and
 ended with exit status 0 in 27.6 minutes: SIGNOFF PASS for ``fmc_part`` (29
 checks passed) and ``fmc_top`` (30), with ``lock`` not applicable because
 no copy of the locked limits lay beside that clone.
+
+Locked limits with the die goals and the ``seq_ready`` budget
+-------------------------------------------------------------
+
+The locked limits were copied again. They add a ``die_area_um2`` goal at
+each level that holds the frozen outline (``fmc_top`` 5,630,000 to
+5,631,000 um2, ``fmc_part`` 1,115,500 to 1,116,200 um2) and an output
+budget of 2.5 ns on ``seq_ready`` in ``func``. The constraints already
+held ``seq_ready`` to that budget, so neither the layouts nor the SDC
+changed for it.
+
+``signoff run signoff/fmc_part.toml --record`` and then ``signoff run
+signoff/fmc_top.toml --record``, in the main checkout, on the layouts that
+``make routed`` rebuilt from commit 9414060 in a build folder that started
+empty (18 minutes for both levels at 8 threads), gave SIGNOFF PASS at both
+levels: the partition 29 checks passed in 10.8 minutes and the top 30 in
+13.8 minutes, ``lock`` comparing the new limits, ``goals`` passing the die
+goals (partition 1,115,840 um2, top 5,630,496 um2) and ``levels`` passing
+on the partition's run. Every recorded figure equalled the one already in
+``runs/signoff.csv``, which the runs rewrote unchanged, so the layouts
+rebuilt on this machine time as those of ff20eca did. The console reports
+are ``runs/excerpts/fmc_part-signoff.txt`` and
+``runs/excerpts/fmc_top-signoff.txt``.
+
+Mutants in these runs: partition 28 of 30 of all draws (93.3%) and 20 of
+20 of the control draws, survivors ``fmc_clock_gate.v:8`` and
+``fmc_mask_unit.v:26`` (``runs/bench.rst``); top 30 of 30 and 20 of 20, no
+survivor. Coverage: partition 100% of lines and branches, top 99.0% and
+98.2%.
+
+Worst slack of each clock in each mode and corner, from these runs'
+timing reports (``runs/excerpts/clock-slack.md``, written by
+``runs/clock_slack.py``). The top's ``path delay`` group holds the paths
+under ``set_max_delay``: the crossings between the clocks and the reset
+inputs, with no hold check.
+
+.. list-table:: Worst slack in ns, sign-off runs on the layouts of 9414060
+   :header-rows: 1
+
+   * - Level, clock
+     - func slow setup
+     - func slow hold
+     - func fast setup
+     - func fast hold
+     - shift slow setup
+     - shift slow hold
+     - shift fast setup
+     - shift fast hold
+   * - ``fmc_part``, ``vec_clk``
+     - +0.465
+     - +0.254
+     - +1.644
+     - +0.083
+     - +14.215
+     - +0.254
+     - +15.394
+     - +0.083
+   * - ``fmc_top``, ``vec_clk``
+     - +0.564
+     - +0.325
+     - +2.571
+     - +0.102
+     - +11.344
+     - +0.325
+     - +13.406
+     - +0.102
+   * - ``fmc_top``, ``fab_clk``
+     - +2.599
+     - +0.664
+     - +3.846
+     - +0.090
+     - +9.347
+     - +0.664
+     - +12.450
+     - +0.090
+   * - ``fmc_top``, path delay
+     - +0.217
+     -
+     - +0.829
+     -
+     - +4.039
+     -
+     - +5.376
+     -
