@@ -63,11 +63,11 @@ Survivors answered
 ------------------
 
 The bench and the interface manual were then changed, and a proof written,
-for the three survivors (commits e5df13f, eac35a8 and 8a0107b, with the same bench
-in all three). ``signoff run --only design,bench,coverage,mutants``
-was run on them at both levels, the top from commit eac35a8 and the
-partition from commit 8a0107b, one after the other, and again on both from
-commit 26650c1 with the same figures (top 127 s, partition 103 s):
+for the three survivors (commits f7f4456, 2f71012 and 932c574 on main).
+``signoff run --only design,bench,coverage,mutants`` was run at both
+levels on these changes before they landed, one level after the other,
+twice with the same figures (top 127 s, partition 103 s), and the full
+sign-off runs at commit 9414060 (``runs/signoff.rst``) gave them again:
 
 ::
 
@@ -159,7 +159,7 @@ access port reads both fields only under it (``fmc_access_port.v``, lines
 111 and 112, the only readers in the partition), so no port can show the
 change, in the bench or elsewhere, while ``scan_en`` is 0.
 
-``make -f checks/mutant_proofs.mk proof-mutants`` (commit 8a0107b) proves
+``make proofs`` (at commit 9414060, with its failing case) proves
 it. The channel as built and a copy with that gate fed the inverted clock
 run side by side from a start of zeros, with the clock gate cell as its
 Liberty statetable gives it and a global clock that sees both edges.

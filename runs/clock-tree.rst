@@ -12,13 +12,14 @@ The top has no typical parasitics of its own, so the check makes them
 from the extraction with the typical capacitance factor of 1, as the
 top's rules make the other corners.
 
-The run used the check of commit c8ea455 on the layouts that ``make
-routed`` built from commit 27d0d8c, whose layout is that of ff20eca, with
-the check's input variables pointed at that build. The three sessions
-took 6 s together, and all 63 items passed. The check of commit 7b535f8,
-which only lets the early and late arrivals differ by half a picosecond,
-gave the same figures. The figures are in
-``build/clock_tree/clock_tree.txt``.
+The check landed in commits 783aad4 and f2bd11f. ``make clock`` ran it,
+with its fault cases, at commit 9414060 on the layouts that ``make
+routed`` rebuilt there in a build folder that started empty, whose layout
+is that of ff20eca (the sign-off runs of those layouts recorded the same
+figures as ff20eca's, ``runs/signoff.rst``). The three sessions took 6 s
+together and all 63 items passed, with the figures below, which equal
+those of the check's first runs on the layouts of commit 27d0d8c before
+it landed. The figures are in ``build/clock_tree/clock_tree.txt``.
 
 Figures
 -------
@@ -169,6 +170,5 @@ Not checked
 
 The typical corner is measured but not signed off, and its top
 parasitics are the nominal extraction. The shift mode, with the same netlist
-and trees, was not run. The SRAMs' lead is reported but not bounded. The check
-ran on the main build through its input variables, not from a clean
-build, and ``make ci`` does not run it yet.
+and trees, was not run. The SRAMs' lead is reported but not bounded. ``make ci`` and
+``make signoff`` run the check and its fault cases (``make clock``).

@@ -4,11 +4,13 @@ Hand-off views and their read-back
 ``make handoff-views`` writes the block's views for chip integration into
 ``build/handoff/``, and ``make handoff-readback`` reads every view back in
 a timer or in KLayout and compares the port timing of the abstract with
-flat timing of both levels. Both ran at commit 7f7d1f7 on the routed
-results that ``make routed`` had left at commit 27d0d8c (the final
-databases, netlists and SPEF of both levels and the partition's views),
-given to the targets by their ``HANDOFF_*`` input variables.
-``make test-handoff-readback`` ran at the same commit.
+flat timing of both levels. Both ran, with ``make
+test-handoff-readback``, as ``make handoff-check`` at commit 9414060 on
+the routed results that ``make routed`` rebuilt there in a build folder
+that started empty (the final databases, netlists and SPEF of both levels
+and the partition's views), and every figure below equals that of their
+first runs on the routed results of commit 27d0d8c, made before the
+targets landed (commits 2226673 to 9801996).
 
 Views
 -----
