@@ -157,3 +157,48 @@ Runs
      - 0
      - 0
      - part 346,700 um2 (63.6% placed), top 131,570 um2, die 5.63 mm2
+   * - new locked limits, full sign-off of both levels (signoff)
+     - 9414060
+     - GDS, SIGNOFF PASS at both levels, figures as recorded
+     - part +0.465, top +0.217; fab_clk +2.599
+     - 0
+     - part +0.083, top +0.090 (fab_clk)
+     - 0
+     - 0
+     - die goals met: 1,115,840 and 5,630,496 um2
+   * - clock trees, slow, typical and fast (clock-tree)
+     - 9414060
+     - 63 items passed, 3 fault cases fail
+     -
+     -
+     -
+     -
+     -
+     - least margin 0.083 ns (copy offset, slow)
+   * - hand-off views and read-back (handoff)
+     - 9414060
+     - every view read, 6 fault cases fail
+     - abstract within 0.036 ns of flat but for the resets
+     -
+     -
+     -
+     -
+     -
+   * - mutant proof, first-fail clock gate (bench)
+     - 9414060
+     - proved; the inverted count gate fails as it must
+     -
+     -
+     -
+     -
+     -
+     -
+   * - layer densities of the assembled GDS (integration notes, Metal fill and density)
+     - 27d0d8c
+     - density rules run, no fill: every metal and Activ under its minimum
+     -
+     -
+     -
+     -
+     -
+     - Metal2 18.3% against 35%

@@ -11,30 +11,41 @@ the ports and registers are in `doc/interface.rst`.
 
 ![routed top with its four partitions](runs/fmc_top_final.png)
 
-`signoff run` in full gave **SIGNOFF PASS** at both levels on the layouts
-built from commit ff20eca, with the frozen outline (`runs/signoff.rst`,
+`signoff run` in full, with `--record`, gave **SIGNOFF PASS** at both levels
+with the current locked limits (the die goals and the `seq_ready` output
+budget included) on the layouts that `make routed` built from commit
+9414060 in an empty build folder (`runs/signoff.rst`,
 `runs/excerpts/fmc_part-signoff.txt`, `runs/excerpts/fmc_top-signoff.txt`,
-figures in `runs/signoff.csv`). The project's own checks pass on the same
-layouts, and `signoff/pending` lists nothing. `make signoff` from a clean
-clone of commit fd7b1b3 rebuilt both levels and passed end to end in 28
-minutes (`runs/signoff.rst`).
+figures in `runs/signoff.csv`). Those layouts are the frozen outline's of
+commit ff20eca, and every recorded figure came out the same. The project's
+own checks pass on them, and `signoff/pending` lists nothing.
+
+The block is handed to chip integration by `make handoff`, which builds
+the GDS, abstract LEF, Liberty views, netlists, SPEF, standalone SDC, pin
+map with partition budgets, flat timing reports and layer densities into
+`build/handoff/` and reads the views back. The integration notes
+(`doc/integration.rst`) are the chip team's reference, and
+`runs/handoff.rst` records the read-back.
 
 ## Targets and measured results
 
-Figures come from the layouts and bench of commit ff20eca, judged by the full
-`signoff` runs recorded in `runs/signoff.csv` and by `make check-flat` and
-`make check-floorplan`.
+Figures come from the layouts of commit 9414060 (the same as ff20eca's),
+judged by the full `signoff` runs recorded in `runs/signoff.csv` and by the
+project's own checks named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Vector clock, setup at slow (1.08 V, 125 C), 5% OCV, 190 ps | 6.25 ns, slack >= 0 | partition +0.465 ns, top +0.217 ns | `signoff` slack, each level |
+| Vector clock, setup at slow (1.08 V, 125 C), 5% OCV, 190 ps | 6.25 ns, slack >= 0 | partition +0.465 ns, top +0.217 ns (worst group, below) | `signoff` slack, each level |
 | Hold at fast and slow, 50 ps | slack >= 0 | partition +0.083 ns, top +0.090 ns | `signoff` slack |
-| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.207 ns, hold +0.044 ns | `make check-flat` |
-| Partition port budgets in all four placed copies | cmp 3.4 ns, others 3.0 ns in, 2.5 ns out | met in all four; least margin 0.204 ns (`cmp_data[227]`, NW) | `make check-flat` |
-| Fabric clock | 10 ns | met (in the top's slack) | `signoff` slack |
+| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.207 ns, hold +0.044 ns | `make flat` |
+| Partition port budgets in all four placed copies | cmp 3.4 ns, others 3.0 ns in, 2.5 ns out | met in all four; least margin 0.204 ns (`cmp_data[227]`, NW) | `make flat`, `make handoff-pins` |
+| Fabric clock | 10 ns | setup +2.599 ns, hold +0.090 ns (table below) | `signoff` slack |
+| Sequencer outputs `seq_ready`, `dec_*` | 2.5 ns output budget in func | met; worst output path `seq_ready`, +2.468 ns at slow | `signoff` slack (output setup) |
+| Clock trees: copies within 0.35 ns of the top and of each other, skew 1.0 ns | specification, section Clocking | least margin 0.083 ns (NW and SW 0.267 ns early at slow); skew 0.230 ns; spread 0.143 ns | `make clock`, `runs/clock-tree.rst` |
 | Throughput | 4 channel-vectors per channel and clock | 512 per clock over 128 channels = 4.0 | bench `test=workload`, `signoff` goals |
 | Compare-in to decision | 8 clocks or fewer | 8 clocks, checked on every group | bench |
-| Die | about 1.25:1, under 7 mm2 | 2636 x 2136 um, 5.63 mm2, 1.234:1 | floorplan check |
+| Die | about 1.25:1, under 7 mm2; locked outline | 2636 x 2136 um, 5.63 mm2, 1.234:1; die goals met | floorplan check, `signoff` goals |
+| Cells against the estimates | planned 26,000 a partition, 20,000 the top | synthesized at `CHANNELS` = 32: 13,782 and 2,680; the specification's corrected sizes 13,800 and 2,700; routed without fill 19,406 and 8,730 (scan, clock tree, repair) | `signoff` size, `runs/first-synthesis.rst` |
 | Partition starting utilization | 62% | 63.6% placed, 67.2% routed | floorplan check |
 | Plain channel between partitions | 40 um or less | 40 um | floorplan check |
 | Power on the workload, typical corner | reported | partition 10.33 mW each, top 47.18 mW with the four partitions | `signoff` power |
@@ -43,8 +54,25 @@ Figures come from the layouts and bench of commit ff20eca, judged by the full
 | Equivalence, final netlist to RTL | proved | proved at both levels | `signoff` equiv and rtl, `make equiv` |
 | Gate-level simulation, synthesized and final netlists | every run passes | 12 runs from 4 starts each, both levels | `signoff` gatesim |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 99.0% / 98.2% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 control | all draw: partition 28 of 30, top 29 of 30; control draw: 20 of 20 at both; survivors 2 and 1 | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20; survivors 2 and 0, one of the two proved to change no output | `signoff` mutants, `make proofs`, `runs/bench.rst` |
 | Scan: 4 chains a partition, 3 in the top, shift at 50 MHz | every chain shifts | 19 chains, 13,271 flops, all shift | `make sims` |
+
+Worst slack of each clock in ns, from the timing reports of the same
+sign-off runs (`runs/excerpts/clock-slack.md`, written by
+`runs/clock_slack.py` from the layouts of commit 9414060). The top's path
+delay group holds the crossings and reset inputs under `set_max_delay`.
+
+| Level, clock | func slow setup | func slow hold | func fast setup | func fast hold | shift slow setup | shift slow hold | shift fast setup | shift fast hold |
+|---|---|---|---|---|---|---|---|---|
+| `fmc_part`, `vec_clk` | +0.465 | +0.254 | +1.644 | +0.083 | +14.215 | +0.254 | +15.394 | +0.083 |
+| `fmc_top`, `vec_clk` | +0.564 | +0.325 | +2.571 | +0.102 | +11.344 | +0.325 | +13.406 | +0.102 |
+| `fmc_top`, `fab_clk` | +2.599 | +0.664 | +3.846 | +0.090 | +9.347 | +0.664 | +12.450 | +0.090 |
+| `fmc_top`, path delay | +0.217 | none | +0.829 | none | +4.039 | none | +5.376 | none |
+
+Clock insertion delay from the block's clock port, at slow / typical /
+fast, mean of the registers (`runs/clock-tree.rst`): `vec_clk` top 2.971 /
+1.869 / 1.247 ns, partition copies 2.704 to 2.847 / 1.728 to 1.800 / 1.165
+to 1.198 ns; `fab_clk` top 0.543 / 0.340 / 0.224 ns.
 
 ![routed partition](runs/fmc_part_final.png)
 
@@ -70,19 +98,36 @@ needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the full-size RTL of both levels with the testbench and reference model,
-constraints by mode, the layout flow of both levels from synthesis to an
-assembled GDS with partition views, the scan chains, full sign-off of both
-levels, the outline at the 62% start, and the project's own checks (floorplan
-and scan targets, scan shift and four-state reset simulations, flat timing
-with budgets, equivalence).
+Closed: the full-size RTL of both levels with the testbench and reference
+model, constraints by mode, the layout flow of both levels from synthesis to
+an assembled GDS with partition views, the scan chains, full sign-off of
+both levels with the current locked limits, the outline at the 62% start,
+the clock tree figures and their bounds, the hand-off views with their
+read-back, and the project's own checks (floorplan and scan targets, scan
+shift and four-state reset simulations, flat timing with budgets, clock
+trees, equivalence, the mutant proof, the hand-off read-back), each with the
+cases it must fail on.
 
-Open, each with its cause in `runs/`:
+Open, each with its cause in `runs/` or the integration notes:
 
-- three mutant survivors that the bench cannot catch in a zero-delay
-  simulation or through the crossing's latency window (`runs/bench.rst`);
+- two mutant survivors at the partition. The first-fail clock gate's
+  (`fmc_clock_gate.v:8`) is proved to change no output (`make proofs`).
+  The mask SRAM enable's (`fmc_mask_unit.v:26`) stays listed: no port that
+  the top drives can show it, and no proof of it was written
+  (`runs/bench.rst`);
+- metal fill: the block is delivered without it, and every metal layer and
+  Activ is under the kit's minimum density (Metal2 18.3% against 35%), so
+  the chip's fill must cover it (`doc/integration.rst`, section Metal fill
+  and density);
+- the Liberty view gives `fab_rst_n` setup and hold arcs against
+  `vec_clk` that the block does not time, and no arc for `vec_rst_n`; the
+  typical Liberty view was not timed back (`runs/handoff.rst`);
+- the clock trees' insertion-delay bounds are the measured trees plus 10%,
+  since no budget fixes them (`runs/clock-tree.rst`);
 - the IR-drop figures take the grid's own pins as ideal sources, not the
   package's bumps or pads, which the plan does not place;
+- flat hold at the fast corner is met with 0.044 ns to spare, the least
+  timing margin of the block, and the room that the chip's fill has;
 - the die is 1.234:1, 1.3% under 1.25:1, because its height follows the
   SRAM column (`runs/fmc_part-outline.rst`).
 
@@ -92,10 +137,15 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the bench and mutants through `signoff`, builds both levels at full size
-to GDS, judges the routed layouts with `signoff`'s layout and timing checks and
-`--early` on the placed ones, proves equivalence, and runs the project's own
-checks. `make fmc_part-final fmc_part-views fmc_top-final` builds the layouts
+It runs the bench and mutants through `signoff`, the mutant proof, builds
+both levels at full size to GDS, judges the routed layouts with `signoff`'s
+layout and timing checks and `--early` on the placed ones, proves
+equivalence, and runs the project's own checks: floorplan, scan and reset
+simulations, flat timing with the pin map, clock trees and the hand-off
+read-back. `make signoff` runs both levels' full sign-off, the same own
+checks and `make handoff`, which adds the pin map, flat timing reports and
+layer densities to `build/handoff/`.
+`make fmc_part-final fmc_part-views fmc_top-final` builds the layouts
 alone; results go to `build/`, which is best made a link to a cache folder.
 Stages are redone when the content of a committed file that they read
 changes, not its date: every make first gives unchanged files their recorded
