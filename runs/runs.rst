@@ -202,3 +202,12 @@ Runs
      -
      -
      - Metal2 18.3% against 35%
+   * - release 1.0: clean-clone make signoff and the release bars (release-1.0)
+     - 63965b4
+     - GDS and hand-off views, SIGNOFF PASS and release bars passed at both levels, own checks passed
+     - part +0.465, top +0.217
+     - 0
+     - part +0.083, top +0.090
+     - 0
+     - 0
+     - layouts equal byte for byte to 9414060's

@@ -95,7 +95,7 @@ changed for it.
 ``signoff run signoff/fmc_part.toml --record`` and then ``signoff run
 signoff/fmc_top.toml --record``, in the main checkout, on the layouts that
 ``make routed`` rebuilt from commit 9414060 in a build folder that started
-empty (18 minutes for both levels at 8 threads), gave SIGNOFF PASS at both
+empty (4.4 minutes for both levels at 8 threads), gave SIGNOFF PASS at both
 levels: the partition 29 checks passed in 10.8 minutes and the top 30 in
 13.8 minutes, ``lock`` comparing the new limits, ``goals`` passing the die
 goals (partition 1,115,840 um2, top 5,630,496 um2) and ``levels`` passing

@@ -11,6 +11,15 @@ the ports and registers are in `doc/interface.rst`.
 
 ![routed top with its four partitions](runs/fmc_top_final.png)
 
+**Release 1.0 is commit 63965b4.** `make signoff` from a clean clone of it,
+with an empty build folder and home folder, rebuilt both levels, gave
+SIGNOFF PASS at both and passed every own check and the hand-off in 49
+minutes, and `signoff run --release` passed at both levels on the same
+layouts (`runs/release-1.0.rst`). The figures below are those of that
+commit's layouts. What stays open is listed under Closed and open: one
+mutant survivor, no metal fill, two reset arcs of the Liberty view, and
+the other items there, none of them a sign-off item.
+
 `signoff run` in full, with `--record`, gave **SIGNOFF PASS** at both levels
 with the current locked limits (the die goals and the `seq_ready` output
 budget included) on the layouts that `make routed` built from commit
