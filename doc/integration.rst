@@ -279,7 +279,9 @@ follows, all in ns.
      - 1.198
 
 The margins are those of ``make handoff-pins`` at commit 0d1d568, run on
-the routed layouts of commit 27d0d8c in the main checkout. Every least
+the routed layouts of commit 27d0d8c in the main checkout, and the
+clean-clone ``make signoff`` of release 1.0 (commit 63965b4) gave the same
+figures. Every least
 margin came from the func mode at the slow corner. The least of all is
 0.204 ns, at ``cmp_data[227]`` of the NW copy.
 
@@ -342,7 +344,8 @@ within these.
 The table gives the arrival of the rising edge at the block's registers,
 counted from its clock pin, without on-chip variation, as measured on the
 routed block (``make check-clock-tree`` on the layouts built from commit
-27d0d8c, run record Clock trees of the routed block). The sequencer,
+27d0d8c, and again at release 1.0 with the same figures, run record Clock
+trees of the routed block). The sequencer,
 decision and AHB ports are registered in the top, and the compare buses
 end at the compare registers of the partitions. The west partitions (NW,
 SW) have the same figures, and so have the east ones (NE, SE).
@@ -468,8 +471,9 @@ Metal fill and density
 
 The block is delivered without metal fill. ``make handoff-density`` runs
 the kit's density rules on the assembled GDS and writes the figures to
-``build/handoff/density/density.txt``. On the layouts of commit 27d0d8c
-every metal layer and Activ is under its minimum, so the chip's fill must
+``build/handoff/density/density.txt``. On the layouts of commit 27d0d8c,
+and again at release 1.0 (commit 63965b4) with the same figures, every
+metal layer and Activ is under its minimum, so the chip's fill must
 cover the block, including over the partitions.
 
 .. list-table:: Density as delivered
