@@ -38,13 +38,14 @@ map with partition budgets, flat timing reports and layer densities into
 
 ## Targets and measured results
 
-Figures come from the layouts of commit 9414060 (the same as ff20eca's),
+Figures come from the layouts of commit 9414060 (the same as ff20eca's,
+and byte for byte those of release 1.0),
 judged by the full `signoff` runs recorded in `runs/signoff.csv` and by the
 project's own checks named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Vector clock, setup at slow (1.08 V, 125 C), 5% OCV, 190 ps | 6.25 ns, slack >= 0 | partition +0.465 ns, top +0.217 ns (worst group, below) | `signoff` slack, each level |
+| Vector clock, setup at slow (1.08 V, 125 C), 5% OCV, 190 ps | 6.25 ns, slack >= 0 | partition +0.465 ns; top +0.217 ns on a path under `set_max_delay`, +0.564 ns on `vec_clk`'s own paths (table below) | `signoff` slack, each level |
 | Hold at fast and slow, 50 ps | slack >= 0 | partition +0.083 ns, top +0.090 ns | `signoff` slack |
 | Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.207 ns, hold +0.044 ns | `make flat` |
 | Partition port budgets in all four placed copies | cmp 3.4 ns, others 3.0 ns in, 2.5 ns out | met in all four; least margin 0.204 ns (`cmp_data[227]`, NW) | `make flat`, `make handoff-pins` |
