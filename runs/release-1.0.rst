@@ -101,3 +101,10 @@ What stays open
 - The clock trees' insertion-delay bounds are the measured trees plus 10%.
 - IR drop from the grid's own pins as ideal sources, not bumps or pads.
 - The die is 1.234:1, 1.3% under the 1.25:1 asked for.
+
+Test command
+------------
+
+``.ci/run`` (which runs ``make ci``) on a clean clone of commit e12dd89,
+whose sources and layout settings are those of 63965b4, with an empty
+build folder and an empty home folder, passed in 1,028 s.
