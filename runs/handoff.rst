@@ -44,7 +44,7 @@ extraction with ``C_UNIT`` scaled by 1, in ``build/handoff-work/``.
 
 The hand-off SDC is the mode's SDC with every sourced file copied in
 place, comments included, so each exception keeps its written reason (the
-writer fails on an exception without one). The sign-off helper's budget
+writer fails on an exception without one). The sign-off command's budget
 reference is resolved on the routed top, with the slow and fast corners
 loaded, to one register clock pin of the top. Each reference carries a
 note of its clock arrival:
@@ -353,7 +353,7 @@ path from it (flat: +4.683 ns at slow).
 
 Flat timing with the project's SDC differs from that with the hand-off SDC
 by up to 0.396 ns (``dec_*`` out, setup, func at slow). The sign-off
-helper, read on the flat netlist, takes the mean clock arrival over every
+command's budget procedure, read on the flat netlist, takes the mean clock arrival over every
 register, the partitions' included. It gave a mean of 2.788 ns at slow and
 a partition register as reference
 (``u_part_nw/capture[2].u_bank.sram_wdata[30]$_DFF_P_/CLK``, 2.65:2.93

@@ -46,8 +46,8 @@ proc copy_file {file} {
       copy_file [file join [file dirname $file] $name]
       continue
     }
-    if {[regexp {^\s*source\s+(\S+)\s*$} $text -> helper]} {
-      uplevel #0 [list source $helper]
+    if {[regexp {^\s*source\s+(\S+)\s*$} $text -> sourced]} {
+      uplevel #0 [list source $sourced]
       continue
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text -> name clock]} {
