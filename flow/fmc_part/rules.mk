@@ -111,10 +111,10 @@ endef
 # timing model of one corner, in a session with that corner alone loaded
 define fmc_part_view
 	$(call install_changed,$(FMC_PART_FINAL)/fmc_part_$(1).spef,$(FMC_PART_VIEWS)/fmc_part_$(1).spef)
-	NUM_CORES=$(FLOW_THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(FMC_PART_LIBS_$(1))" \
+	NUM_CORES=$(FLOW_THREADS) VIEW_CELL=fmc_part VIEW_CORNER=$(1) VIEW_LIBS="$(FMC_PART_LIBS_$(1))" \
 	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_VIEWS)/fmc_part_$(1).spef \
 	VIEW_SDC=$(REPO_ROOT)/constraints/fmc_part_views.sdc LIB_FILE=$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib \
-	$(PNR_BATCH) $(FMC_PART_FLOW)/timing_view.tcl > $(FMC_PART_SESSION_LOGS)/7_view_$(1).log
+	$(PNR_BATCH) $(COMMON_FLOW)/timing_view.tcl > $(FMC_PART_SESSION_LOGS)/7_view_$(1).log
 	$(call install_changed,$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib,$(FMC_PART_VIEWS)/fmc_part_$(1).lib)
 
 endef

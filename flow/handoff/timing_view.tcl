@@ -1,15 +1,5 @@
-set_thread_count $::env(NUM_CORES)
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ODB_FILE)
-read_spef $::env(SPEF_FILE)
-
-# the model holds the block's own tree, so the chip balances to the block's clock pins
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-write_timing_model -library_name fmc_top_$::env(VIEW_CORNER) -cell_name fmc_top $::env(LIB_FILE)
+# The block's timing model at one corner, by the levels' common script, with its own first line.
+source [file join [file dirname [info script]] .. common timing_view.tcl]
 
 # the writer's own first line gives way to the script's
 set handle [open $::env(LIB_FILE)]

@@ -48,7 +48,7 @@ endef
 
 # timing model of one corner, with that corner alone loaded
 define handoff_liberty
-	NUM_CORES=$(HANDOFF_THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
+	NUM_CORES=$(HANDOFF_THREADS) VIEW_CELL=fmc_top VIEW_CORNER=$(1) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
 	ODB_FILE=$(HANDOFF_TOP_FINAL)/fmc_top.odb SPEF_FILE=$(2) \
 	VIEW_SDC=$(REPO_ROOT)/constraints/fmc_top_views.sdc LIB_FILE=$(HANDOFF_DIR)/fmc_top_$(1).lib \
 	$(PNR_BATCH) $(HANDOFF_FLOW)/timing_view.tcl > $(HANDOFF_WORK)/liberty_$(1).log 2>&1 \
