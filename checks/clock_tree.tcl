@@ -3,14 +3,8 @@
 #      CLOCK_TOP_NETLIST, CLOCK_BOUNDS, and by corner (slow PATH typ PATH fast PATH) CLOCK_CORNER_LIBS,
 #      CLOCK_PART_SPEFS, CLOCK_TOP_SPEFS
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 set here [file dirname [file normalize [info script]]]
+source $here/common/sessions.tcl
 set timer $::env(CLOCK_TIMER)
 set out [file normalize [setting CLOCK_OUT build/clock_tree]]
 set corners [setting CLOCK_CORNERS "slow typ fast"]
@@ -54,54 +48,34 @@ if {[llength $bad] || [llength $bounds] % 2} {
 }
 
 # one session for each corner, at most CLOCK_JOBS at a time
-set started [clock milliseconds]
-set running {}
 foreach name {CLOCK_PART_NETLIST CLOCK_TOP_NETLIST CLOCK_SDC} {
   set ::env($name) [setting $name ""]
 }
 set ::env(CLOCK_COPIES) $copies
+set runs {}
 foreach corner $corners {
-  set folder $out/$corner
-  file delete -force $folder
-  file mkdir $folder
-  set ::env(CLOCK_CORNER) $corner
-  set ::env(CLOCK_SESSION_DIR) $folder
+  set environment [dict create CLOCK_CORNER $corner CLOCK_SESSION_DIR $out/$corner]
   foreach {name list} {CLOCK_LIBS CLOCK_CORNER_LIBS CLOCK_PART_SPEF CLOCK_PART_SPEFS CLOCK_TOP_SPEF CLOCK_TOP_SPEFS} {
     set given [setting $list ""]
-    set ::env($name) [expr {[dict exists $given $corner] ? [dict get $given $corner] : ""}]
+    dict set environment $name [expr {[dict exists $given $corner] ? [dict get $given $corner] : ""}]
   }
-  lappend running [open |[list {*}$timer $here/clock_tree/session.tcl >& $folder/session.log] w]
-  if {[llength $running] >= $jobs} {
-    catch {close [lindex $running 0]}
-    set running [lrange $running 1 end]
-  }
+  lappend runs $out/$corner $environment
 }
-foreach channel $running {
-  catch {close $channel}
-}
-set elapsed [expr {([clock milliseconds] - $started) / 1000.0}]
+set elapsed [run_sessions $timer $here/clock_tree/session.tcl $jobs $runs]
 
 # items of each session, then its figures
 set levels [list top {*}$copies]
 set table {}
 foreach corner $corners {
   set folder $out/$corner
-  set done 0
-  if {[file readable $folder/items.txt]} {
-    set handle [open $folder/items.txt]
-    foreach line [split [read $handle] "\n"] {
-      if {$line eq "done" || $line eq "stopped"} {
-        set done [expr {$line eq "done"}]
-      } elseif {$line ne ""} {
-        judge {*}$line
-      }
-    }
-    close $handle
+  lassign [session_items $folder] items end
+  foreach line $items {
+    judge {*}$line
   }
-  if {!$done} {
-    set tail ""
-    catch {set tail [exec tail -3 $folder/session.log]}
-    judge clock-$corner-run 0 "the session ended early: [string range [string map {"\n" " | "} $tail] 0 400]"
+  if {[lindex $end 0] eq "cut"} {
+    judge clock-$corner-run 0 [lindex $end 1]
+  }
+  if {$end ne "done"} {
     continue
   }
 

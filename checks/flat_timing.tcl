@@ -3,14 +3,8 @@
 #      FLAT_COPIES, FLAT_PATHS, FLAT_REPORT_PATHS, FLAT_BUDGET_CUT, FLAT_PART_NETLIST, FLAT_TOP_NETLIST, and by corner (slow PATH fast PATH)
 #      FLAT_CORNER_LIBS, FLAT_PART_SPEFS, FLAT_TOP_SPEFS
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 set here [file dirname [file normalize [info script]]]
+source $here/common/sessions.tcl
 set timer $::env(FLAT_TIMER)
 set out [file normalize [setting FLAT_OUT build/flat]]
 set modes [setting FLAT_MODES "func shift"]
@@ -44,44 +38,19 @@ foreach mode $modes {
     lappend sessions $mode $corner
   }
 }
-set started [clock milliseconds]
-set running {}
-set status {}
-
-proc finish {channel mode corner} {
-  global status
-  dict set status $mode-$corner [expr {[catch {close $channel}] ? 1 : 0}]
-}
-
 foreach name {FLAT_PART_NETLIST FLAT_TOP_NETLIST} {
   set ::env($name) [setting $name ""]
 }
+set runs {}
 foreach {mode corner} $sessions {
-  set folder $out/${mode}_$corner
-  file delete -force $folder
-  file mkdir $folder
-  set ::env(FLAT_MODE) $mode
-  set ::env(FLAT_CORNER) $corner
-  set ::env(FLAT_SESSION_DIR) $folder
-  set ::env(FLAT_SDC) [file join $sdc_dir fmc_top_$mode.sdc]
-  set ::env(FLAT_LIBS) [dict get $corner_libs $corner]
-  set ::env(FLAT_PART_SPEF) [dict get $part_spefs $corner]
-  set ::env(FLAT_TOP_SPEF) [dict get $top_spefs $corner]
-  set ::env(FLAT_COPIES) $copies
-  set ::env(FLAT_BUDGET_CUT) [setting FLAT_BUDGET_CUT 0.0]
-  set ::env(FLAT_PATHS) [setting FLAT_PATHS 10]
-  set ::env(FLAT_REPORT_PATHS) [setting FLAT_REPORT_PATHS 3]
-  set channel [open |[list {*}$timer $here/flat/session.tcl >& $folder/session.log] w]
-  lappend running [list $channel $mode $corner]
-  if {[llength $running] >= $jobs} {
-    finish {*}[lindex $running 0]
-    set running [lrange $running 1 end]
-  }
+  lappend runs $out/${mode}_$corner [dict create FLAT_MODE $mode FLAT_CORNER $corner \
+    FLAT_SESSION_DIR $out/${mode}_$corner FLAT_SDC [file join $sdc_dir fmc_top_$mode.sdc] \
+    FLAT_LIBS [dict get $corner_libs $corner] FLAT_PART_SPEF [dict get $part_spefs $corner] \
+    FLAT_TOP_SPEF [dict get $top_spefs $corner] FLAT_COPIES $copies \
+    FLAT_BUDGET_CUT [setting FLAT_BUDGET_CUT 0.0] FLAT_PATHS [setting FLAT_PATHS 10] \
+    FLAT_REPORT_PATHS [setting FLAT_REPORT_PATHS 3]]
 }
-foreach session $running {
-  finish {*}$session
-}
-set elapsed [expr {([clock milliseconds] - $started) / 1000.0}]
+set elapsed [run_sessions $timer $here/flat/session.tcl $jobs $runs]
 
 # judge the items of every session
 set passed 0
@@ -114,22 +83,12 @@ proc judge {key ok detail} {
 
 foreach {mode corner} $sessions {
   set folder $out/${mode}_$corner
-  set done 0
-  if {[file readable $folder/items.txt]} {
-    set handle [open $folder/items.txt]
-    foreach line [split [read $handle] "\n"] {
-      if {$line eq "done" || $line eq "stopped"} {
-        set done 1
-      } elseif {$line ne ""} {
-        judge {*}$line
-      }
-    }
-    close $handle
+  lassign [session_items $folder] items end
+  foreach line $items {
+    judge {*}$line
   }
-  if {!$done} {
-    set tail ""
-    catch {set tail [exec tail -3 $folder/session.log]}
-    judge flat-$mode-$corner-run 0 "the session ended early: [string range [string map {"\n" " | "} $tail] 0 400]"
+  if {[lindex $end 0] eq "cut"} {
+    judge flat-$mode-$corner-run 0 [lindex $end 1]
   }
   if {[file readable $folder/figures.txt]} {
     set handle [open $folder/figures.txt]
@@ -189,7 +148,7 @@ foreach {mode corner} $sessions {
 puts $handle [join $lines "\n"]
 close $handle
 
-puts "flat timing: [llength [dict keys $status]] sessions in [format %.0f $elapsed] s, reports in $out"
+puts "flat timing: [expr {[llength $runs] / 2}] sessions in [format %.0f $elapsed] s, reports in $out"
 if {$opened} {
   puts "$opened open (listed in signoff/pending)"
 }

@@ -39,29 +39,14 @@ foreach lib $::env(CLOCK_LIBS) {
   }
   read_liberty $lib
 }
-read_verilog $::env(CLOCK_PART_NETLIST)
-read_verilog $::env(CLOCK_TOP_NETLIST)
-if {![link_design fmc_top]} {
-  give_up inputs "fmc_top does not link"
-}
-set missing {}
-foreach copy $copies {
-  set cell [get_cells -quiet $copy]
-  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "fmc_part"} {
-    lappend missing "$copy is no fmc_part"
-  }
-}
+source [file join [file dirname [info script]] .. .. flow common flat_design.tcl]
+set missing [link_flat_block $::env(CLOCK_PART_NETLIST) $::env(CLOCK_TOP_NETLIST) $copies]
 if {[llength $missing]} {
   give_up inputs [join $missing ", "]
 }
 item inputs 1 "[llength [get_cells -hierarchical *]] instances over the top and its [llength $copies] copies"
 
-# The top's parasitics go first: OpenSTA joins a net across the partition edge only in that order.
-with_output_to_variable spef_log [list read_spef $::env(CLOCK_TOP_SPEF)]
-foreach copy $copies {
-  with_output_to_variable text [list read_spef -path $copy $::env(CLOCK_PART_SPEF)]
-  append spef_log $text
-}
+set spef_log [read_flat_parasitics $::env(CLOCK_TOP_SPEF) $::env(CLOCK_PART_SPEF) $copies]
 set handle [open $out/parasitics.txt w]
 puts $handle $spef_log
 close $handle

@@ -2,24 +2,7 @@
 # around a wrapper that carries the block's port names.
 set out $::env(READ_OUT)
 set corner $::env(READ_CORNER)
-set status [open $out.status w]
-proc miss {what} {
-  global status
-  puts $status "FAIL $what"
-  close $status
-  exit 1
-}
-
-proc note {what} {
-  global status
-  puts $status "ok $what"
-  flush $status
-}
-
-# The capture hands back an error as its text, so both are looked for.
-proc faults_in {text} {
-  regexp -all -inline -line -nocase {^.*(warning|error).*$} $text
-}
+source [file join [file dirname [info script]] readback_status.tcl]
 
 set_thread_count 1
 foreach file [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(BLOCK_LEF) $::env(BLOCK_LIB) $::env(READ_SDC)] {

@@ -1,23 +1,6 @@
 # Port paths of the flat block: both levels' netlists, each copy of the partition with its own parasitics.
 set out $::env(READ_OUT)
-set status [open $out.status w]
-proc miss {what} {
-  global status
-  puts $status "FAIL $what"
-  close $status
-  exit 1
-}
-
-proc note {what} {
-  global status
-  puts $status "ok $what"
-  flush $status
-}
-
-# The capture hands back an error as its text, so both are looked for.
-proc faults_in {text} {
-  regexp -all -inline -line -nocase {^.*(warning|error).*$} $text
-}
+source [file join [file dirname [info script]] readback_status.tcl]
 
 if {[info commands set_thread_count] ne ""} {
   set_thread_count 1
@@ -30,18 +13,13 @@ foreach name {READ_PART_NETLIST READ_TOP_NETLIST READ_PART_SPEF READ_TOP_SPEF RE
     miss "$name: cannot read $::env($name)"
   }
 }
-read_verilog $::env(READ_PART_NETLIST)
-read_verilog $::env(READ_TOP_NETLIST)
-if {![link_design fmc_top]} {
-  miss "fmc_top does not link"
+source [file join [file dirname [info script]] .. common flat_design.tcl]
+set copies {u_part_nw u_part_ne u_part_sw u_part_se}
+set missing [link_flat_block $::env(READ_PART_NETLIST) $::env(READ_TOP_NETLIST) $copies]
+if {[llength $missing]} {
+  miss [join $missing ", "]
 }
-
-# the top's parasitics first, so that nets join across the partition edge
-with_output_to_variable log [list read_spef $::env(READ_TOP_SPEF)]
-foreach copy {u_part_nw u_part_ne u_part_sw u_part_se} {
-  with_output_to_variable text [list read_spef -path $copy $::env(READ_PART_SPEF)]
-  append log $text
-}
+set log [read_flat_parasitics $::env(READ_TOP_SPEF) $::env(READ_PART_SPEF) $copies]
 set warnings [faults_in $log]
 if {[llength $warnings]} {
   miss "[llength $warnings] warnings or errors reading the parasitics, the first: [lindex $warnings 0]"
