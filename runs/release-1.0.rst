@@ -108,3 +108,19 @@ Test command
 ``.ci/run`` (which runs ``make ci``) on a clean clone of commit e12dd89,
 whose sources and layout settings are those of 63965b4, with an empty
 build folder and an empty home folder, passed in 1,028 s.
+
+After the release
+-----------------
+
+Commits 566dc13 and 60f01b5 write shared code once: one timing-view script
+for both levels, and one loading of the flat block, one session runner and
+one set of read-back status procedures for the flat timing check, the
+clock tree check and the hand-off read-back. ``make routed`` and then
+``make flat clock handoff-check`` on the main checkout's layouts after
+them gave the partition's three Liberty views and the three hand-off
+Liberty views byte for byte as before, the same 140 flat items (every
+``items.txt`` unchanged), the same clock tree figures (63 items) and the
+same read-back table, and every fault case failed as before. With a timer
+that cannot start, both checks failed every session. The layouts do not
+depend on these scripts, so the release figures hold for the later
+commits.
