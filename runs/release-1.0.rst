@@ -124,3 +124,6 @@ same read-back table, and every fault case failed as before. With a timer
 that cannot start, both checks failed every session. The layouts do not
 depend on these scripts, so the release figures hold for the later
 commits.
+
+``.ci/run`` on a clean clone of commit f6d18c0, after those commits, with
+an empty build folder and an empty home folder, passed in 963 s.
