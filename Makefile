@@ -9,6 +9,7 @@ include checks/mutant_proofs.mk
 include flow/handoff/pins.mk
 include flow/handoff/density.mk
 include flow/handoff/views.mk
+include eco/sources.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
