@@ -10,6 +10,7 @@ include flow/handoff/pins.mk
 include flow/handoff/density.mk
 include flow/handoff/views.mk
 include eco/sources.mk
+include flow/fmc_top_eco/rules.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top

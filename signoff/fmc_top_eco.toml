@@ -71,5 +71,5 @@ reason = "the top's three chains are stitched by location after global placement
 [frozen]
 start = "build/fmc_top/final/fmc_top.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-except = []
+except = ["u_decision.stopped$_DFF_P_"]
 reason = "the STOPPED flop is a new sink of the vector clock, on a new leaf buffer of its own"

@@ -37,7 +37,7 @@ FMC_TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_FLOW_ARGS) -o $(FMC_TOP_RESULTS)/1_2_yosys.v -o $(FMC_TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: fmc_top-synth fmc_top-floorplan fmc_top-place fmc_top-placed fmc_top-cts fmc_top-route \
-  fmc_top-final fmc_top-elapsed \
+  fmc_top-final fmc_top-install fmc_top-elapsed \
   fmc_top-clean-layout fmc_top-clean
 
 # the partition's views and layout, from its own flow
@@ -121,6 +121,11 @@ endef
 # routed and assembled layout, with its parasitics, checks, timing and picture
 fmc_top-final: fmc_top-synth
 	$(FMC_TOP_LAYOUT) finish
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_top-install
+
+# The flow's last results are installed in final/ when their content changes, and checked there.
+# An ECO build installs its own the same way, with FMC_TOP_BUILD naming its folder.
+fmc_top-install:
 	mkdir -p $(FMC_TOP_FINAL)
 	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.odb,$(FMC_TOP_FINAL)/fmc_top.odb)
 	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.def,$(FMC_TOP_FINAL)/fmc_top.def)
