@@ -11,6 +11,7 @@ include flow/handoff/density.mk
 include flow/handoff/views.mk
 include eco/sources.mk
 include flow/fmc_top_eco/rules.mk
+include checks/eco.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top

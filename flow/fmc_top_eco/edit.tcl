@@ -249,6 +249,28 @@ connect $flop SCD [tap $scan_out]
 connect $flop SCE [tap $scan_enable]
 connect $scan_after SCD $stopped
 
+# the stitching record of 1.0, with STOPPED after the flop that now feeds it
+set handle [open $::env(BASE_SCAN_RECORD)]
+set record [split [string trimright [read $handle] \n] \n]
+close $handle
+set inserted 0
+set lines {}
+foreach line $record {
+  lappend lines $line
+  regexp {^(\S+) (.*)$} $line -> chain name
+  if { $name == [$scan_before getName] } {
+    lappend lines "$chain [$flop getName]"
+    puts "eco: STOPPED stitched into chain $chain after $name, before [$scan_after getName]"
+    incr inserted
+  }
+}
+if { $inserted != 1 } {
+  error "eco: [$scan_before getName] is not in the stitching record once"
+}
+set handle [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $handle [join $lines \n]
+close $handle
+
 # clock: the nearest leaf of the vector clock, or a new leaf buffer beside the flop where that leaf is full
 set leaf {}
 set leaf_distance {}

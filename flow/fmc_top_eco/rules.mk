@@ -31,9 +31,12 @@ fmc_top_eco-synth: $(ECO_SOURCES)/patched
 
 # edits, placement and repair of the new cells, incremental global route and antennas
 $(FMC_TOP_ECO_RESULTS)/eco_1_edit.odb: $(FMC_TOP_ECO_BASE) $(FMC_TOP_ECO_FLOW)/edit.tcl $(FMC_TOP_SDC) \
-  $(REPO_ROOT)/constraints/fmc_top_layout.sdc $(COMMON_FLOW)/layer_rc.tcl $(COMMON_FLOW)/global_route.tcl
+  $(REPO_ROOT)/constraints/fmc_top_layout.sdc $(COMMON_FLOW)/layer_rc.tcl $(COMMON_FLOW)/global_route.tcl \
+  $(FMC_TOP_REPORTS)/scan_chains.txt
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_top_eco-base
 	mkdir -p $(dir $@) $(FMC_TOP_ECO_REPORTS) $(FMC_TOP_ECO_LOGS)
 	$(FMC_TOP_ECO_SESSION) BASE_ODB=$(FMC_TOP_ECO_BASE) EDIT_ODB=$@ \
+	  BASE_SCAN_RECORD=$(FMC_TOP_REPORTS)/scan_chains.txt \
 	$(PNR_BATCH) $(FMC_TOP_ECO_FLOW)/edit.tcl > $(FMC_TOP_ECO_LOGS)/eco_1_edit.log 2>&1 \
 	  || (tail -20 $(FMC_TOP_ECO_LOGS)/eco_1_edit.log; exit 1)
 	grep '^eco:' $(FMC_TOP_ECO_LOGS)/eco_1_edit.log
@@ -54,3 +57,17 @@ fmc_top_eco-final: $(FMC_TOP_ECO_RESULTS)/6_1_fill.odb
 	  FUNC_SDC=$(FMC_TOP_FUNC_SDC) FMC_PART_VIEWS=$(FMC_PART_VIEWS) FMC_PART_GDS=$(FMC_PART_GDS) \
 	  $(PNR_FLOW_ARGS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile FMC_TOP_BUILD=$(FMC_TOP_ECO_BUILD) fmc_top-install
+
+# The ECO names 1.0 cells and nets, so it starts only from the 1.0 layouts as released:
+# their DEF and netlists must equal, byte for byte, those that make routed built from
+# the release 1.0 commit. eco/base.sha256 is that record, written by eco-base-record.
+FMC_TOP_ECO_BASE_FILES := build/fmc_part/final/fmc_part.def build/fmc_part/final/fmc_part.v \
+  build/fmc_top/final/fmc_top.def build/fmc_top/final/fmc_top.v
+
+.PHONY: fmc_top_eco-base eco-base-record
+
+fmc_top_eco-base:
+	cd $(REPO_ROOT) && sha256sum --strict -c eco/base.sha256
+
+eco-base-record:
+	cd $(REPO_ROOT) && sha256sum $(FMC_TOP_ECO_BASE_FILES) > eco/base.sha256
