@@ -17,15 +17,20 @@ SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench routed layout-gate early check-floorplan test-checks sims flat clock proofs handoff handoff-check equiv placed signoff clean
+.PHONY: ci bench eco eco-bench routed layout-gate early check-floorplan test-checks sims flat clock proofs handoff handoff-check equiv placed signoff clean
 
 # what CI runs on every landing
-ci: bench proofs routed layout-gate equiv early check-floorplan test-checks sims flat clock handoff-check
+ci: bench eco-bench proofs routed layout-gate equiv early check-floorplan test-checks sims flat clock \
+  eco eco-layout-gate eco-checks handoff-check
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
 	$(SIGNOFF) run signoff/fmc_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_part.bench
 	$(SIGNOFF) run signoff/fmc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top.bench
+
+# the release 1.1 testbench on the patched RTL, with mutants
+eco-bench: eco-sources
+	$(SIGNOFF) run signoff/fmc_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top_eco.bench
 
 # the proof that a surviving mutant changes no output, with the case it must fail on
 proofs:
@@ -38,6 +43,10 @@ placed: fmc_part-placed fmc_top-placed
 routed: placed
 	$(MAKE) --no-print-directory fmc_part-final fmc_part-views
 	$(MAKE) --no-print-directory fmc_top-final
+
+# release 1.1: the ECO on the routed 1.0 top, and the patched RTL synthesized for its equivalence check
+eco: routed
+	$(MAKE) --no-print-directory fmc_top_eco-synth fmc_top_eco-final
 
 # the routed layouts, judged by sign-off: slack, constraints, placement, macros, supplies, routing and antennas
 LAYOUT_GATE := slack,constrained,sdc,exceptions,placement,macros,grid,routing,antenna
@@ -93,11 +102,12 @@ handoff-check: routed
 handoff: handoff-check
 	$(MAKE) --no-print-directory handoff-pins handoff-timing handoff-density
 
-# every level from its sources to GDS, judged in full, with the project's own checks
-signoff: routed
+# every level from its sources to GDS, the 1.0 top and the 1.1 ECO top judged in full, with the project's own checks
+signoff: eco
 	$(SIGNOFF) run signoff/fmc_part.toml
 	$(SIGNOFF) run signoff/fmc_top.toml
-	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock proofs equiv handoff
+	$(SIGNOFF) run signoff/fmc_top_eco.toml
+	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock proofs equiv eco-checks handoff
 
 clean:
 	rm -rf build/*

@@ -7,32 +7,32 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile
 .PHONY: eco-layout-gate eco-equiv eco-floorplan eco-sims eco-flat eco-clock eco-checks
 
 # the ECO top judged by sign-off: what the 1.0 layout gate judges, and what the ECO keeps of 1.0
-eco-layout-gate: fmc_top_eco-final
+eco-layout-gate: eco
 	$(SIGNOFF) run signoff/fmc_top_eco.toml --only $(LAYOUT_GATE),frozen --out build/signoff/fmc_top_eco.layout
 
 # the ECO's netlist against the patched RTL
-eco-equiv: fmc_top_eco-final
+eco-equiv: eco
 	$(ECO_MAKE) equiv-fmc_top EQUIV_TOP_NETLIST=$(ECO_TOP_FINAL)/fmc_top.v \
 	  FMC_TOP_SOURCES="$(FMC_TOP_ECO_SOURCES)" EQUIV_BUILD=$(shell readlink -f $(REPO_ROOT)/build)/equiv-eco
 
 # floorplan and scan targets of the routed ECO top
-eco-floorplan: fmc_top_eco-final
+eco-floorplan: eco
 	FMC_LEVEL=fmc_top FMC_STAGE=final FMC_DEF=$(ECO_TOP_FINAL)/fmc_top.def FMC_CONFIG=flow/fmc_top/config.mk \
 	FMC_LEFS="$(FMC_TOP_LEFS)" FMC_PENDING=signoff/pending FMC_SCAN_CHAINS="16 18" $(FLOORPLAN_CHECK)
 
 # scan shift through every chain, with STOPPED in its place, and reset from X
-eco-sims: fmc_top_eco-final
+eco-sims: eco
 	$(ECO_MAKE) check-scan-fmc_top check-reset-fmc_top SIMS_TOP_NETLIST=$(ECO_TOP_FINAL)/fmc_top.v \
 	  SIMS_TOP_RECORD=$(ECO_TOP_RECORD) SIMS_BUILD=$(ECO_CHECKS_BUILD)/sims
 
 # flat timing with the partitions, budgets in all four copies
-eco-flat: fmc_top_eco-final
+eco-flat: eco
 	$(ECO_MAKE) check-flat FLAT_TOP_NETLIST=$(ECO_TOP_FINAL)/fmc_top.v \
 	  FLAT_TOP_SPEF_SLOW=$(ECO_TOP_FINAL)/fmc_top_slow.spef FLAT_TOP_SPEF_FAST=$(ECO_TOP_FINAL)/fmc_top_fast.spef \
 	  FLAT_BUILD=$(ECO_CHECKS_BUILD)/flat
 
 # insertion delay and skew of both clock trees at every corner
-eco-clock: fmc_top_eco-final
+eco-clock: eco
 	$(ECO_MAKE) check-clock-tree CLOCK_TREE_TOP_NETLIST=$(ECO_TOP_FINAL)/fmc_top.v \
 	  CLOCK_TREE_TOP_SPEF=$(ECO_TOP_FINAL)/fmc_top.spef CLOCK_TREE_TOP_SPEF_SLOW=$(ECO_TOP_FINAL)/fmc_top_slow.spef \
 	  CLOCK_TREE_TOP_SPEF_FAST=$(ECO_TOP_FINAL)/fmc_top_fast.spef CLOCK_TREE_BUILD=$(ECO_CHECKS_BUILD)/clock_tree

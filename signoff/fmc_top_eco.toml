@@ -73,3 +73,24 @@ start = "build/fmc_top/final/fmc_top.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
 except = ["u_decision.stopped$_DFF_P_"]
 reason = "the STOPPED flop is a new sink of the vector clock, on a new leaf buffer of its own"
+
+# the ECO's own targets, derived in the specification's section on release 1.1
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
