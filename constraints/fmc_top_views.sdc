@@ -16,7 +16,13 @@ set_timing_derate -late 1.05
 source [file join [file dirname [info script]] fmc_top_interface.sdc]
 source [file join [file dirname [info script]] fmc_top_crossings.sdc]
 
-# vec_rst_n is asynchronous and reaches only its synchronizer
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports vec_rst_n] -to [get_cells {u_reset.u_vector_sync.stage*0*}]
-# no hold check on the reset's crossing
-set_false_path -hold -from [get_ports vec_rst_n] -to [get_cells {u_reset.u_vector_sync.stage*0*}]
+# The model writer leaves out exceptions with -to or -through, so a bound on a reset's path to its
+# synchronizer comes out as an ordinary vec_clk check. The hand-off SDC keeps the bounds, and the
+# lines below leave the model only what the block times.
+
+# vec_rst_n keeps its setup to the first synchronizer stage and has no hold check
+set_false_path -hold -from [get_ports vec_rst_n]
+
+# fab_rst_n is timed on fab_clk at the bus slave, and the vector half's synchronizer samples it
+# asynchronously, so that stage gives the model no vec_clk check
+set_disable_timing -from CLK -to D [get_cells {u_reset.u_fabric_sync.stage[0]$_DFF_P_}]
