@@ -21,6 +21,26 @@ proc pin_arrival {pin corner clock} {
   format "%.3f:%.3f" $early $late
 }
 
+# clock pin and clock of the one register among cells
+proc stage_clock_pin {cells} {
+  set names [lmap cell $cells {get_full_name $cell}]
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_full_name [$pin instance]] in $names} {
+      lappend found $pin
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 954 "[llength $found] register clock pins among [join $names {, }]"
+  }
+  set pin [lindex $found 0]
+  with_output_to_variable text [list report_arrival -scene [lindex $::corners 0] -digits 6 $pin]
+  if {![regexp {\((\w+) \^\) r [-0-9.]+:[-0-9.]+} $text -> clock]} {
+    utl::error FLW 955 "no rising clock arrival at [get_full_name $pin]"
+  }
+  list $pin $clock
+}
+
 # The mode's constraints are copied with their comments and every sourced file in place. Each command
 # also runs here, so that a port budget's reference can be resolved to a clock pin of this layout.
 set exceptions {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis set_disable_timing}
@@ -65,6 +85,18 @@ proc copy_file {file} {
       set text "set $name \[list -clock $clock -reference_pin \[get_pins {[get_full_name $pin]}\]\]"
     }
     uplevel #0 $text
+
+    # The model's setup to a synchronizer's first stage counts from the block's clock pin, so a bound
+    # from a port to that stage gets the stage's clock arrival noted beside it.
+    set notes {}
+    if {[regexp {^\s*set_max_delay\s+\S+\s+-ignore_clock_latency\s+-from \[get_ports (\w+)\]\s+-to \[get_cells \{([^\}]*)\}\]\s*$} \
+          $text -> port pattern]} {
+      lassign [stage_clock_pin [get_cells $pattern]] pin clock
+      set arrivals [lmap corner $corners {list $corner [pin_arrival $pin $corner $clock]}]
+      lappend notes "# When the block is timed from its Liberty view, this bound holds from the $port pin to $clock,"
+      lappend notes "# without clock latency, less the early clock arrival at [get_full_name $pin]."
+      lappend notes "# first-stage arrival of $port at $clock, early:late (ns): [join [lmap item $arrivals {join $item { }}] {, }]"
+    }
     set word [lindex [regexp -inline {^\s*(\S+)} $text] 1]
     if {$word in $exceptions && ![string match "#*" [string trim $previous]]
         && [lindex [regexp -inline {^\s*(\S+)} $previous] 1] ni $exceptions} {
@@ -73,7 +105,7 @@ proc copy_file {file} {
     if {[string trim $text] ne ""} {
       set previous $text
     }
-    lappend output $text
+    lappend output $text {*}$notes
   }
 }
 

@@ -15,10 +15,10 @@ HANDOFF_WORK ?= $(REPO_ROOT)/build/handoff-work
 
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP_FINAL)/,fmc_top.odb fmc_top.gds fmc_top.v fmc_top.spef \
   fmc_top_slow.spef fmc_top_fast.spef) \
-  $(addprefix $(HANDOFF_PART_FINAL)/,fmc_part.v fmc_part_slow.spef fmc_part_fast.spef) \
+  $(addprefix $(HANDOFF_PART_FINAL)/,fmc_part.v fmc_part_slow.spef fmc_part_typ.spef fmc_part_fast.spef) \
   $(addprefix $(HANDOFF_PART_VIEWS)/,fmc_part_slow.lib fmc_part_typ.lib fmc_part_fast.lib)
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SDC_CORNERS := slow fast
+HANDOFF_SDC_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_KEEPOUT ?= 879 1078 1179 1378
 
@@ -28,6 +28,7 @@ HANDOFF_LIBS_fast := $(KIT_CELL_FAST_LIB) $(call sram_fast_lib,256x32) $(HANDOFF
 
 # the flat netlist's cells, by corner
 HANDOFF_FLAT_LIBS_slow := $(KIT_CELL_SLOW_LIB) $(call sram_slow_lib,256x64) $(call sram_slow_lib,256x32)
+HANDOFF_FLAT_LIBS_typ := $(KIT_CELL_TYP_LIB) $(call sram_typ_lib,256x64) $(call sram_typ_lib,256x32)
 HANDOFF_FLAT_LIBS_fast := $(KIT_CELL_FAST_LIB) $(call sram_fast_lib,256x64) $(call sram_fast_lib,256x32)
 
 HANDOFF_THREADS := 4
@@ -37,6 +38,9 @@ HANDOFF_THREADS := 4
 handoff-inputs:
 	@missing=""; for file in $(HANDOFF_INPUTS); do [ -r $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: routed results missing (make routed builds them):$$missing"; exit 1; fi
+
+# the top's parasitics of one corner
+handoff_top_spef = $(if $(filter typ,$(1)),$(HANDOFF_WORK)/fmc_top_typ.spef,$(HANDOFF_TOP_FINAL)/fmc_top_$(1).spef)
 
 # typical parasitics of the top, made as the rules make slow and fast
 define handoff_spef
@@ -59,10 +63,12 @@ endef
 
 # constraints of one mode, standing alone
 # The budgets' reference pin is chosen, and its arrival noted, at the corners that the read-back times.
+# So is the clock arrival at the first stage of each reset synchronizer.
 define handoff_sdc
 	NUM_CORES=$(HANDOFF_THREADS) SDC_MODE=$(1) MODE_SDC=$(REPO_ROOT)/constraints/fmc_top_$(1).sdc \
-	SDC_CORNERS="$(HANDOFF_SDC_CORNERS)" SDC_LIBS="slow {$(HANDOFF_LIBS_slow)} fast {$(HANDOFF_LIBS_fast)}" \
-	SDC_SPEFS="slow $(HANDOFF_TOP_FINAL)/fmc_top_slow.spef fast $(HANDOFF_TOP_FINAL)/fmc_top_fast.spef" \
+	SDC_CORNERS="$(HANDOFF_SDC_CORNERS)" \
+	SDC_LIBS="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner) {$(HANDOFF_LIBS_$(corner))})" \
+	SDC_SPEFS="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner) $(call handoff_top_spef,$(corner)))" \
 	ODB_FILE=$(HANDOFF_TOP_FINAL)/fmc_top.odb SDC_FILE=$(HANDOFF_DIR)/fmc_top_$(1).sdc \
 	$(PNR_BATCH) $(HANDOFF_FLOW)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
 	  || (tail -5 $(HANDOFF_WORK)/sdc_$(1).log; exit 1)
@@ -83,13 +89,11 @@ handoff-views: handoff-inputs
 	python3 $(HANDOFF_FLOW)/abstract_lef.py $(HANDOFF_WORK)/fmc_top_raw.lef $(HANDOFF_DIR)/fmc_top.lef \
 	  --keepout $(HANDOFF_KEEPOUT) --pins $(HANDOFF_WORK)/fmc_top_pins.txt
 	$(call handoff_spef,typ)
-	$(call handoff_liberty,slow,$(HANDOFF_TOP_FINAL)/fmc_top_slow.spef)
-	$(call handoff_liberty,typ,$(HANDOFF_WORK)/fmc_top_typ.spef)
-	$(call handoff_liberty,fast,$(HANDOFF_TOP_FINAL)/fmc_top_fast.spef)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner),$(call handoff_top_spef,$(corner))))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)))
 	cp $(HANDOFF_TOP_FINAL)/fmc_top.v $(HANDOFF_PART_FINAL)/fmc_part.v $(HANDOFF_DIR)/
-	cp $(HANDOFF_TOP_FINAL)/fmc_top_slow.spef $(HANDOFF_TOP_FINAL)/fmc_top_fast.spef $(HANDOFF_DIR)/
-	cp $(HANDOFF_PART_FINAL)/fmc_part_slow.spef $(HANDOFF_PART_FINAL)/fmc_part_fast.spef $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_spef,$(corner))) $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_FINAL)/fmc_part_$(corner).spef) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
 # read-back: every view read by a timer or KLayout, the port paths of the abstract against flat timing
