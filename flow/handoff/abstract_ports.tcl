@@ -112,11 +112,14 @@ if {[llength [get_pins -quiet u_block/*]] != [llength $ports] || [llength $open]
 note "[file tail $::env(BLOCK_LIB)] linked in a wrapper of [dict size $directions] ports"
 
 # The SDC's budget references are inner pins of the block, so each gives way to its clock arrival at
-# this corner, as the SDC's notes give it. Commands on inner cells have no object here and are left out.
+# this corner, as the SDC's notes give it. A port's bound to a synchronizer's first stage goes to the
+# stage's clock, less the stage's noted early arrival, since the model's setup counts from the
+# block's clock pin. Other commands on inner cells have no object here and are left out.
 set handle [open $::env(READ_SDC)]
 set lines [split [read $handle] \n]
 close $handle
 set arrivals {}
+set stages {}
 foreach line $lines {
   if {[regexp {^# reference arrival of (\w+), early:late \(ns\): (.*)$} $line -> clock list]} {
     foreach item [split $list ,] {
@@ -126,10 +129,19 @@ foreach line $lines {
       }
     }
   }
+  if {[regexp {^# first-stage arrival of (\w+) at (\w+), early:late \(ns\): (.*)$} $line -> port clock list]} {
+    foreach item [split $list ,] {
+      lassign [string trim $item] name times
+      if {$name eq $corner} {
+        dict set stages $port [list $clock {*}[split $times :]]
+      }
+    }
+  }
 }
 set sides {}
 set kept {}
 set left_out {}
+set moved 0
 set command ""
 foreach line $lines {
   append command $line
@@ -145,6 +157,16 @@ foreach line $lines {
     }
     dict set sides $name $clock
     lappend kept "set $name \[list -clock $clock\]"
+  } elseif {[regexp {^\s*set_max_delay\s+([-0-9.]+)\s+-ignore_clock_latency\s+-from \[get_ports (\w+)\]\s+-to \[get_cells \{[^\}]*\}\]\s*$} \
+                $text -> value port] && [dict exists $stages $port]} {
+    lassign [dict get $stages $port] clock early
+    lappend kept "set_max_delay [format %.3f [expr {$value - $early}]] -ignore_clock_latency\
+      -from \[get_ports $port\] -to \[get_clocks $clock\]"
+    incr moved
+  } elseif {[regexp {^\s*set_false_path\s+-hold\s+-from \[get_ports (\w+)\]\s+-to \[get_cells \{[^\}]*\}\]\s*$} \
+                $text -> port] && [dict exists $stages $port]} {
+    lappend kept "set_false_path -hold -from \[get_ports $port\] -to \[get_clocks [lindex [dict get $stages $port] 0]\]"
+    incr moved
   } elseif {[regexp {get_cells|get_pins|reference_pin} $text]} {
     lappend left_out [string trim $text]
   } elseif {[regexp {^\s*set_(input|output)_delay\s} $text]} {
@@ -172,7 +194,8 @@ if {[llength [all_clocks]] != 2} {
   miss "[file tail $::env(READ_SDC)] defines [llength [all_clocks]] clocks on the wrapper"
 }
 set_propagated_clock [all_clocks]
-note "[file tail $::env(READ_SDC)] read on the wrapper, [llength $left_out] commands on inner cells left out"
+note "[file tail $::env(READ_SDC)] read on the wrapper, $moved reset commands moved to the block's pins,\
+  [llength $left_out] commands on inner cells left out"
 set handle [open $out.left_out.sdc w]
 puts $handle [join $left_out \n]
 close $handle

@@ -101,7 +101,7 @@ HANDOFF_READBACK ?= $(HANDOFF_WORK)/readback
 HANDOFF_RECORD ?= $(HANDOFF_READBACK)/readback.txt
 HANDOFF_FLAT_TIMER ?= $(PNR_BATCH)
 HANDOFF_READBACK_MODES ?= $(HANDOFF_MODES)
-HANDOFF_READBACK_CORNERS ?= slow fast
+HANDOFF_READBACK_CORNERS ?= $(HANDOFF_CORNERS)
 
 # one mode and corner: the abstract and the flat netlist with the hand-off SDC in plain timers, and the
 # flat netlist with the project's SDC as sign-off reads it, side by side on one thread each
@@ -134,7 +134,7 @@ handoff-readback:
 	  -rd keepout="$(HANDOFF_KEEPOUT)" -rd report=$(HANDOFF_READBACK)/gds.txt > $(HANDOFF_READBACK)/gds.log 2>&1
 	$(foreach mode,$(HANDOFF_READBACK_MODES),$(foreach corner,$(HANDOFF_READBACK_CORNERS),\
 	  $(call handoff_readback_runs,$(mode),$(corner))))
-	python3 $(HANDOFF_FLOW)/compare.py $(HANDOFF_READBACK) $(HANDOFF_RECORD) \
+	python3 $(HANDOFF_FLOW)/compare.py $(HANDOFF_READBACK) $(HANDOFF_RECORD) --views $(HANDOFF_DIR) \
 	  --modes $(HANDOFF_READBACK_MODES) --corners $(HANDOFF_READBACK_CORNERS)
 
 # The read-back must fail on each broken view of tests/cases/handoff_faults.tsv, in one mode and corner.
