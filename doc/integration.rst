@@ -45,17 +45,19 @@ the layer densities.
        its corner alone loaded, from the routed top with its SPEF and the
        partitions' views of the same corner. The constraints of the
        model hold scan mode at 0 and leave the scan enable free, so one
-       model serves both modes. They set no drivers or loads.
+       model serves both modes. They set no drivers or loads. The resets'
+       arcs are given under Clocks and resets.
    * - netlist
      - ``fmc_top.v``, ``fmc_part.v``
      - Hierarchical netlists of both levels after routing, scan chains
        included.
    * - SPEF
-     - ``fmc_top_slow.spef``, ``fmc_top_fast.spef``, ``fmc_part_slow.spef``,
-       ``fmc_part_fast.spef``
+     - ``fmc_top_slow.spef``, ``fmc_top_typ.spef``, ``fmc_top_fast.spef``,
+       ``fmc_part_slow.spef``, ``fmc_part_typ.spef``, ``fmc_part_fast.spef``
      - Extracted parasitics of each level, with maximum RC for the slow
-       corner and minimum RC for the fast one. Those of ``fmc_part`` are
-       read once for each of the four instances.
+       corner, nominal RC for the typical one and minimum RC for the fast
+       one. Those of ``fmc_part`` are read once for each of the four
+       instances.
    * - SDC
      - ``fmc_top_func.sdc``, ``fmc_top_shift.sdc``
      - The block's constraints in the functional and the shift mode, with
@@ -63,7 +65,7 @@ the layer densities.
 
 The port budgets count from the mean clock arrival at the block's own
 registers. In the SDC each clock's budgets refer to the clock pin of the
-register nearest that mean at both the slow and the fast corner, and a
+register nearest that mean at the slow, typical and fast corners, and a
 note beside it gives that pin's early and late clock arrival:
 
 .. list-table::
@@ -71,41 +73,36 @@ note beside it gives that pin's early and late clock arrival:
 
    * - Clock
      - Slow, early:late (ns)
+     - Typical, early:late (ns)
      - Fast, early:late (ns)
    * - ``vec_clk``
-     - 2.821:3.118
-     - 1.185:1.310
+     - 2.820:3.117
+     - 1.775:1.962
+     - 1.184:1.309
    * - ``fab_clk``
      - 0.517:0.572
+     - 0.324:0.358
      - 0.213:0.235
 
 With the netlist, the SDC reads as it is. When the block is timed from its
 Liberty view, the reference pin does not exist, so the late arrival is
 added to the ``-max`` input delays and the early one to the ``-min``
 ones, and both are taken from the output delays in the same way. The
-commands on inner cells (the crossing exceptions) are then left out.
+resets' bounds are applied as described under Clocks and resets, and the
+other commands on inner cells (the crossing exceptions) are left out.
 
 The netlist with both levels' SPEF gives the reference timing.
 ``make handoff-readback`` reads every view back and compares the Liberty
-view with it at the slow and fast corners. Around a wrapper with one
-``fmc_top``, the Liberty view with the hand-off SDC came within 0.036 ns
-of flat timing with the same SDC in every port group of both modes,
-except the resets:
-
-- The model writer leaves out exceptions given with ``-to`` or
-  ``-through``. ``fab_rst_n`` therefore has setup and hold arcs against
-  ``vec_clk`` that the block does not time (the bus reset enters the
-  vector half through a synchronizer), and the Liberty view fails them,
-  down to -3.19 ns of slack. The chip must not time ``fab_rst_n`` against
-  ``vec_clk`` from the Liberty view.
-- ``vec_rst_n`` is asynchronous and is timed only up to its synchronizer
-  (6.25 ns), which the Liberty view cannot express. Its path is met by
-  4.68 ns at the slow corner in flat timing.
-
-The GDS, the abstract and both SDC files read without warnings, and the
-keep-out holds no shape of the block on Metal1 to TopMetal1 in the GDS.
-The read-back is recorded in the run record Hand-off views and their
-read-back.
+view with it at all three corners, with the same SDC on both. Around a
+wrapper with one ``fmc_top``, the Liberty view came within 0.027 ns
+(optimistic) of flat timing in every port group of both modes, the resets
+included, and was never more than 0.080 ns pessimistic. Its least slack
+was +0.090 ns. The GDS, the abstract and both SDC files read without
+warnings, and the keep-out holds no shape of the block on Metal1 to
+TopMetal1 in the GDS. These figures come from commit bd0a8b8 run on the
+release 1.0 database, and will be regenerated on the release 1.1
+database. The read-back is recorded in the run record Hand-off views and
+their read-back.
 
 Pins
 ----
@@ -387,6 +384,63 @@ synchronously to ``fab_clk``. Each reset must stay low for at least 16
 low. The block takes no group while ``seq_ready`` is 0, and answers ERROR
 to bus transfers while the vector domain is in reset.
 
+Both resets are synchronized inside the block. Their requirements at the
+block's pins, and the arcs that carry them in the Liberty view, are as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Requirement
+     - Liberty view
+   * - ``fab_rst_n``
+     - The bus budget (5.0 ns input delay against ``fab_clk``) at the
+       bus slave's registers. The same arrival must also reach the first
+       stage of ``u_reset.u_fabric_sync`` within 6.25 ns, without clock
+       latency.
+     - Setup and hold against ``fab_clk``. No arc against ``vec_clk``.
+   * - ``vec_rst_n``
+     - At most 6.25 ns from the pin to the first stage of
+       ``u_reset.u_vector_sync``, without clock latency, and no hold
+       check.
+     - Setup against ``vec_clk``. No hold arc.
+
+The model writer cannot express a bound without clock latency, so both
+6.25 ns bounds are given in the hand-off SDC, each with a note of the
+first stage's clock arrival. The Liberty setup arc of ``vec_rst_n``
+counts from the block's clock pin, so it already includes that stage's
+clock arrival. When the block is timed from its Liberty view, the bound
+becomes a maximum delay from the ``vec_rst_n`` pin to ``vec_clk``, without
+clock latency, of 6.25 ns less the noted early arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - First stage's early arrival (ns)
+     - Bound at the pin (ns)
+   * - slow
+     - 2.823
+     - 3.427
+   * - typical
+     - 1.764
+     - 4.486
+   * - fast
+     - 1.171
+     - 5.079
+
+Timed so, the path is met by 4.603 ns at slow, which is 0.080 ns under flat
+timing because the noted arrival includes the clock port's driving cell.
+
+The bound of ``fab_rst_n`` to its synchronizer has no arc in the Liberty
+view, because the writer would only give it as an ordinary ``vec_clk``
+check, which the block does not make. The chip must therefore hold
+``fab_rst_n`` to the bus budget. Within that budget the synchronizer's
+bound is met in flat timing by 0.205 ns at slow, 0.595 ns at typical and
+0.826 ns at fast. The ``fab_clk`` arcs alone would accept a later
+``fab_rst_n`` (+2.692 ns of slack at slow).
+
 Sequencer
 ---------
 
@@ -516,11 +570,9 @@ pin, 0.044 ns of flat hold) are the room it has.
 Not checked
 -----------
 
-- The abstract LEF has not been used in a chip place-and-route, and the
-  typical Liberty view has not been timed back.
-- The Liberty view gives ``fab_rst_n`` setup and hold arcs against
-  ``vec_clk`` that the block does not time, and no arc for ``vec_rst_n``
-  (section Hand-off views).
+- The abstract LEF has not been used in a chip place-and-route.
+- The bound of ``fab_rst_n`` to its synchronizer is carried by the
+  hand-off SDC alone (section Clocks and resets).
 - IR drop with the chip's bumps or pads, electromigration, and timing
   with metal fill in place.
 - DRC and LVS inside the SRAMs, which are the kit's black boxes.
