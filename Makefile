@@ -93,14 +93,20 @@ test-checks: placed
 	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) "$(FMC_PART_CHECK_LEFS)" \
 	  $(FMC_TOP_PLACED_DEF) "$(FMC_TOP_LEFS)"
 
+# The hand-off is of release 1.1: views, pin map, flat timing and densities of the ECO top.
+HANDOFF_ECO = HANDOFF_TOP_FINAL=$(FMC_TOP_ECO_FINAL) PINMAP_TOP_DEF=$(FMC_TOP_ECO_FINAL)/fmc_top.def \
+  DENSITY_GDS=$(FMC_TOP_ECO_FINAL)/fmc_top.gds FLAT_TOP_NETLIST=$(FMC_TOP_ECO_FINAL)/fmc_top.v \
+  FLAT_TOP_SPEF_SLOW=$(FMC_TOP_ECO_FINAL)/fmc_top_slow.spef FLAT_TOP_SPEF_FAST=$(FMC_TOP_ECO_FINAL)/fmc_top_fast.spef \
+  FLAT_BUILD=$(ECO_CHECKS_BUILD)/flat
+
 # the hand-off views read back as the chip team would, with the cases the read-back must fail on
-handoff-check: routed
-	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback
+handoff-check: eco
+	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback $(HANDOFF_ECO)
 
 # everything for chip integration in build/handoff: views, pin map and budgets, flat timing
 # reports and layer densities
 handoff: handoff-check
-	$(MAKE) --no-print-directory handoff-pins handoff-timing handoff-density
+	$(MAKE) --no-print-directory handoff-pins handoff-timing handoff-density $(HANDOFF_ECO)
 
 # every level from its sources to GDS, the 1.0 top and the 1.1 ECO top judged in full, with the project's own checks
 signoff: eco
