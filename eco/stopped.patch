@@ -1,0 +1,343 @@
+diff -ruN a/model/fmc_model.sv b/model/fmc_model.sv
+--- a/model/fmc_model.sv
++++ b/model/fmc_model.sv
+@@ -179,13 +179,15 @@
+     bit run;
+     bit [15:0] test_fails;
+     bit [15:0] continues;
++    bit stopped;
+     bit rise_pending;
+     int rise_number;
+     bit clear_pending;
+     int clear_number;
+ 
+-    // DRAINED as the bench times it: 0, 1, or RUN_UNKNOWN for either
++    // DRAINED and STOPPED as the bench times them: 0, 1, or RUN_UNKNOWN for either
+     int drained;
++    int stopped_seen;
+ 
+     // what the groups reached, for the scenarios' own checks
+     int action_count [4];
+@@ -211,10 +213,11 @@
+       unknown_reads = 0;
+       unknown_word = "";
+       drained = 1;
++      stopped_seen = 0;
+       vector_reset();
+     endfunction
+ 
+-    // fail histories, mask flags, bank pointers and full flags, C and K
++    // fail histories, mask flags, bank pointers and full flags, C, K and STOPPED
+     function void clear_state();
+       foreach (fail_count[channel]) begin
+         fail_count[channel] = 0;
+@@ -226,6 +229,7 @@
+       foreach (pointer[part, lane]) pointer[part][lane] = 0;
+       test_fails = 0;
+       continues = 0;
++      stopped = 0;
+     endfunction
+ 
+     function void vector_reset();
+@@ -349,6 +353,7 @@
+       if (group.start || (rise_pending && group.number >= rise_number)) begin
+         test_fails = 0;
+         continues = 0;
++        stopped = 0;
+       end
+       if (rise_pending && group.number >= rise_number) rise_pending = 0;
+       if (group.start)
+@@ -435,6 +440,7 @@
+           continues = continues + 1;
+         end else begin
+           decision.action = STOP;
++          stopped = 1;
+         end
+       end else if (word_a[25]) begin
+         decision.action = BRANCH;
+@@ -529,11 +535,14 @@
+           end
+           14'h4: begin
+             if (!write) begin
+-              if (run) begin
+-                reply.allowed.push_back(32'd1);
+-              end else begin
+-                if (drained != 1) reply.allowed.push_back(32'd0);
+-                if (drained != 0) reply.allowed.push_back(32'd2);
++              for (int stopped_bit = 0; stopped_bit < 2; stopped_bit++) begin
++                if (stopped_seen != RUN_UNKNOWN && stopped_seen != stopped_bit) continue;
++                if (run) begin
++                  reply.allowed.push_back({29'd0, 1'(stopped_bit), 2'b01});
++                end else begin
++                  if (drained != 1) reply.allowed.push_back({29'd0, 1'(stopped_bit), 2'b00});
++                  if (drained != 0) reply.allowed.push_back({29'd0, 1'(stopped_bit), 2'b10});
++                end
+               end
+             end
+           end
+diff -ruN a/rtl/fmc_access_engine.v b/rtl/fmc_access_engine.v
+--- a/rtl/fmc_access_engine.v
++++ b/rtl/fmc_access_engine.v
+@@ -11,6 +11,7 @@
+   output reg         response_error,
+   input  wire        run,
+   input  wire        drained,
++  input  wire        stopped,
+   output wire        run_write,
+   output wire        run_value,
+   output wire        clear_request,
+@@ -89,7 +90,7 @@
+   always @* begin
+     case (offset)
+       12'd0: control_word = {31'd0, run};
+-      12'd1: control_word = {30'd0, drained, run};
++      12'd1: control_word = {29'd0, stopped, drained, run};
+       12'd2: control_word = {continue_count, test_count};
+       default: control_word = 32'd0;
+     endcase
+diff -ruN a/rtl/fmc_decision.v b/rtl/fmc_decision.v
+--- a/rtl/fmc_decision.v
++++ b/rtl/fmc_decision.v
+@@ -22,7 +22,8 @@
+   output reg         dec_valid,
+   output reg  [1:0]  dec_action,
+   output reg  [7:0]  dec_label,
+-  output reg  [23:0] dec_vaddr
++  output reg  [23:0] dec_vaddr,
++  output reg         stopped
+ );
+ 
+   localparam [1:0] ACTION_PASS = 2'd0;
+@@ -184,6 +185,16 @@
+     end
+   end
+ 
++  // STOPPED (edge 7), set by a STOP decision and cleared as C and K are
++  always @(posedge clk) begin
++    if (reset | clear)
++      stopped <= 1'b0;
++    else if (action == ACTION_STOP)
++      stopped <= 1'b1;
++    else if (run & restart)
++      stopped <= 1'b0;
++  end
++
+   // decision (edge 7)
+   reg        decision_valid;
+   reg [1:0]  decision_action;
+diff -ruN a/rtl/fmc_top.v b/rtl/fmc_top.v
+--- a/rtl/fmc_top.v
++++ b/rtl/fmc_top.v
+@@ -362,6 +362,7 @@
+   wire [31:0] policy_word_b;
+   wire [15:0] test_count;
+   wire [15:0] continue_count;
++  wire        stopped;
+ 
+   fmc_decision u_decision (
+     .clk(vec_clk),
+@@ -387,7 +388,8 @@
+     .dec_valid(dec_valid),
+     .dec_action(dec_action),
+     .dec_label(dec_label),
+-    .dec_vaddr(dec_vaddr)
++    .dec_vaddr(dec_vaddr),
++    .stopped(stopped)
+   );
+ 
+   // control registers
+@@ -426,6 +428,7 @@
+     .response_error(response_error),
+     .run(run),
+     .drained(drained),
++    .stopped(stopped),
+     .run_write(run_write),
+     .run_value(run_value),
+     .clear_request(clear_request),
+diff -ruN a/tb/fmc_bus.svh b/tb/fmc_bus.svh
+--- a/tb/fmc_bus.svh
++++ b/tb/fmc_bus.svh
+@@ -159,6 +159,49 @@
+     return RUN_UNKNOWN;
+   endfunction
+ 
++  // STOPPED as the design holds it over time: each entry is its value from that time on, RUN_UNKNOWN for
++  // either, and entries are kept in time order
++  realtime stopped_change_time [$];
++  int stopped_change_value [$];
++  int stopped_last = 0;
++
++  // STATUS reads by the STOPPED they allowed: 0, 1 or either
++  int stopped_reads [3] = '{0, 0, 0};
++
++  function void set_stopped(realtime at, int value);
++    int index;
++    if (value == stopped_last) return;
++    stopped_last = value;
++    index = stopped_change_time.size();
++    while (index > 0 && stopped_change_time[index - 1] > at) index--;
++    stopped_change_time.insert(index, at);
++    stopped_change_value.insert(index, value);
++  endfunction
++
++  // STOPPED as it may be seen by a read between start and finish. The access engine samples it at the third
++  // vec_clk edge after the request rises, which is two fab_clk and two vec_clk periods or more after the
++  // address phase, and three fab_clk and two vec_clk periods or more before the transfer ends.
++  function int stopped_window(realtime start, realtime finish);
++    realtime earliest;
++    realtime latest;
++    bit seen [2];
++    bit settled;
++    earliest = start + 2 * fab_period + 2 * vec_period - 0.05;
++    latest = finish - 3 * fab_period - 2 * vec_period + 0.05;
++    if (latest < earliest) fail($sformatf("STATUS read took %0.1f ns, less than the crossing allows", finish - start));
++    seen = '{0, 0};
++    settled = 0;
++    for (int i = stopped_change_time.size() - 1; i >= 0 && !settled; i--) begin
++      if (stopped_change_time[i] > latest) continue;
++      if (stopped_change_value[i] != 1) seen[0] = 1;
++      if (stopped_change_value[i] != 0) seen[1] = 1;
++      settled = stopped_change_time[i] <= earliest;
++    end
++    if (!settled) seen[0] = 1;
++    if (seen[0] && seen[1]) return RUN_UNKNOWN;
++    return seen[1];
++  endfunction
++
+   // every transfer runs in one process, which keeps a simulator that inlines tasks from copying the checks
+   // into each caller
+   typedef struct {
+@@ -282,6 +325,7 @@
+         if (vec_fall_time < 0 || (vec_rise_time > vec_fall_time && vec_rise_time + reset_reach() < drain_from_min))
+           drain_write_end = bus_end;
+       end
++      if (bus_status == OKAY && wdata[1] && !reply.error) set_stopped(bus_end, 0);
+       set_run_flag(model.run);
+       trace($sformatf("%s: %s, RUN now %0d", what, status_name(bus_status), run_flag));
+     end
+@@ -297,6 +341,7 @@
+       reply = control_reply;
+     end else begin
+       model.drained = drained_window(bus_start, bus_end);
++      if (!write && address == STATUS) model.stopped_seen = stopped_window(bus_start, bus_end);
+       reply = model.access(write, address, size, wdata, next_number);
+     end
+     trace($sformatf("%s from %0.1f ns: %s 0x%08h, model %s", what, bus_start, status_name(bus_status), bus_rdata,
+@@ -310,6 +355,7 @@
+       fail($sformatf("%s read 0x%08h, expected %s", what, bus_rdata, reply.text()));
+       return;
+     end
++    if (address == STATUS && size == 2) stopped_reads[model.stopped_seen]++;
+     index = model.sram_index(address);
+     if (index >= 0 && size == 2 && address[1:0] == 0) model.settle_word(index, bus_rdata);
+   endfunction
+diff -ruN a/tb/fmc_resets.svh b/tb/fmc_resets.svh
+--- a/tb/fmc_resets.svh
++++ b/tb/fmc_resets.svh
+@@ -70,6 +70,7 @@
+     ready_high_at = vec_edges + 4;
+     trace($sformatf("vec_rst_n rises after edge %0d", vec_edges));
+     model.vector_reset();
++    set_stopped($realtime, 0);
+     set_run_flag(0);
+     drain_from_min = $realtime + 3 * vec_period;
+     drain_from_max = $realtime + 5 * vec_period;
+diff -ruN a/tb/fmc_runs_stream.svh b/tb/fmc_runs_stream.svh
+--- a/tb/fmc_runs_stream.svh
++++ b/tb/fmc_runs_stream.svh
+@@ -89,13 +89,14 @@
+                    model.action_count[MASK], model.action_count[BRANCH], model.action_count[STOP]));
+   endtask
+ 
+-  // C and K once the pipeline is empty, with the scenario's own figures
++  // C, K and STOPPED once the pipeline is empty, with the scenario's own figures for C and K
+   task automatic check_counters(int test_fails, int continues);
+     wait_pipeline_empty();
+     if (model.test_fails != test_fails || model.continues != continues)
+       fail($sformatf("bench scenario meant C %0d and K %0d, the model has %0d and %0d", test_fails, continues,
+                      model.test_fails, model.continues));
+     bus_verify(COUNTERS);
++    bus_verify(STATUS);
+   endtask
+ 
+   // decision rules
+@@ -257,6 +258,7 @@
+     wait_pipeline_empty();
+     set_run(0);
+     wait_drained();
++    bus_verify(STATUS);
+     read_histories();
+     read_records(6);
+     for (int mode = 0; mode < 4; mode++)
+@@ -315,6 +317,7 @@
+ 
+     set_run(0);
+     wait_drained();
++    bus_verify(STATUS);
+     for (int part = 0; part < PARTS; part++)
+       for (int bank = 0; bank < LANES; bank++) bus_verify(status_address(part, bank));
+     read_records(8);
+@@ -428,6 +431,7 @@
+     wait_pipeline_empty();
+     set_run(0);
+     wait_drained();
++    bus_verify(STATUS);
+     read_histories();
+     read_records(6);
+ 
+diff -ruN a/tb/fmc_sequencer.svh b/tb/fmc_sequencer.svh
+--- a/tb/fmc_sequencer.svh
++++ b/tb/fmc_sequencer.svh
+@@ -107,6 +107,15 @@
+     if (seq_ready !== expected) fail($sformatf("seq_ready %b after edge %0d, expected %b", seq_ready, slot, expected));
+   endfunction
+ 
++  // STOPPED takes its new value at edge 7 of the group, the edge before its decision leaves. A group whose
++  // decision a reset dropped may or may not have set it.
++  function void stopped_after(fmc_group group, bit certain);
++    int value;
++    value = model.stopped;
++    if (!certain && value != stopped_last) value = RUN_UNKNOWN;
++    set_stopped(edge_times[(group.transfer_edge + 10) % 64], value);
++  endfunction
++
+   // RUN of a group taken while a write of CTRL crossed, told by its decision
+   function bit resolve_run(fmc_group group);
+     bit run;
+@@ -148,11 +157,13 @@
+       dropped++;
+       if (dec_valid !== 1'b0) fail({"decision left for a group in flight at a vector reset: ", group.text()});
+       void'(model.apply_group(group, group.run != 0, 1));
++      stopped_after(group, 0);
+       return;
+     end
+     if (dec_valid !== 1'b1) begin
+       fail($sformatf("no decision after edge %0d for %s", slot, group.text()));
+       void'(model.apply_group(group, group.run == 1));
++      stopped_after(group, 0);
+       return;
+     end
+ 
+@@ -170,6 +181,7 @@
+     end
+     eligible = run ? model.eligible_fails(group) : 0;
+     expected = model.apply_group(group, run);
++    stopped_after(group, 1);
+     seen.action = dec_action;
+     seen.label = dec_label;
+     seen.vaddr = dec_vaddr;
+diff -ruN a/tb/fmc_tb.sv b/tb/fmc_tb.sv
+--- a/tb/fmc_tb.sv
++++ b/tb/fmc_tb.sv
+@@ -227,6 +227,11 @@
+ 
+   task automatic finish_run();
+     wait_pipeline_empty();
++    bus_verify(STATUS);
++    note($sformatf("STATUS reads: %0d with STOPPED 0, %0d with 1, %0d with either", stopped_reads[0],
++                   stopped_reads[1], stopped_reads[RUN_UNKNOWN]));
++    if (model.action_count[STOP] != 0 && stopped_reads[1] == 0)
++      fail($sformatf("%0d STOP decisions and no STATUS read that had to show STOPPED", model.action_count[STOP]));
+     if (model.unknown_reads != 0)
+       fail($sformatf("the model used %0d table words that the bench never loaded, last %s", model.unknown_reads,
+                      model.unknown_word));
