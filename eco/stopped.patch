@@ -242,6 +242,202 @@ diff -ruN a/tb/fmc_resets.svh b/tb/fmc_resets.svh
      set_run_flag(0);
      drain_from_min = $realtime + 3 * vec_period;
      drain_from_max = $realtime + 5 * vec_period;
+diff -ruN a/tb/fmc_runs_bus.svh b/tb/fmc_runs_bus.svh
+--- a/tb/fmc_runs_bus.svh
++++ b/tb/fmc_runs_bus.svh
+@@ -153,6 +153,8 @@
+     end
+     note($sformatf("DRAINED at 2 edges after the write: %0d reads of 0, %0d of 1", drained_early[0],
+                    drained_early[1]));
++
++    stopped_race();
+   endtask
+ 
+   // capture, readout and a vector reset in mid-traffic
+diff -ruN a/tb/fmc_runs_reset.svh b/tb/fmc_runs_reset.svh
+--- a/tb/fmc_runs_reset.svh
++++ b/tb/fmc_runs_reset.svh
+@@ -127,6 +127,8 @@
+       if (index % PART_WORDS >= 512 && model.word_known[index] &&
+           (model.word_other[index].size() != 0 || rng.below(16) == 0))
+         bus_verify(model.word_address(index));
++
++    stopped_resets(1);
+   endtask
+ 
+   // fabric reset
+@@ -176,6 +178,8 @@
+         bus_verify(address);
+       end
+     end
++
++    stopped_resets(0);
+   endtask
+ 
+   // reset phases
+diff -ruN a/tb/fmc_runs_stopped.svh b/tb/fmc_runs_stopped.svh
+--- a/tb/fmc_runs_stopped.svh
++++ b/tb/fmc_runs_stopped.svh
+@@ -0,0 +1,159 @@
++  // STOPPED
++
++  // a label that compares every channel and stops on the first failing group
++  localparam int STOP_LABEL = 200;
++
++  task automatic load_stop_label();
++    write_label_modes(STOP_LABEL, 0);
++    write_policy(STOP_LABEL, 0, 0, 1, 0, 0);
++  endtask
++
++  // a test of three groups on that label, the last one stopping if asked
++  task automatic offer_stop_test(bit stops, bit start = 1);
++    offer_expect(STOP_LABEL, start, 0, PASS);
++    offer_expect(STOP_LABEL, 0, 0, PASS);
++    offer_expect(STOP_LABEL, 0, stops ? 1 + rng.below(8) : 0, stops ? STOP : PASS);
++  endtask
++
++  // STATUS once the pipeline is empty, against the STOPPED that the scenario means. The model is settled first,
++  // because a CLEAR has acted by the time its write ended.
++  task automatic check_stopped(bit expected, string scenario);
++    bit [31:0] status;
++    wait_pipeline_empty();
++    model.settle_control(next_number);
++    if (model.stopped != expected)
++      fail($sformatf("bench scenario %s meant STOPPED %0d, the model has %0d", scenario, expected, model.stopped));
++    bus_read(STATUS, status);
++    if (bus_status != OKAY || status[2] !== expected)
++      fail($sformatf("%s: STATUS %s 0x%08h, STOPPED expected %0d", scenario, status_name(bus_status), status,
++                     expected));
++  endtask
++
++  task automatic check_stopped_drained(bit expected, string scenario);
++    wait_pipeline_empty();
++    set_run(0);
++    wait_drained();
++    check_stopped(expected, scenario);
++  endtask
++
++  // tests in one RUN, a test started by the rise of RUN, a STOP on the start group, CLEAR
++  task automatic stopped_tests();
++    load_stop_label();
++
++    set_run(1);
++    offer_stop_test(1);
++    check_stopped(1, "test A stops");
++    offer_stop_test(0);
++    check_stopped_drained(0, "test A stops, test B passes");
++
++    set_run(1);
++    offer_stop_test(0);
++    check_stopped(0, "test A passes");
++    offer_stop_test(1);
++    check_stopped_drained(1, "test A passes, test B stops");
++
++    // the bit is kept from the rise of RUN until the first group with RUN set
++    set_run(1);
++    check_stopped(1, "RUN set again before any group");
++    offer_stop_test(0, 0);
++    check_stopped_drained(0, "test started by the rise of RUN passes");
++
++    set_run(1);
++    offer_stop_test(1, 0);
++    check_stopped_drained(1, "test started by the rise of RUN stops");
++
++    set_run(1);
++    offer_stop_test(0);
++    offer_expect(STOP_LABEL, 1, 3, STOP);
++    check_stopped_drained(1, "start group stops");
++
++    bus_write(CTRL, 2);
++    check_stopped(0, "CLEAR");
++
++    set_run(1);
++    offer_stop_test(1);
++    check_stopped_drained(1, "test stops before CLEAR with RUN");
++    set_run(1, 1);
++    check_stopped(0, "CLEAR with RUN");
++    set_run(0);
++  endtask
++
++  // only the vector reset clears it
++  task automatic stopped_resets(bit vector);
++    load_stop_label();
++    set_run(1);
++    offer_stop_test(1);
++    check_stopped_drained(1, "test stops before the reset");
++    if (vector) begin
++      vector_reset_pulse();
++      probe_bus(CTRL);
++      wait_drained();
++      check_stopped(0, "vector reset alone");
++    end else begin
++      reset_both_at(rng.between(0, 3), 1, 0);
++      release_resets(1, 0);
++      check_stopped(1, "bus reset alone");
++      set_run(1);
++      offer_stop_test(1);
++      wait_pipeline_empty();
++      reset_both_at(rng.between(0, 3), 1, 0);
++      release_resets(1, 0);
++      check_stopped(1, "bus reset alone with RUN set");
++      set_run(0);
++    end
++  endtask
++
++  // STATUS read from before to after the edge at which a STOP sets the bit. The judge allows either value while
++  // that edge lies in the read's window, so the sampling edge is worked out here as well: the third vec_clk edge
++  // after the request rises, two fab_clk edges after the address phase.
++  task automatic stopped_race();
++    fmc_group group;
++    realtime request_time;
++    realtime phase;
++    realtime sample_time;
++    realtime stop_time;
++    bit expected;
++    int outcomes [2] = '{0, 0};
++    int at_edge = 0;
++    int open = 0;
++    load_stop_label();
++    set_run(1);
++    for (int trial = 0; trial < 36; trial++) begin
++      offer_expect(STOP_LABEL, 1, 0, PASS);
++      wait_pipeline_empty();
++      group = fail_group(STOP_LABEL, 0, 1);
++      group.expect_action = STOP;
++      fork
++        begin
++          vec_cycles(trial % 3);
++          offer(group);
++        end
++        begin
++          vec_cycles(3 + trial % 2);
++          #(rng.below(int'(fab_period * 1000.0)) * 1ps);
++          bus_check(0, STATUS, 3'd2, 0);
++        end
++      join
++      wait_pipeline_empty();
++      if (bus_status != OKAY) continue;
++      if (model.stopped_seen == RUN_UNKNOWN) open++;
++
++      // a request that rises within 0.1 ns of a vec_clk edge is left to the judge
++      request_time = bus_start + 2 * fab_period;
++      phase = request_time - vec_start - vec_period * $floor((request_time - vec_start) / vec_period);
++      if (phase < 0.1 || phase > vec_period - 0.1) continue;
++      sample_time = request_time - phase + 3 * vec_period;
++      stop_time = edge_times[(group.transfer_edge + 10) % 64];
++      expected = sample_time > stop_time - 0.1;
++      outcomes[expected]++;
++      if (expected && sample_time < stop_time + 0.1) at_edge++;
++      if (bus_rdata[2] !== expected)
++        fail($sformatf("STATUS sampled %0d edges from the edge that sets STOPPED read 0x%08h, STOPPED expected %0d",
++                       int'((sample_time - stop_time) / vec_period), bus_rdata, expected));
++    end
++    set_run(0);
++    note($sformatf("STATUS racing a STOP: %0d reads sampled before the edge, %0d at it, %0d after it, %0d that the judge left open",
++                   outcomes[0], at_edge, outcomes[1] - at_edge, open));
++    if (outcomes[0] == 0 || at_edge == 0 || outcomes[1] == at_edge)
++      fail("STATUS reads did not sample before, at and after the edge at which a STOP sets STOPPED");
++  endtask
 diff -ruN a/tb/fmc_runs_stream.svh b/tb/fmc_runs_stream.svh
 --- a/tb/fmc_runs_stream.svh
 +++ b/tb/fmc_runs_stream.svh
@@ -261,7 +457,16 @@ diff -ruN a/tb/fmc_runs_stream.svh b/tb/fmc_runs_stream.svh
    endtask
  
    // decision rules
-@@ -257,6 +258,7 @@
+@@ -193,6 +194,8 @@
+     set_run(0);
+     for (int i = 0; i < 4; i++) offer_expect(1, i == 0, 50, PASS);
+     check_counters(20, 20);
++
++    stopped_tests();
+   endtask
+ 
+   // channel modes
+@@ -257,6 +260,7 @@
      wait_pipeline_empty();
      set_run(0);
      wait_drained();
@@ -269,7 +474,7 @@ diff -ruN a/tb/fmc_runs_stream.svh b/tb/fmc_runs_stream.svh
      read_histories();
      read_records(6);
      for (int mode = 0; mode < 4; mode++)
-@@ -315,6 +317,7 @@
+@@ -315,6 +319,7 @@
  
      set_run(0);
      wait_drained();
@@ -277,7 +482,7 @@ diff -ruN a/tb/fmc_runs_stream.svh b/tb/fmc_runs_stream.svh
      for (int part = 0; part < PARTS; part++)
        for (int bank = 0; bank < LANES; bank++) bus_verify(status_address(part, bank));
      read_records(8);
-@@ -428,6 +431,7 @@
+@@ -428,6 +433,7 @@
      wait_pipeline_empty();
      set_run(0);
      wait_drained();
@@ -329,7 +534,15 @@ diff -ruN a/tb/fmc_sequencer.svh b/tb/fmc_sequencer.svh
 diff -ruN a/tb/fmc_tb.sv b/tb/fmc_tb.sv
 --- a/tb/fmc_tb.sv
 +++ b/tb/fmc_tb.sv
-@@ -227,6 +227,11 @@
+@@ -130,6 +130,7 @@
+   `include "fmc_runs_stream.svh"
+   `include "fmc_runs_bus.svh"
+   `include "fmc_runs_reset.svh"
++  `include "fmc_runs_stopped.svh"
+ 
+   // clocks
+ 
+@@ -227,6 +228,11 @@
  
    task automatic finish_run();
      wait_pipeline_empty();
