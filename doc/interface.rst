@@ -60,9 +60,9 @@ for both clocks. Shorter pulses are not supported.
      - Kept
      - Ports while in reset
    * - ``vec_rst_n``
-     - RUN, CLEAR, the drain counter, counters C and K, every fail history,
-       bank pointer and bank-full flag, the tag and decision pipelines, the
-       access engine, the vector half of the bus crossing
+     - RUN, CLEAR, the drain counter, counters C and K, STOPPED, every
+       fail history, bank pointer and bank-full flag, the tag and decision
+       pipelines, the access engine, the vector half of the bus crossing
      - Every SRAM word (mask tables, capture banks, policy table)
      - ``seq_ready`` is 0 and no group is taken. ``dec_valid`` is 0.
        Every NONSEQ or SEQ transfer ends with ERROR. Decisions of groups in flight
@@ -405,7 +405,8 @@ Control registers, at ``0x10000`` plus the offset:
    * - ``0x4``
      - STATUS
      - ``[0]`` RUN; ``[1]`` DRAINED (RUN is 0 and 16 clocks have passed
-       since it fell, or since reset). Read only.
+       since it fell, or since reset); ``[2]`` STOPPED (the current or
+       last test had a STOP decision). Read only.
    * - ``0x8``
      - COUNTERS
      - ``[15:0]`` C, ``[31:16]`` K. Read only.
@@ -452,6 +453,64 @@ DRAINED at the third ``vec_clk`` edge after the request rises, 12.5 to
 from edge 3 on, where the sampling edge, a ``vec_clk`` edge, is then at
 100 ns or later.
 
+STOPPED was added in release 1.1 (bit 2 reads 0 in release 1.0). It is
+set at edge ``t + 10`` of a group transferred at edge ``t`` whose decision
+is STOP, one edge before that decision is presented, and it follows the
+test as C and K do. The group that starts a test (``seq_start``, or the
+first group with RUN set after RUN rose) clears it at the same edge,
+before its own decision. CLEAR and ``vec_rst_n`` clear it too, while
+``fab_rst_n`` leaves it alone. As with COUNTERS, a read between the rise
+of RUN and the first group with RUN set still shows the previous test's
+STOPPED.
+
+Software reads STATUS after DRAINED to learn whether the last test
+stopped. The last group with RUN set passes edge ``t + 10`` six clocks
+before DRAINED rises, and a read takes all three bits from one ``vec_clk``
+edge, so a read that shows DRAINED also shows the final STOPPED of the
+test that RUN ended. The bit then holds until the next test starts, CLEAR
+or ``vec_rst_n``.
+
+A read sees STOPPED as it stands at the edge that samples DRAINED, the
+third ``vec_clk`` edge after the read's request rises. When the request is
+not held back by the acknowledge of the previous transfer, that edge lies
+32.5 to 38.75 ns after the read's address phase ends, and a read that meets
+the edge setting STOPPED reads:
+
+.. list-table:: STATUS.STOPPED around the edge that sets it
+   :header-rows: 1
+
+   * - Address phase of the read ends
+     - STOPPED
+   * - more than 38.75 ns before edge ``t + 10``
+     - 0
+   * - 32.5 to 38.75 ns before edge ``t + 10``
+     - 0 or 1, depending on the phase of the clocks
+   * - 32.5 ns or less before edge ``t + 10``, or later
+     - 1
+
+A read whose request waits for the previous transfer's acknowledge to fall
+is sampled later, never earlier. Where a clear and a STOP meet at one
+``vec_clk`` edge, the outcome is:
+
+.. list-table:: STOPPED where a clear and a STOP meet
+   :header-rows: 1
+
+   * - At one edge
+     - STOPPED after the edge
+   * - The group that starts a test is decided STOP
+     - 1. The clear acts first and the group's own STOP sets the bit.
+   * - The group that starts a test is decided PASS, MASK or BRANCH
+     - 0
+   * - ``vec_rst_n`` takes effect at edge ``t + 10`` or ``t + 11`` of a
+       group decided STOP
+     - 0, and the decision is dropped
+   * - CLEAR and a STOP
+     - Cannot meet. CLEAR is served only after the drain, when no group
+       with RUN set is in the pipeline, and a CLEAR written while RUN is 1
+       ends with ERROR.
+   * - ``fab_rst_n`` and a STOP
+     - 1. The bus reset does not reach STOPPED.
+
 Policy table, at ``0x14000`` plus the offset (``ahb_haddr[13:11]`` is
 ignored): entry ``L`` is the pair of words at ``8L`` (word A) and
 ``8L + 4`` (word B).
@@ -495,8 +554,8 @@ another. The rules below settle every other meeting.
      - ERROR, no effect on RUN or on any state.
    * - CTRL write with CLEAR while RUN is 0
      - Waits for the drain, then clears fail histories, bank pointers, full
-       flags, mask flags, C and K, and then writes RUN from bit 0. A write
-       of 3 therefore clears and starts a test.
+       flags, mask flags, C, K and STOPPED, and then writes RUN from bit 0.
+       A write of 3 therefore clears and starts a test.
    * - CTRL write without CLEAR
      - Served at once; RUN takes bit 0.
    * - RUN falls while groups are in flight
