@@ -845,3 +845,51 @@ pin to the station.
 At the die edges the sequencer inputs and the decision outputs are
 registered at the west pins against their 2.5 ns budgets, and the AHB ports
 at the east pins against 5.0 ns.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top of release 1.0 by a functional ECO on its
+routed layout. The partitions do not change.
+
+Function
+~~~~~~~~
+
+STATUS gains bit 2, STOPPED, so that software can tell after DRAINED
+whether the last test stopped without counting decisions at the
+sequencer. The bit, its clears and its read timing are given in the
+interface manual, section Control registers. No port, address, decision or
+other register changes, and bit 2 of STATUS, which reads 0 in release 1.0,
+is the only new value on the bus.
+
+.. list-table:: Changes in function
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - decision merge
+     - One register, STOPPED, on ``vec_clk`` without a clock gate. At edge
+       7 a STOP decision sets it. Otherwise a group with RUN set and with
+       its start bit or first-group mark clears it, and a start group that
+       stops therefore leaves it set. CLEAR and the vector reset clear it.
+   * - control and access engine
+     - Bit 2 of the STATUS word, beside RUN and DRAINED.
+   * - top
+     - One net from the decision merge to the access engine.
+
+The set and clear use the start bit, the first-group mark and the RUN
+qualification of C and K at edge 7, and the bit follows a test as the
+counters do. Of the two resets, only the vector reset reaches STOPPED. The
+reset of the access engine, which adds ``fab_rst_n`` through its
+synchronizer, does not, and a bus reset keeps the outcome of a test. The
+bit is read in the vector half of the bus crossing and returned through the
+existing request and acknowledge, which adds no crossing.
+
+The testbench compares bit 2 of every STATUS read with the reference model,
+and allows both values only while the edge that sets or clears the bit lies
+in the read's sampling window. Directed checks cover two tests in one RUN in
+both orders (the first stopping and the second passing, and the reverse), a
+test started by the rise of RUN, a start group that stops, CLEAR with RUN 0
+and with RUN 1, the vector reset alone and the bus reset alone. A read
+racing the edge that sets the bit is checked against the sampling edge,
+which the testbench works out from the clocks.
