@@ -219,7 +219,7 @@ diff -ruN a/tb/fmc_bus.svh b/tb/fmc_bus.svh
        reply = control_reply;
      end else begin
        model.drained = drained_window(bus_start, bus_end);
-+      if (!write && address == STATUS) model.stopped_seen = stopped_window(bus_start, bus_end);
++      if (!write && size == 2 && address == STATUS) model.stopped_seen = stopped_window(bus_start, bus_end);
        reply = model.access(write, address, size, wdata, next_number);
      end
      trace($sformatf("%s from %0.1f ns: %s 0x%08h, model %s", what, bus_start, status_name(bus_status), bus_rdata,
@@ -234,6 +234,15 @@ diff -ruN a/tb/fmc_bus.svh b/tb/fmc_bus.svh
 diff -ruN a/tb/fmc_resets.svh b/tb/fmc_resets.svh
 --- a/tb/fmc_resets.svh
 +++ b/tb/fmc_resets.svh
+@@ -53,7 +53,7 @@
+     vec_rst_n = 0;
+     vec_low = 1;
+     vec_fall_time = $realtime;
+-    reset_edges.push_back(vec_edges + 4);
++    reset_edges.push_back(vec_edges + (scan_mode ? 1 : 4));
+     ready_low_from = vec_edges + 4;
+     ready_high_at = -1;
+     trace($sformatf("vec_rst_n falls after edge %0d", vec_edges));
 @@ -70,6 +70,7 @@
      ready_high_at = vec_edges + 4;
      trace($sformatf("vec_rst_n rises after edge %0d", vec_edges));
@@ -242,6 +251,15 @@ diff -ruN a/tb/fmc_resets.svh b/tb/fmc_resets.svh
      set_run_flag(0);
      drain_from_min = $realtime + 3 * vec_period;
      drain_from_max = $realtime + 5 * vec_period;
+@@ -105,7 +106,7 @@
+   task automatic reset_both(int cycles);
+     vector_reset_fall();
+     fab_rst_n = 0;
+-    while (vec_edges < reset_edges[0]) @(negedge vec_clk);
++    while (vec_edges < ready_low_from) @(negedge vec_clk);
+     checking = 1;
+     repeat (cycles) @(negedge fab_clk);
+     fabric_reset_rise();
 diff -ruN a/tb/fmc_runs_bus.svh b/tb/fmc_runs_bus.svh
 --- a/tb/fmc_runs_bus.svh
 +++ b/tb/fmc_runs_bus.svh
@@ -482,7 +500,29 @@ diff -ruN a/tb/fmc_runs_stream.svh b/tb/fmc_runs_stream.svh
      for (int part = 0; part < PARTS; part++)
        for (int bank = 0; bank < LANES; bank++) bus_verify(status_address(part, bank));
      read_records(8);
-@@ -428,6 +433,7 @@
+@@ -408,6 +413,21 @@
+     offer(group);
+     check_counters(1, 0);
+     set_run(0);
++
++    // a vector reset in mid-stream, which in scan mode reaches the registers at the first edge. The groups not
++    // yet taken are withdrawn once seq_ready falls, because in scan mode the input registers leave reset before
++    // seq_ready rises and would take an offer held over the release.
++    set_run(1);
++    for (int i = 0; i < 120; i++) offer(run_group(30 + rng.below(4), i == 0, 6));
++    vec_cycles(rng.between(30, 60));
++    vector_reset_fall();
++    while (seq_ready !== 1'b0) @(negedge vec_clk);
++    offers.delete();
++    repeat (16) fab_slot();
++    vector_reset_rise();
++    probe_bus(CTRL);
++    wait_pipeline_empty();
++    if (dropped < 8) fail($sformatf("the vector reset dropped only %0d groups", dropped));
+   endtask
+ 
+   // compare valid
+@@ -428,6 +448,7 @@
      wait_pipeline_empty();
      set_run(0);
      wait_drained();
@@ -493,7 +533,28 @@ diff -ruN a/tb/fmc_runs_stream.svh b/tb/fmc_runs_stream.svh
 diff -ruN a/tb/fmc_sequencer.svh b/tb/fmc_sequencer.svh
 --- a/tb/fmc_sequencer.svh
 +++ b/tb/fmc_sequencer.svh
-@@ -107,6 +107,15 @@
+@@ -12,7 +12,9 @@
+   bit junk_offers = 0;
+   bit [23:0] next_vaddr;
+ 
+-  // vector resets: the edge at which the top enters reset, and where seq_ready must be low
++  // vector resets: the edge at which the top enters reset, and where seq_ready must be low. In scan mode the
++  // registers enter reset at the first edge while seq_ready still follows the synchronizer, and a group taken up
++  // to three edges after it is lost as well.
+   longint reset_edges [$];
+   longint ready_low_from = -1;
+   longint ready_high_at = -1;
+@@ -52,7 +54,8 @@
+ 
+   function bit is_dropped(fmc_group group);
+     foreach (reset_edges[i])
+-      if (reset_edges[i] >= group.transfer_edge && reset_edges[i] <= group.transfer_edge + 11) return 1;
++      if (reset_edges[i] >= group.transfer_edge - (scan_mode ? 3 : 0) && reset_edges[i] <= group.transfer_edge + 11)
++        return 1;
+     return 0;
+   endfunction
+ 
+@@ -107,6 +110,15 @@
      if (seq_ready !== expected) fail($sformatf("seq_ready %b after edge %0d, expected %b", seq_ready, slot, expected));
    endfunction
  
@@ -509,7 +570,7 @@ diff -ruN a/tb/fmc_sequencer.svh b/tb/fmc_sequencer.svh
    // RUN of a group taken while a write of CTRL crossed, told by its decision
    function bit resolve_run(fmc_group group);
      bit run;
-@@ -148,11 +157,13 @@
+@@ -148,11 +160,13 @@
        dropped++;
        if (dec_valid !== 1'b0) fail({"decision left for a group in flight at a vector reset: ", group.text()});
        void'(model.apply_group(group, group.run != 0, 1));
@@ -523,7 +584,7 @@ diff -ruN a/tb/fmc_sequencer.svh b/tb/fmc_sequencer.svh
        return;
      end
  
-@@ -170,6 +181,7 @@
+@@ -170,6 +184,7 @@
      end
      eligible = run ? model.eligible_fails(group) : 0;
      expected = model.apply_group(group, run);
