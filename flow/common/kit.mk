@@ -51,6 +51,10 @@ export CONTENT_DATES
 endif
 install_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 
+# A GDS is written again on every make, with the time in its header, and is
+# installed only when the rest of it changes.
+install_gds = python3 $(COMMON_FLOW)/gds_same.py $(1) $(2) || cp $(1) $(2)
+
 # a rule that runs on every make
 .PHONY: every-time
 every-time: ;

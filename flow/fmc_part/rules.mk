@@ -125,7 +125,7 @@ fmc_part-final: fmc_part-synth
 	mkdir -p $(FMC_PART_FINAL) $(FMC_PART_SESSION_LOGS)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.odb,$(FMC_PART_FINAL)/fmc_part.odb)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.def,$(FMC_PART_FINAL)/fmc_part.def)
-	$(call install_changed,$(FMC_PART_RESULTS)/6_final.gds,$(FMC_PART_FINAL)/fmc_part.gds)
+	$(call install_gds,$(FMC_PART_RESULTS)/6_final.gds,$(FMC_PART_FINAL)/fmc_part.gds)
 	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb NETLIST_FILE=$(FMC_PART_FINAL)/fmc_part.v $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
 	NUM_CORES=$(FLOW_THREADS) ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb TECH_LEF=$(KIT_TECH_LEF) \
 	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_PART_FINAL)/fmc_part.spef \

@@ -129,7 +129,7 @@ fmc_top-install:
 	mkdir -p $(FMC_TOP_FINAL)
 	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.odb,$(FMC_TOP_FINAL)/fmc_top.odb)
 	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.def,$(FMC_TOP_FINAL)/fmc_top.def)
-	$(call install_changed,$(FMC_TOP_RESULTS)/6_final.gds,$(FMC_TOP_FINAL)/fmc_top.gds)
+	$(call install_gds,$(FMC_TOP_RESULTS)/6_final.gds,$(FMC_TOP_FINAL)/fmc_top.gds)
 	ODB_FILE=$(FMC_TOP_FINAL)/fmc_top.odb NETLIST_FILE=$(FMC_TOP_FINAL)/fmc_top.v $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
 	NUM_CORES=4 ODB_FILE=$(FMC_TOP_FINAL)/fmc_top.odb TECH_LEF=$(KIT_TECH_LEF) \
 	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_TOP_FINAL)/fmc_top.spef \
