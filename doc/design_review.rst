@@ -2,7 +2,8 @@ Readfield-FMC design review
 ===========================
 
 This table keeps every fault that the reviews of the plan showed with a
-failing case (R1 to R10 from the first review, S1 to S4 from a second),
+failing case (R1 to R10 from the first review, S1 to S4 from a second, E1
+to E5 from the review of the release 1.1 change),
 with its severity, the fix or the reason for none, and the testbench run
 (by its ``test=`` plusarg) or run record that covers it.
 
@@ -141,9 +142,67 @@ with its severity, the fix or the reason for none, and the testbench run
      - Lane ``i`` is ``seq_vaddr + i``. A capture record holds its lane's
        address, and the first fail takes the lowest counted failing lane.
      - ``test=capture``, ``test=channel_modes``
+   * - E1
+     - A change list taken from comparing the routed 1.0 netlist with a
+       resynthesized one holds thousands of differences (scan swaps, the
+       clock tree, repair buffers, renumbered gates and nets). Carrying
+       them over removes 1.0 cells, so the frozen check fails.
+     - high
+     - The edits are written out in the ECO script, which finds its 1.0
+       sources by register name and structure. Equivalence with the
+       resynthesized patched RTL proves them.
+     - ECO sign-off: ``frozen`` and ``equiv``, with cells added and nets
+       rerouted recorded against the ECO's targets
+   * - E2
+     - Two tests in one RUN: test A stops, test B (started by
+       ``seq_start``) passes, and STATUS still reads STOPPED = 1 for B. A
+       clear only at the rise of RUN also relies on RUN rising later than
+       the last STOP of the previous run.
+     - medium
+     - STOPPED is cleared as C and K are, by the group that starts a test
+       (before its own decision), by CLEAR and by the vector reset.
+     - ``test=decision_rules`` (both orders, STOPPED read after DRAINED),
+       ``test=vector_reset``, ``test=fabric_reset``, ``test=bus_rules``
+   * - E3
+     - Bit 2 of the read word is constant 0 in 1.0, so its term was
+       dropped, and replacing the driver of the read register's bit 2
+       removes a 1.0 cell. Repair upsizes 1.0 drivers of touched nets, and
+       a ninth sink exceeds the clock leaf's fanout of 8.
+     - medium
+     - Every edit adds cells. An OR gate stands ahead of the bit's D
+       input, repair runs with the 1.0 cells and nets held, a new load on
+       a full 1.0 net is taken from a buffered copy with room, and the
+       flop goes on the nearest leaf of ``vec_clk`` only while that leaf
+       has room, else on a new leaf buffer.
+     - ECO sign-off: ``frozen`` (placement, pins, outline, clock tree),
+       ``electrical``, ``clocks``
+   * - E4
+     - Repair after detailed routing leaves the buffers of the long set
+       net without wires, so routing reports opens, and no antenna repair
+       runs on the new wires.
+     - medium
+     - Incremental global route around the edits and repair, then antenna
+       repair, detailed route, fillers and extraction.
+     - ECO sign-off: ``routing``, ``antenna``, ``parasitics``
+   * - E5
+     - A flop stitched by location beside the access engine could land
+       between the two stages of the request synchronizer, whose first
+       stage then feeds a third flop, and the crossings check fails.
+     - low
+     - The new flop goes between two ordinary flops of a ``vec_clk``
+       chain, and the stitching record follows.
+     - Scan shift simulation on the ECO netlist; ECO sign-off:
+       ``crossings``
+
 
 The first review also worked through the die, keep-out, notch and channel
 geometry, the pin counts of each edge, the eight-cycle latency, the SRAM
 read path with its register at the pins, the one-cycle loops of the mask
 flag and of the decision counters, the IR-drop split and the size limits of
 the sign-off machine, and found no fault in them.
+
+The review of the release 1.1 change found no fault in these: STOPPED is
+final before DRAINED (the decision at edges 11 to 12 after RUN falls,
+against 16), the bit survives ``fab_rst_n`` alone, the read adds no
+crossing, the read path has ample slack at the slow corner, and the
+partitions and the 1.0 rebuild are untouched.

@@ -893,3 +893,79 @@ test started by the rise of RUN, a start group that stops, CLEAR with RUN 0
 and with RUN 1, the vector reset alone and the bus reset alone. A read
 racing the edge that sets the bit is checked against the sampling edge,
 which the testbench works out from the clocks.
+
+Layout change
+~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on the routed 1.0 top. The partitions, the 1.0
+RTL and the 1.0 layout scripts are unchanged, and ``make`` builds the 1.0
+layouts first and checks that their DEF and netlists equal the release
+build byte for byte, because the ECO names 1.0 cells and nets. Every edit
+adds cells or pins. No 1.0 cell is moved, resized or removed.
+
+The new cells are placed in free sites beside the cells that they connect
+to, with every 1.0 cell fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Inputs taken from 1.0
+   * - Scan flop and tie cell
+     - STOPPED, with its reset pin tied off as on every 1.0 flop
+     - clock from the nearest ``vec_clk`` leaf, which has room for it
+   * - AND2
+     - STOP decided at edge 7
+     - the D inputs of the two decision action registers, which hold the
+       group's action and are 0 in reset
+   * - NAND2
+     - the group starts a test
+     - RUN and restart of the last group stage
+   * - AOI21 and NOR2
+     - next state of STOPPED
+     - the decision unit's reset-or-CLEAR net, which also enables the
+       counters' clock gate
+   * - BUF4
+     - STOPPED towards the access engine, about 360 um away
+     -
+   * - AND3 and OR2
+     - bit 2 of the response register on a STATUS read
+     - the control-read decode and address bit 0 that select DRAINED, and
+       the old D input of the bit
+
+A new load goes on a 1.0 net only while its driver stays within the
+fanout limit of 8. A full net is followed back through its buffers to a
+copy with room. The repair after the edits sees every 1.0 cell and net as
+untouchable, so it can only resize or buffer the new nets. The flop is
+stitched into scan chain 17 between the decision action register bit 0 and
+the ``failing`` register, two ordinary flops, so the chain grows from 472
+to 473 flops.
+
+The routing follows the router's ECO order. Fillers are removed, the
+incremental global route is opened before the edits and closed after them
+and the repair, with the wires of every 1.0 net that gained or lost a pin
+destroyed. Antennas are checked where wires stand, then come the detailed
+route, a repeat of antenna repair and routing while a violation remains,
+fillers and the supply connections. The flow's final step writes the
+netlist, DEF and GDS, and the 1.0 top's own steps extract and time them.
+
+The ECO has targets of its own, which its sign-off configuration holds as
+goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - Cells added
+     - at most 16
+     - 9 cells written out, and room for the repair to buffer the new nets
+   * - Nets rerouted
+     - at most 40
+     - the 11 nets of 1.0 that gain or lose a pin, the 9 new nets, and
+       neighbours that the router may move aside
+   * - Cells moved, removed or resized
+     - 0
+     - the frozen design stays as it is
