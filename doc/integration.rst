@@ -8,11 +8,20 @@ the signal ports below. Ports, registers and the address map are given in
 the interface manual (Readfield-FMC interface), and the structure, clocks
 and floorplan in the specification.
 
+This is release 1.1. Against release 1.0 it adds bit 2 of STATUS, STOPPED,
+which tells after DRAINED whether the last test stopped (interface manual,
+section Control registers). The bit was added by an ECO on the routed 1.0
+top: nine cells were added and no cell was moved, resized or removed. The
+partitions, the outline, the pins, the port budgets and the clock trees
+are those of 1.0, and one scan chain of the top is one flip-flop longer.
+The hand-off views of this release are built from the ECO top, and its
+Liberty views carry corrected reset arcs (section Clocks and resets).
+
 Hand-off views
 --------------
 
-``make handoff-views`` builds the views from the routed results of both
-levels (those of ``make routed``) and puts them in ``build/handoff/``. It
+``make handoff-views`` builds the views from the routed partition and the
+ECO top (those of ``make eco``) and puts them in ``build/handoff/``. It
 stops with a list of the missing files when a routed result is not there.
 ``make handoff`` joins it with the pin map, the flat timing reports and
 the layer densities.
@@ -501,13 +510,15 @@ is taken from the hand-off netlist.
      - 764
      - ``vec_clk``
    * - 16, 17
-     - 473, 472
+     - 473 each
      - ``vec_clk``
    * - 18
      - 90
      - ``fab_clk``
 
-The 19 chains hold 13,271 flip-flops. The longest chain loads in 765
+The 19 chains hold 13,272 flip-flops. Release 1.1 puts STOPPED into
+chain 17, between ``u_decision.decision_action[0]`` and
+``u_decision.failing``. The longest chain loads in 765
 shift cycles, 15.3 us at 50 MHz.
 
 SRAMs
