@@ -36,3 +36,22 @@ fmc_top,synth_cells,2680
 fmc_top,timed_endpoints,8356
 fmc_top,vectors_per_channel_clock,4
 fmc_top,wire_length_um,639526
+fmc_top_eco,bench_channel_vectors_per_clock,512
+fmc_top_eco,bench_channels,128
+fmc_top_eco,bench_cycles,23989
+fmc_top_eco,bench_stream_end_ns,69680
+fmc_top_eco,bench_stream_start_ns,45930
+fmc_top_eco,cell_area_um2,131715
+fmc_top_eco,core_area_um2,5.58969e+06
+fmc_top_eco,die_area_um2,5.6305e+06
+fmc_top_eco,excepted_endpoints,352
+fmc_top_eco,exceptions,19
+fmc_top_eco,hold_slack_ns,0.089949
+fmc_top_eco,max_delays_ns,6.25
+fmc_top_eco,period_ns,6.25
+fmc_top_eco,power_mw,47.1918
+fmc_top_eco,setup_slack_ns,0.217324
+fmc_top_eco,synth_cells,2663
+fmc_top_eco,timed_endpoints,8361
+fmc_top_eco,vectors_per_channel_clock,4
+fmc_top_eco,wire_length_um,640495
