@@ -211,3 +211,21 @@ Runs
      - 0
      - 0
      - layouts equal byte for byte to 9414060's
+   * - ECO for STOPPED on the routed 1.0 top, first route (eco-1.1)
+     - 691586a
+     - GDS; antenna repair on global routes redrew 28 untouched 1.0 nets
+     - +0.207 (top's own timing)
+     - 0
+     - +0.089
+     -
+     - 0
+     - 9 cells added, 40 nets of 1.0 changed
+   * - ECO for STOPPED, release 1.1 (eco-1.1)
+     - defb2c7
+     - GDS, SIGNOFF PASS with frozen and the ECO goals, own checks passed
+     - top +0.217 (vec_clk +0.450)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 9 cells added, 21 nets rerouted, none moved
