@@ -33,7 +33,11 @@ The session reported the choices it made::
     eco: added u_access.stopped_read_and sg13g2_and3_1 1882.08 1031.94
 
 The nearest leaf of ``vec_clk`` had two sinks, so the flop hangs on it and
-no leaf buffer is added. The reset-or-CLEAR net that the counters use
+no leaf buffer is added. The other branch, a new leaf buffer where the
+nearest leaf is full, ran once on a scratch copy of the edit session with
+the leaf's limit lowered to two sinks: it hung a new buffer of the leaf's
+kind on the leaf's parent net (``clknet_13_2__f_vec_clk``) and the flop on
+that buffer, 10 cells in all. That copy was not routed or signed off. The reset-or-CLEAR net that the counters use
 already had eight loads, so the new NOR takes the copy one buffer earlier
 (four loads). The repair found nothing to do on the new nets, with every
 1.0 cell and net held. The detailed route closed three Metal2 shorts in its
