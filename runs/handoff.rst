@@ -5,25 +5,36 @@ Hand-off views and their read-back
 ``build/handoff/``, and ``make handoff-readback`` reads every view back in
 a timer or in KLayout and compares the port timing of the abstract with
 flat timing of both levels at the slow, typical and fast corners. The
-figures below come from the scripts of commit bd0a8b8, run with ``make
-handoff-views handoff-readback test-handoff-readback`` on the routed
-results of release 1.0 (the final databases, netlists and SPEF of both
-levels and the partition's views, named through ``HANDOFF_TOP_FINAL``,
-``HANDOFF_PART_FINAL`` and ``HANDOFF_PART_VIEWS``). They are figures of the
-1.0 database and will be regenerated on the release 1.1 database. The GDS,
-abstract and scan figures equal those of the 1.0 record.
+figures below are those of release 1.1. They come from ``make
+handoff-views handoff-readback test-handoff-readback`` on the ECO top of
+commit defb2c7, with the hand-off scripts of commit 26a180e, which are
+unchanged at e9b1d31. ``HANDOFF_TOP_FINAL`` named
+``build/fmc_top_eco/final``, as ``make handoff-check`` now sets it, and
+the partition's routed results and views were those of 1.0 (its netlist
+and SPEF in the views are byte for byte those of 1.0). Figures given for
+1.0 are those of the hand-off of the 1.0 database, run with the scripts of
+commit bd0a8b8.
+
+Most timing figures moved by 1 or 2 ps from 1.0. The ECO's STOPPED
+register brings the top's ``vec_clk`` registers to 946 (945 in 1.0), so
+the register nearest their mean arrival, from which the port budgets
+count, is now another pin with a slightly later arrival.
 
 Views
 -----
 
 The routed top's GDS already is the assembled layout, so it is installed
-as it is. KLayout found one top cell, ``fmc_top``, holding four placements of
+as it is. Its content equals that of ``build/fmc_top_eco/final/fmc_top.gds``
+apart from the dates in the header, and differs from the 1.0 hand-off.
+KLayout found one top cell, ``fmc_top``, holding four placements of
 ``fmc_part`` (a cell of 224,968 shapes and 78 child cells of its own) and
 the two ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros, with five
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in ``fmc_part``. Each SRAM cell holds
-the kit's layout, not an empty frame. The file has 38 layer and datatype
-pairs, Metal1 (8/0) to TopMetal2 (134/0) among them, and the keep-out
-holds no shape on the 24 pairs of Metal1 to TopMetal1 and their vias.
+the kit's layout (677 and 1,285 shapes), not an empty frame. The file has
+38 layer and datatype pairs, Metal1 (8/0) to TopMetal2 (134/0) among them,
+and the keep-out holds no shape on the 24 pairs of Metal1 to TopMetal1 and
+their vias. These figures equal those of 1.0. The check does not count the
+top cell's own shapes, so the nine cells of the ECO do not show in them.
 
 The abstract starts from OpenROAD's ``write_abstract_lef`` with
 ``-bloat_occupied_layers``. That writes each supply strap three times (the
@@ -34,22 +45,23 @@ TopMetal1 as the outline less the keep-out (four rectangles a layer), and
 drops the TopMetal2 obstruction. The abstract has 1,233 signal pins, 1,028
 on Metal2 (compare ports) and 205 on Metal3, each with the shape and layer
 of its port in the routed top, and VDD and VSS as 39 TopMetal2 straps each.
+The ECO changed no port, strap or outline, and the abstract is byte for
+byte that of 1.0.
 
 The Liberty models come from ``write_timing_model``, one corner loaded at a
 time, with ``constraints/fmc_top_views.sdc``. Scan mode is held at 0 and
 the scan enable stays free, so that one model carries the functional
 paths and the shift paths from ``scan_in`` and ``scan_en``. The model
 writer warned at every corner that it leaves out path exceptions given
-with ``-to`` or ``-through``. Tried on the slow corner, it took
-``set_false_path -from`` and ``set_disable_timing`` but neither the
-resets' bounds to their synchronizers, which name the first stage with
-``-to``, nor ``set_clock_groups``. Left to itself it therefore wrote
-``fab_rst_n`` setup and hold arcs against ``vec_clk`` (the bus reset's
-crossing into the vector half's synchronizer, timed as an ordinary
-``fab_clk`` to ``vec_clk`` path) and a ``vec_rst_n`` hold arc. The views'
-constraints now disable the check of the first stage of
-``u_reset.u_fabric_sync`` and make ``vec_rst_n`` false for hold, and the
-reset pins carry these arcs at all three corners:
+with ``-to`` or ``-through``. It takes ``set_false_path -from`` and
+``set_disable_timing``, but neither ``set_clock_groups`` nor the resets'
+bounds to their synchronizers, which name the first stage with ``-to``.
+Left to itself it would write ``fab_rst_n`` setup and hold arcs against
+``vec_clk`` (the bus reset's crossing into the vector half's synchronizer,
+timed as an ordinary ``fab_clk`` to ``vec_clk`` path) and a ``vec_rst_n``
+hold arc. The views' constraints therefore disable the check of the first
+stage of ``u_reset.u_fabric_sync`` and make ``vec_rst_n`` false for hold.
+The reset pins carry these arcs at all three corners:
 
 .. list-table::
    :header-rows: 1
@@ -65,25 +77,30 @@ reset pins carry these arcs at all three corners:
      - at most 6.25 ns to the first stage of ``u_reset.u_vector_sync``,
        without clock latency, and no hold check
 
-The other pins' arcs are the same as those of the 1.0 views. The writer
-can give ``vec_rst_n`` only an ordinary setup arc, which counts from the
-block's clock pin and so includes the clock arrival at the first stage.
-A setup arc without that latency was also tried (zero latency on the
-stage's clock pin), but it changed the ``vec_clk`` insertion delay of the
-model and the ``scan_en`` arcs, and was dropped. The bus reset's bound to
-its synchronizer has no arc in the view. Both bounds stay in the hand-off
-SDC. The typical corner's top SPEF is the extraction with ``C_UNIT``
-scaled by 1, in ``build/handoff-work/``, and is installed with the slow
-and fast ones and the partition's typical SPEF.
+At every corner the models have the same 1,233 signal pins, the two
+supply pins and the same arcs (related pin and timing type) as the 1.0
+views, and only the values differ. The writer can give ``vec_rst_n`` only an ordinary setup arc,
+which counts from the block's clock pin and so includes the clock arrival
+at the first stage. A setup arc without that latency (zero latency on the
+stage's clock pin) changed the ``vec_clk`` insertion delay of the model
+and the ``scan_en`` arcs when it was tried on 1.0, and was dropped. The
+bus reset's bound to its synchronizer has no arc in the view. Both bounds
+stay in the hand-off SDC.
+
+The top's SPEF is the ECO top's extraction. The typical corner's file is
+the extraction with ``C_UNIT`` scaled by 1, in ``build/handoff-work/``,
+and the slow and fast ones carry 1.12 and 0.88. They are installed with
+the partition's SPEF of all three corners.
 
 The hand-off SDC is the mode's SDC with every sourced file copied in
 place, comments included, so each exception keeps its written reason (the
 writer fails on an exception without one). The sign-off command's budget
 reference is resolved on the routed top, with the slow, typical and fast
-corners loaded, to one register clock pin of the top. With the typical
-corner loaded the ``vec_clk`` reference moved from
-``u_decision.line[8].u_stage.out_vaddr[20]$_DFF_P_/CLK`` to a pin 1 ps
-off it. Each reference carries a note of its clock arrival:
+corners loaded, to one register clock pin of the top. For ``vec_clk`` that
+pin moved from ``u_west_station.acc_wdata[3]$_DFF_P_/CLK`` in 1.0 to
+``acc_wdata[5]`` of the same station, whose arrival is 1 ps later at slow
+and typical and 2 ps later at fast. The ``fab_clk`` reference did not
+move. Each reference carries a note of its clock arrival:
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +111,10 @@ off it. Each reference carries a note of its clock arrival:
      - Typical, early:late (ns)
      - Fast, early:late (ns)
    * - ``vec_clk``
-     - ``u_west_station.acc_wdata[3]$_DFF_P_/CLK``
-     - 2.820:3.117
-     - 1.775:1.962
-     - 1.184:1.309
+     - ``u_west_station.acc_wdata[5]$_DFF_P_/CLK``
+     - 2.821:3.118
+     - 1.776:1.963
+     - 1.186:1.311
    * - ``fab_clk``
      - ``u_slave.request_wdata[5]$_DFF_P_/CLK``
      - 0.517:0.572
@@ -107,7 +124,9 @@ off it. Each reference carries a note of its clock arrival:
 Each bound from a reset port to the first stage of its synchronizer
 carries a note of that stage's clock arrival in the same form, so that
 the bound can be applied at the block's pin when the block is timed from
-its Liberty view:
+its Liberty view. Against 1.0, only the slow arrivals of ``vec_rst_n``'s
+stage (2.823:3.120 in 1.0) and the early slow arrival of ``fab_rst_n``'s
+(2.817) moved, each by 1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -119,12 +138,12 @@ its Liberty view:
      - Fast, early:late (ns)
    * - ``vec_rst_n``
      - ``u_reset.u_vector_sync.stage[0]$_DFF_P_``
-     - 2.823:3.120
+     - 2.824:3.121
      - 1.764:1.950
      - 1.171:1.294
    * - ``fab_rst_n``
      - ``u_reset.u_fabric_sync.stage[0]$_DFF_P_``
-     - 2.817:3.114
+     - 2.818:3.114
      - 1.761:1.946
      - 1.166:1.289
 
@@ -150,9 +169,10 @@ Every view read:
   references are inner pins, so each gives way to its noted arrival (late
   for ``-max``, early for ``-min``). Each reset bound goes to the block's
   pin against the stage's clock, its value less the stage's noted early
-  arrival (6.25 ns becomes 3.427 ns for ``vec_rst_n`` at slow), with its
-  hold exception. That moves 4 commands in func and 2 in shift, and the
-  other 10 commands on inner cells (crossing exceptions) are left out.
+  arrival (6.25 ns becomes 3.426 ns for ``vec_rst_n`` at slow, 3.427 ns in
+  1.0), with its hold exception. That moves 4 commands in func and 2 in
+  shift, and the other 10 commands on inner cells (crossing exceptions)
+  are left out.
 
 Lines of the record (``build/handoff-work/readback/readback.txt``)::
 
@@ -165,7 +185,7 @@ Lines of the record (``build/handoff-work/readback/readback.txt``)::
     abstract_func_slow: ok fmc_top_func.sdc read on the wrapper, 4 reset commands moved to the block's pins, 10 commands on inner cells left out
     handoff_func_typ: ok fmc_top_func.sdc read without warnings
     abstract against flat timing with the hand-off SDC: at most 0.027 ns optimistic and 0.080 ns pessimistic over 105 group checks, least abstract slack 0.090 ns
-    flat timing, hand-off SDC against the project's: largest difference 0.395 ns over 108 group checks, 0 checks timed by one alone
+    flat timing, hand-off SDC against the project's: largest difference 0.396 ns over 108 group checks, 0 checks timed by one alone
     readback: PASS, 0 views or timing runs missed
 
 Each port group is judged against flat timing with the same SDC, both
@@ -193,75 +213,75 @@ and "abstract" the wrapper:
    * - func
      - ``cmp_*`` in
      - setup
-     - +1.419
-     - +1.434
-     - +2.155
-     - +2.166
-     - +2.558
-     - +2.566
+     - +1.418
+     - +1.433
+     - +2.153
+     - +2.165
+     - +2.556
+     - +2.564
    * - func
      - ``cmp_*`` in
      - hold
-     - +0.534
-     - +0.503
-     - +0.293
-     - +0.273
-     - +0.177
-     - +0.163
+     - +0.535
+     - +0.504
+     - +0.294
+     - +0.274
+     - +0.178
+     - +0.165
    * - func
      - ``seq_*`` in
      - setup
-     - +2.182
-     - +2.190
-     - +2.715
-     - +2.721
-     - +3.018
-     - +3.025
+     - +2.181
+     - +2.189
+     - +2.713
+     - +2.720
+     - +3.017
+     - +3.023
    * - func
      - ``seq_*`` in
      - hold
-     - +0.367
-     - +0.358
-     - +0.201
-     - +0.194
-     - +0.102
-     - +0.094
+     - +0.368
+     - +0.359
+     - +0.203
+     - +0.195
+     - +0.103
+     - +0.096
    * - func
      - ``seq_*`` out
      - setup
-     - +2.445
-     - +2.433
-     - +2.910
-     - +2.900
-     - +3.162
-     - +3.154
+     - +2.440
+     - +2.428
+     - +2.907
+     - +2.897
+     - +3.161
+     - +3.153
    * - func
      - ``seq_*`` out
      - hold
-     - +0.946
-     - +0.954
-     - +0.531
-     - +0.537
+     - +0.951
+     - +0.959
+     - +0.533
+     - +0.540
      - +0.306
      - +0.312
    * - func
      - ``dec_*`` out
      - setup
-     - +2.864
-     - +2.851
-     - +3.127
-     - +3.117
-     - +3.277
-     - +3.270
+     - +2.865
+     - +2.852
+     - +3.129
+     - +3.118
+     - +3.279
+     - +3.272
    * - func
      - ``dec_*`` out
      - hold
-     - +0.369
-     - +0.376
-     - +0.205
-     - +0.211
-     - +0.118
-     - +0.123
+     - +0.368
+     - +0.375
+     - +0.204
+     - +0.210
+     - +0.116
+     - +0.121
    * - func
      - ``ahb_*`` in
      - setup
@@ -333,34 +353,34 @@ and "abstract" the wrapper:
      - +5.333
      - +5.288
      - +5.694
-     - +5.669
+     - +5.670
    * - func
      - ``scan_*`` in
      - setup
-     - +2.782
-     - +2.809
-     - +3.912
-     - +3.928
-     - +4.537
-     - +4.548
+     - +2.781
+     - +2.808
+     - +3.910
+     - +3.927
+     - +4.535
+     - +4.546
    * - func
      - ``scan_*`` in
      - hold
-     - +0.569
-     - +0.541
-     - +0.317
-     - +0.299
+     - +0.570
+     - +0.542
+     - +0.318
+     - +0.300
      - +0.094
      - +0.090
    * - func
      - ``scan_*`` out
      - setup
-     - +3.181
-     - +3.145
-     - +4.159
-     - +4.137
-     - +4.723
-     - +4.709
+     - +3.182
+     - +3.146
+     - +4.161
+     - +4.138
+     - +4.725
+     - +4.711
    * - func
      - ``scan_*`` out
      - hold
@@ -373,30 +393,30 @@ and "abstract" the wrapper:
    * - shift
      - ``scan_*`` in
      - setup
+     - +9.273
      - +9.274
-     - +9.275
+     - +11.266
      - +11.267
-     - +11.268
-     - +12.424
-     - +12.425
+     - +12.423
+     - +12.423
    * - shift
      - ``scan_*`` in
      - hold
-     - +0.540
-     - +0.533
-     - +0.317
-     - +0.299
+     - +0.542
+     - +0.535
+     - +0.318
+     - +0.300
      - +0.094
      - +0.090
    * - shift
      - ``scan_*`` out
      - setup
-     - +12.431
-     - +12.395
-     - +13.409
-     - +13.387
-     - +13.973
-     - +13.959
+     - +12.432
+     - +12.396
+     - +13.411
+     - +13.388
+     - +13.975
+     - +13.961
    * - shift
      - ``scan_*`` out
      - hold
@@ -412,54 +432,71 @@ period, and the resets are held inactive in shift, so they have no path
 there. Every row is in ``build/handoff-work/readback/readback.txt``, with
 the slack of the project's SDC read flat beside it.
 
+Against 1.0, the groups counted from the ``vec_clk`` reference moved by 1
+or 2 ps, inputs toward less setup slack and outputs toward more, as the
+later reference gives. ``seq_*`` out, which is ``seq_ready`` alone, moved
+further. Its flat setup slack fell by 5 ps at slow (from +2.445 ns), 3 ps
+at typical and 1 ps at fast, and its hold slack rose by 5 ps at slow, 2 ps
+at typical and not at fast. That path was not traced. The abstract moved
+with flat timing in every group, so each group's difference between the
+two is that of 1.0 to within 1 ps, and the ``fab_clk`` groups are
+unchanged.
+
 Against flat timing with the same constraints, the abstract is at most
 0.027 ns optimistic (``scan_*`` in, setup, func at slow) and at most 0.080
 ns pessimistic, in every group, mode and corner. Its least slack is
 +0.090 ns (``scan_*`` in, hold, fast). ``fab_rst_n`` against ``fab_clk``
-is within 0.004 ns. ``vec_rst_n`` is 0.080, 0.045 and 0.025 ns pessimistic
-at slow, typical and fast, about the delay of the clock port's
-driving cell that the noted arrival includes and the model does not. The
-bus reset's bound to its synchronizer is met in flat timing by 0.205 ns at
-slow, 0.595 ns at typical and 0.826 ns at fast, and has no path in the
-abstract. ``vec_rst_n`` has no hold path in either.
+is within 0.004 ns. ``vec_rst_n`` is 0.080, 0.045 and 0.024 ns pessimistic
+at slow, typical and fast (0.025 ns at fast in 1.0), about the delay of
+the clock port's driving cell that the noted arrival includes and the
+model does not. The bus reset's bound to its synchronizer is met in flat
+timing by 0.205 ns at slow, 0.595 ns at typical and 0.826 ns at fast, and
+has no path in the abstract. ``vec_rst_n`` has no hold path in either.
 
 Flat timing with the project's SDC differs from that with the hand-off SDC
-by up to 0.395 ns (``dec_*`` out, setup, func at slow). The sign-off
-command's budget procedure, read on the flat netlist, takes the mean clock
-arrival over every register, the partitions' included, and picks a
-partition register as reference, against the top's own registers that
-sign-off of the block and the hand-off SDC count from. So the project SDC
-read flat takes the inputs about 0.18 ns early and the outputs' required
-time earlier still. That comparison is recorded and not judged.
+by up to 0.396 ns (``seq_*`` and ``dec_*`` out, setup, func at slow),
+against 0.395 ns in 1.0. The sign-off command's budget procedure, read on
+the flat netlist, takes the mean clock arrival over every register, the
+partitions' included, and picks a partition register as reference,
+against the top's own registers that sign-off of the block and the
+hand-off SDC count from. So the project SDC read flat takes the inputs
+about 0.18 ns early and the outputs' required time earlier still. That
+comparison is recorded and not judged.
 
 Fault cases
 -----------
 
 ``make test-handoff-readback`` breaks one view at a time
-(``tests/cases/handoff_faults.tsv``) and runs the read-back in func at slow.
-It failed on each, with the expected line (``9 passed, 0 failed``):
+(``tests/cases/handoff_faults.tsv``) and runs the read-back in func at
+slow. A case passes when the read-back fails and its record holds a line
+that matches the case's pattern. The ECO run reported all nine cases
+passed (run record STOPPED as an ECO on the routed 1.0 top). Their
+read-back records are no longer in ``build/handoff-work/faults/``, where
+each case folder now holds its broken view and a ``make.log`` that lists
+the read-back's commands but none of their output. The table therefore
+gives the pattern of each case, and the lines that the ECO run wrote were
+not re-read.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Line of the record
+     - Pattern that the record must hold
    * - an obstruction reaching into the keep-out
      - ``MISS abstract_func_slow: FAIL abstract: an obstruction on Metal1 reaches into the keep-out``
    * - VDD on TopMetal1
      - ``MISS abstract_func_slow: FAIL abstract: POWER pins not on TopMetal2 alone``
    * - a Liberty pin renamed
-     - ``MISS abstract_func_slow: FAIL 4 warnings or errors linking the wrapper``
+     - ``MISS abstract_func_slow: FAIL``, then ``linking the wrapper`` or
+       ``the wrapper connects``
    * - a misspelt port in the hand-off SDC
-     - ``MISS handoff_func_slow: FAIL 2 warnings or errors reading fmc_top_func.sdc``
+     - ``MISS handoff_func_slow: FAIL``, then ``reading fmc_top_func.sdc``
    * - a reference note removed from the SDC
      - ``MISS abstract_func_slow: FAIL no reference arrival of vec_clk at slow``
    * - a Metal2 box inside the keep-out in the GDS
-     - ``MISS GDS: gds: FAIL, 1 faults``
+     - ``MISS GDS: gds: FAIL``
    * - ``fab_rst_n``'s arcs related to ``vec_clk`` in the slow view
-     - ``MISS liberty slow: fab_rst_n has vec_clk hold_rising, vec_clk setup_rising``,
-       and ``MISS func slow fab_rst_n/vec_clk in setup: the abstract times
-       fab_rst_n/vec_clk setup, which the view must not carry``
+     - ``MISS liberty slow: fab_rst_n has vec_clk hold_rising, vec_clk setup_rising``
    * - ``vec_rst_n``'s setup arc turned into a hold arc in the slow view
      - ``MISS liberty slow: vec_rst_n has vec_clk hold_rising lacks vec_clk setup_rising``
    * - ``vec_rst_n``'s bound removed from the func SDC
@@ -472,4 +509,5 @@ The abstract has not been placed or routed in a chip. The SDC's notes
 serve the read-back as the budgets' clock arrival and as the reset
 stages' clock arrival, so a chip team that times the block from its
 Liberty view relies on them in the same way. The fault cases run at the
-slow corner and in func only.
+slow corner and in func only, and their records from the ECO run were not
+kept. The 5 ps shift of ``seq_ready`` was not traced to its cause.
