@@ -75,7 +75,10 @@ the layer densities.
 The port budgets count from the mean clock arrival at the block's own
 registers. In the SDC each clock's budgets refer to the clock pin of the
 register nearest that mean at the slow, typical and fast corners, and a
-note beside it gives that pin's early and late clock arrival:
+note beside it gives that pin's early and late clock arrival. On the ECO
+top of commit defb2c7 the arrivals are as follows. The ``vec_clk``
+reference moved to another register of the same station, 1 to 2 ps later
+than that of 1.0, after the ECO added a register to the top.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +88,9 @@ note beside it gives that pin's early and late clock arrival:
      - Typical, early:late (ns)
      - Fast, early:late (ns)
    * - ``vec_clk``
-     - 2.820:3.117
-     - 1.775:1.962
-     - 1.184:1.309
+     - 2.821:3.118
+     - 1.776:1.963
+     - 1.186:1.311
    * - ``fab_clk``
      - 0.517:0.572
      - 0.324:0.358
@@ -108,9 +111,10 @@ wrapper with one ``fmc_top``, the Liberty view came within 0.027 ns
 included, and was never more than 0.080 ns pessimistic. Its least slack
 was +0.090 ns. The GDS, the abstract and both SDC files read without
 warnings, and the keep-out holds no shape of the block on Metal1 to
-TopMetal1 in the GDS. These figures come from commit bd0a8b8 run on the
-release 1.0 database, and will be regenerated on the release 1.1
-database. The read-back is recorded in the run record Hand-off views and
+TopMetal1 in the GDS. These figures are those of the read-back of the ECO
+top of commit defb2c7, with the hand-off scripts of commit 26a180e, and
+equal those of the 1.0 database. Port group slacks moved by 1 to 5 ps
+from 1.0. The read-back is recorded in the run record Hand-off views and
 their read-back.
 
 Pins
@@ -239,7 +243,7 @@ follows, all in ns.
      - 3.400
      - 0.204
      - 0.353
-     - 0.207
+     - 0.206
      - 0.359
    * - tag-in
      - ``tag_*``
@@ -247,21 +251,21 @@ follows, all in ns.
      - 1.485
      - 1.064
      - 1.511
-     - 1.031
+     - 1.026
    * - acc-in
      - ``acc_req``, ``acc_we``, ``acc_addr*``, ``acc_wdata*``
      - 3.000
-     - 0.786
-     - 1.744
+     - 0.785
+     - 1.743
      - 1.040
      - 1.603
    * - clear-in
      - ``clear``
      - 3.000
      - 1.891
-     - 1.922
+     - 1.921
      - 1.891
-     - 1.958
+     - 1.957
    * - rst_n-in
      - ``rst_n``
      - 3.000
@@ -284,12 +288,12 @@ follows, all in ns.
      - 1.158
      - 1.198
 
-The margins are those of ``make handoff-pins`` at commit 0d1d568, run on
-the routed layouts of commit 27d0d8c in the main checkout, and the
-clean-clone ``make signoff`` of release 1.0 (commit 63965b4) gave the same
-figures. Every least
-margin came from the func mode at the slow corner. The least of all is
-0.204 ns, at ``cmp_data[227]`` of the NW copy.
+The margins are those of ``make handoff-pins`` on the ECO top of commit
+defb2c7, which first times the ECO top flat as ``make eco-flat`` does.
+Against release 1.0 six margins fell by 1 to 5 ps, the largest at
+``tag_vaddr[21]`` of the SE copy (1.031 ns in 1.0). Every least margin
+came from the func mode at the slow corner. The least of all is 0.204 ns,
+at ``cmp_data[227]`` of the NW copy, as in 1.0.
 
 ``make handoff-timing`` puts the flat timing reports in
 ``build/handoff/timing/``, one folder for each mode and corner (such as
@@ -327,15 +331,18 @@ chip's own drop up to the straps is not part of these figures.
      - 0.035%
      - 2.0%
    * - ``fmc_top``, with its four partitions
-     - 47.18 mW
+     - 47.19 mW
      - 39.3 mA
      - 0.059%
      - 1.0%
 
-The figures are those of the full sign-off runs recorded in the run record
-Sign-off. Power comes from the sustained workload of the testbench
-without cell delays, so glitch power is not included, and the current is
-the power over the nominal 1.20 V. The IR drop takes the level's own
+The top's figures are those of the sign-off run of the ECO top of commit
+defb2c7 (run record STOPPED as an ECO on the routed 1.0 top). Its power is
+0.01 mW above that of 1.0 and its IR drop is the same. The partition's
+figures are those of its own sign-off run (run record Sign-off). Power
+comes from the sustained workload of the testbench without cell delays, so
+glitch power is not included, and the current is the power over the
+nominal 1.20 V. The IR drop takes the level's own
 supply pins as ideal sources, because the plan places no bumps or pads.
 
 Clocks and resets
@@ -348,12 +355,13 @@ uncertainty of 190 ps and a hold uncertainty of 50 ps on ``vec_clk``, and
 within these.
 
 The table gives the arrival of the rising edge at the block's registers,
-counted from its clock pin, without on-chip variation, as measured on the
-routed block (``make check-clock-tree`` on the layouts built from commit
-27d0d8c, and again at release 1.0 with the same figures, run record Clock
-trees of the routed block). The sequencer,
-decision and AHB ports are registered in the top, and the compare buses
-end at the compare registers of the partitions. The west partitions (NW,
+counted from its clock pin, without on-chip variation, as measured by the
+ECO top's clock check (``make eco-clock``) on the ECO top of commit
+defb2c7. The check is described in the run record Clock trees of the
+routed block. Against 1.0 only the top's ``vec_clk`` tree changed, with
+946 registers instead of 945 and its latest arrival at fast 1 ps later.
+The sequencer, decision and AHB ports are registered in the top, and the
+compare buses end at the compare registers of the partitions. The west partitions (NW,
 SW) have the same figures, and so have the east ones (NE, SE).
 
 .. list-table:: Clock insertion delay in ns, minimum / mean / maximum
@@ -366,7 +374,7 @@ SW) have the same figures, and so have the east ones (NE, SE).
    * - ``vec_clk``, top
      - 2.885 / 2.971 / 3.072
      - 1.815 / 1.869 / 1.918
-     - 1.205 / 1.247 / 1.270
+     - 1.205 / 1.247 / 1.271
    * - ``vec_clk``, NW and SW partitions
      - 2.611 / 2.704 / 2.841
      - 1.672 / 1.728 / 1.801
@@ -381,10 +389,11 @@ SW) have the same figures, and so have the east ones (NE, SE).
      - 0.213 / 0.224 / 0.230
 
 The skew within a level, latest less earliest register, is at most 0.230
-ns on ``vec_clk`` (a partition, slow corner) and 0.024 ns on ``fab_clk``.
-The SRAMs are clocked up to 0.85 ns ahead of the registers and are not
-included. The specification (section Clocking) gives the bounds that the
-trees are held to.
+ns on ``vec_clk`` (a partition, slow corner) and 0.024 ns on ``fab_clk``
+in the same check. The top's ``vec_clk`` skew at fast is 0.066 ns (0.065
+ns in 1.0). The SRAMs are clocked up to 0.85 ns ahead of the registers and
+are not included. The specification (section Clocking) gives the bounds
+that the trees are held to.
 
 ``vec_rst_n`` may be asserted and released asynchronously.
 ``fab_rst_n`` is the bus HRESETn and must be asserted and released
@@ -421,7 +430,9 @@ first stage's clock arrival. The Liberty setup arc of ``vec_rst_n``
 counts from the block's clock pin, so it already includes that stage's
 clock arrival. When the block is timed from its Liberty view, the bound
 becomes a maximum delay from the ``vec_rst_n`` pin to ``vec_clk``, without
-clock latency, of 6.25 ns less the noted early arrival:
+clock latency, of 6.25 ns less the noted early arrival. The arrivals are
+those of the hand-off SDC of the ECO top of commit defb2c7, and the slow
+one is 1 ps later than in 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +441,8 @@ clock latency, of 6.25 ns less the noted early arrival:
      - First stage's early arrival (ns)
      - Bound at the pin (ns)
    * - slow
-     - 2.823
-     - 3.427
+     - 2.824
+     - 3.426
    * - typical
      - 1.764
      - 4.486
@@ -536,10 +547,10 @@ Metal fill and density
 
 The block is delivered without metal fill. ``make handoff-density`` runs
 the kit's density rules on the assembled GDS and writes the figures to
-``build/handoff/density/density.txt``. On the layouts of commit 27d0d8c,
-and again at release 1.0 (commit 63965b4) with the same figures, every
-metal layer and Activ is under its minimum, so the chip's fill must
-cover the block, including over the partitions.
+``build/handoff/density/density.txt``. On the ECO top of commit defb2c7
+every metal layer and Activ is under its minimum, so the chip's fill must
+cover the block, including over the partitions. The figures equal those of
+release 1.0 to the precision given.
 
 .. list-table:: Density as delivered
    :header-rows: 1
