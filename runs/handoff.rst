@@ -469,38 +469,21 @@ Fault cases
 ``make test-handoff-readback`` breaks one view at a time
 (``tests/cases/handoff_faults.tsv``) and runs the read-back in func at
 slow. A case passes when the read-back fails and its record holds a line
-that matches the case's pattern. The ECO run reported all nine cases
-passed (run record STOPPED as an ECO on the routed 1.0 top). Their
-read-back records are no longer in ``build/handoff-work/faults/``, where
-each case folder now holds its broken view and a ``make.log`` that lists
-the read-back's commands but none of their output. The table therefore
-gives the pattern of each case, and the lines that the ECO run wrote were
-not re-read.
+that matches the case's pattern. ``make test-handoff-readback``, run
+again on the ECO top's views after a dry run of ``make ci`` had emptied
+the case folders, passed all nine cases with these lines (cut at the
+first finding)::
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Pattern that the record must hold
-   * - an obstruction reaching into the keep-out
-     - ``MISS abstract_func_slow: FAIL abstract: an obstruction on Metal1 reaches into the keep-out``
-   * - VDD on TopMetal1
-     - ``MISS abstract_func_slow: FAIL abstract: POWER pins not on TopMetal2 alone``
-   * - a Liberty pin renamed
-     - ``MISS abstract_func_slow: FAIL``, then ``linking the wrapper`` or
-       ``the wrapper connects``
-   * - a misspelt port in the hand-off SDC
-     - ``MISS handoff_func_slow: FAIL``, then ``reading fmc_top_func.sdc``
-   * - a reference note removed from the SDC
-     - ``MISS abstract_func_slow: FAIL no reference arrival of vec_clk at slow``
-   * - a Metal2 box inside the keep-out in the GDS
-     - ``MISS GDS: gds: FAIL``
-   * - ``fab_rst_n``'s arcs related to ``vec_clk`` in the slow view
-     - ``MISS liberty slow: fab_rst_n has vec_clk hold_rising, vec_clk setup_rising``
-   * - ``vec_rst_n``'s setup arc turned into a hold arc in the slow view
-     - ``MISS liberty slow: vec_rst_n has vec_clk hold_rising lacks vec_clk setup_rising``
-   * - ``vec_rst_n``'s bound removed from the func SDC
-     - ``MISS func slow vec_rst_n/vec_clk in setup: no path, the requirement is missing``
+    case keepout_obstructed PASS: the read-back failed, MISS abstract_func_slow: FAIL abstract: an obstruction on Metal1 reaches into the keep-out, ...
+    case supply_on_topmetal1 PASS: the read-back failed, MISS abstract_func_slow: FAIL abstract: POWER pins not on TopMetal2 alone
+    case liberty_pin_renamed PASS: the read-back failed, MISS abstract_func_slow: FAIL 4 warnings or errors linking the wrapper, ...
+    case sdc_port_misspelled PASS: the read-back failed, MISS handoff_func_slow: FAIL 2 warnings or errors reading fmc_top_func.sdc, ...
+    case sdc_reference_note_dropped PASS: the read-back failed, MISS abstract_func_slow: FAIL no reference arrival of vec_clk at slow in fmc_top_func.sdc
+    case gds_keepout_shape PASS: the read-back failed, MISS GDS: gds: FAIL, 1 faults
+    case fab_rst_n_against_vec_clk PASS: the read-back failed, MISS liberty slow: fab_rst_n has vec_clk hold_rising, vec_clk setup_rising lacks fab_clk hold_rising, fab_clk setup_rising
+    case vec_rst_n_setup_lost PASS: the read-back failed, MISS liberty slow: vec_rst_n has vec_clk hold_rising lacks vec_clk setup_rising
+    case vec_rst_n_bound_dropped PASS: the read-back failed, MISS func slow vec_rst_n/vec_clk in setup: no path, the requirement is missing
+    9 passed, 0 failed
 
 Not checked
 -----------
@@ -509,5 +492,4 @@ The abstract has not been placed or routed in a chip. The SDC's notes
 serve the read-back as the budgets' clock arrival and as the reset
 stages' clock arrival, so a chip team that times the block from its
 Liberty view relies on them in the same way. The fault cases run at the
-slow corner and in func only, and their records from the ECO run were not
-kept. The 5 ps shift of ``seq_ready`` was not traced to its cause.
+slow corner and in func only. The 5 ps shift of ``seq_ready`` was not traced to its cause.
