@@ -229,3 +229,12 @@ Runs
      - 0
      - 0
      - 9 cells added, 21 nets rerouted, none moved
+   * - release 1.1: clean-clone make signoff and the release bars (release-1.1)
+     - e9b1d31
+     - GDS and hand-off views of the ECO top, SIGNOFF PASS and release bars passed at the partition and the ECO top, 1.0 top still SIGNOFF PASS, own checks passed
+     - part +0.465, ECO top +0.217
+     - 0
+     - part +0.083, ECO top +0.090
+     - 0
+     - 0
+     - layouts equal byte for byte to defb2c7's
