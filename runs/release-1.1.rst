@@ -116,3 +116,12 @@ What stays open
 - The clock trees' insertion-delay bounds are the measured trees plus 10%,
   IR drop is taken from the grid's own pins as ideal sources, and the die
   is 1.234:1.
+
+Test command
+------------
+
+``.ci/run`` (which runs ``make ci``) on a clean clone of commit fdeda04,
+whose sources and scripts are those of e9b1d31, with an empty build folder
+and an empty home folder, passed in 1,608 s (26.8 minutes). It now also
+runs the ECO bench with mutants, builds the ECO, judges the ECO top with
+the layout checks and ``frozen``, and runs the own checks on it.
