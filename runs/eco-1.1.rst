@@ -119,7 +119,7 @@ STOPPED through the buffer, AND3 and OR to the response register has over
 Own checks on the ECO top (``make eco-checks``): floorplan and scan
 targets 13 items, scan shift of all 19 chains and the reset simulation 8
 items, flat timing 140 items, clock trees 63 items, all passed, and
-eqcheck proved the final netlist equal to the patched RTL. The hand-off
+the equivalence checker proved the final netlist equal to the patched RTL. The hand-off
 read-back from the ECO top passed with its nine fault cases failing as
 they must (``runs/handoff.rst``).
 
