@@ -117,9 +117,10 @@ STOPPED through the buffer, AND3 and OR to the response register has over
 1.0 top, or differs in the last digit.
 
 Own checks on the ECO top (``make eco-checks``): floorplan and scan
-targets 13 items, scan shift of all 19 chains and the reset simulation 8
-items, flat timing 140 items, clock trees 63 items, all passed, and
-the equivalence checker proved the final netlist equal to the patched RTL. The hand-off
+targets 13 items, scan shift of all 19 chains 59 items, the reset
+simulation 8 items, flat timing 140 items and clock trees 63 items, all
+passed, and the equivalence checker proved the final netlist equal to the
+patched RTL. The hand-off
 read-back from the ECO top passed with its nine fault cases failing as
 they must (``runs/handoff.rst``).
 
