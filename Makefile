@@ -95,9 +95,7 @@ test-checks: placed
 
 # The hand-off is of release 1.1: views, pin map, flat timing and densities of the ECO top.
 HANDOFF_ECO = HANDOFF_TOP_FINAL=$(FMC_TOP_ECO_FINAL) PINMAP_TOP_DEF=$(FMC_TOP_ECO_FINAL)/fmc_top.def \
-  DENSITY_GDS=$(FMC_TOP_ECO_FINAL)/fmc_top.gds FLAT_TOP_NETLIST=$(FMC_TOP_ECO_FINAL)/fmc_top.v \
-  FLAT_TOP_SPEF_SLOW=$(FMC_TOP_ECO_FINAL)/fmc_top_slow.spef FLAT_TOP_SPEF_FAST=$(FMC_TOP_ECO_FINAL)/fmc_top_fast.spef \
-  FLAT_BUILD=$(ECO_CHECKS_BUILD)/flat
+  DENSITY_GDS=$(FMC_TOP_ECO_FINAL)/fmc_top.gds $(ECO_FLAT)
 
 # the hand-off views read back as the chip team would, with the cases the read-back must fail on
 handoff-check: eco

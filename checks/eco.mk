@@ -4,6 +4,10 @@ ECO_TOP_RECORD := $(FMC_TOP_ECO_REPORTS)/scan_chains.txt
 ECO_CHECKS_BUILD ?= $(REPO_ROOT)/build/eco-checks
 ECO_MAKE = $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile
 
+# the flat check on the ECO top, also read by the hand-off's pin map
+ECO_FLAT = FLAT_TOP_NETLIST=$(ECO_TOP_FINAL)/fmc_top.v FLAT_TOP_SPEF_SLOW=$(ECO_TOP_FINAL)/fmc_top_slow.spef \
+  FLAT_TOP_SPEF_FAST=$(ECO_TOP_FINAL)/fmc_top_fast.spef FLAT_BUILD=$(ECO_CHECKS_BUILD)/flat
+
 .PHONY: eco-layout-gate eco-equiv eco-floorplan eco-sims eco-flat eco-clock eco-checks
 
 # the ECO top judged by sign-off: what the 1.0 layout gate judges, and what the ECO keeps of 1.0
@@ -27,9 +31,7 @@ eco-sims: eco
 
 # flat timing with the partitions, budgets in all four copies
 eco-flat: eco
-	$(ECO_MAKE) check-flat FLAT_TOP_NETLIST=$(ECO_TOP_FINAL)/fmc_top.v \
-	  FLAT_TOP_SPEF_SLOW=$(ECO_TOP_FINAL)/fmc_top_slow.spef FLAT_TOP_SPEF_FAST=$(ECO_TOP_FINAL)/fmc_top_fast.spef \
-	  FLAT_BUILD=$(ECO_CHECKS_BUILD)/flat
+	$(ECO_MAKE) check-flat $(ECO_FLAT)
 
 # insertion delay and skew of both clock trees at every corner
 eco-clock: eco

@@ -16,7 +16,6 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_RC)
 source $::env(ROUTING_LAYERS)
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 proc find_inst { name } {
@@ -62,10 +61,6 @@ proc driver { net } {
   error "eco: net [$net getName] has no driving cell"
 }
 
-proc location { inst } {
-  return [$inst getLocation]
-}
-
 proc mean_location { insts } {
   set x 0
   set y 0
@@ -78,12 +73,17 @@ proc mean_location { insts } {
   return [list [expr { $x / $count }] [expr { $y / $count }]]
 }
 
-# the instances and nets of 1.0
+# the instances and nets of 1.0, with their placement status and dont_touch
 set base_status {}
+set base_kept {}
 foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
+  dict set base_kept [$inst getName] [$inst isDoNotTouch]
 }
-set base_nets [$block getNets]
+set base_nets {}
+foreach net [$block getNets] {
+  lappend base_nets [list $net [$net isDoNotTouch]]
+}
 
 remove_fillers
 global_route -start_incremental
@@ -235,7 +235,8 @@ connect $hold_gate A2 $test_start_n
 connect $hold_gate B1 $stop_decided
 connect $hold_gate Y $stopped_hold_n
 connect $next_gate A $stopped_hold_n
-connect $next_gate B [tap $reset_or_clear]
+set reset_or_clear [tap $reset_or_clear]
+connect $next_gate B $reset_or_clear
 connect $next_gate Y $stopped_next
 connect $tie L_HI $stopped_tie
 connect $flop RESET_B $stopped_tie
@@ -244,7 +245,6 @@ connect $flop Q $stopped
 
 # scan chain: scan_before -> STOPPED -> scan_after
 [$scan_after findITerm SCD] disconnect
-lappend touched $scan_out
 connect $flop SCD [tap $scan_out]
 connect $flop SCE [tap $scan_enable]
 connect $scan_after SCD $stopped
@@ -278,7 +278,7 @@ foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" || ![string match "clknet_leaf_*_vec_clk" [$net getName]] } {
     continue
   }
-  lassign [location [driver $net]] x y
+  lassign [[driver $net] getLocation] x y
   set distance [expr { abs($x - $set_x) + abs($y - $set_y) }]
   if { $leaf_distance == {} || $distance < $leaf_distance } {
     set leaf $net
@@ -346,8 +346,8 @@ dict for {name status} $base_status {
   }
   $inst setDoNotTouch 1
 }
-foreach net $base_nets {
-  $net setDoNotTouch 1
+foreach entry $base_nets {
+  [lindex $entry 0] setDoNotTouch 1
 }
 
 # repair of the new nets alone, the 1.0 netlist being untouchable
@@ -363,10 +363,11 @@ dict for {name status} $base_status {
     continue
   }
   $inst setPlacementStatus $status
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch [dict get $base_kept $name]
 }
-foreach net $base_nets {
-  $net setDoNotTouch 0
+foreach entry $base_nets {
+  lassign $entry net kept
+  $net setDoNotTouch $kept
 }
 
 # the touched nets are routed again, the rest keep their wires

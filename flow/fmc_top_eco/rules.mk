@@ -52,11 +52,7 @@ $(FMC_TOP_ECO_RESULTS)/6_1_fill.odb: $(FMC_TOP_ECO_RESULTS)/eco_1_edit.odb $(FMC
 # The flow's final step writes the netlist, DEF and GDS; the 1.0 top's own install then
 # extracts and times the ECO in its folder.
 fmc_top_eco-final: $(FMC_TOP_ECO_RESULTS)/6_1_fill.odb
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(FMC_TOP_CONFIG) WORK_HOME=$(FMC_TOP_ECO_BUILD) SDC_FILE=$(FMC_TOP_SDC) \
-	  FUNC_SDC=$(FMC_TOP_FUNC_SDC) FMC_PART_VIEWS=$(FMC_PART_VIEWS) FMC_PART_GDS=$(FMC_PART_GDS) \
-	  $(PNR_FLOW_ARGS) do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile FMC_TOP_BUILD=$(FMC_TOP_ECO_BUILD) fmc_top-install
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile FMC_TOP_BUILD=$(FMC_TOP_ECO_BUILD) fmc_top-report fmc_top-install
 
 # The ECO names 1.0 cells and nets, so it starts only from the 1.0 layouts as released:
 # their DEF and netlists must equal, byte for byte, those that make routed built from
