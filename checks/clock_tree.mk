@@ -25,9 +25,8 @@ CLOCK_TREE_PART_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_slow.spe
 CLOCK_TREE_PART_SPEF_TYP ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_typ.spef
 CLOCK_TREE_PART_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_fast.spef
 CLOCK_TREE_TOP_NETLIST ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top.v
-CLOCK_TREE_TOP_SPEF ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top.spef
 CLOCK_TREE_TOP_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_slow.spef
-CLOCK_TREE_TOP_SPEF_TYP ?= $(CLOCK_TREE_BUILD)/fmc_top_typ.spef
+CLOCK_TREE_TOP_SPEF_TYP ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_typ.spef
 CLOCK_TREE_TOP_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_fast.spef
 CLOCK_TREE_SDC ?= $(REPO_ROOT)/constraints/fmc_top_func.sdc
 
@@ -47,16 +46,8 @@ clock_tree_check = env CLOCK_TIMER="$(PNR_BATCH)" CLOCK_OUT=$(CLOCK_TREE_BUILD) 
 .PHONY: check-clock-tree test-clock-tree-check
 
 # insertion delay, skew and the copies' spread of both clocks at every corner
-check-clock-tree: $(if $(filter typ,$(CLOCK_TREE_CORNERS)),$(CLOCK_TREE_TOP_SPEF_TYP))
+check-clock-tree:
 	$(call clock_tree_check,)
-
-# The top has no typical parasitics of its own, so they are made here as the top's rules make the
-# other corners: the extraction with its capacitance scaled by the corner's factor.
-$(CLOCK_TREE_BUILD)/fmc_top_typ.spef: $(CLOCK_TREE_TOP_SPEF)
-	mkdir -p $(dir $@)
-	grep -q '^\*C_UNIT 1 PF' $<
-	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(KIT_CAP_SCALE_typ) PF/' $< > $@.new
-	mv $@.new $@
 
 # The check must fail on each case, at the slow corner alone, with the case's item among the failures.
 CLOCK_TREE_CASES ?= $(REPO_ROOT)/tests/cases/clock_tree_faults.tsv

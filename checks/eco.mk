@@ -36,7 +36,8 @@ eco-flat: eco
 # insertion delay and skew of both clock trees at every corner
 eco-clock: eco
 	$(ECO_MAKE) check-clock-tree CLOCK_TREE_TOP_NETLIST=$(ECO_TOP_FINAL)/fmc_top.v \
-	  CLOCK_TREE_TOP_SPEF=$(ECO_TOP_FINAL)/fmc_top.spef CLOCK_TREE_TOP_SPEF_SLOW=$(ECO_TOP_FINAL)/fmc_top_slow.spef \
-	  CLOCK_TREE_TOP_SPEF_FAST=$(ECO_TOP_FINAL)/fmc_top_fast.spef CLOCK_TREE_BUILD=$(ECO_CHECKS_BUILD)/clock_tree
+	  CLOCK_TREE_TOP_SPEF_SLOW=$(ECO_TOP_FINAL)/fmc_top_slow.spef \
+	  CLOCK_TREE_TOP_SPEF_TYP=$(ECO_TOP_FINAL)/fmc_top_typ.spef CLOCK_TREE_TOP_SPEF_FAST=$(ECO_TOP_FINAL)/fmc_top_fast.spef \
+	  CLOCK_TREE_BUILD=$(ECO_CHECKS_BUILD)/clock_tree
 
 eco-checks: eco-equiv eco-floorplan eco-sims eco-flat eco-clock

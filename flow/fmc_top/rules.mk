@@ -112,7 +112,7 @@ define fmc_top_timing
 endef
 
 # parasitics of one corner: the extraction with its share of the capacitance,
-# slow for max RC and fast for min RC
+# slow for max RC, fast for min RC and typical for the typical views and clocks
 define fmc_top_spef
 	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(KIT_CAP_SCALE_$(1)) PF/' \
 	  $(FMC_TOP_FINAL)/fmc_top.spef > $(FMC_TOP_FINAL)/fmc_top_$(1).spef
@@ -141,6 +141,7 @@ fmc_top-install:
 	grep -q '^\*C_UNIT 1 PF' $(FMC_TOP_FINAL)/fmc_top.spef
 	$(call fmc_top_spef,slow)
 	$(call fmc_top_spef,fast)
+	$(call fmc_top_spef,typ)
 	CHECK_LEFS="$(FMC_TOP_LEFS)" DEF_FILE=$(FMC_TOP_FINAL)/fmc_top.def REPORT_FILE=$(FMC_TOP_REPORTS)/6_keepout_def.txt \
 	$(PNR_BATCH) $(FMC_TOP_FLOW)/keepout.tcl
 	klayout -b -r $(FMC_TOP_FLOW)/keepout_gds.py \

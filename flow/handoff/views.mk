@@ -13,8 +13,8 @@ HANDOFF_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part/views
 HANDOFF_DIR ?= $(REPO_ROOT)/build/handoff
 HANDOFF_WORK ?= $(REPO_ROOT)/build/handoff-work
 
-HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP_FINAL)/,fmc_top.odb fmc_top.gds fmc_top.v fmc_top.spef \
-  fmc_top_slow.spef fmc_top_fast.spef) \
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP_FINAL)/,fmc_top.odb fmc_top.gds fmc_top.v \
+  fmc_top_slow.spef fmc_top_typ.spef fmc_top_fast.spef) \
   $(addprefix $(HANDOFF_PART_FINAL)/,fmc_part.v fmc_part_slow.spef fmc_part_typ.spef fmc_part_fast.spef) \
   $(addprefix $(HANDOFF_PART_VIEWS)/,fmc_part_slow.lib fmc_part_typ.lib fmc_part_fast.lib)
 HANDOFF_CORNERS := slow typ fast
@@ -40,15 +40,7 @@ handoff-inputs:
 	if [ -n "$$missing" ]; then echo "handoff: routed results missing (make routed builds them):$$missing"; exit 1; fi
 
 # the top's parasitics of one corner
-handoff_top_spef = $(if $(filter typ,$(1)),$(HANDOFF_WORK)/fmc_top_typ.spef,$(HANDOFF_TOP_FINAL)/fmc_top_$(1).spef)
-
-# typical parasitics of the top, made as the rules make slow and fast
-define handoff_spef
-	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(KIT_CAP_SCALE_$(1)) PF/' \
-	  $(HANDOFF_TOP_FINAL)/fmc_top.spef > $(HANDOFF_WORK)/fmc_top_$(1).spef
-	grep -q '^\*C_UNIT $(KIT_CAP_SCALE_$(1)) PF' $(HANDOFF_WORK)/fmc_top_$(1).spef
-
-endef
+handoff_top_spef = $(HANDOFF_TOP_FINAL)/fmc_top_$(1).spef
 
 # timing model of one corner, with that corner alone loaded
 define handoff_liberty
@@ -88,7 +80,6 @@ handoff-views: handoff-inputs
 	  || (tail -5 $(HANDOFF_WORK)/abstract.log; exit 1)
 	python3 $(HANDOFF_FLOW)/abstract_lef.py $(HANDOFF_WORK)/fmc_top_raw.lef $(HANDOFF_DIR)/fmc_top.lef \
 	  --keepout $(HANDOFF_KEEPOUT) --pins $(HANDOFF_WORK)/fmc_top_pins.txt
-	$(call handoff_spef,typ)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner),$(call handoff_top_spef,$(corner))))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)))
 	cp $(HANDOFF_TOP_FINAL)/fmc_top.v $(HANDOFF_PART_FINAL)/fmc_part.v $(HANDOFF_DIR)/
