@@ -125,3 +125,28 @@ whose sources and scripts are those of e9b1d31, with an empty build folder
 and an empty home folder, passed in 1,608 s (26.8 minutes). It now also
 runs the ECO bench with mutants, builds the ECO, judges the ECO top with
 the layout checks and ``frozen``, and runs the own checks on it.
+
+After the release
+-----------------
+
+A reading of the change after the release wrote three things once that
+had been written twice, without changing a layout or a view:
+
+- Commit c84220f: the ECO calls the top's own final step
+  (``fmc_top-report``) instead of repeating its flow arguments, the ECO
+  top's flat settings are given once for the flat check and the hand-off,
+  and the edit session restores each 1.0 cell's and net's own dont_touch
+  (none was set in 1.0) instead of clearing it. ``make eco`` then gave the
+  ECO top's DEF and netlist byte for byte as before, and ``make eco-flat``
+  passed its 140 items.
+- Commit 78f5d37: the top's typical SPEF is made once, by the top's install
+  step beside slow and fast, where the clock tree check and the hand-off
+  views each made their own copy. The SPEF came out byte for byte as those
+  copies at both tops, the hand-off Liberty views and SDC of the ECO top
+  byte for byte as before, and the clock tree check passed 63 items on
+  each top with its fault cases failing and the same figures.
+
+The ECO session still repeats the top's routing layers, layer
+adjustments, antenna margin and fill cells from the top's flow settings.
+They are the frozen 1.0 settings, and the base record stops the ECO if the
+1.0 layouts change, so they were left in place.
