@@ -150,3 +150,6 @@ The ECO session still repeats the top's routing layers, layer
 adjustments, antenna margin and fill cells from the top's flow settings.
 They are the frozen 1.0 settings, and the base record stops the ECO if the
 1.0 layouts change, so they were left in place.
+
+``.ci/run`` on a clean clone of commit 78f5d37, after both mends, with an
+empty build folder and an empty home folder, passed in 1,486 s.
