@@ -12,6 +12,9 @@ include flow/handoff/views.mk
 include eco/sources.mk
 include flow/fmc_top_eco/rules.mk
 include checks/eco.mk
+include flow/fmc_part_v2/rules.mk
+include flow/fmc_top_v2/rules.mk
+include checks/v2.mk
 
 SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top

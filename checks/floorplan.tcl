@@ -317,12 +317,23 @@ foreach inst $macros {
 }
 result "halos" [expr {$faults == 0}] "$faults cells inside a macro halo"
 
-# utilization: cells over the core less macros with halos and less the notch
+# spare clusters of release 2.0 (spare_NN_*), counted apart
+proc is_spare {inst} {
+  string match "spare_*" [$inst getName]
+}
+
+# utilization: cells over the core less macros with halos and less the notch,
+# spare clusters counted in and also given apart
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK" || [is_filler $master]} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set core_box [box_um [$block getCoreArea]]
 lassign $core_box cx0 cy0 cx1 cy1
@@ -340,7 +351,8 @@ foreach keepout $keepouts {
   set free [expr {$free - ($kx1 - $kx0) * ($ky1 - $ky0)}]
 }
 set utilization [expr {100.0 * $cell_area / $free}]
-result "utilization" [expr {$utilization >= $utilization_target}] [format "%.1f%% of %.0f um2 (cells %.0f um2), start target %.0f%%" $utilization $free $cell_area $utilization_target]
+set without_spares [expr {100.0 * ($cell_area - $spare_area) / $free}]
+result "utilization" [expr {$utilization >= $utilization_target}] [format "%.1f%% of %.0f um2 (cells %.0f um2, of them spare clusters %.0f um2; %.1f%% without them), start target %.0f%%" $utilization $free $cell_area $spare_area $without_spares $utilization_target]
 
 # routing layers set in the flow
 set handle [open $::env(FMC_CONFIG)]
@@ -352,10 +364,13 @@ result "routing-layers" $layer_ok "MAX_ROUTING_LAYER is $top_layer in the flow s
 # scan chains: walk back from each scan output through buffers to its scan input
 set chains $::env(FMC_SCAN_CHAINS)
 set flop_count 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_sdf} $name]} {
+  if {[regexp {^sg13g2_sdf} $name] && [is_spare $inst]} {
+    incr spare_flops
+  } elseif {[regexp {^sg13g2_sdf} $name]} {
     incr flop_count
   } elseif {[regexp {^sg13g2_df} $name]} {
     lappend plain_flops [$inst getName]
@@ -426,7 +441,10 @@ foreach {first last} $chains {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_sdf} $master]} {
+      if {[regexp {^sg13g2_sdf} $master] && [is_spare $inst]} {
+        lappend chain_faults "chain $index takes spare flop [$inst getName]"
+        break
+      } elseif {[regexp {^sg13g2_sdf} $master]} {
         incr length
         lappend clocks [clock_root [[$inst findITerm CLK] getNet]]
         set net [[$inst findITerm SCD] getNet]
@@ -445,7 +463,7 @@ foreach {first last} $chains {
     }
   }
 }
-result "scan-chains" [expr {[llength $chain_faults] == 0 && $chained == $flop_count && [llength $plain_flops] == 0}] "$chained of $flop_count scan flops on chains $chains, [llength $plain_flops] plain flops [lrange $plain_flops 0 2] [lrange $chain_faults 0 3]"
+result "scan-chains" [expr {[llength $chain_faults] == 0 && $chained == $flop_count && [llength $plain_flops] == 0}] "$chained of $flop_count scan flops on chains $chains, $spare_flops spare flops off them, [llength $plain_flops] plain flops [lrange $plain_flops 0 2] [lrange $chain_faults 0 3]"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

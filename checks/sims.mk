@@ -32,15 +32,17 @@ $(SIMS_BUILD)/netlists/fmc_top_placed.v: $(SIMS_TOP_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_BATCH) $(SIMS_CHECKS)/scan_shift/write_netlist.tcl
 
-# scan shift through every chain at 50 MHz
+# scan shift through every chain at 50 MHz; SIMS_*_LENGTHS names an earlier
+# release's chain record whose chain lengths the netlist must keep
 check-scan-fmc_part: $(SIMS_PART_NETLIST)
 	python3 -B $(SIMS_CHECKS)/scan_shift/scan_check.py --level fmc_part --netlist $(SIMS_PART_NETLIST) \
-	  --record $(SIMS_PART_RECORD) --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_part
+	  --record $(SIMS_PART_RECORD) $(if $(SIMS_PART_LENGTHS),--lengths-of $(SIMS_PART_LENGTHS)) \
+	  --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_part
 
 check-scan-fmc_top: $(SIMS_TOP_NETLIST) $(SIMS_PART_NETLIST)
 	python3 -B $(SIMS_CHECKS)/scan_shift/scan_check.py --level fmc_top --netlist $(SIMS_TOP_NETLIST) \
 	  --record $(SIMS_TOP_RECORD) --part-netlist $(SIMS_PART_NETLIST) --part-record $(SIMS_PART_RECORD) \
-	  --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_top
+	  $(if $(SIMS_TOP_LENGTHS),--lengths-of $(SIMS_TOP_LENGTHS)) --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_top
 
 # control outputs known after the minimum reset, from X
 check-reset-fmc_part: $(SIMS_PART_NETLIST)

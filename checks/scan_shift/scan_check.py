@@ -43,14 +43,19 @@ class Level:
             self.outputs[cell] = {name for name in sublevel.module.ports if sublevel.module.direction.get(name) == "output"}
         self.driven = netlist.drivers(module, self.outputs)
         self.scan_flops = 0
+        self.spare_flops = 0
         self.plain_flops = []
         for instance in module.instances:
-            if instance.cell in self.scan_cells:
+            if instance.cell in self.scan_cells and instance.name.startswith("spare_"):
+                # a spare cluster's flop (release 2.0), which no chain may take
+                self.spare_flops += 1
+            elif instance.cell in self.scan_cells:
                 self.scan_flops += 1
             elif instance.cell in self.sequential:
                 self.plain_flops.append(instance.name)
             elif instance.cell in sublevels:
                 self.scan_flops += sublevels[instance.cell].scan_flops
+                self.spare_flops += sublevels[instance.cell].spare_flops
                 self.plain_flops += [f"{instance.name}/{name}" for name in sublevels[instance.cell].plain_flops]
         self.chains = {}
         chain_count = len(module.port_bits("scan_out"))
@@ -140,6 +145,7 @@ def main():
     parser.add_argument("--record", help="chain record of the level's stitching")
     parser.add_argument("--part-netlist", help="partition netlist, for the top")
     parser.add_argument("--part-record", help="chain record of the partition, for the top")
+    parser.add_argument("--lengths-of", help="chain record of an earlier release whose chain lengths must hold")
     parser.add_argument("--simulator", required=True, help="simulator command")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -201,10 +207,25 @@ def main():
             result(f"chain {chain} record", False,
                    f"stitched {len(stitched)} flops, traced {len(names)}, first difference at position {first}")
 
-    # every flop on a chain
+    # every flop on a chain, and no spare flop
     traced = sum(length for _, length, _, fault in level.chains.values() if fault is None)
     result("chain lengths", traced == level.scan_flops,
-           f"{traced} flops on the chains, {level.scan_flops} scan flops in the netlist")
+           f"{traced} flops on the chains, {level.scan_flops} scan flops in the netlist, "
+           f"{level.spare_flops} spare flops counted apart")
+    spares_on_chains = [name for flops, _, _, _ in level.chains.values() for name in flops
+                        if name.split("/")[-1].startswith("spare_")]
+    result("spare flops", not spares_on_chains,
+           f"{len(spares_on_chains)} spare flops on a chain" + (f", first {spares_on_chains[0]}" if spares_on_chains else ""))
+    if args.lengths_of:
+        if os.path.exists(args.lengths_of):
+            earlier = read_record(args.lengths_of)
+            now = {chain: len(names) for chain, names in record.items()}
+            then = {chain: len(names) for chain, names in earlier.items()}
+            result("lengths as before", now == then,
+                   f"chains {sorted(now)} hold {[now[c] for c in sorted(now)]} flops, "
+                   f"{[then.get(c) for c in sorted(now)]} in {args.lengths_of}")
+        else:
+            result("lengths as before", False, f"{args.lengths_of} is missing")
     result("plain flops", not level.plain_flops,
            f"{len(level.plain_flops)} flops or latches without scan" + (f", first {level.plain_flops[0]}" if level.plain_flops else ""))
 

@@ -1,4 +1,4 @@
-PART_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PART_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PART_FLOW)/../common/kit.mk
 
 export DESIGN_NAME = fmc_part

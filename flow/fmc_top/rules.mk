@@ -4,7 +4,7 @@ include $(FMC_TOP_FLOW)/../common/kit.mk
 endif
 
 FMC_TOP_BUILD ?= $(REPO_ROOT)/build/fmc_top
-FMC_TOP_CONFIG := $(FMC_TOP_FLOW)/config.mk
+FMC_TOP_CONFIG ?= $(FMC_TOP_FLOW)/config.mk
 FMC_TOP_UNITS := fmc_top fmc_reset_control fmc_tag_input fmc_station fmc_decision fmc_group_stage \
   fmc_policy_table fmc_control fmc_access_engine fmc_ahb_slave fmc_sram_256x32 fmc_clock_gate fmc_sync
 FMC_TOP_SOURCES ?= $(foreach unit,$(FMC_TOP_UNITS),$(REPO_ROOT)/rtl/$(unit).v)

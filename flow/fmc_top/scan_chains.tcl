@@ -1,7 +1,8 @@
 # Each of the top's chains is traced on the final netlist from scan_in to
 # scan_out, through the buffers and delay cells that repair put on the way. A
 # chain must hold flops of its own clock alone, end on no synchronizer's first
-# stage, and all scan flops of the top must lie on some chain.
+# stage, and all scan flops of the top must lie on some chain. The flops of
+# spare clusters (spare_*, release 2.0) lie on none, and are counted apart.
 set block [ord::get_db_block]
 set first_chain $::env(SCAN_FIRST_CHAIN)
 set clocks $::env(SCAN_CHAIN_CLOCKS)
@@ -112,6 +113,10 @@ foreach clock $clocks {
       continue
     }
     set last [$target getName]
+    if { [string match "spare_*" $last] } {
+      puts $report "chain $chain: takes the spare flop $last"
+      incr faults
+    }
     if { [dict exists $on_chain $last] } {
       puts $report "chain $chain: $last is met twice"
       incr faults
@@ -135,8 +140,11 @@ foreach clock $clocks {
 }
 
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-  if { [is_flop $inst] } {
+  if { [is_flop $inst] && [string match "spare_*" [$inst getName]] } {
+    incr spares
+  } elseif { [is_flop $inst] } {
     incr flops
     if { ![dict exists $on_chain [$inst getName]] } {
       puts $report "[$inst getName] is on no chain"
@@ -144,9 +152,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts $report "scan flops $flops, on chains [dict size $on_chain], faults $faults"
+puts $report "scan flops $flops, on chains [dict size $on_chain], spare flops apart $spares, faults $faults"
 close $report
-puts "scan chains: $flops scan flops, [dict size $on_chain] on chains, $faults faults"
+puts "scan chains: $flops scan flops, [dict size $on_chain] on chains, $spares spare flops apart, $faults faults"
 if { $faults > 0 } {
   utl::error FLW 942 "scan chains: $faults faults, see 6_scan_chains.txt"
 }

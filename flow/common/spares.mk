@@ -1,0 +1,28 @@
+# Spare clusters of a release 2.0 level, made by spares.tcl at the end of the
+# resize stage, after the level's own hook for that stage. A level's 2.0
+# config includes its own config, sets SPARE_DIE_MARGIN and includes this.
+
+# Every logic cell has a complete cluster within this wire (Manhattan)
+# distance of its centre (specification, section Release 2.0). The plan keeps
+# 10 um of it back for the legalizer and for the buffers of later stages.
+export SPARE_REACH = 150
+export SPARE_PLAN_MARGIN = 10
+
+# the gates that the design's logic uses most, a scan flop of its own type and
+# the cluster's own ties; the gates' inputs are tied, their outputs open
+export SPARE_GATES = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_TIE_LOW = sg13g2_tielo
+export SPARE_TIE_HIGH = sg13g2_tiehi
+
+# the spare flop takes the clock of its nearest register, before any clock gate
+export SPARE_CLOCK_GATES = sg13g2_*lgcp*
+
+export SPARE_PLAN_FILE = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/spares_plan.txt
+export LEVEL_POST_RESIZE_TCL := $(POST_RESIZE_TCL)
+export POST_RESIZE_TCL = $(COMMON_FLOW)/spares.tcl
+
+# the resize stage follows the cluster settings and script
+SPARE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(SPARE_RESULTS)/3_4_place_resized.odb: $(COMMON_FLOW)/spares.tcl $(COMMON_FLOW)/spares.mk $(SPARE_LEVEL_CONFIG)

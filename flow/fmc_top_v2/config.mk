@@ -1,0 +1,10 @@
+# Release 2.0 top: the top's own settings, with spare clusters
+SPARE_LEVEL_CONFIG := $(abspath $(lastword $(MAKEFILE_LIST)))
+include $(dir $(SPARE_LEVEL_CONFIG))../fmc_top/config.mk
+
+# The compare input buffers hold the 30 um margins along the die's edge; no
+# cluster goes there, and the buffers of rows that lie wholly in a margin are
+# excepted from the reach. The keep-out and the SRAM halos are blockages,
+# which the cluster script finds by itself.
+export SPARE_DIE_MARGIN = 30
+include $(COMMON_FLOW)/spares.mk
