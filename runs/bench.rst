@@ -202,3 +202,59 @@ reads every word of all 22 SRAMs), and the length of the slave's ERROR
 period after a vector reset is bounded by the bench at 5 vec_clk plus 4
 fab_clk cycles, which the interface manual does not state. DRAINED = 0,
 once unchecked, is now checked exactly (above).
+
+Release 1.1: mutant draws on the patched top
+--------------------------------------------
+
+``signoff run signoff/fmc_top_eco.toml`` draws its mutants with the
+default seed, and that draw holds none in the lines that the STOPPED patch
+changes (``fmc_decision.v`` 26 and 188 to 196, ``fmc_access_engine.v`` 14
+and 93, ``fmc_top.v`` 365, 392 and 431 of the patched copy). A second draw
+was wanted that takes one there.
+
+How its seed was found. For release 1.1 the seed (68) was chosen by reading
+the sign-off command's draw routine. That is not how a seed is chosen in
+this project: it is found by trying draws. The draws were therefore tried
+again, seed by seed from 1, each with
+``signoff run signoff/fmc_top_eco.toml --only design,mutants --seed N``
+on the patched sources of release 1.1 (unchanged since e9b1d31), until one
+held a mutant in those lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Mutants in the changed lines
+     - Result
+   * - 1, 2, 3, 5
+     - none
+     - PASS, 202 to 289 s each
+   * - 4
+     - no draw judged
+     - the check stopped before any mutant: with no mutant on,
+       ``test=fabric_reset`` fails on the RTL as the mutant check builds it
+       (below)
+   * - 6
+     - ``fmc_decision.v:190``, the reset stuck at 0 in ``reset | clear``
+       ahead of STOPPED
+     - PASS: 30 of 30 and 20 of 20 caught; that mutant caught by
+       ``test=run_changes,seed=2`` in test mode
+
+Seed 6 is the second draw of release 1.1 from now on, in place of 68.
+
+A weakness that the seed-4 draw showed and that is not mended (the
+testbench is release 1.1's and does not change in release 2.0): built as
+that draw builds the RTL, with every mutant off, ``test=fabric_reset``
+fails at 6,664 ns with ``slave in bus reset shows hreadyout 0 hresp 0``,
+whatever Verilator's seed. That draw puts a mutant gate on ``fab_rst_n``
+(``fab_rst_n & ~on[102]``) and one on ``vec_clk``, so that the slave's
+reset arrives one simulation delta after the pin. The bench drives the bus
+reset in ``reset_both`` with a blocking assignment, not after a clock edge
+as ``fabric_reset_fall`` does, and its monitor samples the pin itself at
+``posedge fab_clk``. The most likely cause, read from the bench and the
+mutated netlist and not confirmed by a trace, is that this assignment
+meets a ``fab_clk`` edge: the monitor then sees the reset at that edge and
+the slave's registers do not. The design's slave resets synchronously from
+the pin, so a zero-delay race of this kind says nothing of the silicon,
+but the check cannot judge that draw until the bench drives the reset off
+the clock edge.

@@ -72,7 +72,7 @@ reason = "the top's three chains are stitched by location after global placement
 start = "build/fmc_top/final/fmc_top.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
 except = ["u_decision.stopped$_DFF_P_"]
-reason = "the STOPPED flop is a new sink of the vector clock, on a new leaf buffer of its own"
+reason = "the STOPPED flop is a new sink of the vector clock, hung on the existing leaf net clknet_leaf_33_vec_clk, which had room for it; no leaf buffer was added"
 
 # the ECO's own targets, derived in the specification's section on release 1.1
 [[goal]]
