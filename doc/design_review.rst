@@ -3,7 +3,8 @@ Readfield-FMC design review
 
 This table keeps every fault that the reviews of the plan showed with a
 failing case (R1 to R10 from the first review, S1 to S4 from a second, E1
-to E5 from the review of the release 1.1 change),
+to E5 from the review of the release 1.1 change, B1 to B4 from the review
+of the release 2.0 plan),
 with its severity, the fix or the reason for none, and the testbench run
 (by its ``test=`` plusarg) or run record that covers it.
 
@@ -193,6 +194,53 @@ with its severity, the fix or the reason for none, and the testbench run
        chain, and the stitching record follows.
      - Scan shift simulation on the ECO netlist; ECO sign-off:
        ``crossings``
+   * - B1
+     - Spare flops with tied clock pins are registers that no clock
+       reaches: the clock tree check's sinks item fails in the top and in
+       all four partition copies, sign-off's constrained check and the
+       early run see unclocked register pins, and a later metal-only ECO
+       cannot clock a spare flop without a new leaf buffer, a base-layer
+       change, where a new sink also moves a leaf with 0.044 ns of flat
+       hold.
+     - high
+     - Each spare flop is an ordinary sink of its nearest register's root
+       clock, balanced by the tree builder and not dont_touch, with D, SCD
+       and SCE tied low and RESET_B tied high.
+     - Clock tree check (``sinks``) on both 2.0 levels (``make
+       v2-clock``); sign-off ``constrained``, ``clocks`` and the early run
+       at both 2.0 levels; spare check item ``clocked``
+   * - B2
+     - A 150 um reach cannot be met for the 1,028 compare input buffers in
+       the 30 um margins, where clusters are barred, and a 316 um band
+       needs two rows of clusters, about 38 in the top (3 to 5% of its
+       cells), so a check held to the reach and to a 1 to 2% count at once
+       cannot pass.
+     - medium
+     - The top's reach is held over the cells of rows outside the
+       margins, and the margin buffers are excepted with their reason;
+       each level's count is the one its reach gives, stated in the
+       specification (36 and 45).
+     - Spare check (``make v2-spares``) on the placed and routed 2.0
+       layouts; ``make test-v2-spares``, where it fails with one cluster
+       removed and with one spare input left open
+   * - B3
+     - Adding a full 2.0 partition and top to CI (then 25 to 27 minutes)
+       takes it to about 37 to 40 minutes.
+     - low
+     - CI covers the 2.0 levels in full and runs builds side by side at
+       pinned thread counts; the 1.0 rebuild and the 1.1 ECO move to
+       ``make signoff`` where CI cannot hold its aim.
+     - CI time in the release record of 2.0 (``runs/release-2.0.rst``)
+   * - B4
+     - Spares made after global placement but before the stitch in the
+       same hook are taken into the partition's chains, and in the top the
+       stitcher stops on a flop whose clock traces to no port.
+     - low
+     - Spares are made after the chains are stitched, at the end of the
+       resize stage, before detailed placement and the clock tree.
+     - Scan shift simulation on both 2.0 levels (``make v2-sims``), chain
+       lengths equal to 1.0's (partition) and 1.1's (top), spare flops
+       counted off the chains; floorplan check item ``scan-chains``
 
 
 The first review also worked through the die, keep-out, notch and channel

@@ -969,3 +969,129 @@ goals.
    * - Cells moved, removed or resized
      - 0
      - the frozen design stays as it is
+
+Release 2.0: the next base, with spare cells
+--------------------------------------------
+
+What it is for
+~~~~~~~~~~~~~~
+
+Release 1.1 holds no spare cells, so each later change costs base layers,
+as the STOPPED ECO did. Release 2.0 is the next tape-out base: release
+1.1's function laid out afresh at both levels with clusters of spare cells,
+so that a later fix (release 2.1) can be made in the metal and via layers
+alone. It is a drop-in for chip integration: the outline, pin map,
+partition budgets, clocks, modes, port names and edges, limits and targets
+are those of 1.0. The partition is built from ``rtl/``, the top from the
+patched sources of release 1.1, on the 2.0 partition's views. Nothing of
+the function, the reference model or the testbench changes, and the 1.0
+layouts and the 1.1 ECO are still built as released.
+
+The cluster
+~~~~~~~~~~~
+
+A cluster holds the gates that the design's logic uses most, one each of a
+two-input NAND (``sg13g2_nand2_1``), a two-input NOR (``sg13g2_nor2_1``),
+an AND-OR-invert (``sg13g2_a21oi_1``), an OR-AND-invert
+(``sg13g2_o21ai_1``), a two-input multiplexer (``sg13g2_mux2_1``), an
+exclusive OR (``sg13g2_xor2_1``) and a buffer (``sg13g2_buf_2``), two
+inverters (``sg13g2_inv_1``), one scan flop of the design's own type with
+reset (``sg13g2_sdfrbpq_1``), and a tie-low and a tie-high cell of its own.
+In the routed 1.0 partition buffers, scan flops, inverters, O21AI, NOR2,
+A22OI, A221OI, NAND2 and A21OI are the most used cells, in that order. The
+twelve cells take 163 um2 in two rows: the flop and the ties in the lower,
+the gates in the upper.
+
+Every input of a spare gate is tied, to the cluster's tie-low and
+tie-high cells in turn, and every output is left open, so that a
+metal-only ECO only cuts a tie and joins a net. The gates, the ties and the
+tie nets are dont_touch, so that repair, resizing and buffer removal leave
+them as they are. The spare flop is not dont_touch: the tree builder
+refuses to connect a dont_touch flop, and the flop must be an ordinary
+sink. Its D, SCD and SCE pins are tied low and its RESET_B high. Its clock
+is that of its nearest register, taken at the root, ahead of any clock gate
+(``vec_clk``, or ``fab_clk`` near the AHB slave), so the tree builder
+balances it like any other register. A later ECO then rewires only its data
+pins and finds it clocked, and the clock checks see every register
+clocked. The spare flops are on no scan chain: the clusters are made after
+the chains are stitched, and the scan and floorplan checks count them
+apart.
+
+Where clusters go
+~~~~~~~~~~~~~~~~~
+
+Clusters are made at the end of the resize stage, after the scan chains
+are stitched and before detailed placement, which legalizes them. They
+stand on the logic rows only: in a partition, the channel slices, fail
+history and summary east of the SRAM column and the strips that face the
+SRAMs; in the top, the band on both sides of the keep-out and the strip
+above the policy SRAMs. No cluster stands in the keep-out, in the
+partition's notch, in a macro or its halo, or within 30 um of the top's die
+edge, where the compare input buffers stand. The barred areas and the logic
+are queried from the placed design: macros with their halos, hard
+placement blockages and the die margin; and every placed logic cell and
+every stretch of row outside the barred areas, where later stages and a
+later ECO may place cells. The sites are chosen on a lattice of row sites
+by a greedy cover: each next cluster goes where it brings the most of what
+must be reached, in bins of 10 um, into reach. No coordinate is typed in.
+
+The reach
+~~~~~~~~~
+
+Every placed logic cell has a complete cluster within 150 um of wire
+(Manhattan) distance of its centre, measured to the centre of the
+cluster's cells. The figure comes from what a metal-only fix costs at the
+slow corner (1.08 V, 125 C). A wire of 150 um on the signal layers has
+about 311 ohm and 29 fF at that corner (the kit's 2.07 ohm and 0.173 fF a
+micron, the capacitance scaled by 1.12); its own RC delay is about 5 ps.
+A spare gate that drives such a wire and one input, about 35 fF, takes
+0.29 ns (the buffer) to 0.59 ns (O21AI) with a 0.3 ns input slew, from the
+kit's slow Liberty; at 300 um, 65 fF, O21AI takes 0.90 ns. A fix of one
+spare gate reached over 150 um each way therefore adds about 0.5 to 0.8 ns
+to a path, 8 to 13% of the 6.25 ns period, which a path with that much
+slack affords; at twice the reach a gate alone costs up to 15%. The
+cluster script keeps 10 um of the reach back while planning, for the
+legalizer's moves and for the buffers that later stages place.
+
+The cells in rows that lie wholly within the top's 30 um margins, the
+compare input buffers, are excepted from the reach: no cluster may stand
+there, and a fix to a compare input would be made in the partition, whose
+pins they drive.
+
+The counts that this reach gives, on the 2.0 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Share of the level's cells
+   * - Partition
+     - 36 (20 east of the SRAM column, 16 in the strips)
+     - 432
+     - 5,879 um2
+     - about 2.2%
+   * - Top
+     - 45 (4 of them on ``fab_clk``)
+     - 540
+     - 7,348 um2
+     - about 5.8%
+
+The plan estimated 21 to 33 clusters for a partition and about 38 for the
+top, from the logic's area. The counts above are larger because the cover
+reaches every row that may hold logic, the strips along the SRAM column
+included, with 140 um, not 150 um, planned. The partition's placed
+utilization is 64.8% with its spares and 63.6% without them, against the
+62% start.
+
+What must not move
+~~~~~~~~~~~~~~~~~~
+
+The spare gates load no functional net, and the spare flops only add
+sinks to the clock trees, so timing, clock trees, the budgets in all four
+copies, flat timing, IR drop and scan shift are judged as for 1.0, by the
+same checks. The spare check holds the count, the reach, the barred areas,
+the ties, dont_touch, the clocks and the open outputs on the placed and
+routed layouts of both levels.
