@@ -20,11 +20,12 @@ SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench eco eco-bench routed layout-gate early check-floorplan test-checks sims flat clock proofs handoff handoff-check equiv placed signoff clean
+.PHONY: ci bench eco eco-bench routed layout-gate early check-floorplan test-checks sims flat clock proofs handoff handoff-check \
+  handoff-1.1 equiv placed signoff clean
 
-# what CI runs on every landing
-ci: bench eco-bench proofs routed layout-gate equiv early check-floorplan test-checks sims flat clock \
-  eco eco-layout-gate eco-checks handoff-check
+# what CI runs on every landing: release 2.0 in full, from the benches to the hand-off's read-back.
+# The 1.0 rebuild with its byte-for-byte comparison and the 1.1 ECO are judged by make signoff.
+ci: bench eco-bench proofs v2 v2-layout-gate v2-early v2-checks handoff-check
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
@@ -96,25 +97,44 @@ test-checks: placed
 	sh tests/check_floorplan_faults.sh "$(FLOORPLAN_CHECK)" $(FMC_PART_PLACED_DEF) "$(FMC_PART_CHECK_LEFS)" \
 	  $(FMC_TOP_PLACED_DEF) "$(FMC_TOP_LEFS)"
 
-# The hand-off is of release 1.1: views, pin map, flat timing and densities of the ECO top.
+# The hand-off is of release 2.0: views, pin map, flat timing, densities and spare lists of the 2.0 levels.
+HANDOFF_V2 = HANDOFF_TOP_FINAL=$(FMC_TOP_V2_FINAL) HANDOFF_PART_FINAL=$(FMC_PART_V2_FINAL) \
+  HANDOFF_PART_VIEWS=$(FMC_PART_V2_VIEWS) PINMAP_TOP_DEF=$(FMC_TOP_V2_FINAL)/fmc_top.def \
+  PINMAP_PART_DEF=$(FMC_PART_V2_FINAL)/fmc_part.def DENSITY_GDS=$(FMC_TOP_V2_FINAL)/fmc_top.gds $(V2_FLAT)
+
+# Release 1.1's hand-off, of the ECO top on the 1.0 partition, in a folder of its own.
 HANDOFF_ECO = HANDOFF_TOP_FINAL=$(FMC_TOP_ECO_FINAL) PINMAP_TOP_DEF=$(FMC_TOP_ECO_FINAL)/fmc_top.def \
-  DENSITY_GDS=$(FMC_TOP_ECO_FINAL)/fmc_top.gds $(ECO_FLAT)
+  DENSITY_GDS=$(FMC_TOP_ECO_FINAL)/fmc_top.gds $(ECO_FLAT) \
+  HANDOFF_DIR=$(REPO_ROOT)/build/handoff-1.1 HANDOFF_WORK=$(REPO_ROOT)/build/handoff-work-1.1
 
 # the hand-off views read back as the chip team would, with the cases the read-back must fail on
-handoff-check: eco
-	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback $(HANDOFF_ECO)
+handoff-check: v2
+	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback $(HANDOFF_V2)
 
 # everything for chip integration in build/handoff: views, pin map and budgets, flat timing
-# reports and layer densities
+# reports, layer densities and the spare cells of both levels
 handoff: handoff-check
+	$(MAKE) --no-print-directory handoff-pins handoff-timing handoff-density $(HANDOFF_V2)
+	$(MAKE) --no-print-directory v2-spares
+	mkdir -p build/handoff/spares
+	cp $(V2_CHECKS_BUILD)/spares/fmc_part_spares.txt $(V2_CHECKS_BUILD)/spares/fmc_top_spares.txt build/handoff/spares/
+	wc -l build/handoff/spares/*.txt
+
+# release 1.1's hand-off, as it was released, in build/handoff-1.1
+handoff-1.1: eco
+	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback $(HANDOFF_ECO)
 	$(MAKE) --no-print-directory handoff-pins handoff-timing handoff-density $(HANDOFF_ECO)
 
-# every level from its sources to GDS, the 1.0 top and the 1.1 ECO top judged in full, with the project's own checks
-signoff: eco
+# every release from its sources to GDS and judged in full, with the project's own checks: the 1.0
+# levels as released, the 1.1 ECO top on them and the 2.0 levels, and the hand-offs of 2.0 and 1.1
+signoff: eco v2
 	$(SIGNOFF) run signoff/fmc_part.toml
 	$(SIGNOFF) run signoff/fmc_top.toml
 	$(SIGNOFF) run signoff/fmc_top_eco.toml
-	$(MAKE) --no-print-directory check-floorplan test-checks sims flat clock proofs equiv eco-checks handoff
+	$(SIGNOFF) run signoff/fmc_part_v2.toml
+	$(SIGNOFF) run signoff/fmc_top_v2.toml
+	$(MAKE) --no-print-directory early check-floorplan test-checks sims flat clock proofs equiv \
+	  eco-checks v2-early v2-checks handoff handoff-1.1
 
 clean:
 	rm -rf build/*
