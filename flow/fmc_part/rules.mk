@@ -12,6 +12,7 @@ FMC_PART_UNITS := fmc_part fmc_access_port fmc_mask_unit fmc_channel fmc_capture
   fmc_sram_256x64 fmc_clock_gate
 FMC_PART_SOURCES ?= $(foreach unit,$(FMC_PART_UNITS),$(REPO_ROOT)/rtl/$(unit).v)
 FMC_PART_SDC ?= $(REPO_ROOT)/constraints/fmc_part_flow.sdc
+FMC_PART_VIEW_SDC ?= $(REPO_ROOT)/constraints/fmc_part_views.sdc
 FMC_PART_NETLIST := $(FMC_PART_BUILD)/synth/fmc_part.v
 FMC_PART_RESULTS := $(FMC_PART_BUILD)/results/ihp-sg13g2/fmc_part/base
 FMC_PART_REPORTS := $(FMC_PART_BUILD)/reports/ihp-sg13g2/fmc_part/base
@@ -113,7 +114,7 @@ define fmc_part_view
 	$(call install_changed,$(FMC_PART_FINAL)/fmc_part_$(1).spef,$(FMC_PART_VIEWS)/fmc_part_$(1).spef)
 	NUM_CORES=$(FLOW_THREADS) VIEW_CELL=fmc_part VIEW_CORNER=$(1) VIEW_LIBS="$(FMC_PART_LIBS_$(1))" \
 	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_VIEWS)/fmc_part_$(1).spef \
-	VIEW_SDC=$(REPO_ROOT)/constraints/fmc_part_views.sdc LIB_FILE=$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib \
+	VIEW_SDC=$(FMC_PART_VIEW_SDC) LIB_FILE=$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib \
 	$(PNR_BATCH) $(COMMON_FLOW)/timing_view.tcl > $(FMC_PART_SESSION_LOGS)/7_view_$(1).log
 	$(call install_changed,$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib,$(FMC_PART_VIEWS)/fmc_part_$(1).lib)
 
