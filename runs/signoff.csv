@@ -17,6 +17,24 @@ fmc_part,synth_cells,13782
 fmc_part,timed_endpoints,16994
 fmc_part,vectors_per_channel_clock,4
 fmc_part,wire_length_um,1.58228e+06
+fmc_part_v2,bench_channel_vectors_per_clock,512
+fmc_part_v2,bench_channels,128
+fmc_part_v2,bench_cycles,23973
+fmc_part_v2,bench_stream_end_ns,69680
+fmc_part_v2,bench_stream_start_ns,45930
+fmc_part_v2,cell_area_um2,354677
+fmc_part_v2,core_area_um2,1.09853e+06
+fmc_part_v2,die_area_um2,1.11584e+06
+fmc_part_v2,excepted_endpoints,0
+fmc_part_v2,exceptions,3
+fmc_part_v2,hold_slack_ns,0.066017
+fmc_part_v2,period_ns,6.25
+fmc_part_v2,power_mw,11.1535
+fmc_part_v2,setup_slack_ns,0.256288
+fmc_part_v2,synth_cells,13782
+fmc_part_v2,timed_endpoints,16994
+fmc_part_v2,vectors_per_channel_clock,4
+fmc_part_v2,wire_length_um,1.59949e+06
 fmc_top,bench_channel_vectors_per_clock,512
 fmc_top,bench_channels,128
 fmc_top,bench_cycles,23973
@@ -55,3 +73,22 @@ fmc_top_eco,synth_cells,2663
 fmc_top_eco,timed_endpoints,8361
 fmc_top_eco,vectors_per_channel_clock,4
 fmc_top_eco,wire_length_um,640495
+fmc_top_v2,bench_channel_vectors_per_clock,512
+fmc_top_v2,bench_channels,128
+fmc_top_v2,bench_cycles,23989
+fmc_top_v2,bench_stream_end_ns,69680
+fmc_top_v2,bench_stream_start_ns,45930
+fmc_top_v2,cell_area_um2,140504
+fmc_top_v2,core_area_um2,5.58969e+06
+fmc_top_v2,die_area_um2,5.6305e+06
+fmc_top_v2,excepted_endpoints,352
+fmc_top_v2,exceptions,19
+fmc_top_v2,hold_slack_ns,0.081933
+fmc_top_v2,max_delays_ns,6.25
+fmc_top_v2,period_ns,6.25
+fmc_top_v2,power_mw,51.2454
+fmc_top_v2,setup_slack_ns,0.238511
+fmc_top_v2,synth_cells,2665
+fmc_top_v2,timed_endpoints,8365
+fmc_top_v2,vectors_per_channel_clock,4
+fmc_top_v2,wire_length_um,654811
