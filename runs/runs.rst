@@ -238,3 +238,21 @@ Runs
      - 0
      - 0
      - layouts equal byte for byte to defb2c7's
+   * - release 2.0 with spare clusters, first plans (spares-2.0)
+     - b3ee0a8
+     - GDS at both levels; spare check failed on reach (153.4 um, 152.4 um) and the die margin
+     - flow's own timing over the tries: part +0.054 to +0.279, top +0.131 to +0.190
+     - 0
+     - part +0.069 to +0.079, top +0.051 to +0.061
+     -
+     - 0
+     - 37 and 45 clusters in the tries
+   * - release 2.0 with spare clusters and scan arcs in the partition views (spares-2.0)
+     - c7bb564
+     - GDS, SIGNOFF PASS at both 2.0 levels, own checks and hand-off read-back passed
+     - part +0.256, top +0.239
+     - 0
+     - part +0.066, top +0.082
+     - 0
+     - 0
+     - 36 and 44 clusters; utilization 64.8% with spares

@@ -9,44 +9,78 @@ counts into PASS, MASK, BRANCH or STOP decisions for the pattern sequencer and
 serves a 32-bit AHB-Lite slave. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`.
 
-![routed top of release 1.1 with its four partitions](runs/fmc_top_eco_final.png)
+![routed top of release 2.0 with its four partitions](runs/fmc_top_v2_final.png)
 
-**Release 1.1 is commit e9b1d31.** Against release 1.0 it adds bit 2 of
-STATUS, STOPPED, which tells software after DRAINED whether the last test
-stopped (`doc/interface.rst`, Control registers). The bit is a functional
-ECO on the routed 1.0 top, made as a block owner changes a taped-out
-design: the RTL, model and testbench change is the patch `eco/stopped.patch`,
-which make applies to a copy of `rtl/`, `model/` and `tb/`, and the layout
-change is the scripted ECO stage `flow/fmc_top_eco/` on the 1.0 top
-database, which `make` still builds exactly as released. The ECO added 9
-cells and rerouted 21 nets, and moved, resized or removed none. The
-partitions are those of 1.0. The hand-off views of 1.1 come from the ECO
-top, and its Liberty views now carry the resets' arcs as the block times
-them. The release record is `runs/release-1.1.rst`.
+**Release 2.0 is in progress on `main` and not yet released.** It is the
+next tape-out base: release 1.1's function laid out afresh at both levels
+with clusters of spare cells, so that a later fix can be made in the metal
+and via layers alone. Outline, pin map, partition budgets, clocks, modes,
+limits and targets are those of 1.0. Each cluster holds NAND2, NOR2, two
+inverters, A21OI, O21AI, MUX2, XOR2, a buffer, a scan flop with reset and
+its own tie cells; the gates are dont_touch with their inputs tied, and the
+flop is an ordinary, balanced sink of its neighbours' clock and on no scan
+chain. One script (`flow/common/spares.tcl`) places 36 clusters in each
+partition and 44 in the top, so that every logic cell has a complete
+cluster within 150 um (specification, section Release 2.0). The 2.0 builds
+stand beside 1.0's and the ECO's (`make v2`, into `build/fmc_part_v2` and
+`build/fmc_top_v2`), from each level's own config with the cluster
+settings added (`flow/fmc_part_v2/`, `flow/fmc_top_v2/`). No RTL, model,
+testbench or patch changed.
 
-`signoff run --record` gave **SIGNOFF PASS** at the partition (29 checks)
-and at the ECO top (`signoff/fmc_top_eco.toml`, 31 checks, with `frozen`
-against the routed 1.0 top and the ECO's own goals) on the layouts that
-`make eco` built from commit defb2c7 (`runs/eco-1.1.rst`,
-`runs/excerpts/fmc_top_eco-signoff.txt`, figures in `runs/signoff.csv`).
-The project's own checks pass on the ECO top, and `signoff/pending` lists
-nothing. What stays open is listed under Closed and open, none of it a
-sign-off item.
+`signoff run --record` gave **SIGNOFF PASS** at `fmc_part_v2` (29 checks)
+and `fmc_top_v2` (30 checks, `levels` on the 2.0 partition) on the layouts
+that make built from commit c7bb564 (`runs/spares-2.0.rst`, figures in
+`runs/signoff.csv`). Every own check passes on both 2.0 levels, with the
+new spare check and its fault cases, and `make handoff` builds and reads
+back 2.0's views with the spare lists. Not yet done for the release: `make
+signoff` from a clean clone of a release commit, which now judges 1.0, 1.1
+and 2.0, and the release record (`runs/release-2.0.rst` says what was run).
 
-**Release 1.0 is commit 63965b4** and stays buildable: `make routed`
-rebuilds its layouts byte for byte (checked by `make fmc_top_eco-base`
-against `eco/base.sha256`), and its top configuration
-(`signoff/fmc_top.toml`) gave SIGNOFF PASS on them again at commit defb2c7
-(`runs/release-1.0.rst` for its own release record).
+**Release 1.1 is commit e9b1d31** and stays buildable and signed off: it
+adds bit 2 of STATUS, STOPPED, as the patch `eco/stopped.patch` and the
+scripted ECO `flow/fmc_top_eco/` on the routed 1.0 top (9 cells added, 21
+nets rerouted, none moved, resized or removed; `runs/eco-1.1.rst`,
+`runs/release-1.1.rst`). `make eco` builds it, `make handoff-1.1` its
+hand-off views. **Release 1.0 is commit 63965b4**: `make routed` rebuilds
+its layouts byte for byte (`make fmc_top_eco-base` checks them against
+`eco/base.sha256`; it passed on commit 4d9eb75's build).
 
 The block is handed to chip integration by `make handoff`, which builds
 the GDS, abstract LEF, Liberty views, netlists, SPEF, standalone SDC, pin
-map with partition budgets, flat timing reports and layer densities of the
-ECO top into `build/handoff/` and reads the views back. The integration
-notes (`doc/integration.rst`) are the chip team's reference, and
-`runs/handoff.rst` records the read-back.
+map with partition budgets, flat timing reports, layer densities and the
+spare-cell lists of the 2.0 levels into `build/handoff/` and reads the
+views back. The integration notes (`doc/integration.rst`) are the chip
+team's reference.
 
 ## Targets and measured results
+
+### Release 2.0 beside release 1.1
+
+2.0's figures come from the layouts that make built from commit c7bb564
+(sign-off runs `fmc_part_v2` and `fmc_top_v2` in `runs/signoff.csv`, and
+`make v2-checks` and `make handoff` on the same build); 1.1's from the
+table below. Every limit is met at 2.0. Where 2.0 is below 1.1 it says so.
+
+| Target | Limit | Release 1.1 | Release 2.0 | Source |
+|---|---|---|---|---|
+| Setup at slow, `vec_clk` and path delays | slack >= 0 | partition +0.465, top +0.217 ns | partition +0.256, top +0.239 ns (partition below 1.1) | `signoff` slack |
+| Hold at fast and slow | slack >= 0 | partition +0.083, top +0.090 ns | partition +0.066, top +0.082 ns (both below 1.1) | `signoff` slack |
+| Flat timing, func and shift, slow and fast | slack >= 0 | setup +0.207, hold +0.044 ns | setup +0.210, hold +0.056 ns | `make v2-flat` |
+| Partition budgets in all four copies | 3.4 / 3.0 / 2.5 ns | least margin 0.204 ns | least margin 0.269 ns (`cmp_data[176]`, NW) | `make v2-flat` |
+| Clock trees: insertion bounds, skew 1.0 ns, copies within 0.35 ns | specification, section Clocking | met; least margin 0.053 ns (`fab_clk` insertion, typical) | met; least margin 0.049 ns (the same item; below 1.1) | `make v2-clock`, spare flops among the sinks |
+| Spare clusters: reach | 150 um from every logic cell, top margin buffers excepted | none | 36 a partition, farthest cell 140.9 um; 44 in the top, farthest 146.2 um | `make v2-spares` |
+| Partition starting utilization | 62% | 63.6% | 64.8% with spares, 63.6% without | floorplan check |
+| Power on the workload, typical | reported | partition 10.33 mW, top 47.19 mW | partition 11.15 mW, top 51.25 mW | `signoff` power |
+| Static IR drop | 2.0% partition, 1.0% top | 0.035%, 0.059% | 0.041%, 0.057% | `signoff` ir |
+| Routing, antennas, DRC, LVS | clean | clean | clean at both levels | `signoff` |
+| Equivalence with the RTL | proved | proved | proved at both levels, the top against the patched RTL | `signoff` equiv and rtl, `make v2-equiv` |
+| Coverage | 90% lines and branches | partition 100/100, top 99.0/98.3 | the same | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 control | partition 28/30 and 20/20, top 30/30 and 20/20 | the same | `signoff` mutants |
+| Scan | every chain shifts | 19 chains, 13,272 flops | the same chains and lengths, 188 spare flops off them | `make v2-sims` |
+| Throughput | 4 channel-vectors per channel and clock | 4.0 | 4.0 | bench `test=workload` |
+| Hand-off views read back | within the read-back's bounds | at most 0.027 ns optimistic, least slack +0.090 ns | at most 0.016 ns optimistic, least slack +0.078 ns | `make handoff` |
+
+### Release 1.1
 
 Figures are those of release 1.1: the partition and the ECO top that
 `make eco` built from commit defb2c7, judged by the full `signoff` runs
@@ -134,9 +168,34 @@ cases it must fail on. Release 1.1 closes STATUS.STOPPED as a patch and a
 scripted ECO with its own sign-off (`frozen` and the ECO goals), the own
 checks on the ECO top, the five findings of the design review of the
 change (`doc/design_review.rst`, E1 to E5), and the reset arcs of the
-Liberty views with the typical view timed back.
+Liberty views with the typical view timed back. Release 2.0 so far closes
+the spare clusters at both levels with their check, sign-off of both 2.0
+levels, the own checks on them, the 2.0 hand-off with the spare lists,
+the partition views with scan arcs, and review rows B1 to B4.
 
-Open, each with its cause in `runs/` or the integration notes:
+Open for release 2.0:
+
+- `make signoff` from a clean clone of a release commit was not run, nor
+  the release record; `signoff run --release` at both 2.0 levels and the
+  CI time are recorded in `runs/release-2.0.rst` as far as they ran;
+- partition setup (+0.256 against +0.465 ns), both levels' hold (+0.066
+  and +0.082 against +0.083 and +0.090 ns) and the least clock-tree margin
+  (0.049 against 0.053 ns) are below 1.1's, though within their limits;
+  the causes were not traced beyond the worst paths (`runs/spares-2.0.rst`);
+- the integration notes' tables of reference arrivals, port-group margins,
+  clock arrivals, reset bounds and densities are still release 1.1's; only
+  the notes on the spares and the read-back figures are 2.0's;
+- with every mutant off, `test=fabric_reset` fails as the mutant check
+  builds the RTL for the draw of `--seed 4` (`runs/bench.rst`), most
+  likely a race of the bench's blocking bus-reset assignment with a
+  `fab_clk` edge; the bench is 1.1's and was not changed;
+- the views of the 1.0 partition hold `scan_en` and `scan_mode` at 0, so
+  the 1.1 hand-off's shift-mode Liberty view of the top leaves out
+  `scan_en` paths inside the partitions; its read-back passed because the
+  top's own `scan_en` path was the worst.
+
+Open from earlier releases, each with its cause in `runs/` or the
+integration notes:
 
 - two mutant survivors at the partition. The first-fail clock gate's
   (`fmc_clock_gate.v:8`) is proved to change no output (`make proofs`).
@@ -160,8 +219,9 @@ Open, each with its cause in `runs/` or the integration notes:
   since no budget fixes them (`runs/clock-tree.rst`);
 - the IR-drop figures take the grid's own pins as ideal sources, not the
   package's bumps or pads, which the plan does not place;
-- flat hold at the fast corner is met with 0.044 ns to spare, the least
-  timing margin of the block, and the room that the chip's fill has;
+- flat hold at the fast corner is met with 0.044 ns to spare at 1.1 (0.056
+  ns at 2.0), the least timing margin of the block, and the room that the
+  chip's fill has;
 - the die is 1.234:1, 1.3% under 1.25:1, because its height follows the
   SRAM column (`runs/fmc_part-outline.rst`).
 
@@ -171,17 +231,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the bench and mutants through `signoff`, the mutant proof, builds
-both levels at full size to GDS, judges the routed layouts with `signoff`'s
-layout and timing checks and `--early` on the placed ones, proves
-equivalence, and runs the project's own checks: floorplan, scan and reset
-simulations, flat timing with the pin map, clock trees and the hand-off
-read-back. It also builds the release 1.1 ECO (`make eco`) with the
-patched bench and mutants, judges the ECO top with the layout checks and
-`frozen`, and runs the own checks on it (`make eco-checks`). `make signoff`
-runs the partition's, the 1.0 top's and the ECO top's full sign-off, the
-same own checks and `make handoff`, which adds the pin map, flat timing
-reports and layer densities of the ECO top to `build/handoff/`.
+It runs the benches and mutants through `signoff` (the 1.0 RTL and the
+patched 1.1 RTL), the mutant proof, builds both release 2.0 levels at full
+size to GDS (`make v2`), judges them with `signoff`'s layout and timing
+checks and `--early` on the placed ones, runs the project's own checks on
+them (`make v2-checks`: floorplan, the spare check and its fault cases,
+scan and reset simulations, flat timing, clock trees, equivalence) and
+builds and reads back the 2.0 hand-off views with their fault cases. The
+1.0 rebuild with its byte-for-byte comparison and the 1.1 ECO moved out of
+CI to `make signoff`, which runs the full sign-off of the 1.0 partition and
+top, the 1.1 ECO top and both 2.0 levels, every own check on all three
+releases, `make handoff` (2.0) and `make handoff-1.1`.
 `make fmc_part-final fmc_part-views fmc_top-final` builds the 1.0 layouts
 alone, and `make eco` the ECO on them; results go to `build/`, which is best made a link to a cache folder.
 Stages are redone when the content of a committed file that they read
@@ -203,7 +263,7 @@ and the team's synthesis, layout, simulation and equivalence tools named in
 | `eco/` | release 1.1: the patch to the RTL, model and testbench, and the record of the 1.0 layouts it starts from |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout settings and scripts of each level and those they share, and the ECO stage (`flow/fmc_top_eco/`) |
+| `flow/` | layout settings and scripts of each level and those they share, the ECO stage (`flow/fmc_top_eco/`), and the 2.0 configs (`flow/fmc_part_v2/`, `flow/fmc_top_v2/`) with the spare script (`flow/common/spares.tcl`) |
 | `checks/`, `tests/` | the project's own checks and the cases they must fail on |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
