@@ -219,7 +219,7 @@ with its severity, the fix or the reason for none, and the testbench run
      - The top's reach is held over the cells of rows outside the
        margins, and the margin buffers are excepted with their reason;
        each level's count is the one its reach gives, stated in the
-       specification (36 and 45).
+       specification (36 and 44).
      - Spare check (``make v2-spares``) on the placed and routed 2.0
        layouts; ``make test-v2-spares``, where it fails with one cluster
        removed and with one spare input left open

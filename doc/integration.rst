@@ -8,23 +8,66 @@ the signal ports below. Ports, registers and the address map are given in
 the interface manual (Readfield-FMC interface), and the structure, clocks
 and floorplan in the specification.
 
-This is release 1.1. Against release 1.0 it adds bit 2 of STATUS, STOPPED,
-which tells after DRAINED whether the last test stopped (interface manual,
-section Control registers). The bit was added by an ECO on the routed 1.0
-top: nine cells were added and no cell was moved, resized or removed. The
-partitions, the outline, the pins, the port budgets and the clock trees
-are those of 1.0, and one scan chain of the top is one flip-flop longer.
-The hand-off views of this release are built from the ECO top, and its
-Liberty views carry corrected reset arcs (section Clocks and resets).
+These notes cover release 2.0, which is in progress and not yet released,
+and release 1.1 (commit e9b1d31). Release 2.0 has release 1.1's function,
+outline, pin map, port budgets, clocks and modes, laid out afresh at both
+levels with clusters of spare cells for later metal-only ECOs (section
+Spare cells). ``make handoff`` builds the views of 2.0 from the 2.0 levels
+(``make v2``); ``make handoff-1.1`` builds those of 1.1 from the ECO top
+into ``build/handoff-1.1/``. Unless a section says otherwise, the figures
+in the tables below are still those measured on release 1.1 and were not
+measured again on 2.0; the read-back figures and the spare cells are
+2.0's.
+
+Release 1.1 adds bit 2 of STATUS, STOPPED, which tells after DRAINED
+whether the last test stopped (interface manual, section Control
+registers). The bit was added by an ECO on the routed 1.0 top: nine cells
+were added and no cell was moved, resized or removed. Its Liberty views
+carry corrected reset arcs (section Clocks and resets), as 2.0's do.
+
+Spare cells
+-----------
+
+Each level of 2.0 holds clusters of spare cells (specification, section
+Release 2.0): 36 in each partition and 44 in the top. A cluster
+``spare_NN`` holds ``spare_NN_nand2_1``, ``_nor2_1``, ``_inv_1`` and
+``_inv_1_2``, ``_a21oi_1``, ``_o21ai_1``, ``_mux2_1``, ``_xor2_1``,
+``_buf_2``, the scan flop ``spare_NN_flop`` (``sg13g2_sdfrbpq_1``) and the
+ties ``spare_NN_tielo`` and ``spare_NN_tiehi`` on the nets
+``spare_NN_low`` and ``spare_NN_high``. Every logic cell of the block has
+a complete cluster within 150 um, the compare input buffers in the top's
+30 um margins excepted, which drive the partitions' compare pins.
+
+``make handoff`` writes ``build/handoff/spares/fmc_part_spares.txt`` and
+``fmc_top_spares.txt``, one line for each spare cell: instance, cell, lower
+left corner in um in the level's own frame, orientation, and for a flop
+its clock net. A partition's instances are the same in all four copies;
+the copies' placement and orientation (section Pin map) give their place
+in the block.
+
+To use a spare in a metal-only change, cut the gate's input from its tie
+net and join it to the new source, and join its open output to the new
+load. The gates and ties are dont_touch in the databases, so the
+project's layout steps never change them. A spare flop is already clocked
+by ``vec_clk`` (or ``fab_clk`` beside the AHB slave) through the tree,
+balanced with its neighbours; its D, SCD and SCE are tied low and its
+RESET_B high. It is on no scan chain, so a flop that a fix puts into use
+is not scan-tested unless the fix also threads it into a chain.
 
 Hand-off views
 --------------
 
-``make handoff-views`` builds the views from the routed partition and the
-ECO top (those of ``make eco``) and puts them in ``build/handoff/``. It
+``make handoff-views`` builds the views from the routed 2.0 partition and
+top (those of ``make v2``) and puts them in ``build/handoff/``. It
 stops with a list of the missing files when a routed result is not there.
-``make handoff`` joins it with the pin map, the flat timing reports and
-the layer densities.
+``make handoff`` joins it with the pin map, the flat timing reports, the
+layer densities and the spare lists. The 2.0 partition's timing views
+leave ``scan_en`` and ``scan_mode`` free, so the top's shift-mode Liberty
+view holds the ``scan_en`` paths inside the partitions. On the 2.0 views
+the read-back came within 0.016 ns (optimistic) and 0.026 ns (pessimistic)
+of flat timing over 105 group checks, least slack +0.078 ns, and its fault
+cases failed (run record Release 2.0: both levels laid out afresh with
+spare clusters).
 
 .. list-table::
    :header-rows: 1

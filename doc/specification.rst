@@ -1072,12 +1072,12 @@ The counts that this reach gives, on the 2.0 layouts:
      - 36 (20 east of the SRAM column, 16 in the strips)
      - 432
      - 5,879 um2
-     - about 2.2%
+     - about 2.2% of its 19,862 cells other than fillers and antenna diodes
    * - Top
-     - 45 (4 of them on ``fab_clk``)
-     - 540
-     - 7,348 um2
-     - about 5.8%
+     - 44 (4 of them on ``fab_clk``)
+     - 528
+     - 7,185 um2
+     - about 6.7% of its 7,888 cells other than fillers and antenna diodes
 
 The plan estimated 21 to 33 clusters for a partition and about 38 for the
 top, from the logic's area. The counts above are larger because the cover
