@@ -33,7 +33,7 @@ $(SIMS_BUILD)/netlists/fmc_top_placed.v: $(SIMS_TOP_RESULTS)/3_place.odb
 	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_BATCH) $(SIMS_CHECKS)/scan_shift/write_netlist.tcl
 
 # scan shift through every chain at 50 MHz; SIMS_*_LENGTHS names an earlier
-# release's chain record whose chain lengths the netlist must keep
+# release's chain lengths (LEVEL CHAIN LENGTH lines) that the netlist must keep
 check-scan-fmc_part: $(SIMS_PART_NETLIST)
 	python3 -B $(SIMS_CHECKS)/scan_shift/scan_check.py --level fmc_part --netlist $(SIMS_PART_NETLIST) \
 	  --record $(SIMS_PART_RECORD) $(if $(SIMS_PART_LENGTHS),--lengths-of $(SIMS_PART_LENGTHS)) \

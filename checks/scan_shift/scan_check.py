@@ -145,7 +145,7 @@ def main():
     parser.add_argument("--record", help="chain record of the level's stitching")
     parser.add_argument("--part-netlist", help="partition netlist, for the top")
     parser.add_argument("--part-record", help="chain record of the partition, for the top")
-    parser.add_argument("--lengths-of", help="chain record of an earlier release whose chain lengths must hold")
+    parser.add_argument("--lengths-of", help="file of an earlier release's chain lengths (LEVEL CHAIN LENGTH) that must hold")
     parser.add_argument("--simulator", required=True, help="simulator command")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -217,11 +217,16 @@ def main():
     result("spare flops", not spares_on_chains,
            f"{len(spares_on_chains)} spare flops on a chain" + (f", first {spares_on_chains[0]}" if spares_on_chains else ""))
     if args.lengths_of:
+        # lines "LEVEL CHAIN LENGTH" of a release's stitching, '#' for comments
         if os.path.exists(args.lengths_of):
-            earlier = read_record(args.lengths_of)
+            then = {}
+            with open(args.lengths_of) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields and not fields[0].startswith("#") and fields[0] == args.level:
+                        then[int(fields[1])] = int(fields[2])
             now = {chain: len(names) for chain, names in record.items()}
-            then = {chain: len(names) for chain, names in earlier.items()}
-            result("lengths as before", now == then,
+            result("lengths as before", bool(then) and now == then,
                    f"chains {sorted(now)} hold {[now[c] for c in sorted(now)]} flops, "
                    f"{[then.get(c) for c in sorted(now)]} in {args.lengths_of}")
         else:
