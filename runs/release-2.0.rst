@@ -14,8 +14,11 @@ Sign-off
   that make built from commit c7bb564, in the working build folder. Runs
   before them on earlier 2.0 layouts failed only ``record``, which has no
   row until a run is recorded.
-- ``signoff run --release`` at both 2.0 levels: see the lines added below
-  when they have ended.
+- ``signoff run --release`` at both 2.0 levels, on the same layouts, one
+  after the other at 3 cores each beside the CI run below: SIGNOFF PASS at
+  ``fmc_part_v2`` (30 checks) and at ``fmc_top_v2`` (31 checks), nothing
+  open (``runs/excerpts/fmc_part_v2-release.txt``,
+  ``runs/excerpts/fmc_top_v2-release.txt``).
 
 The 1.0 layouts
 ---------------
@@ -28,7 +31,9 @@ CI
 --
 
 ``make ci`` now covers 2.0 in full and leaves the 1.0 rebuild and the 1.1
-ECO to ``make signoff`` (design review, B3). ``.ci/run`` was started on a
-clean clone of commit 415ba6a, whose files are those of f880ff2, with an
-empty HOME; its time is added below when it has ended. It ran beside the
-two ``--release`` runs, so it had fewer cores than CI has.
+ECO to ``make signoff`` (design review, B3). ``.ci/run`` on a clean clone
+of commit 415ba6a with an empty HOME stopped after 968 s at the 2.0 scan
+check, which read the chain lengths from the 1.0 build that CI no longer
+makes; commit d40d8ea reads them from a committed record. ``.ci/run`` was
+then started on a clean clone of d40d8ea with an empty HOME, beside the
+end of the ``--release`` runs, so with fewer cores than CI has.

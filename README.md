@@ -175,9 +175,9 @@ the partition views with scan arcs, and review rows B1 to B4.
 
 Open for release 2.0:
 
-- `make signoff` from a clean clone of a release commit was not run, nor
-  the release record; `signoff run --release` at both 2.0 levels and the
-  CI time are recorded in `runs/release-2.0.rst` as far as they ran;
+- `make signoff` from a clean clone of a release commit was not run, so
+  no release commit is named; `signoff run --release` passed at both 2.0
+  levels, and it and CI's runs are recorded in `runs/release-2.0.rst`;
 - partition setup (+0.256 against +0.465 ns), both levels' hold (+0.066
   and +0.082 against +0.083 and +0.090 ns) and the least clock-tree margin
   (0.049 against 0.053 ns) are below 1.1's, though within their limits;
