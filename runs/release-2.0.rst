@@ -36,4 +36,6 @@ of commit 415ba6a with an empty HOME stopped after 968 s at the 2.0 scan
 check, which read the chain lengths from the 1.0 build that CI no longer
 makes; commit d40d8ea reads them from a committed record. ``.ci/run`` was
 then started on a clean clone of d40d8ea with an empty HOME, beside the
-end of the ``--release`` runs, so with fewer cores than CI has.
+end of the ``--release`` runs for its first seven minutes, and passed:
+exit 0 in 1,367 s (22.8 minutes), within the 30-minute aim, against 1,486
+to 1,608 s for release 1.1's CI, which built 1.0 and the ECO instead.
