@@ -134,7 +134,7 @@ signoff: eco v2
 	$(SIGNOFF) run signoff/fmc_part_v2.toml
 	$(SIGNOFF) run signoff/fmc_top_v2.toml
 	$(MAKE) --no-print-directory early check-floorplan test-checks sims flat clock proofs equiv \
-	  eco-checks v2-early v2-checks handoff handoff-1.1
+	  eco-checks check-scan-lengths-record v2-early v2-checks handoff handoff-1.1
 
 clean:
 	rm -rf build/*
