@@ -8,16 +8,18 @@ the signal ports below. Ports, registers and the address map are given in
 the interface manual (Readfield-FMC interface), and the structure, clocks
 and floorplan in the specification.
 
-These notes cover release 2.0, which is in progress and not yet released,
-and release 1.1 (commit e9b1d31). Release 2.0 has release 1.1's function,
+These notes cover release 2.0. Release 2.0 has release 1.1's function,
 outline, pin map, port budgets, clocks and modes, laid out afresh at both
 levels with clusters of spare cells for later metal-only ECOs (section
 Spare cells). ``make handoff`` builds the views of 2.0 from the 2.0 levels
-(``make v2``); ``make handoff-1.1`` builds those of 1.1 from the ECO top
-into ``build/handoff-1.1/``. Unless a section says otherwise, the figures
-in the tables below are still those measured on release 1.1 and were not
-measured again on 2.0; the read-back figures and the spare cells are
-2.0's.
+(``make v2``); ``make handoff-1.1`` builds those of release 1.1 (commit
+e9b1d31) from its ECO top into ``build/handoff-1.1/``. The figures in the
+tables below are those of the 2.0 hand-off and the project's checks on
+the 2.0 layouts, as ``make signoff`` built them in a clean clone of commit
+dec16c3 (run record Release 2.0). Where a 2.0 figure differs from 1.1's,
+the text gives 1.1's beside it. The clock trees of 2.0 are shorter than
+1.1's, so a chip timed against the 1.1 views must take the 2.0 arrivals
+and budgets' references below.
 
 Release 1.1 adds bit 2 of STATUS, STOPPED, which tells after DRAINED
 whether the last test stopped (interface manual, section Control
@@ -118,10 +120,11 @@ spare clusters).
 The port budgets count from the mean clock arrival at the block's own
 registers. In the SDC each clock's budgets refer to the clock pin of the
 register nearest that mean at the slow, typical and fast corners, and a
-note beside it gives that pin's early and late clock arrival. On the ECO
-top of commit defb2c7 the arrivals are as follows. The ``vec_clk``
-reference moved to another register of the same station, 1 to 2 ps later
-than that of 1.0, after the ECO added a register to the top.
+note beside it gives that pin's early and late clock arrival. On the 2.0
+top the arrivals are as follows. The ``vec_clk`` reference is 0.46 to
+0.51 ns earlier at slow than release 1.1's (2.821:3.118 ns), because the
+2.0 top's tree is shorter, and the ``fab_clk`` reference 0.016 to 0.018 ns
+earlier (0.517:0.572 ns at 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -131,13 +134,13 @@ than that of 1.0, after the ECO added a register to the top.
      - Typical, early:late (ns)
      - Fast, early:late (ns)
    * - ``vec_clk``
-     - 2.821:3.118
-     - 1.776:1.963
-     - 1.186:1.311
+     - 2.364:2.613
+     - 1.498:1.656
+     - 1.019:1.127
    * - ``fab_clk``
-     - 0.517:0.572
-     - 0.324:0.358
-     - 0.213:0.235
+     - 0.501:0.554
+     - 0.315:0.348
+     - 0.206:0.227
 
 With the netlist, the SDC reads as it is. When the block is timed from its
 Liberty view, the reference pin does not exist, so the late arrival is
@@ -149,15 +152,15 @@ other commands on inner cells (the crossing exceptions) are left out.
 The netlist with both levels' SPEF gives the reference timing.
 ``make handoff-readback`` reads every view back and compares the Liberty
 view with it at all three corners, with the same SDC on both. Around a
-wrapper with one ``fmc_top``, the Liberty view came within 0.027 ns
+wrapper with one ``fmc_top``, the Liberty view came within 0.016 ns
 (optimistic) of flat timing in every port group of both modes, the resets
-included, and was never more than 0.080 ns pessimistic. Its least slack
-was +0.090 ns. The GDS, the abstract and both SDC files read without
-warnings, and the keep-out holds no shape of the block on Metal1 to
-TopMetal1 in the GDS. These figures are those of the read-back of the ECO
-top of commit defb2c7, with the hand-off scripts of commit 26a180e, and
-equal those of the 1.0 database. Port group slacks moved by 1 to 5 ps
-from 1.0. The read-back is recorded in the run record Hand-off views and
+included, and was never more than 0.026 ns pessimistic, over 105 group
+checks. Its least slack was +0.078 ns, the hold of the ``scan_*`` inputs
+at fast (flat +0.081 ns with the hand-off SDC). The GDS, the abstract and
+both SDC files read without warnings, and the keep-out holds no shape of
+the block on Metal1 to TopMetal1 in the GDS. In release 1.1 the view came
+within 0.027 ns optimistic and 0.080 ns pessimistic, least slack +0.090
+ns. The read-back method is recorded in the run record Hand-off views and
 their read-back.
 
 Pins
@@ -284,59 +287,61 @@ follows, all in ns.
    * - cmp-in
      - ``cmp_data*``, ``cmp_valid``
      - 3.400
-     - 0.204
-     - 0.353
-     - 0.206
-     - 0.359
+     - 0.269
+     - 0.299
+     - 0.275
+     - 0.312
    * - tag-in
      - ``tag_*``
      - 3.000
-     - 1.485
-     - 1.064
-     - 1.511
-     - 1.026
+     - 1.722
+     - 1.135
+     - 1.729
+     - 1.094
    * - acc-in
      - ``acc_req``, ``acc_we``, ``acc_addr*``, ``acc_wdata*``
      - 3.000
-     - 0.785
-     - 1.743
-     - 1.040
-     - 1.603
+     - 1.191
+     - 1.688
+     - 1.340
+     - 1.703
    * - clear-in
      - ``clear``
      - 3.000
-     - 1.891
-     - 1.921
-     - 1.891
-     - 1.957
+     - 1.344
+     - 1.948
+     - 1.349
+     - 1.952
    * - rst_n-in
      - ``rst_n``
      - 3.000
-     - 2.057
-     - 2.111
-     - 2.059
-     - 2.117
+     - 2.140
+     - 1.577
+     - 2.145
+     - 1.993
    * - sum-out
      - ``sum_valid``, ``sum_fails*``
      - 2.500
-     - 0.725
-     - 0.724
-     - 0.726
-     - 0.726
+     - 0.681
+     - 0.682
+     - 0.682
+     - 0.680
    * - acc-out
      - ``acc_rdata*``, ``acc_ack``
      - 2.500
-     - 1.192
-     - 1.210
-     - 1.158
-     - 1.198
+     - 1.178
+     - 1.177
+     - 1.178
+     - 1.178
 
-The margins are those of ``make handoff-pins`` on the ECO top of commit
-defb2c7, which first times the ECO top flat as ``make eco-flat`` does.
-Against release 1.0 six margins fell by 1 to 5 ps, the largest at
-``tag_vaddr[21]`` of the SE copy (1.031 ns in 1.0). Every least margin
-came from the func mode at the slow corner. The least of all is 0.204 ns,
-at ``cmp_data[227]`` of the NW copy, as in 1.0.
+The margins are those of ``make handoff-pins`` on the 2.0 top, which
+first times it flat as ``make v2-flat`` does. Every least margin came from
+the func mode at the slow corner. The least of all is 0.269 ns, at
+``cmp_data[176]`` of the NW copy (0.204 ns at ``cmp_data[227]`` of the NW
+copy in release 1.1). Against 1.1 the copies' least margins moved both
+ways, by up to 0.55 ns: ``clear`` of the NW and SW copies fell from 1.891
+ns and ``rst_n`` of the NE copy from 2.111 ns, and ``acc-in`` of the NW
+copy rose from 0.785 ns.
 
 ``make handoff-timing`` puts the flat timing reports in
 ``build/handoff/timing/``, one folder for each mode and corner (such as
@@ -369,20 +374,24 @@ chip's own drop up to the straps is not part of these figures.
      - IR drop
      - Share of the 3% limit
    * - ``fmc_part``, each copy
-     - 10.33 mW
-     - 8.6 mA
-     - 0.035%
+     - 11.15 mW
+     - 9.3 mA
+     - 0.041%
      - 2.0%
    * - ``fmc_top``, with its four partitions
-     - 47.19 mW
-     - 39.3 mA
-     - 0.059%
+     - 51.25 mW
+     - 42.7 mA
+     - 0.057%
      - 1.0%
 
-The top's figures are those of the sign-off run of the ECO top of commit
-defb2c7 (run record STOPPED as an ECO on the routed 1.0 top). Its power is
-0.01 mW above that of 1.0 and its IR drop is the same. The partition's
-figures are those of its own sign-off run (run record Sign-off). Power
+The figures are those of the sign-off runs of the 2.0 partition and top
+(run record Release 2.0). Release 1.1 drew 10.33 mW a partition and 47.19
+mW in all. Nearly all of the rise is the clocking of the spare flops: in a
+partition their clock pins take 0.25 mW and the tree that reaches them
+has 144 more buffers (1,268 against 1,124) and 0.56 mW more, and in the top
+0.29 mW and 134 more buffers with 0.45 mW more, while the spare gates,
+whose inputs are tied, draw only leakage (instance figures of the
+sign-off power runs of 1.1 and 2.0, compared by cell group). Power
 comes from the sustained workload of the testbench without cell delays, so
 glitch power is not included, and the current is the power over the
 nominal 1.20 V. The IR drop takes the level's own
@@ -399,13 +408,16 @@ within these.
 
 The table gives the arrival of the rising edge at the block's registers,
 counted from its clock pin, without on-chip variation, as measured by the
-ECO top's clock check (``make eco-clock``) on the ECO top of commit
-defb2c7. The check is described in the run record Clock trees of the
-routed block. Against 1.0 only the top's ``vec_clk`` tree changed, with
-946 registers instead of 945 and its latest arrival at fast 1 ps later.
-The sequencer, decision and AHB ports are registered in the top, and the
-compare buses end at the compare registers of the partitions. The west partitions (NW,
-SW) have the same figures, and so have the east ones (NE, SE).
+clock check on the 2.0 layouts (``make v2-clock``), spare flops among the
+registers. The check is described in the run record Clock trees of the
+routed block. The sequencer, decision and AHB ports are registered in the
+top, and the compare buses end at the compare registers of the
+partitions. The west partitions (NW, SW) differ by at most 4 ps and the
+east ones (NE, SE) by at most 11 ps; the table gives the later of each
+pair. Every
+``vec_clk`` tree of 2.0 is shorter than 1.1's: the top's mean arrival at
+slow is 2.488 ns against 2.971, and the partitions' 2.326 to 2.366 ns
+against 2.704 to 2.847.
 
 .. list-table:: Clock insertion delay in ns, minimum / mean / maximum
    :header-rows: 1
@@ -415,28 +427,30 @@ SW) have the same figures, and so have the east ones (NE, SE).
      - Typical
      - Fast
    * - ``vec_clk``, top
-     - 2.885 / 2.971 / 3.072
-     - 1.815 / 1.869 / 1.918
-     - 1.205 / 1.247 / 1.271
+     - 2.400 / 2.488 / 2.557
+     - 1.518 / 1.577 / 1.615
+     - 1.033 / 1.074 / 1.106
    * - ``vec_clk``, NW and SW partitions
-     - 2.611 / 2.704 / 2.841
-     - 1.672 / 1.728 / 1.801
-     - 1.129 / 1.165 / 1.205
+     - 2.241 / 2.330 / 2.402
+     - 1.434 / 1.486 / 1.531
+     - 0.983 / 1.012 / 1.047
    * - ``vec_clk``, NE and SE partitions
-     - 2.754 / 2.847 / 2.984
-     - 1.744 / 1.800 / 1.873
-     - 1.162 / 1.198 / 1.238
+     - 2.276 / 2.366 / 2.438
+     - 1.482 / 1.534 / 1.579
+     - 1.032 / 1.061 / 1.097
    * - ``fab_clk``, top (the partitions have none)
-     - 0.531 / 0.543 / 0.555
-     - 0.328 / 0.340 / 0.347
-     - 0.213 / 0.224 / 0.230
+     - 0.515 / 0.528 / 0.556
+     - 0.326 / 0.332 / 0.351
+     - 0.212 / 0.218 / 0.233
 
-The skew within a level, latest less earliest register, is at most 0.230
-ns on ``vec_clk`` (a partition, slow corner) and 0.024 ns on ``fab_clk``
-in the same check. The top's ``vec_clk`` skew at fast is 0.066 ns (0.065
-ns in 1.0). The SRAMs are clocked up to 0.85 ns ahead of the registers and
-are not included. The specification (section Clocking) gives the bounds
-that the trees are held to.
+The skew within a level, latest less earliest register, is at most 0.162
+ns on ``vec_clk`` (a partition, slow corner; 0.230 ns in 1.1) and 0.041
+ns on ``fab_clk`` (slow; 0.024 ns in 1.1) in the same check. The top's
+``vec_clk`` skew at fast is 0.073 ns (0.066 ns in 1.1). The SRAMs are
+clocked up to 0.85 ns ahead of the registers' mean and are not included.
+The specification (section Clocking) gives the bounds that the trees are
+held to. The least margin to them is that of the ``fab_clk`` tree's
+latest register at typical, 0.351 ns against 0.400 (0.347 in 1.1).
 
 ``vec_rst_n`` may be asserted and released asynchronously.
 ``fab_rst_n`` is the bus HRESETn and must be asserted and released
@@ -474,8 +488,9 @@ counts from the block's clock pin, so it already includes that stage's
 clock arrival. When the block is timed from its Liberty view, the bound
 becomes a maximum delay from the ``vec_rst_n`` pin to ``vec_clk``, without
 clock latency, of 6.25 ns less the noted early arrival. The arrivals are
-those of the hand-off SDC of the ECO top of commit defb2c7, and the slow
-one is 1 ps later than in 1.0.
+those of the 2.0 hand-off SDC; they are 0.47 ns (slow) to 0.17 ns (fast)
+earlier than 1.1's (2.824, 1.764 and 1.171 ns), so the bounds at the pin
+are looser.
 
 .. list-table::
    :header-rows: 1
@@ -484,25 +499,27 @@ one is 1 ps later than in 1.0.
      - First stage's early arrival (ns)
      - Bound at the pin (ns)
    * - slow
-     - 2.824
-     - 3.426
+     - 2.354
+     - 3.896
    * - typical
-     - 1.764
-     - 4.486
+     - 1.481
+     - 4.769
    * - fast
-     - 1.171
-     - 5.079
+     - 1.001
+     - 5.249
 
-Timed so, the path is met by 4.603 ns at slow, which is 0.080 ns under flat
-timing because the noted arrival includes the clock port's driving cell.
+Timed so, the path is met by 4.757 ns at slow, which is 0.025 ns under flat
+timing (in 1.1, 4.603 ns and 0.080 ns under, which was traced to the noted
+arrival including the clock port's driving cell; the smaller gap of 2.0
+was not traced).
 
 The bound of ``fab_rst_n`` to its synchronizer has no arc in the Liberty
 view, because the writer would only give it as an ordinary ``vec_clk``
 check, which the block does not make. The chip must therefore hold
 ``fab_rst_n`` to the bus budget. Within that budget the synchronizer's
-bound is met in flat timing by 0.205 ns at slow, 0.595 ns at typical and
-0.826 ns at fast. The ``fab_clk`` arcs alone would accept a later
-``fab_rst_n`` (+2.692 ns of slack at slow).
+bound is met in flat timing by 0.229 ns at slow, 0.607 ns at typical and
+0.833 ns at fast (0.205, 0.595 and 0.826 ns in 1.1). The ``fab_clk`` arcs
+alone would accept a later ``fab_rst_n`` (+2.570 ns of slack at slow).
 
 Sequencer
 ---------
@@ -590,10 +607,10 @@ Metal fill and density
 
 The block is delivered without metal fill. ``make handoff-density`` runs
 the kit's density rules on the assembled GDS and writes the figures to
-``build/handoff/density/density.txt``. On the ECO top of commit defb2c7
-every metal layer and Activ is under its minimum, so the chip's fill must
-cover the block, including over the partitions. The figures equal those of
-release 1.0 to the precision given.
+``build/handoff/density/density.txt``. On the 2.0 top every metal layer
+and Activ is under its minimum, so the chip's fill must cover the block,
+including over the partitions. Each figure is within 0.21 point of
+release 1.1's (Metal1, 27.54% at 1.1), and the same windows fail.
 
 .. list-table:: Density as delivered
    :header-rows: 1
@@ -602,25 +619,25 @@ release 1.0 to the precision given.
      - Density
      - Kit minimum
    * - Activ
-     - 30.8%
+     - 30.9%
      - 35%
    * - Metal1
-     - 27.5%
+     - 27.8%
      - 35%
    * - Metal2
-     - 18.3%
+     - 18.4%
      - 35%
    * - Metal3
-     - 22.6%
+     - 22.7%
      - 35%
    * - Metal4
-     - 22.4%
+     - 22.5%
      - 35%
    * - Metal5
-     - 18.1%
+     - 18.2%
      - 35%
    * - TopMetal1
-     - 13.3%
+     - 13.4%
      - 25%
    * - TopMetal2
      - 17.8%
@@ -629,8 +646,8 @@ release 1.0 to the precision given.
 The 800 x 800 um windows also fall under 25% in places on Metal1 to
 Metal5 (8 to 29 windows a layer). Fill on Metal1 to TopMetal1 changes the
 block's parasitics, so the chip's fill should keep its usual spacing from
-signal wires, and the timing margins above (least 0.204 ns at a partition
-pin, 0.044 ns of flat hold) are the room it has.
+signal wires, and the timing margins above (least 0.269 ns at a partition
+pin, 0.056 ns of flat hold) are the room it has.
 
 Not checked
 -----------
