@@ -71,8 +71,51 @@ RTL (the top with the patched RTL) was proved.
 The partition's own flow timing of the first 2.0 layout showed its worst
 setup path at ``sum_fails[2]``: the output buffer drives 446 um of wire to
 the pin under the SRAM column, as in 1.0, with less slack after the new
-placement. The causes of the lower partition setup and hold figures of
-the final layout were not traced further.
+placement.
+
+Figures below release 1.1's, read from the sign-off reports of the final
+2.0 layouts (the same builds as the table above) and those of 1.0:
+
+- Partition setup, +0.256 against +0.465 ns. The worst 2.0 path (func,
+  slow) runs from ``u_mask.modes[47]``, behind the mode clock gate, to the
+  enable of ``capture[0].u_bank.u_data_gate``; its last gate, an
+  ``o21ai_1``, drives 119 fF at a slew of 1.79 ns and takes 1.43 ns of
+  the path. The flow repairs setup only where slack is negative (no setup
+  margin is set), so a path that meets it keeps its small driver. In 1.0
+  the worst path was the ``rst_n`` input. Why placement stretched that
+  net further in 2.0 was not traced.
+- Partition hold, +0.066 against +0.083 ns (fast). Both worst paths run
+  from an ``acc_addr`` input to ``u_access.address``: in 2.0 the input's
+  wire and buffer take 0.117 ns against 0.137, with the capture register's
+  clock 0.094 against 0.098 ns after the budget's reference, which
+  accounts for the 0.017 ns. Why the flow's hold margin of 0.1 ns did not
+  hold it there was not traced.
+- Top hold, +0.082 against +0.090 ns (fast, func and shift alike). In 1.1
+  the worst path joined two ``u_slave.request_wdata`` registers; in 2.0 it
+  runs from the ``scan_in[18]`` input to the first flop of chain 18
+  (``u_reset.u_ready_sync.stage[0]``, clocked by ``fab_clk``), through the
+  port buffer, two inverters, a buffer and one hold delay cell, against
+  ``fab_clk``'s hold uncertainty of 0.3 ns. Why the flow's hold repair
+  stopped there was not traced.
+- Flat hold at the partition boundary, fast: +0.089 against +0.119 ns, at
+  ``cmp_se_data[241]`` in both. The input delay counts from the top's
+  reference register, whose clock arrives 0.167 ns earlier than in 1.1,
+  while the SE copy's registers arrive 0.137 ns earlier, so the capture
+  clock is 0.030 ns later against the launch, the whole loss. Flat hold
+  over all paths is better (+0.056 against +0.044 ns).
+- Power, 11.15 against 10.33 mW a partition and 51.25 against 47.19 mW in
+  all. The sign-off power runs' instance figures, summed by cell group,
+  put the rise in the clock: in a partition the 36 spare flops' clock pins
+  take 0.248 mW and the tree has 1,268 buffers against 1,124 (+0.556 mW),
+  with flops, clock gates, SRAMs and logic within 0.02 mW of 1.0's; in the
+  top the 44 spare flops take 0.294 mW and the tree has 478 buffers
+  against 344 (+0.448 mW). The spare gates, with tied inputs, draw only
+  leakage. The tree grows because each spare flop stands in its cluster,
+  away from the registers around it.
+- Least clock-tree margin, 0.049 against 0.053 ns: the ``fab_clk`` tree's
+  latest register at typical (``u_slave.request_address[10]``, 0.351 ns
+  against the bound of 0.400), not a spare flop. The fab_clk spare flops
+  arrive at 0.213 to 0.217 ns at fast, within the registers' spread.
 
 The hand-off read-back
 ----------------------
