@@ -256,3 +256,12 @@ Runs
      - 0
      - 0
      - 36 and 44 clusters; utilization 64.8% with spares
+   * - release 2.0: clean-clone make signoff and the release bars (release-2.0)
+     - dec16c3
+     - GDS and hand-off views of both 2.0 levels, SIGNOFF PASS at all five configurations and release bars passed at both 2.0 levels, own checks of 1.0, 1.1 and 2.0 passed
+     - part +0.256, top +0.239
+     - 0
+     - part +0.066, top +0.082
+     - 0
+     - 0
+     - 2.0 DEF and netlists equal byte for byte to c7bb564's
