@@ -11,7 +11,7 @@ the ports and registers are in `doc/interface.rst`.
 
 ![routed top of release 2.0 with its four partitions](runs/fmc_top_v2_final.png)
 
-**Release 2.0 is in progress on `main` and not yet released.** It is the
+**Release 2.0 is commit dec16c3.** It is the
 next tape-out base: release 1.1's function laid out afresh at both levels
 with clusters of spare cells, so that a later fix can be made in the metal
 and via layers alone. Outline, pin map, partition budgets, clocks, modes,
@@ -27,14 +27,16 @@ stand beside 1.0's and the ECO's (`make v2`, into `build/fmc_part_v2` and
 settings added (`flow/fmc_part_v2/`, `flow/fmc_top_v2/`). No RTL, model,
 testbench or patch changed.
 
-`signoff run --record` gave **SIGNOFF PASS** at `fmc_part_v2` (29 checks)
-and `fmc_top_v2` (30 checks, `levels` on the 2.0 partition) on the layouts
-that make built from commit c7bb564 (`runs/spares-2.0.rst`, figures in
-`runs/signoff.csv`). Every own check passes on both 2.0 levels, with the
-new spare check and its fault cases, and `make handoff` builds and reads
-back 2.0's views with the spare lists. Not yet done for the release: `make
-signoff` from a clean clone of a release commit, which now judges 1.0, 1.1
-and 2.0, and the release record (`runs/release-2.0.rst` says what was run).
+`make signoff` on a clean clone of dec16c3, with empty build and home
+folders, exited 0 after 7,657 s: it rebuilt 1.0 byte for byte, the 1.1 ECO
+and both 2.0 levels, gave **SIGNOFF PASS** at all five configurations
+(`fmc_part`, `fmc_top`, `fmc_top_eco`, `fmc_part_v2`, `fmc_top_v2`), ran
+every own check of the three releases with their fault cases, and built and
+read back the 2.0 and 1.1 hand-offs. `signoff run --release` then passed at
+`fmc_part_v2` (30 checks) and `fmc_top_v2` (31 checks) with nothing open
+(`runs/release-2.0.rst`). The 2.0 layouts are those recorded with
+`--record` from commit c7bb564 (`runs/spares-2.0.rst`, `runs/signoff.csv`):
+the clone's DEF and netlists equal them byte for byte.
 
 **Release 1.1 is commit e9b1d31** and stays buildable and signed off: it
 adds bit 2 of STATUS, STOPPED, as the patch `eco/stopped.patch` and the
@@ -58,19 +60,21 @@ team's reference.
 
 2.0's figures come from the layouts that make built from commit c7bb564
 (sign-off runs `fmc_part_v2` and `fmc_top_v2` in `runs/signoff.csv`, and
-`make v2-checks` and `make handoff` on the same build); 1.1's from the
-table below. Every limit is met at 2.0. Where 2.0 is below 1.1 it says so.
+`make v2-checks` and `make handoff` on the same build), which the release
+clone of dec16c3 rebuilt identically and judged with the same figures;
+1.1's from the table below. Every limit is met at 2.0. Where 2.0 is below
+1.1 it says so; `runs/spares-2.0.rst` gives what was traced of each cause.
 
 | Target | Limit | Release 1.1 | Release 2.0 | Source |
 |---|---|---|---|---|
 | Setup at slow, `vec_clk` and path delays | slack >= 0 | partition +0.465, top +0.217 ns | partition +0.256, top +0.239 ns (partition below 1.1) | `signoff` slack |
 | Hold at fast and slow | slack >= 0 | partition +0.083, top +0.090 ns | partition +0.066, top +0.082 ns (both below 1.1) | `signoff` slack |
-| Flat timing, func and shift, slow and fast | slack >= 0 | setup +0.207, hold +0.044 ns | setup +0.210, hold +0.056 ns | `make v2-flat` |
+| Flat timing, func and shift, slow and fast | slack >= 0 | setup +0.207, hold +0.044 ns; at the partition pins hold +0.119 ns | setup +0.210, hold +0.056 ns; at the partition pins hold +0.089 ns (below 1.1) | `make v2-flat` |
 | Partition budgets in all four copies | 3.4 / 3.0 / 2.5 ns | least margin 0.204 ns | least margin 0.269 ns (`cmp_data[176]`, NW) | `make v2-flat` |
 | Clock trees: insertion bounds, skew 1.0 ns, copies within 0.35 ns | specification, section Clocking | met; least margin 0.053 ns (`fab_clk` insertion, typical) | met; least margin 0.049 ns (the same item; below 1.1) | `make v2-clock`, spare flops among the sinks |
 | Spare clusters: reach | 150 um from every logic cell, top margin buffers excepted | none | 36 a partition, farthest cell 140.9 um; 44 in the top, farthest 146.2 um | `make v2-spares` |
 | Partition starting utilization | 62% | 63.6% | 64.8% with spares, 63.6% without | floorplan check |
-| Power on the workload, typical | reported | partition 10.33 mW, top 47.19 mW | partition 11.15 mW, top 51.25 mW | `signoff` power |
+| Power on the workload, typical | reported | partition 10.33 mW, top 47.19 mW | partition 11.15 mW, top 51.25 mW (the spare flops' clocking) | `signoff` power |
 | Static IR drop | 2.0% partition, 1.0% top | 0.035%, 0.059% | 0.041%, 0.057% | `signoff` ir |
 | Routing, antennas, DRC, LVS | clean | clean | clean at both levels | `signoff` |
 | Equivalence with the RTL | proved | proved | proved at both levels, the top against the patched RTL | `signoff` equiv and rtl, `make v2-equiv` |
@@ -168,23 +172,31 @@ cases it must fail on. Release 1.1 closes STATUS.STOPPED as a patch and a
 scripted ECO with its own sign-off (`frozen` and the ECO goals), the own
 checks on the ECO top, the five findings of the design review of the
 change (`doc/design_review.rst`, E1 to E5), and the reset arcs of the
-Liberty views with the typical view timed back. Release 2.0 so far closes
-the spare clusters at both levels with their check, sign-off of both 2.0
-levels, the own checks on them, the 2.0 hand-off with the spare lists,
-the partition views with scan arcs, and review rows B1 to B4.
+Liberty views with the typical view timed back. Release 2.0 closes the
+spare clusters at both levels with their check, sign-off and the release
+bars of both 2.0 levels, the own checks on them, the 2.0 hand-off with the
+spare lists, the partition views with scan arcs, review rows B1 to B4, the
+clean-clone `make signoff` of all three releases, and the integration
+notes measured again on 2.0.
 
-Open for release 2.0:
+Open at release 2.0, within every limit:
 
-- `make signoff` from a clean clone of a release commit was not run, so
-  no release commit is named; `signoff run --release` passed at both 2.0
-  levels, and it and CI's runs are recorded in `runs/release-2.0.rst`;
-- partition setup (+0.256 against +0.465 ns), both levels' hold (+0.066
-  and +0.082 against +0.083 and +0.090 ns) and the least clock-tree margin
-  (0.049 against 0.053 ns) are below 1.1's, though within their limits;
-  the causes were not traced beyond the worst paths (`runs/spares-2.0.rst`);
-- the integration notes' tables of reference arrivals, port-group margins,
-  clock arrivals, reset bounds and densities are still release 1.1's; only
-  the notes on the spares and the read-back figures are 2.0's;
+- figures below 1.1's (`runs/spares-2.0.rst` gives each path and what was
+  traced): partition setup +0.256 against +0.465 ns, where a small gate
+  drives the enable of an SRAM bank's clock gate across 119 fF and the flow
+  repairs only negative slack; partition hold +0.066 against +0.083 ns at
+  an `acc_addr` input, whose wire and buffer are 20 ps faster; top hold
+  +0.082 against +0.090 ns, now at the `scan_in[18]` input into chain 18's
+  first flop under `fab_clk`'s 0.3 ns hold uncertainty, where the flow's
+  hold repair stopped; flat hold at the partition pins
+  +0.089 against +0.119 ns, because the top's reference register now
+  clocks 0.030 ns earlier against the SE copy's registers; the least
+  clock-tree margin 0.049 against 0.053 ns, at a `fab_clk` register of the
+  AHB slave and not a spare flop;
+- power rose 8% (partition 11.15 against 10.33 mW, block 51.25 against
+  47.19 mW): the spare flops' clock pins and the 144 clock buffers a
+  partition (134 in the top) that the tree added to reach them, each flop
+  standing in its cluster away from other registers;
 - with every mutant off, `test=fabric_reset` fails as the mutant check
   builds the RTL for the draw of `--seed 4` (`runs/bench.rst`), most
   likely a race of the bench's blocking bus-reset assignment with a
