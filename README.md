@@ -45,7 +45,9 @@ nets rerouted, none moved, resized or removed; `runs/eco-1.1.rst`,
 `runs/release-1.1.rst`). `make eco` builds it, `make handoff-1.1` its
 hand-off views. **Release 1.0 is commit 63965b4**: `make routed` rebuilds
 its layouts byte for byte (`make fmc_top_eco-base` checks them against
-`eco/base.sha256`; it passed on a rebuild made after commit b3ee0a8 changed the partition config and the top chain report).
+`eco/base.sha256`; it passed on a rebuild made after commit b3ee0a8
+changed the partition config and the top chain report, and again in the
+release clone of dec16c3).
 
 The block is handed to chip integration by `make handoff`, which builds
 the GDS, abstract LEF, Liberty views, netlists, SPEF, standalone SDC, pin
