@@ -93,7 +93,9 @@ clean clone of d40d8ea with an empty HOME passed in 1,367 s (22.8
 minutes), beside the end of two ``--release`` runs for its first seven
 minutes, and CI on the release commit dec16c3 passed in 1,408 s (23.5
 minutes), within the 30-minute aim, against 1,486 to 1,608 s for release
-1.1's CI, which built 1.0 and the ECO instead.
+1.1's CI, which built 1.0 and the ECO instead. After the release records
+were written, ``.ci/run`` on a clean clone of commit 35904ab with an empty
+HOME passed in 1,362 s.
 
 Open at release
 ---------------
