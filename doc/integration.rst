@@ -65,11 +65,9 @@ stops with a list of the missing files when a routed result is not there.
 ``make handoff`` joins it with the pin map, the flat timing reports, the
 layer densities and the spare lists. The 2.0 partition's timing views
 leave ``scan_en`` and ``scan_mode`` free, so the top's shift-mode Liberty
-view holds the ``scan_en`` paths inside the partitions. On the 2.0 views
-the read-back came within 0.016 ns (optimistic) and 0.026 ns (pessimistic)
-of flat timing over 105 group checks, least slack +0.078 ns, and its fault
-cases failed (run record Release 2.0: both levels laid out afresh with
-spare clusters).
+view holds the ``scan_en`` paths inside the partitions (run record Release
+2.0: both levels laid out afresh with spare clusters). The read-back of
+these views is given after the table of reference arrivals below.
 
 .. list-table::
    :header-rows: 1
