@@ -2,11 +2,27 @@
 # scan_out, through the buffers and delay cells that repair put on the way. A
 # chain must hold flops of its own clock alone, end on no synchronizer's first
 # stage, and all scan flops of the top must lie on some chain. The flops of
-# spare clusters (spare_*, release 2.0) lie on none, and are counted apart.
+# spare clusters (spare_*, release 2.0) lie on none, and are counted apart,
+# but for a spare flop that a later ECO took and its list of used spares marks.
 set block [ord::get_db_block]
 set first_chain $::env(SCAN_FIRST_CHAIN)
 set clocks $::env(SCAN_CHAIN_CLOCKS)
 set first_stages $::env(SCAN_FIRST_STAGES)
+
+set ::scan_used_spares {}
+if { [info exists ::env(SCAN_USED_SPARES)] && $::env(SCAN_USED_SPARES) != "" } {
+  set handle [open $::env(SCAN_USED_SPARES)]
+  foreach line [split [read $handle] \n] {
+    if { [regexp {^(spare_\S+)} $line -> name] } {
+      dict set ::scan_used_spares $name 1
+    }
+  }
+  close $handle
+}
+
+proc is_spare { name } {
+  expr { [string match "spare_*" $name] && ![dict exists $::scan_used_spares $name] }
+}
 
 proc is_flop { inst } {
   expr { [[$inst getMaster] findMTerm SCD] != "NULL" }
@@ -113,7 +129,7 @@ foreach clock $clocks {
       continue
     }
     set last [$target getName]
-    if { [string match "spare_*" $last] } {
+    if { [is_spare $last] } {
       puts $report "chain $chain: takes the spare flop $last"
       incr faults
     }
@@ -142,7 +158,7 @@ foreach clock $clocks {
 set flops 0
 set spares 0
 foreach inst [$block getInsts] {
-  if { [is_flop $inst] && [string match "spare_*" [$inst getName]] } {
+  if { [is_flop $inst] && [is_spare [$inst getName]] } {
     incr spares
   } elseif { [is_flop $inst] } {
     incr flops
