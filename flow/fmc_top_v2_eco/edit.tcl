@@ -246,7 +246,21 @@ foreach line $record {
 }
 lassign $best cost scan_chain scan_before scan_after
 set scan_in [pin_net $scan_after SCD]
+
+# The scan enable is taken where its buffer tree has room under the fanout limit of 8.
 set scan_enable [pin_net $scan_after SCE]
+while { [llength [lsearch -all -inline [lmap iterm [$scan_enable getITerms] { $iterm isInputSignal }] 1]] >= 8 } {
+  set source {}
+  foreach iterm [$scan_enable getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set source [$iterm getInst]
+    }
+  }
+  if { $source == {} || ![string match "sg13g2_buf_*" [[$source getMaster] getName]] } {
+    error "eco: scan enable net [$scan_enable getName] is full and not driven by a buffer"
+  }
+  set scan_enable [pin_net $source A]
+}
 puts "eco: BRANCHED stitched into chain $scan_chain after [$scan_before getName], before [$scan_after getName], [format %.1f $cost] um more wire"
 join_pin $flop SCD $scan_in
 join_pin $flop SCE $scan_enable

@@ -24,7 +24,7 @@ FMC_TOP_V2_ECO_SESSION = NUM_CORES=$(FLOW_THREADS) \
   ROUTING_LAYER_ADJUSTMENTS="Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0" \
   ANTENNA_RATIO_MARGIN=30 REPORTS_DIR=$(FMC_TOP_V2_ECO_REPORTS)
 
-.PHONY: fmc_top_v2_eco-synth fmc_top_v2_eco-final fmc_top_v2_eco-base eco-base-2.0-record
+.PHONY: fmc_top_v2_eco-synth fmc_top_v2_eco-final fmc_top_v2_eco-picture fmc_top_v2_eco-paths fmc_top_v2_eco-base eco-base-2.0-record
 
 # the doubly patched RTL, synthesized as 2.0 was, for the equivalence check alone
 fmc_top_v2_eco-synth: $(BRANCHED_SOURCES)/patched
@@ -69,3 +69,25 @@ fmc_top_v2_eco-base:
 
 eco-base-2.0-record:
 	cd $(REPO_ROOT) && sha256sum $(FMC_TOP_V2_ECO_BASE_FILES) > eco/base-2.0.sha256
+
+# the used spares framed on the routed GDS
+FMC_TOP_V2_ECO_PICTURE := $(FMC_TOP_V2_ECO_BUILD)/fmc_top_spares_used.png
+fmc_top_v2_eco-picture:
+	klayout -b -r $(FMC_TOP_V2_ECO_FLOW)/close_up.py -rd gds=$(FMC_TOP_V2_ECO_FINAL)/fmc_top.gds \
+	  -rd def_file=$(FMC_TOP_V2_ECO_FINAL)/fmc_top.def -rd lef=$(KIT_CELL_LEF) -rd used=$(FMC_TOP_V2_ECO_USED) \
+	  -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(FMC_TOP_V2_ECO_PICTURE)
+
+# the new paths of the ECO in both modes at slow and fast, from the extracted top
+define fmc_top_v2_eco_paths
+	TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(3)" MODE_SDC=$(4) \
+	ODB_FILE=$(FMC_TOP_V2_ECO_FINAL)/fmc_top.odb SPEF_FILE=$(FMC_TOP_V2_ECO_FINAL)/fmc_top_$(2).spef \
+	REPORT_FILE=$(FMC_TOP_V2_ECO_REPORTS)/eco_paths_$(1)_$(2).txt \
+	$(PNR_BATCH) $(FMC_TOP_V2_ECO_FLOW)/paths.tcl > $(FMC_TOP_V2_ECO_LOGS)/eco_paths_$(1)_$(2).log
+	sed -n '1,9p' $(FMC_TOP_V2_ECO_REPORTS)/eco_paths_$(1)_$(2).txt
+
+endef
+fmc_top_v2_eco-paths:
+	$(call fmc_top_v2_eco_paths,func,slow,$(FMC_TOP_V2_ECO_SLOW_LIBS),$(FMC_TOP_FUNC_SDC))
+	$(call fmc_top_v2_eco_paths,func,fast,$(FMC_TOP_V2_ECO_FAST_LIBS),$(FMC_TOP_FUNC_SDC))
+	$(call fmc_top_v2_eco_paths,shift,slow,$(FMC_TOP_V2_ECO_SLOW_LIBS),$(FMC_TOP_SHIFT_SDC))
+	$(call fmc_top_v2_eco_paths,shift,fast,$(FMC_TOP_V2_ECO_FAST_LIBS),$(FMC_TOP_SHIFT_SDC))
