@@ -1,6 +1,6 @@
 # usage: openroad -exit -no_init checks/floorplan.tcl
 # env: FMC_LEVEL (fmc_part or fmc_top), FMC_STAGE (placed or final), FMC_DEF, FMC_LEFS, FMC_CONFIG, FMC_PENDING,
-# FMC_SCAN_CHAINS
+# FMC_SCAN_CHAINS, optional FMC_USED_SPARES
 
 set level $::env(FMC_LEVEL)
 foreach lef $::env(FMC_LEFS) {
@@ -322,6 +322,37 @@ proc is_spare {inst} {
   string match "spare_*" [$inst getName]
 }
 
+# spare cells that an ECO has used, lines "instance cell function": a used spare flop is a scan flop
+set used_spares [dict create]
+if {[info exists ::env(FMC_USED_SPARES)]} {
+  set faults {}
+  if {[file exists $::env(FMC_USED_SPARES)]} {
+    set handle [open $::env(FMC_USED_SPARES)]
+    foreach line [split [read $handle] "\n"] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
+      dict set used_spares [lindex $fields 0] [lindex $fields 1]
+    }
+    close $handle
+  } else {
+    lappend faults "$::env(FMC_USED_SPARES) is missing"
+  }
+  dict for {name cell} $used_spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name not in the layout"
+    } elseif {[[$inst getMaster] getName] ne $cell} {
+      lappend faults "$name is [[$inst getMaster] getName], listed as $cell"
+    }
+  }
+  result "used-spares" [expr {[llength $faults] == 0}] "[dict size $used_spares] listed, [llength $faults] not in the layout as listed [lrange $faults 0 3]"
+}
+
+proc is_unused_spare {inst} {
+  global used_spares
+  expr {[is_spare $inst] && ![dict exists $used_spares [$inst getName]]}
+}
+
 # utilization: cells over the core less macros with halos and less the notch,
 # spare clusters counted in and also given apart
 set cell_area 0.0
@@ -368,7 +399,7 @@ set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_sdf} $name] && [is_spare $inst]} {
+  if {[regexp {^sg13g2_sdf} $name] && [is_unused_spare $inst]} {
     incr spare_flops
   } elseif {[regexp {^sg13g2_sdf} $name]} {
     incr flop_count
@@ -411,6 +442,7 @@ proc clock_root {net} {
   return unknown
 }
 set chained 0
+set used_on_chains 0
 set chain_faults {}
 foreach {first last} $chains {
   for {set index $first} {$index <= $last} {incr index} {
@@ -441,11 +473,14 @@ foreach {first last} $chains {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_sdf} $master] && [is_spare $inst]} {
+      if {[regexp {^sg13g2_sdf} $master] && [is_unused_spare $inst]} {
         lappend chain_faults "chain $index takes spare flop [$inst getName]"
         break
       } elseif {[regexp {^sg13g2_sdf} $master]} {
         incr length
+        if {[is_spare $inst]} {
+          incr used_on_chains
+        }
         lappend clocks [clock_root [[$inst findITerm CLK] getNet]]
         set net [[$inst findITerm SCD] getNet]
       } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
@@ -463,7 +498,8 @@ foreach {first last} $chains {
     }
   }
 }
-result "scan-chains" [expr {[llength $chain_faults] == 0 && $chained == $flop_count && [llength $plain_flops] == 0}] "$chained of $flop_count scan flops on chains $chains, $spare_flops spare flops off them, [llength $plain_flops] plain flops [lrange $plain_flops 0 2] [lrange $chain_faults 0 3]"
+set used_detail [expr {[info exists ::env(FMC_USED_SPARES)] ? ", $used_on_chains used spare flops among them" : ""}]
+result "scan-chains" [expr {[llength $chain_faults] == 0 && $chained == $flop_count && [llength $plain_flops] == 0}] "$chained of $flop_count scan flops on chains $chains$used_detail, $spare_flops spare flops off them, [llength $plain_flops] plain flops [lrange $plain_flops 0 2] [lrange $chain_faults 0 3]"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

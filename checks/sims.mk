@@ -33,7 +33,9 @@ $(SIMS_BUILD)/netlists/fmc_top_placed.v: $(SIMS_TOP_RESULTS)/3_place.odb
 	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_BATCH) $(SIMS_CHECKS)/scan_shift/write_netlist.tcl
 
 # scan shift through every chain at 50 MHz; SIMS_*_LENGTHS names an earlier
-# release's chain lengths (LEVEL CHAIN LENGTH lines) that the netlist must keep
+# release's chain lengths (LEVEL CHAIN LENGTH lines) that the netlist must keep,
+# SIMS_TOP_GROWN_FROM those of which one chain must have grown by a flop, and
+# SIMS_TOP_USED the list of used spare cells, whose flops are scan flops
 check-scan-fmc_part: $(SIMS_PART_NETLIST)
 	python3 -B $(SIMS_CHECKS)/scan_shift/scan_check.py --level fmc_part --netlist $(SIMS_PART_NETLIST) \
 	  --record $(SIMS_PART_RECORD) $(if $(SIMS_PART_LENGTHS),--lengths-of $(SIMS_PART_LENGTHS)) \
@@ -42,7 +44,8 @@ check-scan-fmc_part: $(SIMS_PART_NETLIST)
 check-scan-fmc_top: $(SIMS_TOP_NETLIST) $(SIMS_PART_NETLIST)
 	python3 -B $(SIMS_CHECKS)/scan_shift/scan_check.py --level fmc_top --netlist $(SIMS_TOP_NETLIST) \
 	  --record $(SIMS_TOP_RECORD) --part-netlist $(SIMS_PART_NETLIST) --part-record $(SIMS_PART_RECORD) \
-	  $(if $(SIMS_TOP_LENGTHS),--lengths-of $(SIMS_TOP_LENGTHS)) --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_top
+	  $(if $(SIMS_TOP_LENGTHS),--lengths-of $(SIMS_TOP_LENGTHS)) $(if $(SIMS_TOP_GROWN_FROM),--grown-from $(SIMS_TOP_GROWN_FROM)) \
+	  $(if $(SIMS_TOP_USED),--used-spares $(SIMS_TOP_USED)) --simulator "$(SIMS_SIM)" --work $(SIMS_BUILD)/scan_fmc_top
 
 # control outputs known after the minimum reset, from X
 check-reset-fmc_part: $(SIMS_PART_NETLIST)

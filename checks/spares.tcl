@@ -4,8 +4,11 @@
 # env: SPARE_LEVEL (name in the report), SPARE_ODB, SPARE_PLAN (the cluster list
 # that the resize stage wrote), SPARE_CHECK_REACH (um, the specification's
 # reach), SPARE_CHECK_MARGIN (um of die edge barred to clusters), optional
-# SPARE_LIST (file for the hand-off's list of spare cells) and SPARE_FAULT
-# (remove_cluster or open_input: the same check on a copy with that fault).
+# SPARE_LIST (file for the hand-off's list of spare cells), SPARE_FAULT
+# (remove_cluster or open_input: the same check on a copy with that fault),
+# SPARE_USED (an ECO's list of used spare cells), SPARE_MISSES (the record of
+# logic cells that may stay out of reach, lines "instance distance_um") and
+# SPARE_MISSES_OUT (file for the cells found out of reach, in that form).
 #
 # Items: the clusters that the plan made are all there and complete; every
 # logic cell has a complete cluster within the reach of its centre, measured
@@ -16,6 +19,10 @@
 # and its reset high; every spare gate and tie is dont_touch and the flop is
 # not; every spare flop is clocked from a clock port; gate and flop outputs
 # are open.
+#
+# After an ECO, a cluster with a used cell is no longer complete, and the
+# items from the ties on judge the spare cells that remain. The cells out of
+# reach must then equal the record, instance and distance.
 
 read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
@@ -65,9 +72,42 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# the faults that the check must fail on
+# spare cells that an ECO has used: instance and cell
+set used [dict create]
+set used_faults {}
+if {[info exists ::env(SPARE_USED)]} {
+  if {[file exists $::env(SPARE_USED)]} {
+    set handle [open $::env(SPARE_USED)]
+    foreach line [split [read $handle] "\n"] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
+      dict set used [lindex $fields 0] [lindex $fields 1]
+    }
+    close $handle
+  } else {
+    lappend used_faults "$::env(SPARE_USED) is missing"
+  }
+}
+
+proc in_use {members} {
+  global used
+  set found {}
+  foreach member $members {
+    if {[dict exists $used $member]} {
+      lappend found $member
+    }
+  }
+  return $found
+}
+
+# the faults that the check must fail on, in the first cluster that no ECO has used
 if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
-  set victim [lindex [dict keys $plan] 0]
+  set victim ""
+  dict for {name members} $plan {
+    if {$victim eq "" && [llength [in_use $members]] == 0} {
+      set victim $name
+    }
+  }
   switch $::env(SPARE_FAULT) {
     remove_cluster {
       foreach name [dict get $plan $victim] {
@@ -104,6 +144,7 @@ if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
 
 # clusters present and complete, with their centres
 set complete {}
+set used_clusters {}
 set missing {}
 set members_all {}
 dict for {name members} $plan {
@@ -118,6 +159,10 @@ dict for {name members} $plan {
   }
   lappend members_all {*}$insts
   if {[llength $insts] != [llength $members]} continue
+  if {[llength [in_use $members]] > 0} {
+    lappend used_clusters $name
+    continue
+  }
   set x1 1e30; set y1 1e30; set x2 -1e30; set y2 -1e30
   foreach inst $insts {
     lassign [centre $inst] x y
@@ -132,8 +177,23 @@ foreach inst [$block getInsts] {
     lappend strays [$inst getName]
   }
 }
-result clusters [expr {[llength $complete] == [dict size $plan] && [llength $strays] == 0 && [dict size $plan] > 0}] \
-  "[llength $complete] complete clusters of [dict size $plan] planned, [llength $members_all] cells; missing [lrange $missing 0 3], not in the plan [lrange $strays 0 3]"
+set used_detail [expr {[info exists ::env(SPARE_USED)] ? "; [llength $used_clusters] with a used cell $used_clusters" : ""}]
+result clusters [expr {[llength $complete] + [llength $used_clusters] == [dict size $plan] && [llength $strays] == 0 && [dict size $plan] > 0}] \
+  "[llength $complete] complete clusters of [dict size $plan] planned, [llength $members_all] cells; missing [lrange $missing 0 3], not in the plan [lrange $strays 0 3]$used_detail"
+
+# every used cell a cluster's, with the cell listed
+if {[info exists ::env(SPARE_USED)]} {
+  dict for {name cell} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [lsearch -exact $members_all $inst] < 0} {
+      lappend used_faults "$name not in a cluster"
+    } elseif {[[$inst getMaster] getName] ne $cell} {
+      lappend used_faults "$name is [[$inst getMaster] getName], listed as $cell"
+    }
+  }
+  result used [expr {[llength $used_faults] == 0}] \
+    "[dict size $used] used cells listed in [llength $used_clusters] clusters; faults [llength $used_faults] [lrange $used_faults 0 3]"
+}
 
 # barred areas: macros with halos, hard blockages, the die margin
 set barred {}
@@ -187,6 +247,7 @@ foreach row [$block getRows] {
 set logic 0
 set excepted 0
 set unreached {}
+set misses [dict create]
 set worst 0.0
 set worst_cell ""
 foreach inst [$block getInsts] {
@@ -219,11 +280,54 @@ foreach inst [$block getInsts] {
   }
   if {$nearest > $reach} {
     lappend unreached [$inst getName]
+    dict set misses [$inst getName] [format %.2f $nearest]
   }
 }
-result reach [expr {[llength $unreached] == 0 && $logic > 0}] [format \
-  "%d logic cells, %d out of reach; farthest %.1f um from a complete cluster (%s), reach %s um; %d cells of rows in the margin excepted %s" \
-  $logic [llength $unreached] $worst $worst_cell $reach $excepted [lrange $unreached 0 3]]
+foreach name [lsort [dict keys $misses]] {
+  puts "spares $level-miss $name [dict get $misses $name] um from a complete cluster"
+}
+if {[info exists ::env(SPARE_MISSES_OUT)] && $::env(SPARE_MISSES_OUT) ne ""} {
+  set out [open $::env(SPARE_MISSES_OUT) w]
+  puts $out "# logic cells of $level beyond the $reach um reach of a complete cluster, written by checks/spares.tcl from [file tail $::env(SPARE_ODB)]"
+  puts $out "# instance distance_um"
+  foreach name [lsort [dict keys $misses]] {
+    puts $out "$name [dict get $misses $name]"
+  }
+  close $out
+}
+set summary [format "%d logic cells, %d out of reach; farthest %.1f um from a complete cluster (%s), reach %s um; %d cells of rows in the margin excepted" \
+  $logic [llength $unreached] $worst $worst_cell $reach $excepted]
+if {[info exists ::env(SPARE_MISSES)]} {
+  # the cells out of reach as recorded, with the same distance
+  set recorded [dict create]
+  if {[file exists $::env(SPARE_MISSES)]} {
+    set handle [open $::env(SPARE_MISSES)]
+    foreach line [split [read $handle] "\n"] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
+      dict set recorded [lindex $fields 0] [lindex $fields 1]
+    }
+    close $handle
+    set new {}
+    dict for {name distance} $misses {
+      if {![dict exists $recorded $name] || [dict get $recorded $name] ne $distance} {
+        lappend new "$name $distance"
+      }
+    }
+    set gone {}
+    dict for {name distance} $recorded {
+      if {![dict exists $misses $name] || [dict get $misses $name] ne $distance} {
+        lappend gone "$name $distance"
+      }
+    }
+    result reach [expr {[llength $new] == 0 && [llength $gone] == 0 && $logic > 0}] \
+      "$summary; [dict size $recorded] recorded in [file tail $::env(SPARE_MISSES)], not as recorded [llength $new] [lrange $new 0 3], recorded but not found [llength $gone] [lrange $gone 0 3]"
+  } else {
+    result reach 0 "$summary; record $::env(SPARE_MISSES) is missing"
+  }
+} else {
+  result reach [expr {[llength $unreached] == 0 && $logic > 0}] "$summary [lrange $unreached 0 3]"
+}
 
 # ties, dont_touch, clocks and open outputs
 set open_inputs {}
@@ -233,7 +337,13 @@ set clock_faults {}
 set output_faults {}
 set flops 0
 set gates 0
+set remaining {}
 foreach inst $members_all {
+  if {![dict exists $used [$inst getName]]} {
+    lappend remaining $inst
+  }
+}
+foreach inst $remaining {
   set master [[$inst getMaster] getName]
   set is_tie [regexp {tie} $master]
   set is_flop [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
@@ -311,7 +421,7 @@ if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
   set out [open $::env(SPARE_LIST) w]
   puts $out "# spare cells of $level, written by checks/spares.tcl from [file tail $::env(SPARE_ODB)]"
   puts $out "# instance cell x_um y_um orientation clock"
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members_all] {
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $remaining] {
     lassign [$inst getLocation] x y
     set clock "-"
     set clk [$inst findITerm CLK]

@@ -2,6 +2,7 @@
 """Scan chains of a level's netlist: traced, compared with the stitching record, then shifted in the simulator."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -11,6 +12,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
+from records import read_lengths, read_record, read_used
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SHIFT_PERIOD = 20.0
@@ -34,8 +36,9 @@ def kit_models():
 class Level:
     """One level's netlist with its chains, traced from each scan_out back to its scan_in."""
 
-    def __init__(self, module, library, sublevels):
+    def __init__(self, module, library, sublevels, used=()):
         self.module = module
+        self.used = set(used)
         outputs, self.sequential, self.scan_cells = library
         self.outputs = dict(outputs)
         self.sublevels = sublevels
@@ -46,8 +49,8 @@ class Level:
         self.spare_flops = 0
         self.plain_flops = []
         for instance in module.instances:
-            if instance.cell in self.scan_cells and instance.name.startswith("spare_"):
-                # a spare cluster's flop (release 2.0), which no chain may take
+            if instance.cell in self.scan_cells and instance.name.startswith("spare_") and instance.name not in self.used:
+                # a spare cluster's flop (release 2.0), which no chain may take until an ECO uses it
                 self.spare_flops += 1
             elif instance.cell in self.scan_cells:
                 self.scan_flops += 1
@@ -110,17 +113,6 @@ class Level:
                 return flops[::-1], length, inverted, f"passes through {cell} {instance.name} pin {pin}"
 
 
-def read_record(path):
-    """Flops of each chain in the order the stitching wrote them."""
-    record = {}
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split(None, 1)
-            if len(fields) == 2:
-                record.setdefault(int(fields[0]), []).append(fields[1].strip().replace("\\", ""))
-    return record
-
-
 def write_bench(work, chains, lengths):
     longest = max(lengths.values())
     with open(os.path.join(work, "scan_chains.vh"), "w") as handle:
@@ -146,6 +138,8 @@ def main():
     parser.add_argument("--part-netlist", help="partition netlist, for the top")
     parser.add_argument("--part-record", help="chain record of the partition, for the top")
     parser.add_argument("--lengths-of", help="file of an earlier release's chain lengths (LEVEL CHAIN LENGTH) that must hold")
+    parser.add_argument("--grown-from", help="file of chain lengths (LEVEL CHAIN LENGTH) of which exactly one chain must be one flop longer")
+    parser.add_argument("--used-spares", help="list of the level's used spare cells (INSTANCE CELL FUNCTION)")
     parser.add_argument("--simulator", required=True, help="simulator command")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -157,6 +151,14 @@ def main():
         results.append(passed)
         print(f"{name} {'PASS' if passed else 'FAIL'}: {detail}", flush=True)
 
+    # a used spare flop is an ordinary scan flop
+    used = {}
+    if args.used_spares:
+        if os.path.exists(args.used_spares):
+            used = read_used(args.used_spares)
+        else:
+            result("used spares", False, f"{args.used_spares} is missing")
+
     # trace
     started = time.time()
     library = netlist.read_cell_library(kit_models()[1:])
@@ -166,7 +168,7 @@ def main():
         part = netlist.read_modules(args.part_netlist)["fmc_part"]
         sublevels["fmc_part"] = Level(part, library, {})
         sources.insert(0, args.part_netlist)
-    level = Level(netlist.read_modules(args.netlist)[args.level], library, sublevels)
+    level = Level(netlist.read_modules(args.netlist)[args.level], library, sublevels, used)
     print(f"traced in {time.time() - started:.1f} s", flush=True)
 
     # The record of the partition gives chains 0 to 15 of the top, four to each instance.
@@ -213,24 +215,55 @@ def main():
            f"{traced} flops on the chains, {level.scan_flops} scan flops in the netlist, "
            f"{level.spare_flops} spare flops counted apart")
     spares_on_chains = [name for flops, _, _, _ in level.chains.values() for name in flops
-                        if name.split("/")[-1].startswith("spare_")]
+                        if name.split("/")[-1].startswith("spare_") and name not in used]
     result("spare flops", not spares_on_chains,
-           f"{len(spares_on_chains)} spare flops on a chain" + (f", first {spares_on_chains[0]}" if spares_on_chains else ""))
+           f"{len(spares_on_chains)} spare flops on a chain" + (f", first {spares_on_chains[0]}" if spares_on_chains else "")
+           + (f", {len(used)} used spare cells listed" if args.used_spares else ""))
+
+    # each used spare flop between two ordinary flops of one chain, never beside a synchronizer stage
+    if used:
+        cells = {instance.name: instance.cell for instance in level.module.instances}
+        faults = [f"{name} is not in the netlist" if name not in cells else f"{name} is {cells[name]}, listed as {cell}"
+                  for name, cell in sorted(used.items()) if cells.get(name) != cell]
+        places = []
+        for name in sorted(used):
+            if cells.get(name) not in level.scan_cells:
+                continue
+            found = [(chain, flops) for chain, (flops, _, _, _) in level.chains.items() if name in flops]
+            if not found:
+                faults.append(f"{name} is on no chain")
+                continue
+            chain, flops = found[0]
+            position = flops.index(name)
+            neighbours = flops[max(position - 1, 0):position] + flops[position + 1:position + 2]
+            plain = [neighbour for neighbour in neighbours if not neighbour.split("/")[-1].startswith("spare_")
+                     and not fnmatch.fnmatch(neighbour.split("/")[-1], "*_sync.stage*")]
+            if len(plain) != 2:
+                faults.append(f"{name} on chain {chain} beside {' and '.join(neighbours) or 'the ports'}")
+            else:
+                places.append(f"{name} on chain {chain} between {neighbours[0]} and {neighbours[1]}")
+        result("used spares", not faults, f"{len(used)} listed; " + "; ".join(faults + places))
+
+    # lines "LEVEL CHAIN LENGTH" of a release's stitching
+    now = {chain: len(names) for chain, names in record.items()}
     if args.lengths_of:
-        # lines "LEVEL CHAIN LENGTH" of a release's stitching, '#' for comments
         if os.path.exists(args.lengths_of):
-            then = {}
-            with open(args.lengths_of) as handle:
-                for line in handle:
-                    fields = line.split()
-                    if fields and not fields[0].startswith("#") and fields[0] == args.level:
-                        then[int(fields[1])] = int(fields[2])
-            now = {chain: len(names) for chain, names in record.items()}
+            then = read_lengths(args.lengths_of, args.level)
             result("lengths as before", bool(then) and now == then,
                    f"chains {sorted(now)} hold {[now[c] for c in sorted(now)]} flops, "
                    f"{[then.get(c) for c in sorted(now)]} in {args.lengths_of}")
         else:
             result("lengths as before", False, f"{args.lengths_of} is missing")
+    if args.grown_from:
+        if os.path.exists(args.grown_from):
+            then = read_lengths(args.grown_from, args.level)
+            grown = [chain for chain in sorted(now) if now[chain] == then.get(chain, -2) + 1]
+            kept = [chain for chain in sorted(now) if now[chain] == then.get(chain)]
+            result("one flop added", bool(then) and set(now) == set(then) and len(grown) == 1 and len(kept) == len(now) - 1,
+                   f"chains {grown} one flop longer and {kept} as long as in {args.grown_from}, "
+                   f"which gives {[then.get(c) for c in sorted(now)]} for chains {sorted(now)}")
+        else:
+            result("one flop added", False, f"{args.grown_from} is missing")
     result("plain flops", not level.plain_flops,
            f"{len(level.plain_flops)} flops or latches without scan" + (f", first {level.plain_flops[0]}" if level.plain_flops else ""))
 
