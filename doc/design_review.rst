@@ -4,7 +4,7 @@ Readfield-FMC design review
 This table keeps every fault that the reviews of the plan showed with a
 failing case (R1 to R10 from the first review, S1 to S4 from a second, E1
 to E5 from the review of the release 1.1 change, B1 to B4 from the review
-of the release 2.0 plan),
+of the release 2.0 plan, M1 to M3 from the review of the release 2.1 plan),
 with its severity, the fix or the reason for none, and the testbench run
 (by its ``test=`` plusarg) or run record that covers it.
 
@@ -241,6 +241,48 @@ with its severity, the fix or the reason for none, and the testbench run
      - Scan shift simulation on both 2.0 levels (``make v2-sims``), chain
        lengths equal to 1.0's (partition) and 1.1's (top), spare flops
        counted off the chains; floorplan check item ``scan-chains``
+   * - M1
+     - The BRANCHED register keeps its spare name, since a rename counts
+       as a removed and an added cell, but the scan check counts every
+       spare instance apart from the scan flops and the floorplan check
+       stops at a spare flop on a chain, so both fail on the stitched 2.1
+       chain, which a new record of lengths does not mend. A stitch beside
+       a synchronizer stage fails the crossing check.
+     - high
+     - The 2.1 spare list marks the used flop, and both checks read it and
+       take a marked spare flop as an ordinary scan flop. The flop goes
+       between two ordinary flops, beside no synchronizer stage.
+     - Scan shift simulation and floorplan check on the 2.1 top
+       (``make v2-eco-checks``), with a fault case of an unmarked spare
+       flop on a chain that fails both (``make test-v2-eco-scan``);
+       ``crossings`` in the 2.1 sign-off
+   * - M2
+     - The set path hangs off the decision's combinational action (+0.45
+       ns at slow in 1.1, its gates beside their sources). A spare flop
+       anywhere within 150 um, with gates from neighbouring clusters, adds
+       up to about 0.6 ns a hop and loads the action net, and a read OR
+       from the same clusters sends bit 3 on a round trip of about 700 um
+       through an x1 gate.
+     - medium
+     - The flop and set gates come from the cluster nearest the decision
+       registers, the read gates from the one nearest the response
+       register. The edit session stops on a negative slack before
+       routing. Had none met setup, the bit would be set from the
+       registered decision at edge ``t + 11``, stated in the interface
+       manual.
+     - Edit session slacks to the BRANCHED D pin and bit 3 of the
+       response register at slow and fast (``runs/eco-2.1.rst``);
+       ``slack`` in the 2.1 sign-off at both corners and modes
+   * - M3
+     - Adding a 2.1 stage of the size of 1.1's (460 to 580 s) to 2.0's CI
+       (1,362 to 1,408 s) gives 1,820 to 1,990 s, over the 30-minute aim,
+       and the plan names nothing to move.
+     - low
+     - The 1.1 bench and the 2.0 hand-off read-back move to ``make
+       signoff``; 2.1's bench holds 1.1's function and its read-back
+       replaces 2.0's.
+     - ``.ci/run`` time on a clean clone, in the release record of 2.1
+       (``runs/release-2.1.rst``)
 
 
 The first review also worked through the die, keep-out, notch and channel

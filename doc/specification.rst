@@ -1095,3 +1095,148 @@ copies, flat timing, IR drop and scan shift are judged as for 1.0, by the
 same checks. The spare check holds the count, the reach, the barred areas,
 the ties, dont_touch, the clocks and the open outputs on the placed and
 routed layouts of both levels.
+
+Release 2.1: BRANCHED in metal
+------------------------------
+
+Release 2.1 changes the routed top of release 2.0 in the metal and via
+layers alone, with the spare cells that 2.0 placed, as a mask revision
+would, so that the base-layer masks of 2.0 are reused. The 2.0 partition
+and its views do not change.
+
+Function
+~~~~~~~~
+
+STATUS gains bit 3, BRANCHED: the current or last test had a BRANCH
+decision. It follows the rules of STOPPED. A BRANCH decision sets it at
+edge 7, the group that starts a test clears it at the same edge before its
+own decision, and CLEAR and the vector reset clear it, while the bus reset
+leaves it alone. RUN, DRAINED, STOPPED and BRANCHED are read from one
+``vec_clk`` edge, so a read that shows DRAINED shows the test's final
+BRANCHED. The bit and its read windows are given in the interface manual,
+section Control registers. The change is a second patch, applied after the
+STOPPED patch to the RTL, the reference model and the testbench.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the routed 2.0 top, whose DEF and netlists must equal
+the release build byte for byte, because the edits name 2.0 cells and
+nets. Each edit cuts an input of a spare from its tie, or takes an open
+output, and joins it to a net. No cell is added, removed, moved or
+resized, so every base layer stays as it is, and antenna violations may
+only be cured by the router's layer changes and bridges, never by a diode.
+
+The set path hangs off the decision's combinational action, so the flop
+and its gates come from the ``vec_clk`` cluster nearest the two decision
+action registers (``spare_10``, 97 um from them), and the read gates from
+the one nearest the response register of bit 3 (``spare_22``, 79 um from
+it). The edit session stops if either is not the nearest, and if a new
+path has negative setup or hold slack at either corner before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs taken from 2.0
+   * - ``spare_10_flop``
+     - BRANCHED, on its own leaf of ``vec_clk``; RESET_B stays tied high
+     - D from the AOI21 below
+   * - ``spare_10_o21ai_1``
+     - BRANCHED held unless a test starts
+     - RUN and restart of the last group stage, inverted (``_0464_``,
+       ``_0502_``), which STOPPED's next state also takes
+   * - ``spare_10_a21oi_1``
+     - next state of BRANCHED
+     - the NAND4 that is low on a BRANCH decision (``_0640_``), and the
+       reset-or-CLEAR net of STOPPED's next state (``net2900``)
+   * - ``spare_10_buf_2``
+     - BRANCHED towards the access engine, about 280 um away
+     -
+   * - ``spare_22_nand2_1``
+     - control-register read decode, inverted
+     - the two decode terms of STOPPED's read NAND4 (``_0403_``,
+       ``_0396_``)
+   * - ``spare_22_a21oi_1``
+     - BRANCHED at address bit 0, inverted; B1 stays tied low
+     - address bit 0 (``net5044``)
+   * - ``spare_22_inv_1``
+     - the old next value of response bit 3, inverted
+     - ``net5687``, which the register's D pin no longer takes
+   * - ``spare_22_o21ai_1``
+     - the new next value of response bit 3
+     - the three nets above
+
+The flop is stitched into the top chain where it costs the least wire,
+between two ordinary flops and beside no synchronizer stage: chain 17,
+after ``u_decision.decision_action[1]`` and before
+``u_east_station.summary_valid_south``, 91 um more wire. Chain 17 grows
+from 473 to 474 flops. The flop keeps its spare name, since a rename
+counts as a removed and an added cell, and the 2.1 spare list marks it and
+the seven gates as used, each with its new function. The scan and
+floorplan checks take a marked spare flop as an ordinary scan flop.
+
+The routing follows the router's ECO order. The incremental global route
+is opened before the edits and closed after them, with the wires of every
+net that gained or lost a pin destroyed. The detailed route cures antennas
+with bridges alone. Fillers stay, since none is removed or placed.
+
+The ECO's targets, which its sign-off configuration holds as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - Cells added, removed, moved or resized
+     - 0
+     - a metal-only change uses only spares that 2.0 placed
+   * - Nets rerouted
+     - at most 40
+     - the 8 new nets, the 14 nets of 2.0 that gain or lose a pin (the
+       six sources above, ``net5687``, the scan-in and scan-enable nets
+       of the flop, ``net5044`` and the four tie nets of the two
+       clusters), and neighbours that the router may move aside
+
+Timing of the new paths, from the extracted 2.1 top in func mode (shift
+mode gives the same hold slacks and more setup slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at slow
+     - Hold at fast
+   * - BRANCHED D pin
+     - +1.207 ns
+     - +0.284 ns
+   * - Response register bit 3
+     - +0.951 ns
+     - +0.386 ns
+   * - Scan into BRANCHED
+     - +5.007 ns
+     - +0.254 ns
+   * - Scan out of BRANCHED
+     - +5.217 ns
+     - +0.210 ns
+
+Every new path meets setup and hold, so BRANCHED is set at the same edge
+as STOPPED, by the decision's combinational action, and not from the
+registered decision one edge later.
+
+Spares after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare list of 2.1 marks the eight used cells with their new
+functions. The spare check judges 2.1 on the spares that remain: a
+cluster with a used cell is no longer complete, so 42 of the top's 44
+clusters are, with 389 spare gates and 43 spare flops left, all tied. The
+two incomplete clusters leave 217 logic cells of the top beyond 150 um of
+a complete cluster, the farthest ``rebuffer4973`` at 203.1 um. This is a
+miss of release 2.1, kept in a committed record that the check compares
+with the layout, and it is not mended: a new cluster would change the base
+layers. A later fix in that area pays for the longer reach in delay: an O21AI
+that drives 200 um takes between the 0.59 ns that it takes at 150 um and
+the 0.90 ns at 300 um (section Release 2.0, The reach).
