@@ -82,75 +82,98 @@ fmc_part-cts: fmc_part-synth
 fmc_part-route: fmc_part-synth
 	$(FMC_PART_LAYOUT) route
 
+# The flow is asked on every make and redoes only what changed. Each stage below it reads files whose
+# dates change with their content alone, and runs when one of them is newer than its own result.
+$(FMC_PART_RESULTS)/3_place.odb $(FMC_PART_RESULTS)/3_place.sdc &: fmc_part-synth
+	$(FMC_PART_LAYOUT) place
+
 # placed DEF for the early sign-off run, and a picture of it
-fmc_part-placed: fmc_part-place
-	ODB_FILE=$(FMC_PART_RESULTS)/3_place.odb DEF_FILE=$(FMC_PART_PLACED_DEF) \
+$(FMC_PART_PLACED_DEF): $(FMC_PART_RESULTS)/3_place.odb $(COMMON_FLOW)/write_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ \
 	$(PNR_BATCH) $(COMMON_FLOW)/write_def.tcl
-	QT_QPA_PLATFORM=offscreen \
-	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)" \
-	DEF_FILE=$(FMC_PART_PLACED_DEF) PICTURE_FILE=$(FMC_PART_PICTURE) \
-	openroad -no_init -no_splash -exit $(COMMON_FLOW)/picture.tcl
 	cat $(FMC_PART_REPORTS)/3_placed_floorplan.txt
 	sed -n 6p $(FMC_PART_REPORTS)/3_placed_timing_func.txt
 
-# parasitics of one corner: the extraction with its share of the capacitance
-define fmc_part_spef
-	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(KIT_CAP_SCALE_$(1)) PF/' \
-	  $(FMC_PART_FINAL)/fmc_part.spef > $(FMC_PART_FINAL)/fmc_part_$(1).spef
+$(FMC_PART_PICTURE): $(FMC_PART_PLACED_DEF) $(COMMON_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)" \
+	DEF_FILE=$< PICTURE_FILE=$@ \
+	openroad -no_init -no_splash -exit $(COMMON_FLOW)/picture.tcl
 
-endef
+fmc_part-placed: $(FMC_PART_PLACED_DEF) $(FMC_PART_PICTURE)
 
-# one timing session of the final layout: mode and corner
-define fmc_part_timing
-	NUM_CORES=$(FLOW_THREADS) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(FMC_PART_LIBS_$(2))" \
-	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_FINAL)/fmc_part_$(2).spef \
-	MODE_SDC=$(REPO_ROOT)/constraints/fmc_part_$(1).sdc REPORT_FILE=$(FMC_PART_REPORTS)/6_timing_$(1)_$(2).txt \
-	$(PNR_BATCH) $(FMC_PART_FLOW)/final_timing.tcl > $(FMC_PART_SESSION_LOGS)/6_timing_$(1)_$(2).log
-
-endef
-
-# timing model of one corner, in a session with that corner alone loaded
-define fmc_part_view
-	$(call install_changed,$(FMC_PART_FINAL)/fmc_part_$(1).spef,$(FMC_PART_VIEWS)/fmc_part_$(1).spef)
-	NUM_CORES=$(FLOW_THREADS) VIEW_CELL=fmc_part VIEW_CORNER=$(1) VIEW_LIBS="$(FMC_PART_LIBS_$(1))" \
-	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_VIEWS)/fmc_part_$(1).spef \
-	VIEW_SDC=$(FMC_PART_VIEW_SDC) LIB_FILE=$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib \
-	$(PNR_BATCH) $(COMMON_FLOW)/timing_view.tcl > $(FMC_PART_SESSION_LOGS)/7_view_$(1).log
-	$(call install_changed,$(FMC_PART_VIEWS)/new/fmc_part_$(1).lib,$(FMC_PART_VIEWS)/fmc_part_$(1).lib)
-
-endef
-
-# routed layout, its netlist, and its parasitics and timing at each corner
-fmc_part-final: fmc_part-synth
+# routed layout, installed in final/ when its content changes
+$(FMC_PART_FINAL)/fmc_part.odb $(FMC_PART_FINAL)/fmc_part.def &: fmc_part-synth
 	$(FMC_PART_LAYOUT) finish
 	mkdir -p $(FMC_PART_FINAL) $(FMC_PART_SESSION_LOGS)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.odb,$(FMC_PART_FINAL)/fmc_part.odb)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.def,$(FMC_PART_FINAL)/fmc_part.def)
 	$(call install_gds,$(FMC_PART_RESULTS)/6_final.gds,$(FMC_PART_FINAL)/fmc_part.gds)
-	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb NETLIST_FILE=$(FMC_PART_FINAL)/fmc_part.v $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
-	NUM_CORES=$(FLOW_THREADS) ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb TECH_LEF=$(KIT_TECH_LEF) \
-	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$(FMC_PART_FINAL)/fmc_part.spef \
+
+# Results of the sessions below are written beside their place and moved there when complete, so a
+# session that stops leaves no result that would count as up to date.
+$(FMC_PART_FINAL)/fmc_part.v: $(FMC_PART_FINAL)/fmc_part.odb $(COMMON_FLOW)/write_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$@.new $(PNR_BATCH) $(COMMON_FLOW)/write_netlist.tcl
+	mv $@.new $@
+	cat $(FMC_PART_REPORTS)/6_final_layout.txt
+
+# parasitics, and each corner's share of the capacitance
+$(FMC_PART_FINAL)/fmc_part.spef: $(FMC_PART_FINAL)/fmc_part.odb $(COMMON_FLOW)/extract.tcl $(KIT_TECH_LEF) $(KIT_RCX_RULES)
+	NUM_CORES=$(FLOW_THREADS) ODB_FILE=$< TECH_LEF=$(KIT_TECH_LEF) \
+	RCX_RULES=$(KIT_RCX_RULES) SPEF_FILE=$@.new \
 	$(PNR_BATCH) $(COMMON_FLOW)/extract.tcl > $(FMC_PART_SESSION_LOGS)/6_extract.log
-	grep -q '^\*C_UNIT 1 PF' $(FMC_PART_FINAL)/fmc_part.spef
-	$(foreach corner,$(FMC_PART_CORNERS),$(call fmc_part_spef,$(corner)))
-	$(foreach mode,func shift,$(foreach corner,$(FMC_PART_CORNERS),$(call fmc_part_timing,$(mode),$(corner))))
+	grep -q '^\*C_UNIT 1 PF' $@.new
+	mv $@.new $@
+
+$(FMC_PART_FINAL)/fmc_part_%.spef: $(FMC_PART_FINAL)/fmc_part.spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(KIT_CAP_SCALE_$*) PF/' $< > $@
+
+# timing of the final layout in each mode and corner
+FMC_PART_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(FMC_PART_CORNERS),\
+  $(FMC_PART_REPORTS)/6_timing_$(mode)_$(corner).txt))
+FMC_PART_CORNER_SPEFS := $(foreach corner,$(FMC_PART_CORNERS),$(FMC_PART_FINAL)/fmc_part_$(corner).spef)
+FMC_PART_MODE_SDCS := $(addprefix $(REPO_ROOT)/constraints/fmc_part_,func.sdc shift.sdc boundary.sdc interface.sdc)
+
+$(FMC_PART_REPORTS)/6_timing_%.txt: $(FMC_PART_FINAL)/fmc_part.odb $(FMC_PART_CORNER_SPEFS) $(FMC_PART_MODE_SDCS) \
+  $(FMC_PART_FLOW)/final_timing.tcl
+	NUM_CORES=$(FLOW_THREADS) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	TIMING_LIBS="$(FMC_PART_LIBS_$(word 2,$(subst _, ,$*)))" \
+	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_FINAL)/fmc_part_$(word 2,$(subst _, ,$*)).spef \
+	MODE_SDC=$(REPO_ROOT)/constraints/fmc_part_$(word 1,$(subst _, ,$*)).sdc REPORT_FILE=$@.new \
+	$(PNR_BATCH) $(FMC_PART_FLOW)/final_timing.tcl > $(FMC_PART_SESSION_LOGS)/6_timing_$*.log
+	mv $@.new $@
+	head -n 3 $@
+
+$(FMC_PART_FINAL_PICTURE): $(FMC_PART_FINAL)/fmc_part.def $(COMMON_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen \
 	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)" \
-	DEF_FILE=$(FMC_PART_FINAL)/fmc_part.def PICTURE_FILE=$(FMC_PART_FINAL_PICTURE) \
+	DEF_FILE=$< PICTURE_FILE=$@ \
 	openroad -no_init -no_splash -exit $(COMMON_FLOW)/picture.tcl > $(FMC_PART_SESSION_LOGS)/6_picture.log 2>&1
-	cat $(FMC_PART_REPORTS)/6_final_layout.txt
-	head -q -n 3 $(FMC_PART_REPORTS)/6_timing_*.txt
 
-# views for the top: the abstract, and the timing model and parasitics of
-# each corner
-fmc_part-views: fmc_part-final
-	mkdir -p $(FMC_PART_VIEWS)/new
-	$(foreach corner,$(FMC_PART_CORNERS),$(call fmc_part_view,$(corner)))
-	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb LEF_FILE=$(FMC_PART_VIEWS)/new/fmc_part.lef \
+# routed layout, its netlist, and its parasitics and timing at each corner
+fmc_part-final: $(FMC_PART_FINAL)/fmc_part.v $(FMC_PART_TIMING_REPORTS) $(FMC_PART_FINAL_PICTURE)
+
+# timing model of one corner, in a session with that corner alone loaded
+$(FMC_PART_VIEWS)/new/fmc_part_%.lib: $(FMC_PART_FINAL)/fmc_part.odb $(FMC_PART_FINAL)/fmc_part_%.spef \
+  $(FMC_PART_VIEW_SDC) $(REPO_ROOT)/constraints/fmc_part_interface.sdc $(COMMON_FLOW)/timing_view.tcl
+	mkdir -p $(dir $@)
+	$(call install_changed,$(FMC_PART_FINAL)/fmc_part_$*.spef,$(FMC_PART_VIEWS)/fmc_part_$*.spef)
+	NUM_CORES=$(FLOW_THREADS) VIEW_CELL=fmc_part VIEW_CORNER=$* VIEW_LIBS="$(FMC_PART_LIBS_$*)" \
+	ODB_FILE=$(FMC_PART_FINAL)/fmc_part.odb SPEF_FILE=$(FMC_PART_VIEWS)/fmc_part_$*.spef \
+	VIEW_SDC=$(FMC_PART_VIEW_SDC) LIB_FILE=$@ \
+	$(PNR_BATCH) $(COMMON_FLOW)/timing_view.tcl > $(FMC_PART_SESSION_LOGS)/7_view_$*.log
+	$(call install_changed,$@,$(FMC_PART_VIEWS)/fmc_part_$*.lib)
+
+$(FMC_PART_VIEWS)/new/fmc_part.lef: $(FMC_PART_FINAL)/fmc_part.odb $(FMC_PART_FLOW)/abstract.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< LEF_FILE=$@ \
 	$(PNR_BATCH) $(FMC_PART_FLOW)/abstract.tcl > $(FMC_PART_SESSION_LOGS)/7_abstract.log
-	$(call install_changed,$(FMC_PART_VIEWS)/new/fmc_part.lef,$(FMC_PART_VIEWS)/fmc_part.lef)
+	$(call install_changed,$@,$(FMC_PART_VIEWS)/fmc_part.lef)
 	grep '^abstract:' $(FMC_PART_SESSION_LOGS)/7_abstract.log
-	ls -l $(FMC_PART_VIEWS)
+
+# views for the top: the abstract, and the timing model and parasitics of each corner
+fmc_part-views: fmc_part-final $(foreach corner,$(FMC_PART_CORNERS),$(FMC_PART_VIEWS)/new/fmc_part_$(corner).lib) \
+  $(FMC_PART_VIEWS)/new/fmc_part.lef
 
 # run time of each stage
 fmc_part-elapsed:
