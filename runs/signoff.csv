@@ -92,3 +92,22 @@ fmc_top_v2,synth_cells,2665
 fmc_top_v2,timed_endpoints,8365
 fmc_top_v2,vectors_per_channel_clock,4
 fmc_top_v2,wire_length_um,654811
+fmc_top_v2_eco,bench_channel_vectors_per_clock,512
+fmc_top_v2_eco,bench_channels,128
+fmc_top_v2_eco,bench_cycles,23989
+fmc_top_v2_eco,bench_stream_end_ns,69680
+fmc_top_v2_eco,bench_stream_start_ns,45930
+fmc_top_v2_eco,cell_area_um2,140504
+fmc_top_v2_eco,core_area_um2,5.58969e+06
+fmc_top_v2_eco,die_area_um2,5.6305e+06
+fmc_top_v2_eco,excepted_endpoints,352
+fmc_top_v2_eco,exceptions,19
+fmc_top_v2_eco,hold_slack_ns,0.081933
+fmc_top_v2_eco,max_delays_ns,6.25
+fmc_top_v2_eco,period_ns,6.25
+fmc_top_v2_eco,power_mw,51.2453
+fmc_top_v2_eco,setup_slack_ns,0.238511
+fmc_top_v2_eco,synth_cells,2707
+fmc_top_v2_eco,timed_endpoints,8370
+fmc_top_v2_eco,vectors_per_channel_clock,4
+fmc_top_v2_eco,wire_length_um,656245
