@@ -169,9 +169,12 @@ antenna-strict: eco v2-eco
 	$(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(FMC_TOP_V2_ECO_FINAL)/fmc_top.gds
 	$(MAKE) --no-print-directory test-antenna-strict
 
-# the full sign-off of every configuration, three side by side
-SIGNOFF_CONFIGS := fmc_part fmc_top fmc_top_eco fmc_part_v2 fmc_top_v2 fmc_top_v2_eco
+# The full sign-off of every configuration, three side by side. A top's run reads its partition's
+# report for the blocks that its DRC and LVS take as black boxes, so it waits for that run.
+SIGNOFF_CONFIGS := fmc_part fmc_part_v2 fmc_top fmc_top_eco fmc_top_v2 fmc_top_v2_eco
 signoff-runs: $(SIGNOFF_CONFIGS:%=signoff-run-%)
+signoff-run-fmc_top signoff-run-fmc_top_eco: signoff-run-fmc_part
+signoff-run-fmc_top_v2 signoff-run-fmc_top_v2_eco: signoff-run-fmc_part_v2
 signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml
 
