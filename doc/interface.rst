@@ -60,8 +60,8 @@ for both clocks. Shorter pulses are not supported.
      - Kept
      - Ports while in reset
    * - ``vec_rst_n``
-     - RUN, CLEAR, the drain counter, counters C and K, STOPPED, every
-       fail history, bank pointer and bank-full flag, the tag and decision
+     - RUN, CLEAR, the drain counter, counters C and K, STOPPED,
+       BRANCHED, every fail history, bank pointer and bank-full flag, the tag and decision
        pipelines, the access engine, the vector half of the bus crossing
      - Every SRAM word (mask tables, capture banks, policy table)
      - ``seq_ready`` is 0 and no group is taken. ``dec_valid`` is 0.
@@ -406,7 +406,8 @@ Control registers, at ``0x10000`` plus the offset:
      - STATUS
      - ``[0]`` RUN; ``[1]`` DRAINED (RUN is 0 and 16 clocks have passed
        since it fell, or since reset); ``[2]`` STOPPED (the current or
-       last test had a STOP decision). Read only.
+       last test had a STOP decision); ``[3]`` BRANCHED (the current or
+       last test had a BRANCH decision). Read only.
    * - ``0x8``
      - COUNTERS
      - ``[15:0]`` C, ``[31:16]`` K. Read only.
@@ -463,24 +464,31 @@ before its own decision. CLEAR and ``vec_rst_n`` clear it too, while
 of RUN and the first group with RUN set still shows the previous test's
 STOPPED.
 
+BRANCHED was added in release 2.1 (bit 3 reads 0 in the releases before
+it). It keeps every rule of STOPPED, with a BRANCH decision in place of a
+STOP: it is set at edge ``t + 10`` of a group transferred at edge ``t``
+whose decision is BRANCH, and it is cleared by the group that starts a
+test, by CLEAR and by ``vec_rst_n``, but not by ``fab_rst_n``. A test with
+both kinds of decision sets both bits.
+
 Software reads STATUS after DRAINED to learn whether the last test
-stopped. The last group with RUN set passes edge ``t + 10`` six clocks
-before DRAINED rises, and a read takes all three bits from one ``vec_clk``
-edge, so a read that shows DRAINED also shows the final STOPPED of the
-test that RUN ended. The bit then holds until the next test starts, CLEAR
-or ``vec_rst_n``.
+stopped or branched. The last group with RUN set passes edge ``t + 10``
+six clocks before DRAINED rises, and a read takes RUN, DRAINED, STOPPED
+and BRANCHED from one ``vec_clk`` edge, so a read that shows DRAINED also
+shows the final STOPPED and BRANCHED of the test that RUN ended. The bits
+then hold until the next test starts, CLEAR or ``vec_rst_n``.
 
-A read sees STOPPED as it stands at the edge that samples DRAINED, the
-third ``vec_clk`` edge after the read's request rises. When the request is
-not held back by the acknowledge of the previous transfer, that edge lies
-32.5 to 38.75 ns after the read's address phase ends, and a read that meets
-the edge setting STOPPED reads:
+A read sees STOPPED and BRANCHED as they stand at the edge that samples
+DRAINED, the third ``vec_clk`` edge after the read's request rises. When
+the request is not held back by the acknowledge of the previous transfer,
+that edge lies 32.5 to 38.75 ns after the read's address phase ends, and a
+read that meets the edge setting either bit reads:
 
-.. list-table:: STATUS.STOPPED around the edge that sets it
+.. list-table:: STATUS.STOPPED and STATUS.BRANCHED around the edge that sets them
    :header-rows: 1
 
    * - Address phase of the read ends
-     - STOPPED
+     - STOPPED or BRANCHED
    * - more than 38.75 ns before edge ``t + 10``
      - 0
    * - 32.5 to 38.75 ns before edge ``t + 10``
@@ -489,27 +497,28 @@ the edge setting STOPPED reads:
      - 1
 
 A read whose request waits for the previous transfer's acknowledge to fall
-is sampled later, never earlier. Where a clear and a STOP meet at one
-``vec_clk`` edge, the outcome is:
+is sampled later, never earlier. Where a clear and a STOP or BRANCH meet at
+one ``vec_clk`` edge, the outcome is:
 
-.. list-table:: STOPPED where a clear and a STOP meet
+.. list-table:: STOPPED and BRANCHED where a clear and a STOP or BRANCH meet
    :header-rows: 1
 
    * - At one edge
-     - STOPPED after the edge
-   * - The group that starts a test is decided STOP
-     - 1. The clear acts first and the group's own STOP sets the bit.
-   * - The group that starts a test is decided PASS, MASK or BRANCH
-     - 0
+     - STOPPED and BRANCHED after the edge
+   * - The group that starts a test is decided STOP or BRANCH
+     - 1 for the bit of its decision and 0 for the other. The clear acts
+       first and the group's own decision sets its bit.
+   * - The group that starts a test is decided PASS or MASK
+     - 0 for both
    * - ``vec_rst_n`` takes effect at edge ``t + 10`` or ``t + 11`` of a
-       group decided STOP
-     - 0, and the decision is dropped
-   * - CLEAR and a STOP
+       group decided STOP or BRANCH
+     - 0 for both, and the decision is dropped
+   * - CLEAR and a STOP or BRANCH
      - Cannot meet. CLEAR is served only after the drain, when no group
        with RUN set is in the pipeline, and a CLEAR written while RUN is 1
        ends with ERROR.
-   * - ``fab_rst_n`` and a STOP
-     - 1. The bus reset does not reach STOPPED.
+   * - ``fab_rst_n`` and a STOP or BRANCH
+     - The decision's bit is 1. The bus reset reaches neither bit.
 
 Policy table, at ``0x14000`` plus the offset (``ahb_haddr[13:11]`` is
 ignored): entry ``L`` is the pair of words at ``8L`` (word A) and
@@ -554,7 +563,8 @@ another. The rules below settle every other meeting.
      - ERROR, no effect on RUN or on any state.
    * - CTRL write with CLEAR while RUN is 0
      - Waits for the drain, then clears fail histories, bank pointers, full
-       flags, mask flags, C, K and STOPPED, and then writes RUN from bit 0.
+       flags, mask flags, C, K, STOPPED and BRANCHED, and then writes RUN
+       from bit 0.
        A write of 3 therefore clears and starts a test.
    * - CTRL write without CLEAR
      - Served at once; RUN takes bit 0.

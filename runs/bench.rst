@@ -258,3 +258,320 @@ the slave's registers do not. The design's slave resets synchronously from
 the pin, so a zero-delay race of this kind says nothing of the silicon,
 but the check cannot judge that draw until the bench drives the reset off
 the clock edge.
+
+Release 2.1: BRANCHED
+---------------------
+
+The BRANCHED patch carries the reference model and the testbench of release
+2.1 beside its RTL. The model holds BRANCHED next to STOPPED. A BRANCH
+decision of a group with RUN set sets it, and the group that starts a test
+clears it before its own decision, as CLEAR and the vector reset do. The
+testbench keeps the value of each flag over time, changed at edge ``t + 10``
+of every group, at the end of a CLEAR and at the release of a vector reset,
+and judges bits 2 and 3 of every STATUS read against it. Either value is
+allowed only while a change lies between the earliest edge that can sample
+the read and the latest one that the end of the transfer allows.
+
+The bench already has the twelve runs that the sign-off allows, so the new
+checks are placed in existing runs and the plusargs of the 2.1 design are
+those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks of STOPPED and BRANCHED
+   * - ``test=decision_rules``
+     - For each flag, in one RUN, a test that sets it followed by one that
+       passes, and a test that passes followed by one that sets it. Then
+       RUN set again before any group, a test started by the rise of RUN
+       that passes and one that sets the flag, a start group that sets it,
+       and CLEAR with RUN 0 and with RUN 1. Last, a test that stops and
+       branches followed by one that passes.
+   * - ``test=vector_reset``
+     - A test that stops and branches, then the vector reset alone, after
+       which both bits read 0.
+   * - ``test=fabric_reset``
+     - A test that stops and branches, then the bus reset alone, with RUN
+       clear and again with RUN set. Both bits read 1 after each.
+   * - ``test=bus_rules``
+     - For each flag, 36 STATUS reads from before to after the edge that
+       sets it, each checked against its sampling edge as worked out from
+       the clocks.
+   * - ``test=reset_phases``, both seeds
+     - A STATUS read after each of the 48 resets (see below).
+
+The full bench run, ``signoff run signoff/fmc_top_v2_eco.toml -j 4 --only
+lock,design,bench,coverage,mutants --out build/signoff/fmc_top_v2_eco.bench``,
+gave SIGNOFF PARTIAL with all five checks passed:
+
+::
+
+    PASS  bench        16 of 16 items passed, 108 s
+    PASS  coverage     3 of 3 items passed, 113 s
+    PASS  mutants      2 of 2 items passed, 280 s
+    test=bus_rules
+      STATUS racing a STOP: 9 reads sampled before the edge, 15 at it, 12 after it, 2 that the judge left open
+      STATUS racing a BRANCH: 11 reads sampled before the edge, 8 at it, 17 after it, 4 that the judge left open
+      STATUS reads: 105 with BRANCHED 0, 29 with 1, 4 with either, after 50 BRANCH decisions
+    test=decision_rules
+      STATUS reads: 26 with BRANCHED 0, 8 with 1, 0 with either, after 13 BRANCH decisions
+
+The twelve runs took 21.5 s of simulation together. Coverage is 99.0% of
+lines (511 of 516) and 98.3% of branches (230 of 234). The lines of
+BRANCHED are all covered, and the four branches missed are the access
+engine's default state and three branches of the slave (``fmc_ahb_slave.v``
+70, 76 and 90). The default draw of mutants has none in the lines of the
+BRANCHED patch and gave 30 of 30 caught (1 set aside) and 20 of 20 (2 set
+aside).
+
+Each check of BRANCHED was seen to fail. Copies of the 2.1 RTL with one
+fault each, built outside the repository as the sign-off builds the bench,
+fail these runs and pass the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - BRANCHED in the copy
+     - Runs that fail
+   * - set one edge late, with the race check's own comparison taken out
+     - ``test=bus_rules``
+   * - not cleared by the group that starts a test
+     - ``test=decision_rules``, ``test=bus_rules``, ``test=workload``
+   * - not cleared by CLEAR
+     - ``test=decision_rules``
+   * - not cleared by the vector reset
+     - ``test=vector_reset``, ``test=compare_valid``, both
+       ``test=reset_phases`` and both ``test=run_changes`` runs
+   * - cleared by the bus reset as well (the access engine's reset)
+     - ``test=fabric_reset``
+
+STOPPED unseen in ``test=reset_phases``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No STATUS read of the 1.1 bench's ``test=reset_phases`` saw STOPPED set.
+The run's eight labels take random policies, and seed 1 draws one label
+that stops on fail, with a threshold of 994 and a continue count of 12,
+which no test reached (0 STOP decisions in the run). STATUS was read only
+in rounds that left RUN set. Label 6 now stops and label 7 branches at
+their first failing group, STATUS is read after every reset, and the run
+fails when no read saw STOPPED or BRANCHED set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.1 bench
+     - 2.1 bench
+   * - ``test=reset_phases``
+     - 11 reads, none with STOPPED 1
+     - 52 reads, 8 with STOPPED 1 and 8 with BRANCHED 1
+   * - ``test=reset_phases,seed=2``
+     - 7 reads, 1 with STOPPED 1
+     - 53 reads, 4 with STOPPED 1 and 6 with BRANCHED 1
+
+Without the two policies, ``test=reset_phases`` fails with ``no STATUS read
+around the resets saw STOPPED set``. The run with seed 2 then passes,
+because its draw holds labels that stop.
+
+Window check and a flag set one edge late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 window put the earliest sampling edge two ``fab_clk`` and two
+``vec_clk`` periods after the read's address phase. The sampling edge, the
+third ``vec_clk`` edge after the request rises, lies up to one ``vec_clk``
+period later than that bound, so a read sampled at the setting edge itself
+was allowed either value, and a flag set one edge late read 0 only where 0
+was allowed. Only the race check of ``test=bus_rules``, which works out the
+sampling edge from the clocks, could fail it. The window now takes the
+sampling edge from the clocks as well. A read is left open only when its
+request rises within 0.1 ns of a ``vec_clk`` edge, or when a change lies
+between the sampling edge and the bound that the end of the transfer
+gives.
+
+The late copies below were made outside the repository, each with the
+flag's register followed by one more register. Where the table says so,
+the race check's own comparison was taken out, so that the window alone
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench
+     - Result
+   * - 1.1, STOPPED one edge late
+     - 1.1, race comparison taken out
+     - all 12 runs pass
+   * - 1.1, STOPPED one edge late
+     - 1.1
+     - ``test=bus_rules`` fails in the race check, 11 runs pass
+   * - 2.1, STOPPED one edge late
+     - 2.1, race comparison taken out
+     - ``test=bus_rules`` and both ``test=reset_phases`` runs fail
+   * - 2.1, BRANCHED one edge late
+     - 2.1, race comparison taken out
+     - ``test=bus_rules`` fails
+   * - 2.1 as patched
+     - 2.1
+     - all 12 runs pass (the full bench run above)
+
+::
+
+    STOPPED late:   BENCH FAIL at 158060.913 ns:  read 0x10004 size 2 read 0x00000001, expected OKAY 0x00000005
+    BRANCHED late:  BENCH FAIL at 168524.498 ns:  read 0x10004 size 2 read 0x00000001, expected OKAY 0x00000009
+
+The judge now leaves 2 of the 36 race reads open for STOPPED, against 9 in
+1.1.
+
+Bus reset at the ``fab_clk`` edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cause was traced in a copy of the 1.1 bench with a monitor of both
+clocks and the bus reset, built with the command of the seed-4 mutant
+build. The reset that fails is the second bus reset of
+``test=fabric_reset``, during a read. ``fabric_reset_fall`` assigned the
+pin non-blocking right after the rising edge at 6,659.347 ns, and Verilator
+runs a non-blocking assignment in an initial block as a blocking one (it
+warns with INITIALDLY on both lines). The reset monitor read the pin low at
+that edge, while the slave, whose reset passes the mutant gate
+``fab_rst_n & ~on[102]``, still answered ``hreadyout`` 0 at the falling
+edge at 6,664.353 ns and so had not taken the reset at that edge. The
+blocking assignment in ``reset_both`` runs only at power-on, before the
+first ``fab_clk`` edge, and took no part. The record above was right that a blocking assignment
+met a clock edge, but not about which one.
+
+Every change of the bus reset is now made a quarter of the ``fab_clk``
+period after a rising edge. The master sees it at the falling edge, and the
+slave and the monitor at the next rising edge. ``reset_both`` no longer
+drives the pin, which ``bench_idle`` holds low from time 0. The runs below
+use the mutant builds' own command with every mutant off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant build
+     - Bench
+     - Runs that fail
+   * - 1.1, seed 4
+     - 1.1
+     - ``test=fabric_reset`` (at 6,664.353 ns) and both
+       ``test=reset_phases`` runs, each with ``slave in bus reset shows
+       hreadyout 0 hresp 0``
+   * - 1.1, seed 4
+     - 1.1 with this change alone
+     - none
+   * - 2.1, seed 4
+     - 2.1 without this change
+     - the same three, ``test=fabric_reset`` at 6,664.353 ns
+   * - 2.1, seed 4
+     - 2.1
+     - none
+
+The seed-4 draw of the 2.1 top is now judged, and it passes (below). The
+1.1 bench in the repository does not change, so 1.1's own seed-4 draw is
+still not judged.
+
+Mutant draws on the 2.1 top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draws were tried from seed 1 up, one at a time, each with
+``signoff run signoff/fmc_top_v2_eco.toml -j 4 --only design,mutants --seed
+N --out build/signoff/fmc_top_v2_eco.seedN``, until one held a mutant in the
+lines that the BRANCHED patch adds (``fmc_decision.v`` 26, 27 and 199 to
+208, ``fmc_access_engine.v`` 15 and 94, ``fmc_top.v`` 366, 393, 394 and
+434 of the patched copy). Every draw passed both bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All
+     - Control
+     - Mutants in the BRANCHED lines
+     - Time
+   * - 1
+     - 26 of 30
+     - 19 of 20
+     - none
+     - 362 s
+   * - 2
+     - 30 of 30
+     - 19 of 20
+     - none
+     - 254 s
+   * - 3
+     - 28 of 30
+     - 20 of 20
+     - none
+     - 290 s
+   * - 4
+     - 26 of 30
+     - 19 of 20
+     - none
+     - 340 s
+   * - 5
+     - 29 of 30
+     - 19 of 20
+     - none
+     - 283 s
+   * - 6
+     - 30 of 30
+     - 20 of 20
+     - none (``fmc_decision.v:191``, a STOPPED line, caught)
+     - 253 s
+   * - 7
+     - 28 of 30
+     - 18 of 20
+     - none
+     - 289 s
+   * - 8
+     - 28 of 30
+     - 19 of 20
+     - none
+     - 298 s
+   * - 9
+     - 29 of 30
+     - 20 of 20
+     - none
+     - 207 s
+   * - 10
+     - 30 of 30
+     - 18 of 20
+     - ``fmc_decision.v:206``, caught by
+       ``test=run_changes,seed=2,scan_mode``
+     - 284 s
+
+Seed 10 is the first draw that takes a mutant in the BRANCHED lines. The
+mutant sets the flag at the start of every test in place of clearing it:
+
+::
+
+    2,all,caught,"test=run_changes,seed=2,scan_mode","../../var/cache/readfield-fmc/build/branched/src/
+      rtl/fmc_decision.v:206: bit 0 of a constant inverted in 'branched <= 1'b0;', in the logic of
+      u_decision.branched"
+
+Release 1.1 unchanged
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fmc_top_eco.toml -j 4 --only lock,design,bench --out
+build/signoff/fmc_top_eco.bench`` on the 1.1 sources gave SIGNOFF PARTIAL
+with lock, design and bench passed (16 of 16 items), before and after these
+changes, with the same figures (``bench_cycles=23989``) and, in every run,
+the same printed notes.
+
+Open
+~~~~
+
+- Seeds 3, 4, 8, 9 and 10 leave survivors on the path of the bus reset
+  into the vector half of the crossing (``u_reset.u_fabric_sync`` and
+  ``fabric_in_reset`` in ``fmc_reset_control.v``). No run shows whether
+  the bus reset alone resets that half. Mutant 17 of seed 9 and mutants
+  105 and 110 of seed 10 survive the bench without the bus reset change
+  as well, so the change did not cost them.
+- The latest sampling edge of the window is still bounded from the end of
+  the transfer, so a flag set one edge early is found by the race check
+  of ``test=bus_rules`` alone. That check leaves 2 and 4 of its 36 reads
+  to the judge.
+- The netlist simulations of the sign-off (gatesim) were not run with
+  this bench.
