@@ -24,7 +24,7 @@ SIGNOFF ?= signoff
 LEVELS := fmc_part fmc_top
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench eco eco-bench v2-eco v2-eco-bench v2-eco-layout-gate routed layout-gate early check-floorplan test-checks sims flat clock proofs handoff handoff-check \
+.PHONY: ci bench eco eco-bench v2-eco v2-eco-bench v2-eco-mutants-draw v2-eco-layout-gate routed layout-gate early check-floorplan test-checks sims flat clock proofs handoff handoff-check \
   handoff-2.0 handoff-1.1 antenna-strict signoff-runs equiv placed signoff clean
 
 # what CI runs on every landing: the 2.0 levels and the 2.1 ECO on them, from the benches to the
@@ -44,6 +44,11 @@ eco-bench: eco-sources
 # the release 2.1 testbench on the doubly patched RTL, with mutants
 v2-eco-bench: branched-sources
 	$(SIGNOFF) run signoff/fmc_top_v2_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top_v2_eco.bench
+
+# a second mutant draw of 2.1, whose seed was found by trying draws until one took a line of the
+# BRANCHED patch (runs/bench.rst)
+v2-eco-mutants-draw: branched-sources
+	$(SIGNOFF) run signoff/fmc_top_v2_eco.toml --only design,mutants --seed 10 --out build/signoff/fmc_top_v2_eco.seed10
 
 # the 2.1 ECO top judged by sign-off: what the layout gate judges, and what the ECO keeps of 2.0
 v2-eco-layout-gate: v2-eco
@@ -184,7 +189,7 @@ signoff-run-%:
 signoff: eco v2-eco
 	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-runs
 	$(MAKE) --no-print-directory early check-floorplan test-checks sims flat clock proofs equiv \
-	  eco-checks check-scan-lengths-record v2-early v2-checks v2-eco-checks antenna-strict \
+	  eco-checks check-scan-lengths-record v2-early v2-checks v2-eco-checks v2-eco-mutants-draw antenna-strict \
 	  handoff handoff-2.0 handoff-1.1
 
 clean:
