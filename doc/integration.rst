@@ -8,12 +8,15 @@ the signal ports below. Ports, registers and the address map are given in
 the interface manual (Readfield-FMC interface), and the structure, clocks
 and floorplan in the specification.
 
-These notes cover release 2.0. Release 2.0 has release 1.1's function,
+These notes cover release 2.1, a metal-only change of release 2.0's top
+(section Release 2.1). Release 2.0 has release 1.1's function,
 outline, pin map, port budgets, clocks and modes, laid out afresh at both
 levels with clusters of spare cells for later metal-only ECOs (section
-Spare cells). ``make handoff`` builds the views of 2.0 from the 2.0 levels
-(``make v2``); ``make handoff-1.1`` builds those of release 1.1 (commit
-e9b1d31) from its ECO top into ``build/handoff-1.1/``. The figures in the
+Spare cells). ``make handoff`` builds the views of 2.1 from the 2.1 top and the 2.0
+partition (``make v2-eco``); ``make handoff-2.0`` builds those of release
+2.0 (commit dec16c3) into ``build/handoff-2.0/``, and ``make handoff-1.1``
+those of release 1.1 (commit e9b1d31) from its ECO top into
+``build/handoff-1.1/``. The figures in the
 tables below are those of the 2.0 hand-off and the project's checks on
 the 2.0 layouts, as ``make signoff`` built them in a clean clone of commit
 dec16c3 (run record Release 2.0). Where a 2.0 figure differs from 1.1's,
@@ -26,6 +29,40 @@ whether the last test stopped (interface manual, section Control
 registers). The bit was added by an ECO on the routed 1.0 top: nine cells
 were added and no cell was moved, resized or removed. Its Liberty views
 carry corrected reset arcs (section Clocks and resets), as 2.0's do.
+
+Release 2.1
+-----------
+
+Release 2.1 adds bit 3 of STATUS, BRANCHED, which tells after DRAINED
+whether the last test had a BRANCH decision (interface manual, section
+Control registers). Nothing else of the function, the ports, the pin map,
+the budgets, the clocks or the modes changes, and the partition is 2.0's,
+with its views.
+
+The bit is made in the top's metal and via layers alone, from eight spare
+cells of release 2.0: the flop, O21AI, A21OI and buffer of ``spare_10``
+and the NAND2, A21OI, one inverter and O21AI of ``spare_22``. No cell is
+added, moved, resized or removed. The flop is scan-tested: it sits in
+chain 17, which grows from 473 to 474 flops. ``make handoff`` writes
+``build/handoff/mask_changes.txt``, the GDS layers of the top that differ
+from 2.0's by a layer-by-layer XOR, and stops if a base layer is among
+them. Every other mask of the 2.0 top, and every mask of the partition,
+is reused.
+
+The top's spare list of 2.1 holds the spares that remain and, after them,
+the eight used cells marked ``used`` with their new function. 42 of the
+top's 44 clusters stay complete. The two used clusters leave 217 logic
+cells of the top beyond 150 um of a complete cluster, the farthest 203.1
+um away (``checks/spare_misses_2.1.txt``). A later fix in that area can
+still take gates of the used clusters that remain, or of a complete
+cluster further away at more delay. The partitions' spares are untouched.
+
+The timing figures in these notes were measured on 2.0. The 2.1 hand-off
+reads back with the same bounds (at most 0.016 ns optimistic and 0.026 ns
+pessimistic, least abstract slack +0.078 ns); the flat check gives the
+least budget margin as 0.268 ns, not 0.269 ns, and the latest ``vec_clk``
+insertion at slow as 2.558 ns, 1 ps later than 2.0's. Sign-off slack and
+hold are 2.0's to the picosecond.
 
 Spare cells
 -----------
