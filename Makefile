@@ -54,7 +54,7 @@ v2-eco-mutants-draw: branched-sources
 v2-eco-layout-gate: v2-eco
 	$(SIGNOFF) run signoff/fmc_top_v2_eco.toml --only $(LAYOUT_GATE),frozen --out build/signoff/fmc_top_v2_eco.layout
 
-# the proof that a surviving mutant changes no output, with the case it must fail on
+# the proofs that two surviving mutants of the partition change no output, with the cases they must fail on
 proofs:
 	$(MAKE) --no-print-directory proof-mutants test-proof-mutants
 

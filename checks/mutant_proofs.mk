@@ -6,16 +6,23 @@ PROOFS_SBY ?= sby
 
 .PHONY: proof-mutants test-proof-mutants
 
-# the first-fail gate of a channel fed the inverted clock changes no output of the partition
+# neither the first-fail gate of a channel fed the inverted clock nor the mask SRAM's enable stuck at 1 out of
+# reset changes an output of the partition
 proof-mutants:
 	sh $(PROOFS_CHECKS)/prove.sh "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $(PROOFS_BUILD)/first_gate u_first_gate
+	sh $(PROOFS_CHECKS)/mask_prove.sh "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $(PROOFS_BUILD)/mask_enable/proof
 
-# the proof must fail where the inverted clock does change an output
+# each proof must fail where the change does reach an output
 test-proof-mutants:
 	cases=0; \
-	while IFS='	' read -r name gate assertion; do \
+	while IFS='	' read -r name proof change assertion; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
-	  sh $(PROOFS_CHECKS)/prove.sh "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $(PROOFS_BUILD)/$$name $$gate "$$assertion" \
+	  case "$$proof" in \
+	    channel) script=prove.sh; work=$(PROOFS_BUILD)/$$name ;; \
+	    mask) script=mask_prove.sh; work=$(PROOFS_BUILD)/mask_enable/$$name ;; \
+	    *) echo "$$name: no proof called '$$proof'"; exit 1 ;; \
+	  esac; \
+	  sh $(PROOFS_CHECKS)/$$script "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $$work "$$change" "$$assertion" \
 	    || exit 1; \
 	  cases=$$((cases + 1)); \
 	done < $(PROOFS_ROOT)/tests/cases/mutant_proofs.tsv && [ $$cases -gt 0 ]

@@ -189,9 +189,10 @@ long as no request comes before the previous acknowledge, which the top
 keeps. The bench reaches the partition only through the top, so no port
 that it drives can show the mutant.
 
-It stays a survivor. The mutant check's proof cuts the macro out and sees
-its enable pin differ, and a proof of the partition with both copies of the
-macro's contents was not written. A property check of the partition with
+It stayed a survivor until release 2.1. The mutant check's proof cuts the
+macro out and sees its enable pin differ, and a proof of the partition with
+both copies of the macro's contents was not written then (see section
+Release 2.1: proof of the mask SRAM enable survivor). A property check of the partition with
 the macros as black boxes (every mode load follows an enabled clock) fails
 on free pins, through two requests in consecutive clocks, which is outside
 what the top drives.
@@ -575,3 +576,180 @@ Open
   to the judge.
 - The netlist simulations of the sign-off (gatesim) were not run with
   this bench.
+
+Release 2.1: proof of the mask SRAM enable survivor
+---------------------------------------------------
+Mutant 7 of the partition's draw puts 1 in place of
+``access_select | tag_valid`` in the load of ``u_mask.sram_enable``, so
+the mask SRAM is enabled in every clock out of reset. In the mutant check's
+mutated netlist the select bit is ORed into that load alone, and the
+address gate's enable is a separate term that the mutant leaves as built.
+
+The mode register is the only reader of the macro's output, and it loads
+one clock after an enabled edge. A group's load (``stage0_valid``) follows
+the edge that its tag enabled. A bus read's load (``mask_capture``)
+follows the edge that ``mask_select`` enabled, as long as the access
+port's held registers (``fmc_access_port.v``, lines 137 to 161) still hold
+that read, which only a request in the next clock can spoil. At that edge
+both designs make the same read or write, at the same address, on the same
+contents, because ``sram_write`` implies the enable in both. The extra
+reads of the mutant therefore change the macro's output only between mode
+loads. Where the address was loaded during reset, the mutant's output
+differs from the built one's until the next access, and no mode load can
+fall in that time.
+
+Proof
+~~~~~
+
+``make proof-mutants`` now also runs ``checks/mutant_proofs/mask_prove.sh``
+into ``build/proofs/mask_enable/proof``. The partition as built
+(``fmc_part`` from ``rtl/``, unchanged) runs in a miter with a mutated copy
+of the mask unit, which is fed from the nets of ``u_mask`` by hierarchical
+references. The two units' ``modes`` are asserted equal at every tick.
+Since ``modes`` is the unit's only output, a partition built on the mutant
+differs from the built one at no pin as long as that holds. The design is
+read with ``read_slang`` and proved by ABC's PDR through SymbiYosys, with a
+global clock that sees both edges and the clock gate cell of the
+clock-gate proof.
+
+The macro is modelled from the PDK's functional model
+(``sram_macro.v``). A write with ``A_REN`` high drives ``A_DOUT`` with the
+merged word, a read drives the stored word, and nothing changes without
+``A_MEN``. The mutated unit's macro keeps no array of its own and reads the
+built macro's array at its own address (``mask_sram_mirror.sv``), so both
+copies have the same contents by construction. That is sound only while
+both macros write the same words at the same ticks, and the mirror asserts
+this at every tick. The array starts with any contents, and every register
+of both units starts at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Kept by
+     - Justification
+   * - ``scan_en`` is 0
+     - the miter, which ties it
+     - The interface manual (section Test ports) requires both scan pins
+       at 0 in functional mode. ``scan_mode`` is left free.
+   * - ``acc_req`` is never 1 in two consecutive clocks
+     - an assumption in ``top_pins.sv``
+     - The access engine's ``partition_request`` is ``serve`` of
+       ``STATE_DRAIN`` (``fmc_access_engine.v``, lines 100 and 196 to
+       199), and with a partition address that state always leaves for
+       ``STATE_PARTITION``, or for ``STATE_IDLE`` under reset, at the next
+       edge (lines 163 to 172). The station registers the pulse once
+       (``fmc_station.v``, line 59). The interface manual, section
+       Partition pins, gives the stronger rule that no request comes
+       before the previous acknowledge.
+   * - Every pin changes only at a rising edge of ``clk``
+     - registers in ``top_pins.sv``
+     - All pins but ``cmp_*`` and ``scan_mode`` leave registers of the
+       top. The partition samples every pin only at rising edges, by its
+       flip-flops and by clock-gate latches that are closed while ``clk``
+       is high.
+
+The proof needs neither the drain nor the rule that no request comes while
+a group is in the partition.
+
+::
+
+    mask_enable, proof: SBY 23:37:29 [mask_miter_proof] DONE (PASS, rc=0) in 42 s
+    engine_0: Proved output 0 in frame 3.
+    engine_0: Proved output 4 in frame 9.
+    engine_0: Property proved.  Time =    33.11 sec
+
+Outputs 0 to 3 are the mirror's write checks and output 4 is ``modes``.
+Eight runs of the proof took 42 to 64 s, with other jobs on the machine.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make test-proof-mutants`` runs two more rows of
+``tests/cases/mutant_proofs.tsv``. Each must fail the proof on the
+``modes`` assertion. A counterexample of the proof need not reach a pin.
+In one run it ended with the two ``modes`` apart just as a reset cleared
+the acknowledge that would have carried them, and its replay found no
+differing pin in 40 steps. The script therefore searches with Yices for the
+shortest run in which the access port loads a differing mask word into
+``acc_rdata``. That run's inputs and initial array words are replayed on
+the built partition beside the partition built on the changed unit
+(``mask_outputs.sv``, every output pin compared), which must fail on a pin.
+Each case works in ``build/proofs/mask_enable/`` under its own name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Proof
+     - Bus read, then pins
+   * - ``back_to_back_requests``
+     - the request rule dropped
+     - fails on ``modes`` at step 15 in 15 s (15 to 227 s over seven runs)
+     - step 9 in 1 s, ``acc_rdata`` at step 11 in 14 s
+   * - ``tag_valid_stuck_at_0``
+     - ``access_select`` as the enable, so no group read is enabled
+     - fails on ``modes`` at step 9 in 10 s
+     - step 9 in 1 s, ``acc_rdata`` at step 11 in 14 s
+
+In the first case a bank write and a mask read come in consecutive
+clocks, so the capture made for the write loads the macro's output before
+the read's own access. The built unit then still holds its start value,
+while the mutant has already read the array at the address it starts
+with. In the second a group's mode load, which the changed unit does not
+enable, comes just before the acknowledge of a bank read. A mask read two
+clocks after the bank read has overwritten the held registers, so that
+acknowledge returns ``modes``. The top never issues that request before
+the acknowledge nor mixes a group with bus reads, but the proof assumes
+neither, so the case stands.
+
+``make proof-mutants test-proof-mutants`` passed in 1 min 50 s with the
+channel proof and its case. Two runs before it took 2 min 42 s and
+4 min 38 s, the difference being mostly PDR's time on the first case. Run by hand on
+two other inputs, the script failed as it should. With ``enable=1'b1`` the
+proof passed, and the case was reported as a miss. With
+``enable=tag_valid`` bus writes no longer enable the macro, and the proof
+failed on the mirror's check of the write enables
+(``mask_sram_mirror.sv:31``), not on ``modes``.
+
+Tried first
+~~~~~~~~~~~
+
+A miter of two whole partitions, every array in both, came to 340,000
+flip-flops after the global-clock conversion, and its AIGER model could
+not be written because of undefined bits in the history read mux. The
+mask units side by side with an array each left PDR at frame 8 with about
+20,000 clauses after 10 minutes, stopped there, because it has to learn
+that the two arrays agree word by word. Signal correspondence (``scorr``)
+ahead of PDR proved that version in 1,001 s, which is too long for CI. The
+mirror takes the equality of the arrays out of the prover's work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Before
+     - After
+   * - ``fmc_mask_unit.v:26`` (partition, mutant 7)
+     - survives, kept with its reason
+     - survives the bench, proved to change no output of the partition
+       (``make proof-mutants``)
+
+Not covered
+~~~~~~~~~~~
+
+The tool proves ``modes`` equal. That the pins are then equal follows from
+``modes`` being the unit's only output, and no tool checks it for the
+survivor. Registers without a reset (``sram_addr``, ``modes``, the macro's
+output) start at zero in both units rather than at any equal value. The
+macro model holds no timing, ``A_DLY`` or BIST behaviour. Scan shift
+(``scan_en`` 1) opens every gate and is outside the proof. The mutant
+check's own proof cuts the macro out, so mutant 7 stays a survivor in the
+sign-off report. PDR's run time and its counterexamples vary from run to
+run, so the failing cases judge the failure of the proof only by its
+assertion and take the pin evidence from the deterministic search.
+
+Tools: Yosys 0.69+post with ``read_slang``, SymbiYosys 0.68, ABC from
+``yosys-abc``, Yices 2.7.0. Run on commit 36df11e, whose ``rtl/`` is that
+of 602a4e1.
