@@ -265,3 +265,12 @@ Runs
      - 0
      - 0
      - 2.0 DEF and netlists equal byte for byte to c7bb564's
+   * - release 2.1: BRANCHED as a metal-only ECO on the routed 2.0 top (eco-2.1)
+     - 2981ff8
+     - GDS of the 2.1 top; first sign-off failed electrical (fanout 9 on a scan-enable net) and the bench (model without bit 3); then SIGNOFF PASS, own checks and hand-off read-back passed
+     - part +0.256, top +0.239
+     - 0
+     - part +0.066, top +0.082
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized; 22 nets rerouted; 8 spares used
