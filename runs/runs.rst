@@ -274,3 +274,12 @@ Runs
      - 0
      - 0
      - 0 cells added, removed, moved or resized; 22 nets rerouted; 8 spares used
+   * - release 2.1: clean-clone make signoff and the release bars (release-2.1)
+     - 36df11e
+     - GDS and hand-off views of the 2.1 top, SIGNOFF PASS at all six configurations and release bars passed at fmc_part_v2 and fmc_top_v2_eco, own checks of 1.0, 1.1, 2.0 and 2.1 passed
+     - part +0.256, top +0.239
+     - 0
+     - part +0.066, top +0.082
+     - 0
+     - 0
+     - 2.0 DEF and netlists equal to eco/base-2.0.sha256; 2.1 DEF and netlist equal to 2981ff8's

@@ -9,7 +9,42 @@ counts into PASS, MASK, BRANCH or STOP decisions for the pattern sequencer and
 serves a 32-bit AHB-Lite slave. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`.
 
-![routed top of release 2.0 with its four partitions](runs/fmc_top_v2_final.png)
+![used spare cells of release 2.1, framed in red on the routed top: spare_10 (lower left) holds BRANCHED and its set logic, spare_22 (upper right) the read of bit 3](runs/fmc_top_v2_eco_spares_used.png)
+
+**Release 2.1 is commit 36df11e.** It adds bit 3 of STATUS,
+BRANCHED, which tells after DRAINED whether the last test had a BRANCH
+decision, as a metal-only ECO on the routed 2.0 top: only metal and via
+layers change, so the base-layer masks of 2.0 are reused, and the
+partition and its views are 2.0's. The change is a second patch,
+`eco/branched.patch`, applied after `eco/stopped.patch` to the RTL, model
+and testbench, and a scripted ECO, `flow/fmc_top_v2_eco/`, which starts
+from the 2.0 build recorded in `eco/base-2.0.sha256`. It uses eight spare
+cells of two clusters chosen by slack: the flop, O21AI, A21OI and buffer
+of `spare_10`, the cluster nearest the decision registers, and the NAND2,
+A21OI, inverter and O21AI of `spare_22`, the one nearest the response
+register of bit 3. No cell is added, removed, moved or resized, 22 nets
+are rerouted (target at most 40), and the GDS differs from 2.0's on
+Metal2 to Metal5 and Via1 to Via4 alone (the mask change list of the
+hand-off). BRANCHED keeps its spare name and is stitched into chain 17,
+which grows to 474 flops. `make v2-eco` builds it into
+`build/fmc_top_v2_eco` (`runs/eco-2.1.rst`; the whole top is
+`runs/fmc_top_v2_eco_final.png`).
+
+`make signoff` on a clean clone of 36df11e, with empty build and home
+folders, exited 0 after 10,436 s: it rebuilt 1.0 byte for byte, the 1.1
+ECO, both 2.0 levels byte for byte against `eco/base-2.0.sha256` and the
+2.1 ECO, gave **SIGNOFF PASS** at all six configurations (`fmc_part`,
+`fmc_top`, `fmc_top_eco`, `fmc_part_v2`, `fmc_top_v2`, `fmc_top_v2_eco`),
+ran every own check of the four releases with their fault cases, the
+kit's antenna deck on both ECO tops and the second mutant draw of 2.1, and
+built and read back the 2.1, 2.0 and 1.1 hand-offs. `signoff run
+--release` passed at `fmc_part_v2` (30 checks) and `fmc_top_v2_eco` (32
+checks) with nothing open, run in the main checkout on layouts equal byte
+for byte to the clone's, and `.ci/run` on a clean clone passed in 1,867 s
+(`runs/release-2.1.rst`). Releases 2.0 (dec16c3), 1.1 (e9b1d31) and
+1.0 (63965b4) stay buildable and signed off: the same run rebuilt and
+judged them. The proof of the mask SRAM enable survivor landed after the
+release commit (f767371) and was run in the main checkout.
 
 **Release 2.0 is commit dec16c3.** It is the
 next tape-out base: release 1.1's function laid out afresh at both levels
@@ -51,12 +86,44 @@ release clone of dec16c3).
 
 The block is handed to chip integration by `make handoff`, which builds
 the GDS, abstract LEF, Liberty views, netlists, SPEF, standalone SDC, pin
-map with partition budgets, flat timing reports, layer densities and the
-spare-cell lists of the 2.0 levels into `build/handoff/` and reads the
-views back. The integration notes (`doc/integration.rst`) are the chip
+map with partition budgets, flat timing reports, layer densities, the mask
+change list against 2.0 and the spare-cell lists (the top's used spares
+marked with their new function) of the 2.1 top on the 2.0 partition into
+`build/handoff/` and reads the views back; `make handoff-2.0` and `make
+handoff-1.1` build those of the earlier releases. The integration notes (`doc/integration.rst`) are the chip
 team's reference.
 
 ## Targets and measured results
+
+### Release 2.1 beside release 2.0
+
+2.1's figures come from the ECO top that `make v2-eco` built (commit
+2981ff8, the run record `runs/eco-2.1.rst`), its sign-off run with
+`--record` (`runs/signoff.csv`, `runs/excerpts/fmc_top_v2_eco-signoff.txt`),
+`make v2-eco-checks` and `make handoff` on the same build. The partition
+is 2.0's and keeps its figures. Every limit and ECO target is met at 2.1.
+
+| Target | Limit | Release 2.0 | Release 2.1 | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks (`frozen` and the ECO goals among them) | `signoff` |
+| ECO: cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 | `signoff` frozen, goals |
+| ECO: nets rerouted | at most 40 | | 22 (8 new, 14 of 2.0 that gained or lost a pin) | `signoff` frozen, goals |
+| Masks changed | metal and via layers only | | Metal2 to Metal5, Via1 to Via4; no base layer | `make handoff-mask-changes` |
+| Setup at slow, top | slack >= 0 | +0.239 ns | +0.239 ns; the new paths +1.207 ns (BRANCHED), +0.951 ns (response bit 3) | `signoff` slack, `make fmc_top_v2_eco-paths` |
+| Hold at fast and slow, top | slack >= 0 | +0.082 ns | +0.082 ns; the new paths at least +0.210 ns (scan out of BRANCHED) | `signoff` slack, `make fmc_top_v2_eco-paths` |
+| Flat timing, func and shift, slow and fast | slack >= 0 | setup +0.210, hold +0.056 ns | the same | `make v2-eco-flat` |
+| Partition budgets in all four copies | 3.4 / 3.0 / 2.5 ns | least margin 0.269 ns | least margin 0.268 ns | `make v2-eco-flat` |
+| Clock trees | specification, section Clocking | met, `vec_clk` at slow 2.557 ns latest | met, 2.558 ns; BRANCHED on its 2.0 leaf | `make v2-eco-clock` |
+| Spare clusters: reach | 150 um from every logic cell | 44 complete, farthest cell 146.2 um | 42 complete; 217 cells beyond 150 um, farthest 203.1 um (a listed miss of 2.1) | `make v2-eco-spares` |
+| Power on the workload, typical | reported | 51.25 mW | 51.25 mW | `signoff` power |
+| Static IR drop | 1.0% top | 0.057% | 0.057% | `signoff` ir |
+| Routing, antennas, DRC, LVS | clean | clean | clean; the kit's antenna deck 0 markers | `signoff`, `make antenna-strict` |
+| Equivalence with the RTL | proved | proved against the 1.1 patched RTL | proved against the doubly patched RTL | `signoff` equiv and rtl, `make v2-eco-equiv` |
+| Coverage | 90% lines and branches | top 99.0 / 98.3% | 99.0 / 98.3% | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 control | top 30/30 and 20/20 | 30/30 and 20/20 | `signoff` mutants |
+| Scan | every chain shifts | top chains 473, 473, 90 | 473, 474, 90, BRANCHED in chain 17 | `make v2-eco-sims` |
+| Throughput | 4 channel-vectors per channel and clock | 4.0 | 4.0 | bench `test=workload` |
+| Hand-off views read back | within the read-back's bounds | at most 0.016 ns optimistic, least slack +0.078 ns | the same | `make handoff` |
 
 ### Release 2.0 beside release 1.1
 
@@ -181,6 +248,42 @@ spare lists, the partition views with scan arcs, review rows B1 to B4, the
 clean-clone `make signoff` of all three releases, and the integration
 notes measured again on 2.0.
 
+Release 2.1 closes STATUS.BRANCHED as a second patch and a metal-only
+ECO on the routed 2.0 top, made of 2.0's spare cells alone, with its
+sign-off (`frozen` on the base layers and the ECO goals), the own checks
+on the 2.1 top with the used spares marked and their fault cases, review
+rows M1 to M3, the 2.1 hand-off with its mask change list, the kit's
+antenna deck on the 1.1 and 2.1 ECO tops (0 markers each), the three
+STOPPED bench weaknesses (a read in `test=reset_phases` that sees STOPPED
+set, a window check that now fails a set one edge late on its own, and the
+race of the bus reset with a `fab_clk` edge behind the seed-4 draw), a
+mutant draw in the new lines (seed 10, caught), the partition's stages that
+now redo only what changed, and one parser for the stitching records.
+
+Open at release 2.1:
+
+- the two used clusters leave 217 logic cells of the top beyond 150 um of
+  a complete cluster, the farthest 203.1 um (`checks/spare_misses_2.1.txt`),
+  a miss of 2.1 that only a new base can mend;
+- the record of that miss names cells and distances to 0.01 um, so any
+  rebuild of the 2.0 base that moves a cell changes it, and it is
+  regenerated by `make v2-eco-misses-record`;
+- the used-spare list of the scan check covers the level's own instances
+  only, so a spare inside a partition cannot be marked as used; the
+  floorplan check still counts the used spares in the clusters' area;
+- `make v2-eco-equiv` has no fault case of its own; the equivalence
+  checker's fault case is that of 1.0 (`make equiv`), and a netlist
+  without the BRANCHED logic was seen to fail it once, not as a committed
+  case;
+- a set of STOPPED or BRANCHED one edge early is caught by the race
+  check of `test=bus_rules` alone, since the window's upper bound comes
+  from the end of the transfer;
+- mutant draws of 2.1 with seeds 3, 4, 8, 9 and 10 leave survivors where
+  the bus reset enters the vector half of the crossing, which no run
+  checks (`runs/bench.rst`);
+- the top's install step still extracts, times and draws on every call,
+  and the flow's GDS merge runs on every call.
+
 Open at release 2.0, within every limit:
 
 - figures below 1.1's (`runs/spares-2.0.rst` gives each path and what was
@@ -199,10 +302,10 @@ Open at release 2.0, within every limit:
   47.19 mW): the spare flops' clock pins and the 144 clock buffers a
   partition (134 in the top) that the tree added to reach them, each flop
   standing in its cluster away from other registers;
-- with every mutant off, `test=fabric_reset` fails as the mutant check
-  builds the RTL for the draw of `--seed 4` (`runs/bench.rst`), most
-  likely a race of the bench's blocking bus-reset assignment with a
-  `fab_clk` edge; the bench is 1.1's and was not changed;
+- with every mutant off, the 1.1 bench fails `test=fabric_reset` as the
+  mutant check builds the RTL for the draw of `--seed 4`: the bus reset
+  fell at a `fab_clk` edge (`runs/bench.rst`). The 2.1 bench mends it;
+  1.1's bench stays as released;
 - the views of the 1.0 partition hold `scan_en` and `scan_mode` at 0, so
   the 1.1 hand-off's shift-mode Liberty view of the top leaves out
   `scan_en` paths inside the partitions; its read-back passed because the
@@ -211,10 +314,12 @@ Open at release 2.0, within every limit:
 Open from earlier releases, each with its cause in `runs/` or the
 integration notes:
 
-- two mutant survivors at the partition. The first-fail clock gate's
-  (`fmc_clock_gate.v:8`) is proved to change no output (`make proofs`).
-  The mask SRAM enable's (`fmc_mask_unit.v:26`) stays listed: no port that
-  the top drives can show it, and no proof of it was written
+- two mutant survivors at the partition, which the sign-off mutant check
+  still lists. Both are proved to change no output (`make proofs`): the
+  first-fail clock gate's (`fmc_clock_gate.v:8`), and since commit f767371,
+  after the 2.1 release commit, the mask SRAM enable's
+  (`fmc_mask_unit.v:26`) under three assumptions that the top keeps, with
+  registers without reset starting at zero in both copies
   (`runs/bench.rst`);
 - metal fill: the block is delivered without it, and every metal layer and
   Activ is under the kit's minimum density (Metal2 18.3% against 35%), so
@@ -225,10 +330,10 @@ integration notes:
   exceptions given with `-to`), so it stands in the hand-off SDC and the
   integration notes alone, and a chip timed only from the view would not
   see it (`runs/handoff.rst`);
-- STOPPED's checks in the testbench: no read in `test=reset_phases` sees
-  STOPPED set, and the window check on every read passes a set one edge
-  late, which only the race check of `test=bus_rules` catches;
-- the ECO's GDS was not run through the kit's stricter antenna deck;
+- STOPPED's checks in the 1.1 testbench: no read in `test=reset_phases`
+  sees STOPPED set, and the window check on every read passes a set one
+  edge late, which only the race check of `test=bus_rules` catches. Both
+  are mended in the 2.1 bench;
 - the clock trees' insertion-delay bounds are the measured trees plus 10%,
   since no budget fixes them (`runs/clock-tree.rst`);
 - the IR-drop figures take the grid's own pins as ideal sources, not the
@@ -246,16 +351,20 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the benches and mutants through `signoff` (the 1.0 RTL and the
-patched 1.1 RTL), the mutant proof, builds both release 2.0 levels at full
-size to GDS (`make v2`), judges them with `signoff`'s layout and timing
-checks and `--early` on the placed ones, runs the project's own checks on
-them (`make v2-checks`: floorplan, the spare check and its fault cases,
-scan and reset simulations, flat timing, clock trees, equivalence) and
-builds and reads back the 2.0 hand-off views with their fault cases. The
-1.0 rebuild with its byte-for-byte comparison and the 1.1 ECO moved out of
-CI to `make signoff`, which runs the full sign-off of the 1.0 partition and
-top, the 1.1 ECO top and both 2.0 levels, every own check on all three
-releases, `make handoff` (2.0) and `make handoff-1.1`.
+doubly patched 2.1 RTL), the mutant proofs, builds both release 2.0 levels
+at full size to GDS (`make v2`), judges them with `signoff`'s layout and
+timing checks and `--early` on the placed ones, and runs the project's own
+checks on them (`make v2-checks`: floorplan, the spare check and its fault
+cases, scan and reset simulations, flat timing, clock trees, equivalence).
+It then makes the 2.1 ECO on the 2.0 top (`make v2-eco`), judges it with
+the same `signoff` checks and `frozen`, runs the own checks on it with
+their fault cases (`make v2-eco-checks`), and builds and reads back the 2.1
+hand-off views. The 1.0 rebuild with its byte-for-byte comparison, the 1.1
+ECO and its bench, and the 2.0 hand-off are judged by `make signoff`,
+which runs the six full sign-offs (the 1.0 partition and top, the 1.1 ECO
+top, both 2.0 levels and the 2.1 ECO top) three at a time, every own
+check on all four releases, the kit's antenna deck on both ECO tops, and
+`make handoff` (2.1), `make handoff-2.0` and `make handoff-1.1`.
 `make fmc_part-final fmc_part-views fmc_top-final` builds the 1.0 layouts
 alone, and `make eco` the ECO on them; results go to `build/`, which is best made a link to a cache folder.
 Stages are redone when the content of a committed file that they read
