@@ -20,8 +20,9 @@ def records_without_dates(path):
     return bytes(data)
 
 
-try:
-    same = records_without_dates(sys.argv[1]) == records_without_dates(sys.argv[2])
-except OSError:
-    same = False
-sys.exit(0 if same else 1)
+if __name__ == "__main__":
+    try:
+        same = records_without_dates(sys.argv[1]) == records_without_dates(sys.argv[2])
+    except OSError:
+        same = False
+    sys.exit(0 if same else 1)

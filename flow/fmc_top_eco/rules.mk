@@ -56,14 +56,14 @@ fmc_top_eco-final: $(FMC_TOP_ECO_RESULTS)/6_1_fill.odb
 
 # The ECO names 1.0 cells and nets, so it starts only from the 1.0 layouts as released:
 # their DEF and netlists must equal, byte for byte, those that make routed built from
-# the release 1.0 commit. eco/base.sha256 is that record, written by eco-base-record.
+# the release 1.0 commit. releases/1.0.sha256 is that record, written by eco-base-record.
 FMC_TOP_ECO_BASE_FILES := build/fmc_part/final/fmc_part.def build/fmc_part/final/fmc_part.v \
   build/fmc_top/final/fmc_top.def build/fmc_top/final/fmc_top.v
 
 .PHONY: fmc_top_eco-base eco-base-record
 
 fmc_top_eco-base:
-	cd $(REPO_ROOT) && sha256sum --strict -c eco/base.sha256
+	cd $(REPO_ROOT) && sha256sum --strict -c releases/1.0.sha256
 
 eco-base-record:
-	cd $(REPO_ROOT) && sha256sum $(FMC_TOP_ECO_BASE_FILES) > eco/base.sha256
+	cd $(REPO_ROOT) && sha256sum $(FMC_TOP_ECO_BASE_FILES) > releases/1.0.sha256

@@ -60,15 +60,15 @@ fmc_top_v2_eco-final: $(FMC_TOP_V2_ECO_RESULTS)/6_1_fill.odb
 
 # The ECO names 2.0 cells and nets, so it starts only from the 2.0 layouts as released:
 # their DEF and netlists must equal, byte for byte, those that make v2 built from the
-# release 2.0 commit. eco/base-2.0.sha256 is that record, written by eco-base-2.0-record.
+# release 2.0 commit. releases/2.0.sha256 is that record, written by eco-base-2.0-record.
 FMC_TOP_V2_ECO_BASE_FILES := build/fmc_part_v2/final/fmc_part.def build/fmc_part_v2/final/fmc_part.v \
   build/fmc_top_v2/final/fmc_top.def build/fmc_top_v2/final/fmc_top.v
 
 fmc_top_v2_eco-base:
-	cd $(REPO_ROOT) && sha256sum --strict -c eco/base-2.0.sha256
+	cd $(REPO_ROOT) && sha256sum --strict -c releases/2.0.sha256
 
 eco-base-2.0-record:
-	cd $(REPO_ROOT) && sha256sum $(FMC_TOP_V2_ECO_BASE_FILES) > eco/base-2.0.sha256
+	cd $(REPO_ROOT) && sha256sum $(FMC_TOP_V2_ECO_BASE_FILES) > releases/2.0.sha256
 
 # the used spares framed on the routed GDS
 FMC_TOP_V2_ECO_PICTURE := $(FMC_TOP_V2_ECO_BUILD)/fmc_top_spares_used.png

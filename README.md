@@ -18,7 +18,7 @@ layers change, so the base-layer masks of 2.0 are reused, and the
 partition and its views are 2.0's. The change is a second patch,
 `eco/branched.patch`, applied after `eco/stopped.patch` to the RTL, model
 and testbench, and a scripted ECO, `flow/fmc_top_v2_eco/`, which starts
-from the 2.0 build recorded in `eco/base-2.0.sha256`. It uses eight spare
+from the 2.0 build recorded in `releases/2.0.sha256`. It uses eight spare
 cells of two clusters chosen by slack: the flop, O21AI, A21OI and buffer
 of `spare_10`, the cluster nearest the decision registers, and the NAND2,
 A21OI, inverter and O21AI of `spare_22`, the one nearest the response
@@ -32,7 +32,7 @@ which grows to 474 flops. `make v2-eco` builds it into
 
 `make signoff` on a clean clone of 36df11e, with empty build and home
 folders, exited 0 after 10,436 s: it rebuilt 1.0 byte for byte, the 1.1
-ECO, both 2.0 levels byte for byte against `eco/base-2.0.sha256` and the
+ECO, both 2.0 levels byte for byte against `releases/2.0.sha256` and the
 2.1 ECO, gave **SIGNOFF PASS** at all six configurations (`fmc_part`,
 `fmc_top`, `fmc_top_eco`, `fmc_part_v2`, `fmc_top_v2`, `fmc_top_v2_eco`),
 ran every own check of the four releases with their fault cases, the
@@ -80,7 +80,7 @@ nets rerouted, none moved, resized or removed; `runs/eco-1.1.rst`,
 `runs/release-1.1.rst`). `make eco` builds it, `make handoff-1.1` its
 hand-off views. **Release 1.0 is commit 63965b4**: `make routed` rebuilds
 its layouts byte for byte (`make fmc_top_eco-base` checks them against
-`eco/base.sha256`; it passed on a rebuild made after commit b3ee0a8
+`releases/1.0.sha256`; it passed on a rebuild made after commit b3ee0a8
 changed the partition config and the top chain report, and again in the
 release clone of dec16c3).
 
