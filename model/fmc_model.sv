@@ -179,13 +179,17 @@ package fmc_model_pkg;
     bit run;
     bit [15:0] test_fails;
     bit [15:0] continues;
+    bit stopped;
+    bit branched;
     bit rise_pending;
     int rise_number;
     bit clear_pending;
     int clear_number;
 
-    // DRAINED as the bench times it: 0, 1, or RUN_UNKNOWN for either
+    // DRAINED, STOPPED and BRANCHED as the bench times them: 0, 1, or RUN_UNKNOWN for either
     int drained;
+    int stopped_seen;
+    int branched_seen;
 
     // what the groups reached, for the scenarios' own checks
     int action_count [4];
@@ -211,10 +215,12 @@ package fmc_model_pkg;
       unknown_reads = 0;
       unknown_word = "";
       drained = 1;
+      stopped_seen = 0;
+      branched_seen = 0;
       vector_reset();
     endfunction
 
-    // fail histories, mask flags, bank pointers and full flags, C and K
+    // fail histories, mask flags, bank pointers and full flags, C, K, STOPPED and BRANCHED
     function void clear_state();
       foreach (fail_count[channel]) begin
         fail_count[channel] = 0;
@@ -226,6 +232,8 @@ package fmc_model_pkg;
       foreach (pointer[part, lane]) pointer[part][lane] = 0;
       test_fails = 0;
       continues = 0;
+      stopped = 0;
+      branched = 0;
     endfunction
 
     function void vector_reset();
@@ -349,6 +357,8 @@ package fmc_model_pkg;
       if (group.start || (rise_pending && group.number >= rise_number)) begin
         test_fails = 0;
         continues = 0;
+        stopped = 0;
+        branched = 0;
       end
       if (rise_pending && group.number >= rise_number) rise_pending = 0;
       if (group.start)
@@ -435,10 +445,12 @@ package fmc_model_pkg;
           continues = continues + 1;
         end else begin
           decision.action = STOP;
+          stopped = 1;
         end
       end else if (word_a[25]) begin
         decision.action = BRANCH;
         decision.label = word_a[23:16];
+        branched = 1;
       end else begin
         decision.action = MASK;
       end
@@ -529,11 +541,15 @@ package fmc_model_pkg;
           end
           14'h4: begin
             if (!write) begin
-              if (run) begin
-                reply.allowed.push_back(32'd1);
-              end else begin
-                if (drained != 1) reply.allowed.push_back(32'd0);
-                if (drained != 0) reply.allowed.push_back(32'd2);
+              for (int flags = 0; flags < 4; flags++) begin
+                if (stopped_seen != RUN_UNKNOWN && stopped_seen != flags % 2) continue;
+                if (branched_seen != RUN_UNKNOWN && branched_seen != flags / 2) continue;
+                if (run) begin
+                  reply.allowed.push_back({28'd0, 2'(flags), 2'b01});
+                end else begin
+                  if (drained != 1) reply.allowed.push_back({28'd0, 2'(flags), 2'b00});
+                  if (drained != 0) reply.allowed.push_back({28'd0, 2'(flags), 2'b10});
+                end
               end
             end
           end

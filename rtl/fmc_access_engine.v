@@ -11,6 +11,8 @@ module fmc_access_engine (
   output reg         response_error,
   input  wire        run,
   input  wire        drained,
+  input  wire        stopped,
+  input  wire        branched,
   output wire        run_write,
   output wire        run_value,
   output wire        clear_request,
@@ -89,7 +91,7 @@ module fmc_access_engine (
   always @* begin
     case (offset)
       12'd0: control_word = {31'd0, run};
-      12'd1: control_word = {30'd0, drained, run};
+      12'd1: control_word = {28'd0, branched, stopped, drained, run};
       12'd2: control_word = {continue_count, test_count};
       default: control_word = 32'd0;
     endcase

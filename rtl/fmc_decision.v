@@ -22,7 +22,9 @@ module fmc_decision (
   output reg         dec_valid,
   output reg  [1:0]  dec_action,
   output reg  [7:0]  dec_label,
-  output reg  [23:0] dec_vaddr
+  output reg  [23:0] dec_vaddr,
+  output reg         stopped,
+  output reg         branched
 );
 
   localparam [1:0] ACTION_PASS = 2'd0;
@@ -182,6 +184,26 @@ module fmc_decision (
       test_count <= count_next;
       continue_count <= continue_next;
     end
+  end
+
+  // STOPPED (edge 7), set by a STOP decision and cleared as C and K are
+  always @(posedge clk) begin
+    if (reset | clear)
+      stopped <= 1'b0;
+    else if (action == ACTION_STOP)
+      stopped <= 1'b1;
+    else if (run & restart)
+      stopped <= 1'b0;
+  end
+
+  // BRANCHED (edge 7), set by a BRANCH decision and cleared as STOPPED is
+  always @(posedge clk) begin
+    if (reset | clear)
+      branched <= 1'b0;
+    else if (action == ACTION_BRANCH)
+      branched <= 1'b1;
+    else if (run & restart)
+      branched <= 1'b0;
   end
 
   // decision (edge 7)

@@ -362,6 +362,8 @@ module fmc_top (
   wire [31:0] policy_word_b;
   wire [15:0] test_count;
   wire [15:0] continue_count;
+  wire        stopped;
+  wire        branched;
 
   fmc_decision u_decision (
     .clk(vec_clk),
@@ -387,7 +389,9 @@ module fmc_top (
     .dec_valid(dec_valid),
     .dec_action(dec_action),
     .dec_label(dec_label),
-    .dec_vaddr(dec_vaddr)
+    .dec_vaddr(dec_vaddr),
+    .stopped(stopped),
+    .branched(branched)
   );
 
   // control registers
@@ -426,6 +430,8 @@ module fmc_top (
     .response_error(response_error),
     .run(run),
     .drained(drained),
+    .stopped(stopped),
+    .branched(branched),
     .run_write(run_write),
     .run_value(run_value),
     .clear_request(clear_request),

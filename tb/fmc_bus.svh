@@ -159,6 +159,69 @@
     return RUN_UNKNOWN;
   endfunction
 
+  // STOPPED and BRANCHED as the design holds them over time: each entry is a flag's value from that time on,
+  // RUN_UNKNOWN for either, and entries are kept in time order
+  localparam int STOPPED_FLAG = 0;
+  localparam int BRANCHED_FLAG = 1;
+  realtime flag_change_time [2][$];
+  int flag_change_value [2][$];
+  int flag_last [2] = '{0, 0};
+
+  // STATUS reads by the value of each flag they allowed: 0, 1 or either
+  int flag_reads [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+
+  function string flag_name(int flag);
+    return flag == STOPPED_FLAG ? "STOPPED" : "BRANCHED";
+  endfunction
+
+  function void set_flag(int flag, realtime at, int value);
+    int index;
+    if (value == flag_last[flag]) return;
+    flag_last[flag] = value;
+    index = flag_change_time[flag].size();
+    while (index > 0 && flag_change_time[flag][index - 1] > at) index--;
+    flag_change_time[flag].insert(index, at);
+    flag_change_value[flag].insert(index, value);
+  endfunction
+
+  function void clear_flags(realtime at);
+    set_flag(STOPPED_FLAG, at, 0);
+    set_flag(BRANCHED_FLAG, at, 0);
+  endfunction
+
+  // The access engine samples STATUS at the third vec_clk edge after the request rises, two fab_clk edges after
+  // the address phase ends, or later when the request waits for the previous acknowledge to fall. The edge is
+  // worked out from the clocks, since a bound in whole periods would accept a flag set one edge late. A request
+  // within 0.1 ns of an edge may be caught there or at the next edge, and the earlier one is taken.
+  function realtime first_status_sample(realtime start);
+    realtime request;
+    request = start + 2 * fab_period;
+    return vec_start + vec_period * ($floor((request - 0.1 - vec_start) / vec_period) + 3);
+  endfunction
+
+  // a flag as it may be seen by a read between start and finish, which ends three fab_clk and two vec_clk
+  // periods or more after the sampling edge
+  function int flag_window(int flag, realtime start, realtime finish);
+    realtime earliest;
+    realtime latest;
+    bit seen [2];
+    bit settled;
+    earliest = first_status_sample(start) + 0.05;
+    latest = finish - 3 * fab_period - 2 * vec_period + 0.05;
+    if (latest < earliest) fail($sformatf("STATUS read took %0.1f ns, less than the crossing allows", finish - start));
+    seen = '{0, 0};
+    settled = 0;
+    for (int i = flag_change_time[flag].size() - 1; i >= 0 && !settled; i--) begin
+      if (flag_change_time[flag][i] > latest) continue;
+      if (flag_change_value[flag][i] != 1) seen[0] = 1;
+      if (flag_change_value[flag][i] != 0) seen[1] = 1;
+      settled = flag_change_time[flag][i] <= earliest;
+    end
+    if (!settled) seen[0] = 1;
+    if (seen[0] && seen[1]) return RUN_UNKNOWN;
+    return seen[1];
+  endfunction
+
   // every transfer runs in one process, which keeps a simulator that inlines tasks from copying the checks
   // into each caller
   typedef struct {
@@ -282,6 +345,7 @@
         if (vec_fall_time < 0 || (vec_rise_time > vec_fall_time && vec_rise_time + reset_reach() < drain_from_min))
           drain_write_end = bus_end;
       end
+      if (bus_status == OKAY && wdata[1] && !reply.error) clear_flags(bus_end);
       set_run_flag(model.run);
       trace($sformatf("%s: %s, RUN now %0d", what, status_name(bus_status), run_flag));
     end
@@ -297,6 +361,10 @@
       reply = control_reply;
     end else begin
       model.drained = drained_window(bus_start, bus_end);
+      if (!write && size == 2 && address == STATUS) begin
+        model.stopped_seen = flag_window(STOPPED_FLAG, bus_start, bus_end);
+        model.branched_seen = flag_window(BRANCHED_FLAG, bus_start, bus_end);
+      end
       reply = model.access(write, address, size, wdata, next_number);
     end
     trace($sformatf("%s from %0.1f ns: %s 0x%08h, model %s", what, bus_start, status_name(bus_status), bus_rdata,
@@ -309,6 +377,10 @@
     if (!reply.accepts(bus_rdata)) begin
       fail($sformatf("%s read 0x%08h, expected %s", what, bus_rdata, reply.text()));
       return;
+    end
+    if (address == STATUS && size == 2) begin
+      flag_reads[STOPPED_FLAG][model.stopped_seen]++;
+      flag_reads[BRANCHED_FLAG][model.branched_seen]++;
     end
     index = model.sram_index(address);
     if (index >= 0 && size == 2 && address[1:0] == 0) model.settle_word(index, bus_rdata);

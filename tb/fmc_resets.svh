@@ -53,7 +53,7 @@
     vec_rst_n = 0;
     vec_low = 1;
     vec_fall_time = $realtime;
-    reset_edges.push_back(vec_edges + 4);
+    reset_edges.push_back(vec_edges + (scan_mode ? 1 : 4));
     ready_low_from = vec_edges + 4;
     ready_high_at = -1;
     trace($sformatf("vec_rst_n falls after edge %0d", vec_edges));
@@ -70,22 +70,28 @@
     ready_high_at = vec_edges + 4;
     trace($sformatf("vec_rst_n rises after edge %0d", vec_edges));
     model.vector_reset();
+    clear_flags($realtime);
     set_run_flag(0);
     drain_from_min = $realtime + 3 * vec_period;
     drain_from_max = $realtime + 5 * vec_period;
     drain_write_end = -1;
   endtask
 
-  // the bus reset changes after a rising edge of fab_clk, so that the master sees it at the falling edge before
-  // the slave samples it
-  task automatic fabric_reset_fall();
+  // The bus reset changes a quarter period after a rising edge of fab_clk, so that the master sees it at the
+  // falling edge before the slave samples it. A change at the rising edge itself, even non-blocking, can reach
+  // the reset monitor at that edge and a slave behind a gate on the pin (a mutant build) only at the next one.
+  task automatic drive_fabric_reset(bit value);
     @(posedge fab_clk);
-    fab_rst_n <= 0;
+    #((fab_high_ps / 2) * 1ps);
+    fab_rst_n = value;
+  endtask
+
+  task automatic fabric_reset_fall();
+    drive_fabric_reset(0);
   endtask
 
   task automatic fabric_reset_rise();
-    @(posedge fab_clk);
-    fab_rst_n <= 1;
+    drive_fabric_reset(1);
     fab_slot();
   endtask
 
@@ -101,11 +107,10 @@
     bus_idle(1);
   endtask
 
-  // power-on reset of both domains
+  // power-on reset of both domains. The bus reset has been low since bench_idle, before the first clock edge.
   task automatic reset_both(int cycles);
     vector_reset_fall();
-    fab_rst_n = 0;
-    while (vec_edges < reset_edges[0]) @(negedge vec_clk);
+    while (vec_edges < ready_low_from) @(negedge vec_clk);
     checking = 1;
     repeat (cycles) @(negedge fab_clk);
     fabric_reset_rise();

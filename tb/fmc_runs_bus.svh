@@ -153,6 +153,9 @@
     end
     note($sformatf("DRAINED at 2 edges after the write: %0d reads of 0, %0d of 1", drained_early[0],
                    drained_early[1]));
+
+    flag_race(STOPPED_FLAG);
+    flag_race(BRANCHED_FLAG);
   endtask
 
   // capture, readout and a vector reset in mid-traffic

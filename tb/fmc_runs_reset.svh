@@ -127,6 +127,8 @@
       if (index % PART_WORDS >= 512 && model.word_known[index] &&
           (model.word_other[index].size() != 0 || rng.below(16) == 0))
         bus_verify(model.word_address(index));
+
+    flag_resets(1);
   endtask
 
   // fabric reset
@@ -176,6 +178,8 @@
         bus_verify(address);
       end
     end
+
+    flag_resets(0);
   endtask
 
   // reset phases
@@ -191,6 +195,10 @@
     for (int label = 0; label < 8; label++)
       for (int part = 0; part < PARTS; part++) bus_write(part_address(part, 2 * label), same_modes(0));
     for (int word = 0; word < 16; word++) bus_write(POLICY + 17'(4 * (16 + word)), rng.next());
+
+    // random policies may leave no label that stops or branches, so label 6 stops and label 7 branches
+    write_policy(6, 0, 0, 1, 0, 0);
+    write_policy(7, 0, 'h77, 0, 1, 0);
 
     fork
       feed_groups(0, 8, 6, 1);
@@ -225,6 +233,7 @@
               end
             join
             probe_bus(CTRL);
+            bus_verify(STATUS);
             if (!model.run && address != STATUS && address != CTRL) begin
               wait_drained();
               bus_verify(address);
@@ -241,4 +250,6 @@
         bus_verify(part_address(part, 2 * label + 1));
       end
     for (int word = 0; word < 32; word++) bus_verify(POLICY + 17'(4 * word));
+    for (int flag = 0; flag < 2; flag++)
+      if (flag_reads[flag][1] == 0) fail($sformatf("no STATUS read around the resets saw %s set", flag_name(flag)));
   endtask

@@ -89,13 +89,14 @@
                    model.action_count[MASK], model.action_count[BRANCH], model.action_count[STOP]));
   endtask
 
-  // C and K once the pipeline is empty, with the scenario's own figures
+  // C, K and STATUS once the pipeline is empty, with the scenario's own figures for C and K
   task automatic check_counters(int test_fails, int continues);
     wait_pipeline_empty();
     if (model.test_fails != test_fails || model.continues != continues)
       fail($sformatf("bench scenario meant C %0d and K %0d, the model has %0d and %0d", test_fails, continues,
                      model.test_fails, model.continues));
     bus_verify(COUNTERS);
+    bus_verify(STATUS);
   endtask
 
   // decision rules
@@ -193,6 +194,8 @@
     set_run(0);
     for (int i = 0; i < 4; i++) offer_expect(1, i == 0, 50, PASS);
     check_counters(20, 20);
+
+    status_flag_tests();
   endtask
 
   // channel modes
@@ -257,6 +260,7 @@
     wait_pipeline_empty();
     set_run(0);
     wait_drained();
+    bus_verify(STATUS);
     read_histories();
     read_records(6);
     for (int mode = 0; mode < 4; mode++)
@@ -315,6 +319,7 @@
 
     set_run(0);
     wait_drained();
+    bus_verify(STATUS);
     for (int part = 0; part < PARTS; part++)
       for (int bank = 0; bank < LANES; bank++) bus_verify(status_address(part, bank));
     read_records(8);
@@ -408,6 +413,21 @@
     offer(group);
     check_counters(1, 0);
     set_run(0);
+
+    // a vector reset in mid-stream, which in scan mode reaches the registers at the first edge. The groups not
+    // yet taken are withdrawn once seq_ready falls, because in scan mode the input registers leave reset before
+    // seq_ready rises and would take an offer held over the release.
+    set_run(1);
+    for (int i = 0; i < 120; i++) offer(run_group(30 + rng.below(4), i == 0, 6));
+    vec_cycles(rng.between(30, 60));
+    vector_reset_fall();
+    while (seq_ready !== 1'b0) @(negedge vec_clk);
+    offers.delete();
+    repeat (16) fab_slot();
+    vector_reset_rise();
+    probe_bus(CTRL);
+    wait_pipeline_empty();
+    if (dropped < 8) fail($sformatf("the vector reset dropped only %0d groups", dropped));
   endtask
 
   // compare valid
@@ -428,6 +448,7 @@
     wait_pipeline_empty();
     set_run(0);
     wait_drained();
+    bus_verify(STATUS);
     read_histories();
     read_records(6);
 

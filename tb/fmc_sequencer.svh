@@ -12,7 +12,9 @@
   bit junk_offers = 0;
   bit [23:0] next_vaddr;
 
-  // vector resets: the edge at which the top enters reset, and where seq_ready must be low
+  // vector resets: the edge at which the top enters reset, and where seq_ready must be low. In scan mode the
+  // registers enter reset at the first edge while seq_ready still follows the synchronizer, and a group taken up
+  // to three edges after it is lost as well.
   longint reset_edges [$];
   longint ready_low_from = -1;
   longint ready_high_at = -1;
@@ -52,7 +54,8 @@
 
   function bit is_dropped(fmc_group group);
     foreach (reset_edges[i])
-      if (reset_edges[i] >= group.transfer_edge && reset_edges[i] <= group.transfer_edge + 11) return 1;
+      if (reset_edges[i] >= group.transfer_edge - (scan_mode ? 3 : 0) && reset_edges[i] <= group.transfer_edge + 11)
+        return 1;
     return 0;
   endfunction
 
@@ -107,6 +110,17 @@
     if (seq_ready !== expected) fail($sformatf("seq_ready %b after edge %0d, expected %b", seq_ready, slot, expected));
   endfunction
 
+  // STOPPED and BRANCHED take their new values at edge 7 of the group, the edge before its decision leaves. A
+  // group whose decision a reset dropped may or may not have set them.
+  function void flags_after(fmc_group group, bit certain);
+    int value [2];
+    value = '{model.stopped, model.branched};
+    for (int flag = 0; flag < 2; flag++) begin
+      if (!certain && value[flag] != flag_last[flag]) value[flag] = RUN_UNKNOWN;
+      set_flag(flag, edge_times[(group.transfer_edge + 10) % 64], value[flag]);
+    end
+  endfunction
+
   // RUN of a group taken while a write of CTRL crossed, told by its decision
   function bit resolve_run(fmc_group group);
     bit run;
@@ -148,11 +162,13 @@
       dropped++;
       if (dec_valid !== 1'b0) fail({"decision left for a group in flight at a vector reset: ", group.text()});
       void'(model.apply_group(group, group.run != 0, 1));
+      flags_after(group, 0);
       return;
     end
     if (dec_valid !== 1'b1) begin
       fail($sformatf("no decision after edge %0d for %s", slot, group.text()));
       void'(model.apply_group(group, group.run == 1));
+      flags_after(group, 0);
       return;
     end
 
@@ -170,6 +186,7 @@
     end
     eligible = run ? model.eligible_fails(group) : 0;
     expected = model.apply_group(group, run);
+    flags_after(group, 1);
     seen.action = dec_action;
     seen.label = dec_label;
     seen.vaddr = dec_vaddr;

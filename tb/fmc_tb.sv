@@ -130,6 +130,7 @@ module fmc_tb;
   `include "fmc_runs_stream.svh"
   `include "fmc_runs_bus.svh"
   `include "fmc_runs_reset.svh"
+  `include "fmc_runs_stopped.svh"
 
   // clocks
 
@@ -227,6 +228,11 @@ module fmc_tb;
 
   task automatic finish_run();
     wait_pipeline_empty();
+    bus_verify(STATUS);
+    for (int flag = 0; flag < 2; flag++)
+      note($sformatf("STATUS reads: %0d with %s 0, %0d with 1, %0d with either, after %0d %s decisions",
+                     flag_reads[flag][0], flag_name(flag), flag_reads[flag][1], flag_reads[flag][RUN_UNKNOWN],
+                     model.action_count[flag_action(flag)], action_name(flag_action(flag))));
     if (model.unknown_reads != 0)
       fail($sformatf("the model used %0d table words that the bench never loaded, last %s", model.unknown_reads,
                      model.unknown_word));
