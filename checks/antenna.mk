@@ -3,7 +3,7 @@ ANTENNA_CHECKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/antenna
 # The kit's KLayout antenna deck, layout rules Ant.a to Ant.i. Sign-off's antenna check runs check_antennas
 # with the technology LEF's rules, and its drc leaves this deck out. The deck also limits poly and contact
 # area, sums the via area over all cut layers and checks the protection diodes themselves.
-ANTENNA_GDS ?= $(REPO_ROOT)/build/fmc_top_eco/final/fmc_top.gds
+ANTENNA_GDS ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.gds
 ANTENNA_TOP ?= fmc_top
 
 # results in build/antenna, under the name of the build folder that holds the GDS

@@ -20,14 +20,14 @@ CLOCK_TREE_TYP_LIBS := $(KIT_CELL_TYP_LIB) $(call sram_typ_lib,256x64) $(call sr
 CLOCK_TREE_FAST_LIBS := $(KIT_CELL_FAST_LIB) $(call sram_fast_lib,256x64) $(call sram_fast_lib,256x32)
 
 # routed netlists and parasitics of both levels
-CLOCK_TREE_PART_NETLIST ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part.v
-CLOCK_TREE_PART_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_slow.spef
-CLOCK_TREE_PART_SPEF_TYP ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_typ.spef
-CLOCK_TREE_PART_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_fast.spef
-CLOCK_TREE_TOP_NETLIST ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top.v
-CLOCK_TREE_TOP_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_slow.spef
-CLOCK_TREE_TOP_SPEF_TYP ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_typ.spef
-CLOCK_TREE_TOP_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_fast.spef
+CLOCK_TREE_PART_NETLIST ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part.v
+CLOCK_TREE_PART_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part_slow.spef
+CLOCK_TREE_PART_SPEF_TYP ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part_typ.spef
+CLOCK_TREE_PART_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part_fast.spef
+CLOCK_TREE_TOP_NETLIST ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.v
+CLOCK_TREE_TOP_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top_slow.spef
+CLOCK_TREE_TOP_SPEF_TYP ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top_typ.spef
+CLOCK_TREE_TOP_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top_fast.spef
 CLOCK_TREE_SDC ?= $(REPO_ROOT)/constraints/fmc_top_func.sdc
 
 # three sessions side by side, one thread each

@@ -24,12 +24,12 @@ FLAT_TOP_NETLIST ?= $(FLAT_VIEWS)/fmc_top.v
 FLAT_TOP_SPEF_SLOW ?= $(FLAT_VIEWS)/fmc_top_slow.spef
 FLAT_TOP_SPEF_FAST ?= $(FLAT_VIEWS)/fmc_top_fast.spef
 else
-FLAT_PART_NETLIST ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part.v
-FLAT_PART_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_slow.spef
-FLAT_PART_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part_fast.spef
-FLAT_TOP_NETLIST ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top.v
-FLAT_TOP_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_slow.spef
-FLAT_TOP_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top_fast.spef
+FLAT_PART_NETLIST ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part.v
+FLAT_PART_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part_slow.spef
+FLAT_PART_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part_fast.spef
+FLAT_TOP_NETLIST ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.v
+FLAT_TOP_SPEF_SLOW ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top_fast.spef
 endif
 
 # four sessions side by side, one thread each
@@ -66,7 +66,7 @@ flat-views:
 	VIEW_RULES=$(KIT_PLATFORM)/IHP_rcx_patterns.rules VIEW_NETLIST=$(FLAT_VIEWS)/fmc_part.v \
 	VIEW_SPEF_SLOW=$(FLAT_VIEWS)/fmc_part_slow.spef VIEW_SPEF_FAST=$(FLAT_VIEWS)/fmc_part_fast.spef \
 	$(PNR_BATCH) $(FLAT_CHECKS)/flat/layout_views.tcl > $(FLAT_VIEWS)/fmc_part.log 2>&1 || (tail -5 $(FLAT_VIEWS)/fmc_part.log; exit 1)
-	VIEW_DB=$(FLAT_TOP_DB) VIEW_LIBS="$(FLAT_SLOW_LIBS) $(wildcard $(REPO_ROOT)/build/fmc_part/views/fmc_part_slow.lib)" \
+	VIEW_DB=$(FLAT_TOP_DB) VIEW_LIBS="$(FLAT_SLOW_LIBS) $(wildcard $(REPO_ROOT)/build/fmc_part_v3/views/fmc_part_slow.lib)" \
 	VIEW_RC=$(KIT_PLATFORM)/setRC.tcl VIEW_RULES=$(KIT_PLATFORM)/IHP_rcx_patterns.rules \
 	VIEW_NETLIST=$(FLAT_VIEWS)/fmc_top.v \
 	VIEW_SPEF_SLOW=$(FLAT_VIEWS)/fmc_top_slow.spef VIEW_SPEF_FAST=$(FLAT_VIEWS)/fmc_top_fast.spef \

@@ -6,17 +6,17 @@ SIMS_BUILD ?= $(SIMS_ROOT)/build/sims
 # netlists: final by default, or placed (SIMS_STAGE=placed) until the back end
 # has written the final ones
 SIMS_STAGE ?= final
-SIMS_PART_RESULTS ?= $(SIMS_ROOT)/build/fmc_part/results/ihp-sg13g2/fmc_part/base
-SIMS_TOP_RESULTS ?= $(SIMS_ROOT)/build/fmc_top/results/ihp-sg13g2/fmc_top/base
-SIMS_PART_RECORD ?= $(SIMS_ROOT)/build/fmc_part/reports/ihp-sg13g2/fmc_part/base/scan_chains.txt
-SIMS_TOP_RECORD ?= $(SIMS_ROOT)/build/fmc_top/reports/ihp-sg13g2/fmc_top/base/scan_chains.txt
+SIMS_PART_RESULTS ?= $(SIMS_ROOT)/build/fmc_part_v3/results/ihp-sg13g2/fmc_part/base
+SIMS_TOP_RESULTS ?= $(SIMS_ROOT)/build/fmc_top_v3/results/ihp-sg13g2/fmc_top/base
+SIMS_PART_RECORD ?= $(SIMS_ROOT)/build/fmc_part_v3/reports/ihp-sg13g2/fmc_part/base/scan_chains.txt
+SIMS_TOP_RECORD ?= $(SIMS_ROOT)/build/fmc_top_v3/reports/ihp-sg13g2/fmc_top/base/scan_chains.txt
 
 ifeq ($(SIMS_STAGE),placed)
 SIMS_PART_NETLIST ?= $(SIMS_BUILD)/netlists/fmc_part_placed.v
 SIMS_TOP_NETLIST ?= $(SIMS_BUILD)/netlists/fmc_top_placed.v
 else
-SIMS_PART_NETLIST ?= $(SIMS_ROOT)/build/fmc_part/final/fmc_part.v
-SIMS_TOP_NETLIST ?= $(SIMS_ROOT)/build/fmc_top/final/fmc_top.v
+SIMS_PART_NETLIST ?= $(SIMS_ROOT)/build/fmc_part_v3/final/fmc_part.v
+SIMS_TOP_NETLIST ?= $(SIMS_ROOT)/build/fmc_top_v3/final/fmc_top.v
 endif
 
 SIMS_SIM = $(SIM_RUN)

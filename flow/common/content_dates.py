@@ -15,7 +15,7 @@ import os
 import sys
 
 # folders and files of the repository that builds and checks read
-INPUTS = ["rtl", "constraints", "flow", "tools", "checks", "tb", "model", "eco", "designs", "signoff", "tests",
+INPUTS = ["rtl", "constraints", "flow", "tools", "checks", "tb", "model", "releases", "designs", "signoff", "tests",
           "Makefile"]
 
 

@@ -1,6 +1,6 @@
-# Spare clusters of a release 2.0 level, made by spares.tcl at the end of the
-# resize stage, after the level's own hook for that stage. A level's 2.0
-# config includes its own config, sets SPARE_DIE_MARGIN and includes this.
+# Spare clusters of a level, made by spares.tcl at the end of the resize
+# stage, after the level's own hook for that stage. A level's 3.0 config
+# includes its own config, sets SPARE_DIE_MARGIN and includes this.
 
 # Every logic cell has a complete cluster within this wire (Manhattan)
 # distance of its centre (specification, section Release 2.0). The plan keeps
@@ -16,13 +16,28 @@ export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_TIE_LOW = sg13g2_tielo
 export SPARE_TIE_HIGH = sg13g2_tiehi
 
-# the spare flop takes the clock of its nearest register, before any clock gate
+# The spare flop takes the clock of its nearest register, before any clock
+# gate, behind that clock's quiet branch: a gate that never opens, so that the
+# spare flops and the tree that reaches them draw no clock power.
 export SPARE_CLOCK_GATES = sg13g2_*lgcp*
+export SPARE_QUIET_GATE = sg13g2_slgcp_1
+
+# A spare flop farther than this from every free-running sink of its clock
+# gets a quiet gate of its own, whose clock pin draws a free leaf within
+# reach. The tree builder clusters sinks within 60 um, so a leaf's pins stand
+# within about 40 um of the gate's.
+export SPARE_LEAF_REACH = 100
 
 export SPARE_PLAN_FILE = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/spares_plan.txt
 export LEVEL_POST_RESIZE_TCL := $(POST_RESIZE_TCL)
 export POST_RESIZE_TCL = $(COMMON_FLOW)/spares.tcl
 
+# each spare flop's reserved leaf of its free-running clock, after the tree
+export SPARE_LEAF_FILE = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/spare_leaves.txt
+export LEVEL_POST_CTS_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(COMMON_FLOW)/spare_leaves.tcl
+
 # the resize stage follows the cluster settings and script
 SPARE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(SPARE_RESULTS)/3_4_place_resized.odb: $(COMMON_FLOW)/spares.tcl $(COMMON_FLOW)/spares.mk $(SPARE_LEVEL_CONFIG)
+$(SPARE_RESULTS)/4_1_cts.odb: $(COMMON_FLOW)/spare_leaves.tcl $(COMMON_FLOW)/spares.mk $(SPARE_LEVEL_CONFIG)

@@ -1,10 +1,10 @@
-# Spare cell clusters, for metal-only ECOs on a release 2.0 layout
+# Spare cell clusters, for metal-only ECOs
 #
 # Both levels source this script at the end of their resize stage, after the
 # scan chains are stitched and before detailed placement: the stitcher never
 # sees a spare flop, detailed placement legalizes the clusters, and the tree
-# builder takes each spare flop as a sink of its neighbours' clock. The level's
-# 2.0 config gives the settings:
+# builder takes each spare flop as a sink of the quiet branch of its
+# neighbours' clock. The level's config gives the settings:
 #   SPARE_REACH        um of wire (Manhattan) distance within which every logic
 #                      cell has a complete cluster
 #   SPARE_PLAN_MARGIN  um of that reach held back while planning, for the
@@ -17,6 +17,10 @@
 #   SPARE_TIE_LOW, SPARE_TIE_HIGH   its tie cells
 #   SPARE_CLOCK_GATES  pattern of the clock gate masters that the clock
 #                      trace passes through
+#   SPARE_QUIET_GATE   master of the clock gate of each clock's quiet branch
+#   SPARE_LEAF_REACH   um from a cluster's flop to the nearest free-running
+#                      sink of its clock beyond which the flop gets a gate of
+#                      its own, so that a free leaf stands within reach
 #   SPARE_PLAN_FILE    where the cluster list is written
 #
 # No coordinate is typed in. The barred areas are queried: macros with their
@@ -442,8 +446,117 @@ proc spares::connect {inst pin net} {
   $iterm connect $net
 }
 
+# The quiet branch of one clock: a clock gate near the clock's source whose
+# enable is a register reset to 0 with its D tied low, so no edge passes in
+# any workload. The timer takes the register's output as data, not as a
+# constant, so the spare flops behind the gate stay clocked in every mode.
+# A tie on the enable would be taken as a constant and leave them unclocked.
+proc spares::quiet_clock {root} {
+  variable block
+  variable quiet
+  set name [$root getName]
+  if {[info exists quiet($name)]} {
+    return $quiet($name)
+  }
+  set tag "spare_clock_[regsub -all {[^A-Za-z0-9]} $name _]"
+  set low [odb::dbNet_create $block "${tag}_low"]
+  set high [odb::dbNet_create $block "${tag}_high"]
+  set enable [odb::dbNet_create $block "${tag}_enable"]
+  set gated [odb::dbNet_create $block $tag]
+  foreach net [list $low $high $enable $gated] {
+    $net setSigType SIGNAL
+  }
+  set tie_low [odb::dbInst_create $block [master [setting SPARE_TIE_LOW]] "${tag}_tielo"]
+  set tie_high [odb::dbInst_create $block [master [setting SPARE_TIE_HIGH]] "${tag}_tiehi"]
+  set flop [odb::dbInst_create $block [master [setting SPARE_FLOP]] "${tag}_enable_flop"]
+  set gate [odb::dbInst_create $block [master [setting SPARE_QUIET_GATE]] "${tag}_gate"]
+  connect $tie_low L_LO $low
+  connect $tie_high L_HI $high
+  foreach pin {D SCD SCE} { connect $flop $pin $low }
+  connect $flop RESET_B $high
+  connect $flop CLK $root
+  connect $flop Q $enable
+  connect $gate CLK $root
+  connect $gate GATE $enable
+  connect $gate SCE $low
+  connect $gate GCLK $gated
+  $tie_low setDoNotTouch 1
+  $tie_high setDoNotTouch 1
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+
+  # beside the clock's source, left to detailed placement to legalize
+  lassign [source_point $root] x y
+  set cursor $x
+  foreach inst [list $gate $flop $tie_low $tie_high] {
+    place $inst $cursor $y R0
+    set cursor [expr {$cursor + [um [[$inst getMaster] getWidth]]}]
+  }
+  set quiet($name) [list $gated $tag [list $gate $flop $tie_low $tie_high] $x $y]
+  return $quiet($name)
+}
+
+# A cluster that no free-running sink of its clock stands near would find no
+# free leaf within reach once the tree is built. Its flop gets a gate of its
+# own on the quiet branch, beside it: the gate's clock pin draws a leaf of the
+# free-running tree there, and the gate stays shut like the branch's first.
+proc spares::free_sink_distance {root x y} {
+  set best 1e30
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal] || [string match "spare_*" [[$iterm getInst] getName]]} continue
+    if {[[$iterm getMTerm] getName] ni {CLK A_CLK}} continue
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([um [$box xMin]] - $x) + abs([um [$box yMin]] - $y)}]
+    set best [expr {min($best, $distance)}]
+  }
+  return $best
+}
+
+proc spares::local_gate {root tag low x y orient} {
+  variable block
+  variable quiet
+  set branch [quiet_clock $root]
+  set name [$root getName]
+  set enable [[[lindex [lindex $branch 2] 1] findITerm Q] getNet]
+  set gated [odb::dbNet_create $block "spare_clock_[regsub -all {[^A-Za-z0-9]} $name _]_$tag"]
+  $gated setSigType SIGNAL
+  set gate [odb::dbInst_create $block [master [setting SPARE_QUIET_GATE]] "[$gated getName]_gate"]
+  connect $gate CLK $root
+  connect $gate GATE $enable
+  connect $gate SCE $low
+  connect $gate GCLK $gated
+  place $gate $x $y $orient
+  lset quiet($name) 2 [concat [lindex $quiet($name) 2] [list $gate]]
+  return [list $gated $gate]
+}
+
+# the core point nearest to the net's port, or to its driver
+proc spares::source_point {net} {
+  variable block
+  set core [$block getCoreArea]
+  set x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set y [expr {([$core yMin] + [$core yMax]) / 2}]
+  if {[llength [$net getBTerms]] > 0} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20 * [$block getDbUnitsPerMicron])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10 * [$block getDbUnitsPerMicron])}]
+  return [list [um $x] [um $y]]
+}
+
 proc spares::build {} {
   variable block
+  variable quiet
   lassign [plan] chosen logic excepted unsettled candidates
   set rows [rows]
   set plan_file [setting SPARE_PLAN_FILE]
@@ -476,7 +589,12 @@ proc spares::build {} {
     connect $tie_high L_HI $high
     foreach pin {D SCD SCE} { connect $flop $pin $low }
     connect $flop RESET_B $high
-    set clock [neighbour_clock [expr {$x + $w / 2.0}] [expr {$y + $h / 2.0}]]
+    set root [neighbour_clock [expr {$x + $w / 2.0}] [expr {$y + $h / 2.0}]]
+    set clock [lindex [quiet_clock $root] 0]
+    if {[free_sink_distance $root $x $y] > [setting SPARE_LEAF_REACH]} {
+      lassign [local_gate $root [regsub {^spare_} $tag ""] $low $cursor $y [lindex $lower 4]] clock gate
+      set cursor [expr {$cursor + [um [[$gate getMaster] getWidth]]}]
+    }
     connect $flop CLK $clock
 
     # upper row: the gates, their inputs tied low and high in turn
@@ -515,6 +633,11 @@ proc spares::build {} {
     incr cells [llength $members]
     puts $out [format "%s %.2f %.2f %s %s" $tag $x $y [$clock getName] [lmap inst $members {$inst getName}]]
     incr number
+  }
+  # the quiet branches, one a clock: name, place, the clock before the gate, cells
+  foreach name [lsort [array names quiet]] {
+    lassign $quiet($name) gated tag branch qx qy
+    puts $out [format "%s %.2f %.2f %s %s" $tag $qx $qy $name [lmap inst $branch {$inst getName}]]
   }
   close $out
   global_connect

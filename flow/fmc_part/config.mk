@@ -4,7 +4,7 @@ include $(PART_FLOW)/../common/kit.mk
 export DESIGN_NAME = fmc_part
 export DESIGN_NICKNAME = fmc_part
 export PLATFORM = ihp-sg13g2
-export WORK_HOME ?= $(REPO_ROOT)/build/fmc_part
+export WORK_HOME ?= $(REPO_ROOT)/build/fmc_part_v3
 export NUM_CORES = $(FLOW_THREADS)
 export OR_SEED = 1
 

@@ -6,8 +6,8 @@ ifndef SYNTH_RUN
 include $(REPO_ROOT)/tools/tools.mk
 endif
 
-FMC_PART_BUILD ?= $(REPO_ROOT)/build/fmc_part
-FMC_PART_CONFIG ?= $(FMC_PART_FLOW)/config.mk
+FMC_PART_BUILD ?= $(REPO_ROOT)/build/fmc_part_v3
+FMC_PART_CONFIG ?= $(REPO_ROOT)/flow/fmc_part_v3/config.mk
 FMC_PART_UNITS := fmc_part fmc_access_port fmc_mask_unit fmc_channel fmc_capture_bank fmc_summary \
   fmc_sram_256x64 fmc_clock_gate
 FMC_PART_SOURCES ?= $(foreach unit,$(FMC_PART_UNITS),$(REPO_ROOT)/rtl/$(unit).v)

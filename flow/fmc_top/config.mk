@@ -4,7 +4,7 @@ include $(TOP_FLOW)/../common/kit.mk
 export DESIGN_NAME = fmc_top
 export DESIGN_NICKNAME = fmc_top
 export PLATFORM = ihp-sg13g2
-export WORK_HOME ?= $(REPO_ROOT)/build/fmc_top
+export WORK_HOME ?= $(REPO_ROOT)/build/fmc_top_v3
 export NUM_CORES = 4
 export OR_SEED = 1
 
@@ -18,8 +18,8 @@ export FUNC_SDC ?= $(REPO_ROOT)/constraints/fmc_top_func.sdc
 # partitions and policy srams
 # The partition is placed from the abstract and timing views that its own flow
 # writes, and its layout is merged into the GDS.
-export FMC_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part/views
-export FMC_PART_GDS ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part.gds
+export FMC_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part_v3/views
+export FMC_PART_GDS ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part.gds
 export ADDITIONAL_LEFS = $(call sram_lef,256x32) $(FMC_PART_VIEWS)/fmc_part.lef
 export ADDITIONAL_GDS = $(call sram_gds,256x32) $(FMC_PART_GDS)
 export ADDITIONAL_SLOW_LIBS = $(call sram_slow_lib,256x32) $(FMC_PART_VIEWS)/fmc_part_slow.lib

@@ -3,8 +3,8 @@ ifndef KIT_PLATFORM
 include $(FMC_TOP_FLOW)/../common/kit.mk
 endif
 
-FMC_TOP_BUILD ?= $(REPO_ROOT)/build/fmc_top
-FMC_TOP_CONFIG ?= $(FMC_TOP_FLOW)/config.mk
+FMC_TOP_BUILD ?= $(REPO_ROOT)/build/fmc_top_v3
+FMC_TOP_CONFIG ?= $(REPO_ROOT)/flow/fmc_top_v3/config.mk
 FMC_TOP_UNITS := fmc_top fmc_reset_control fmc_tag_input fmc_station fmc_decision fmc_group_stage \
   fmc_policy_table fmc_control fmc_access_engine fmc_ahb_slave fmc_sram_256x32 fmc_clock_gate fmc_sync
 FMC_TOP_SOURCES ?= $(foreach unit,$(FMC_TOP_UNITS),$(REPO_ROOT)/rtl/$(unit).v)
@@ -22,8 +22,8 @@ FMC_TOP_FINAL_PICTURE := $(FMC_TOP_BUILD)/fmc_top_final.png
 FMC_TOP_FINAL_BAND_PICTURE := $(FMC_TOP_BUILD)/fmc_top_final_band.png
 
 # The partitions come in as hardened blocks, from the views of the partition flow.
-FMC_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part/views
-FMC_PART_GDS ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part.gds
+FMC_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part_v3/views
+FMC_PART_GDS ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part.gds
 FMC_TOP_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x32) $(FMC_PART_VIEWS)/fmc_part.lef
 
 # timing views of each corner, for the final timing

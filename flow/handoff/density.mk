@@ -1,7 +1,7 @@
 HANDOFF_DIR ?= $(REPO_ROOT)/build/handoff
 
 # layer densities of the assembled GDS as delivered, by the kit's density rules
-DENSITY_GDS ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top.gds
+DENSITY_GDS ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.gds
 DENSITY_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_THREADS ?= 4
 DENSITY_OUT := $(HANDOFF_DIR)/density

@@ -1,8 +1,8 @@
 HANDOFF_DIR ?= $(REPO_ROOT)/build/handoff
 
 # pin map and partition budgets from the routed layouts and the flat check
-PINMAP_TOP_DEF ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top.def
-PINMAP_PART_DEF ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part.def
+PINMAP_TOP_DEF ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.def
+PINMAP_PART_DEF ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part.def
 PINMAP_FLAT ?= $(FLAT_BUILD)
 pinmap = python3 $(REPO_ROOT)/flow/handoff/pinmap.py --top-def $(1) --part-def $(2) --flat $(3) \
   --modes "$(4)" --corners "$(5)" --out $(6)

@@ -7,9 +7,9 @@ include $(REPO_ROOT)/tools/tools.mk
 endif
 
 # routed results of both levels, as make routed leaves them
-HANDOFF_TOP_FINAL ?= $(REPO_ROOT)/build/fmc_top/final
-HANDOFF_PART_FINAL ?= $(REPO_ROOT)/build/fmc_part/final
-HANDOFF_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part/views
+HANDOFF_TOP_FINAL ?= $(REPO_ROOT)/build/fmc_top_v3/final
+HANDOFF_PART_FINAL ?= $(REPO_ROOT)/build/fmc_part_v3/final
+HANDOFF_PART_VIEWS ?= $(REPO_ROOT)/build/fmc_part_v3/views
 HANDOFF_DIR ?= $(REPO_ROOT)/build/handoff
 HANDOFF_WORK ?= $(REPO_ROOT)/build/handoff-work
 

@@ -1,4 +1,4 @@
-# Release 2.0 top: the top's own settings, with spare clusters
+# Release 3.0 top: the top's settings, with spare clusters
 SPARE_LEVEL_CONFIG := $(abspath $(lastword $(MAKEFILE_LIST)))
 include $(dir $(SPARE_LEVEL_CONFIG))../fmc_top/config.mk
 

@@ -1,10 +1,18 @@
+# release 3.0: release 2.1's function laid out afresh for lower power, with
+# spare clusters, on the 3.0 partition, under the top's locked limits
 include = "signoff/fmc_top.limits.toml"
-design = "designs/fmc_top_eco.json"
+name = "fmc_top_v3"
+design = "designs/fmc_top.json"
+
+# the layout folders, another for a trial layout (-D layout=...)
+[vars]
+layout = "build/fmc_top_v3"
+part_layout = "build/fmc_part_v3"
 
 [files]
-synth = "build/fmc_top_eco/synth/fmc_top.v"
-def = "build/fmc_top_eco/final/fmc_top.def"
-gds = "build/fmc_top_eco/final/fmc_top.gds"
+synth = "$layout/synth/fmc_top.v"
+def = "$layout/final/fmc_top.def"
+gds = "$layout/final/fmc_top.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +30,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "fmc_part"
-lef = "build/fmc_part/views/fmc_part.lef"
-gds = "build/fmc_part/final/fmc_part.gds"
-lib = { slow = "build/fmc_part/views/fmc_part_slow.lib", typical = "build/fmc_part/views/fmc_part_typ.lib", fast = "build/fmc_part/views/fmc_part_fast.lib" }
+lef = "$part_layout/views/fmc_part.lef"
+gds = "$part_layout/final/fmc_part.gds"
+lib = { slow = "$part_layout/views/fmc_part_slow.lib", typical = "$part_layout/views/fmc_part_typ.lib", fast = "$part_layout/views/fmc_part_fast.lib" }
 
 # scan and the bus reset; the sequencer, compare and bus budgets are the specification's
 [[timing.port]]
@@ -67,30 +75,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's three chains are stitched by location after global placement; the partitions' chains are stitched in their own layouts"
 
-# release 1.1 is an ECO on the routed 1.0 top: nothing of 1.0 moves, and its pins, outline and clock tree stay
-[frozen]
-start = "build/fmc_top/final/fmc_top.def"
-keep = ["placement", "pins", "outline", "clock_tree"]
-except = ["u_decision.stopped$_DFF_P_"]
-reason = "the STOPPED flop is a new sink of the vector clock, hung on the existing leaf net clknet_leaf_33_vec_clk, which had room for it; no leaf buffer was added"
-
-# the ECO's own targets, derived in the specification's section on release 1.1
+# release 3.0's power goal, the four partitions included (specification, section Release 3.0)
 [[goal]]
-figure = "cells_added"
-max = 16
+figure = "power_mw"
+max = 45.0
+
+# no timing margin given for the power: at least release 2.0's slacks
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.239
 
 [[goal]]
-figure = "nets_rerouted"
-max = 40
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+figure = "hold_slack_ns"
+min = 0.082

@@ -1,13 +1,17 @@
-# release 2.0: the partition laid out afresh with spare clusters, under the
-# partition's locked limits
+# release 3.0: the partition laid out afresh for lower power, with spare
+# clusters, under the partition's locked limits
 include = "signoff/fmc_part.limits.toml"
-name = "fmc_part_v2"
+name = "fmc_part_v3"
 design = "designs/fmc_part.json"
 
+# the layout folders, another for a trial layout (-D layout=...)
+[vars]
+layout = "build/fmc_part_v3"
+
 [files]
-synth = "build/fmc_part_v2/synth/fmc_part.v"
-def = "build/fmc_part_v2/final/fmc_part.def"
-gds = "build/fmc_part_v2/final/fmc_part.gds"
+synth = "$layout/synth/fmc_part.v"
+def = "$layout/final/fmc_part.def"
+gds = "$layout/final/fmc_part.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +67,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# release 3.0's power goal on the default workload run at typical (specification, section Release 3.0)
+[[goal]]
+figure = "power_mw"
+max = 9.8
+
+# no timing margin given for the power: at least release 2.0's slacks
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.256
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.066

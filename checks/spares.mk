@@ -1,0 +1,59 @@
+# The spare clusters of both levels, placed and routed: count, reach, barred areas, ties,
+# dont_touch, clocks and open outputs (reach 150 um, the top's 30 um margins barred,
+# specification, sections Release 2.0 and Release 3.0), the quiet branches of the spare
+# clocks with the clock arriving in both modes, and each spare flop's reserved leaf.
+SPARES_BUILD ?= $(REPO_ROOT)/build/spares
+SPARE_FAULT_CASES ?= $(REPO_ROOT)/tests/cases/spares_faults.tsv
+
+# layouts, plans and leaf files of each level and stage
+spare_odb_fmc_part_placed = $(FMC_PART_RESULTS)/3_place.odb
+spare_odb_fmc_part_routed = $(FMC_PART_FINAL)/fmc_part.odb
+spare_odb_fmc_top_placed = $(FMC_TOP_RESULTS)/3_place.odb
+spare_odb_fmc_top_routed = $(FMC_TOP_FINAL)/fmc_top.odb
+spare_plan_fmc_part = $(FMC_PART_REPORTS)/spares_plan.txt
+spare_plan_fmc_top = $(FMC_TOP_REPORTS)/spares_plan.txt
+spare_leaves_fmc_part = $(FMC_PART_REPORTS)/spare_leaves.txt
+spare_leaves_fmc_top = $(FMC_TOP_REPORTS)/spare_leaves.txt
+spare_margin_fmc_part = 0
+spare_margin_fmc_top = 30
+
+# the timer's view of each level: one corner, both modes
+spare_libs_fmc_part = $(KIT_CELL_TYP_LIB) $(call sram_typ_lib,256x64)
+spare_libs_fmc_top = $(KIT_CELL_TYP_LIB) $(call sram_typ_lib,256x32) $(FMC_PART_VIEWS)/fmc_part_typ.lib
+spare_sdcs_fmc_part = func $(REPO_ROOT)/constraints/fmc_part_func.sdc shift $(REPO_ROOT)/constraints/fmc_part_shift.sdc
+spare_sdcs_fmc_top = func $(REPO_ROOT)/constraints/fmc_top_func.sdc shift $(REPO_ROOT)/constraints/fmc_top_shift.sdc
+
+# the check of one level at one stage, with further settings as arguments (VARIABLE=VALUE)
+spare_check = SPARE_LEVEL=$(1)$(if $(filter placed,$(2)),-placed) SPARE_STAGE=$(2) SPARE_ODB=$(spare_odb_$(1)_$(2)) \
+  SPARE_PLAN=$(spare_plan_$(1)) SPARE_CHECK_REACH=150 SPARE_CHECK_MARGIN=$(spare_margin_$(1)) \
+  SPARE_LIBS="$(spare_libs_$(1))" SPARE_SDCS="$(spare_sdcs_$(1))" $(3) \
+  $(PNR_BATCH) $(REPO_ROOT)/checks/spares.tcl
+
+.PHONY: check-spares test-spares
+
+check-spares:
+	mkdir -p $(SPARES_BUILD)
+	$(call spare_check,fmc_part,placed,)
+	$(call spare_check,fmc_top,placed,)
+	$(call spare_check,fmc_part,routed,SPARE_LEAVES=$(spare_leaves_fmc_part) SPARE_LIST=$(SPARES_BUILD)/fmc_part_spares.txt)
+	$(call spare_check,fmc_top,routed,SPARE_LEAVES=$(spare_leaves_fmc_top) SPARE_LIST=$(SPARES_BUILD)/fmc_top_spares.txt)
+
+# The check must fail on each case of the routed level, with the case's item failing for the
+# reason the case gives. The no_leaf case is judged with a copy of the leaf file that lacks the
+# line of the first flop with a leaf.
+spare_faults = grep -v '^\#' $(SPARE_FAULT_CASES) | while read -r fault item reason; do \
+  log=$(SPARES_BUILD)/$(1)-$$fault-$$item.log; leaves=$(spare_leaves_$(1)); \
+  if [ $$fault = no_leaf ]; then \
+    leaves=$(SPARES_BUILD)/$(1)-no_leaf-leaves.txt; \
+    awk '!/^\#/ && $$2 != "-" && !dropped { dropped = 1; next } 1' $(spare_leaves_$(1)) > $$leaves; \
+  fi; \
+  ! $(call spare_check,$(1),routed,SPARE_FAULT=$$fault SPARE_LEAVES=$$leaves) < /dev/null > $$log 2>&1 \
+    || { echo "$(1) $$fault: the check passed"; exit 1; }; \
+  grep -E "^spares $(1)-$$item FAIL.*$$reason" $$log || { echo "$(1) $$fault: $$item did not fail on $$reason"; exit 1; }; \
+done
+
+test-spares:
+	mkdir -p $(SPARES_BUILD)
+	$(call spare_faults,fmc_part)
+	$(call spare_faults,fmc_top)
+	@echo "test-spares: the check failed on every case"
