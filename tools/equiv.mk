@@ -12,8 +12,8 @@ endif
 
 # The checker refuses paths through links, and build/ is one.
 EQUIV_BUILD ?= $(shell readlink -f $(REPO_ROOT)/build)/equiv
-EQUIV_PART_NETLIST ?= $(REPO_ROOT)/build/fmc_part/final/fmc_part.v
-EQUIV_TOP_NETLIST ?= $(REPO_ROOT)/build/fmc_top/final/fmc_top.v
+EQUIV_PART_NETLIST ?= $(REPO_ROOT)/build/fmc_part_v3/final/fmc_part.v
+EQUIV_TOP_NETLIST ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.v
 EQUIV_CELL_LIB := $(realpath $(KIT_CELL_SLOW_LIB))
 
 # The top's reference reads the partition's RTL for its pins alone, so the
