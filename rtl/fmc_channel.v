@@ -64,6 +64,7 @@ module fmc_channel (
 
   wire count_clock;
   wire first_clock;
+  wire group_clock;
 
   fmc_clock_gate u_count_gate (
     .clk(clk),
@@ -79,6 +80,14 @@ module fmc_channel (
     .gated_clk(first_clock)
   );
 
+  // the flag and lane count change only with a group, a clear or a reset
+  fmc_clock_gate u_group_gate (
+    .clk(clk),
+    .enable(reset | clear | group_valid),
+    .test_enable(scan_en),
+    .gated_clk(group_clock)
+  );
+
   always @(posedge count_clock) begin
     if (reset | clear)
       fail_count <= 16'd0;
@@ -92,14 +101,14 @@ module fmc_channel (
     first_label <= label;
   end
 
-  always @(posedge clk) begin
+  always @(posedge count_clock) begin
     if (reset | clear)
       sticky <= 1'b0;
     else if (any_counted)
       sticky <= 1'b1;
   end
 
-  always @(posedge clk) begin
+  always @(posedge group_clock) begin
     if (reset | clear)
       mask_flag <= 1'b0;
     else if (group_valid)
@@ -107,7 +116,7 @@ module fmc_channel (
   end
 
   // read only for valid groups, so no reset
-  always @(posedge clk) begin
+  always @(posedge group_clock) begin
     if (group_valid)
       eligible_count <= eligible_lanes;
   end
