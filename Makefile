@@ -11,7 +11,7 @@ include flow/handoff/pins.mk
 include flow/handoff/density.mk
 include flow/handoff/views.mk
 include checks/antenna.mk
--include checks/power.mk
+include checks/power.mk
 include releases/rules.mk
 
 SIGNOFF ?= signoff

@@ -5,11 +5,13 @@
 # A later metal-only change that takes it into use moves its clock pin to a
 # leaf of the free-running tree of the same clock, and that leaf must then
 # drive one load more within Liberty's fanout limit of 8. Each spare flop
-# gets the nearest such leaf within the spare reach that has at most 7 sinks
-# and room left after the reservations already made, and the list is written
-# to SPARE_LEAF_FILE: flop, leaf net, its driver, its sinks, the distance in
+# gets the nearest such leaf that has at most 7 loads and room left after the
+# reservations already made, within the spare reach where one stands there,
+# and the list is written
+# to SPARE_LEAF_FILE: flop, leaf net, its driver, its loads, the distance in
 # um from the flop to the nearest cell on the leaf, driver or sink, where the
-# new wire would join it (Manhattan, lower left corners).
+# new wire would join it (Manhattan, lower left corners). Where no leaf with
+# room stands within reach, the nearest beyond it is reserved and reported.
 
 if {[info exists ::env(LEVEL_POST_CTS_TCL)] && $::env(LEVEL_POST_CTS_TCL) ne ""} {
   source $::env(LEVEL_POST_CTS_TCL)
@@ -78,9 +80,10 @@ proc spare_leaves::spare_root {flop} {
   return ""
 }
 
-# leaves of the free-running trees: nets driven by a tree buffer whose loads
-# are all clock pins, as {net driver root sinks points}, the points being the
-# lower left corners of the net's cells
+# leaves of the free-running trees: nets driven by a tree buffer that reach
+# clock pins, whatever other tree buffers they drive, as {net driver root
+# loads points}, the points being the lower left corners of the net's cells.
+# A leaf's loads, sinks and buffers, count against the fanout limit.
 proc spare_leaves::free_leaves {} {
   variable block
   set leaves {}
@@ -91,17 +94,21 @@ proc spare_leaves::free_leaves {} {
     set sinks 0
     set leaf 1
     set points {}
+    set loads 0
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
       lappend points [list [um [$box xMin]] [um [$box yMin]]]
       if {[$iterm isOutputSignal]} continue
-      if {[[$iterm getMTerm] getName] ni {CLK A_CLK}} {
+      incr loads
+      if {[is_tree_cell [$iterm getInst]]} continue
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {CLK A_CLK clk}} {
         set leaf 0
         break
       }
       incr sinks
     }
     if {!$leaf || $sinks == 0} continue
+    set sinks $loads
     set root [free_root $net]
     if {$root eq ""} continue
     lappend leaves [list $net [$source getInst] $root $sinks $points]
@@ -115,9 +122,10 @@ proc spare_leaves::reserve {} {
   set reach $::env(SPARE_REACH)
   set leaves [free_leaves]
   set out [open $::env(SPARE_LEAF_FILE) w]
-  puts $out "# spare flop, reserved leaf net, its driver, its sinks, distance um"
+  puts $out "# spare flop, reserved leaf net, its driver, its loads, distance um"
   set reserved [dict create]
   set missing 0
+  set beyond 0
   set flops 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![string match "spare_*_flop" [$inst getName]] || [string match "spare_clock_*" [$inst getName]]} continue
@@ -128,6 +136,7 @@ proc spare_leaves::reserve {} {
     set y [um [$box yMin]]
     set best {}
     set best_distance 1e30
+
     foreach leaf $leaves {
       lassign $leaf net driver leaf_root sinks points
       if {$leaf_root ne $root || $sinks > $fanout_limit - 1} continue
@@ -143,18 +152,23 @@ proc spare_leaves::reserve {} {
         set best_distance $distance
       }
     }
-    if {$best eq "" || $best_distance > $reach} {
+    if {$best eq ""} {
       puts $out [format "%s - - - -" [$inst getName]]
-      utl::warn FLW 970 "spare leaves: [$inst getName] ($root) has no free leaf with room within $reach um"
+      utl::warn FLW 970 "spare leaves: [$inst getName] ($root) has no free leaf with room"
       incr missing
       continue
+    }
+    if {$best_distance > $reach} {
+      utl::warn FLW 971 [format "spare leaves: [$inst getName] ($root) has its nearest free leaf with room %.1f um away, beyond %s um" \
+        $best_distance $reach]
+      incr beyond
     }
     lassign $best net driver leaf_root sinks
     dict incr reserved [$net getName]
     puts $out [format "%s %s %s %d %.1f" [$inst getName] [$net getName] [$driver getName] $sinks $best_distance]
   }
   close $out
-  puts "spare leaves: $flops spare flops, [expr {$flops - $missing}] with a reserved leaf, $missing without, [llength $leaves] free leaves"
+  puts "spare leaves: $flops spare flops, [expr {$flops - $missing}] with a reserved leaf, $beyond of them beyond $reach um, $missing without, [llength $leaves] free leaves"
 }
 
 spare_leaves::reserve

@@ -22,11 +22,12 @@ export SPARE_TIE_HIGH = sg13g2_tiehi
 export SPARE_CLOCK_GATES = sg13g2_*lgcp*
 export SPARE_QUIET_GATE = sg13g2_slgcp_1
 
-# A spare flop farther than this from every free-running sink of its clock
-# gets a quiet gate of its own, whose clock pin draws a free leaf within
-# reach. The tree builder clusters sinks within 60 um, so a leaf's pins stand
-# within about 40 um of the gate's.
-export SPARE_LEAF_REACH = 100
+# A cluster stands within this distance of a free-running sink (a register,
+# clock gate or SRAM clocked before any gate) where any site that reaches its
+# logic does, so that a leaf of the free-running tree stands near its flop.
+# Logic that no such site reaches gets a cluster elsewhere, whose reserved
+# leaf may lie beyond the reach of 150 um (spare_leaves.tcl reports it).
+export SPARE_LEAF_REACH = 130
 
 export SPARE_PLAN_FILE = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/spares_plan.txt
 export LEVEL_POST_RESIZE_TCL := $(POST_RESIZE_TCL)

@@ -18,9 +18,8 @@
 #   SPARE_CLOCK_GATES  pattern of the clock gate masters that the clock
 #                      trace passes through
 #   SPARE_QUIET_GATE   master of the clock gate of each clock's quiet branch
-#   SPARE_LEAF_REACH   um from a cluster's flop to the nearest free-running
-#                      sink of its clock beyond which the flop gets a gate of
-#                      its own, so that a free leaf stands within reach
+#   SPARE_LEAF_REACH   um from a cluster's site to the nearest free-running
+#                      sink, within which the cluster must stand
 #   SPARE_PLAN_FILE    where the cluster list is written
 #
 # No coordinate is typed in. The barred areas are queried: macros with their
@@ -287,6 +286,29 @@ proc spares::plan {} {
     utl::error FLW 962 "spares: no site for a cluster"
   }
 
+  # A cluster stands near a free-running sink, a register or clock gate
+  # clocked before any gate, so that the tree built later has a leaf within
+  # reach of its flop that a metal-only change can take. A leaf brought out
+  # to a cluster standing alone would toggle at the full clock rate.
+  # Sites near one are taken first, and the others only for logic that no
+  # site near one reaches.
+  set sinks [free_sinks]
+  set leaf_reach [setting SPARE_LEAF_REACH]
+  set near {}
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set close 0
+    foreach point $sinks {
+      lassign $point px py
+      if {abs($px - $cx) + abs($py - $cy) <= $leaf_reach} {
+        set close 1
+        break
+      }
+    }
+    lappend near $close
+  }
+  puts "spares: [llength [lsearch -all $near 1]] of [llength $candidates] sites within $leaf_reach um of one of [llength $sinks] free-running sinks"
+
   # the bins each candidate reaches: every cell of the bin lies within the
   # reach of the cluster's centre
   set reaches {}
@@ -323,12 +345,15 @@ proc spares::plan {} {
     foreach bin $reached { incr count }
     lappend counts $count
   }
+  set far_sites 0
   while {$remaining > 0} {
     # the sort is stable, so equal counts keep the lower index first
     set order {}
     set index 0
     foreach count $counts {
-      lappend order [list $count $index]
+      if {$far_sites || [lindex $near $index]} {
+        lappend order [list $count $index]
+      }
       incr index
     }
     set best -1
@@ -345,6 +370,11 @@ proc spares::plan {} {
         set best $index
         set best_count $fresh
       }
+    }
+    if {$best < 0 && !$far_sites} {
+      set far_sites 1
+      puts "spares: $remaining logic cells beyond the sites near a free-running sink"
+      continue
     }
     if {$best < 0} {
       set left {}
@@ -383,6 +413,31 @@ proc spares::plan {} {
   }
   set chosen [lmap index [lsort -integer $kept] {lindex $candidates $index}]
   return [list $chosen $logic $excepted $unsettled [llength $candidates]]
+}
+
+# lower left corners of the clock pins on the clocks' root nets: registers,
+# clock gates and SRAMs clocked before any gate
+proc spares::free_sinks {} {
+  variable block
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match "spare_*" [$inst getName]]} continue
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set root [clock_root $inst]
+    if {$root ne "NULL"} {
+      dict set roots [$root getName] $root
+    }
+  }
+  set points {}
+  dict for {name root} $roots {
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {CLK A_CLK}} continue
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [um [$box xMin]] [um [$box yMin]]]
+    }
+  }
+  return $points
 }
 
 # the root of a register's clock, through the clock gates
@@ -496,40 +551,6 @@ proc spares::quiet_clock {root} {
   return $quiet($name)
 }
 
-# A cluster that no free-running sink of its clock stands near would find no
-# free leaf within reach once the tree is built. Its flop gets a gate of its
-# own on the quiet branch, beside it: the gate's clock pin draws a leaf of the
-# free-running tree there, and the gate stays shut like the branch's first.
-proc spares::free_sink_distance {root x y} {
-  set best 1e30
-  foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal] || [string match "spare_*" [[$iterm getInst] getName]]} continue
-    if {[[$iterm getMTerm] getName] ni {CLK A_CLK}} continue
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {abs([um [$box xMin]] - $x) + abs([um [$box yMin]] - $y)}]
-    set best [expr {min($best, $distance)}]
-  }
-  return $best
-}
-
-proc spares::local_gate {root tag low x y orient} {
-  variable block
-  variable quiet
-  set branch [quiet_clock $root]
-  set name [$root getName]
-  set enable [[[lindex [lindex $branch 2] 1] findITerm Q] getNet]
-  set gated [odb::dbNet_create $block "spare_clock_[regsub -all {[^A-Za-z0-9]} $name _]_$tag"]
-  $gated setSigType SIGNAL
-  set gate [odb::dbInst_create $block [master [setting SPARE_QUIET_GATE]] "[$gated getName]_gate"]
-  connect $gate CLK $root
-  connect $gate GATE $enable
-  connect $gate SCE $low
-  connect $gate GCLK $gated
-  place $gate $x $y $orient
-  lset quiet($name) 2 [concat [lindex $quiet($name) 2] [list $gate]]
-  return [list $gated $gate]
-}
-
 # the core point nearest to the net's port, or to its driver
 proc spares::source_point {net} {
   variable block
@@ -591,10 +612,6 @@ proc spares::build {} {
     connect $flop RESET_B $high
     set root [neighbour_clock [expr {$x + $w / 2.0}] [expr {$y + $h / 2.0}]]
     set clock [lindex [quiet_clock $root] 0]
-    if {[free_sink_distance $root $x $y] > [setting SPARE_LEAF_REACH]} {
-      lassign [local_gate $root [regsub {^spare_} $tag ""] $low $cursor $y [lindex $lower 4]] clock gate
-      set cursor [expr {$cursor + [um [[$gate getMaster] getWidth]]}]
-    }
     connect $flop CLK $clock
 
     # upper row: the gates, their inputs tied low and high in turn

@@ -8,3 +8,11 @@ include $(dir $(SPARE_LEVEL_CONFIG))../fmc_top/config.mk
 # which the cluster script finds by itself.
 export SPARE_DIE_MARGIN = 30
 include $(COMMON_FLOW)/spares.mk
+
+# The top's hold repair places buffers after the clusters are planned, and one
+# stood 1.3 um beyond the reach of 150 um with 10 um held back, so 20 are.
+export SPARE_PLAN_MARGIN = 20
+
+# clock tree
+# Sinks are clustered over up to 100 um, as in the partition, for fewer leaves.
+export CTS_CLUSTER_DIAMETER = 100
