@@ -753,3 +753,181 @@ assertion and take the pin evidence from the deterministic search.
 Tools: Yosys 0.69+post with ``read_slang``, SymbiYosys 0.68, ABC from
 ``yosys-abc``, Yices 2.7.0. Run on commit 36df11e, whose ``rtl/`` is that
 of 602a4e1.
+
+Release 3.0: mask flags after CLEAR and reset
+---------------------------------------------
+
+Release 3.0 clocks each channel's ``sticky`` on the count gate and its
+``mask_flag`` and ``eligible_count`` on a new gate, ``u_group_gate``, whose
+enable is ``reset | clear | group_valid`` (``fmc_channel.v``, line 86). The
+partition's mutant draw with seed 1 left this survivor:
+
+::
+
+    95,control,survived,,"rtl/fmc_channel.v:86: 'reset | clear' inverted, in the logic of
+      slice[6].u_channel.u_group_gate.enable"
+
+With the enable inverted, a CLEAR or a vector reset with no valid group in
+the same cycle leaves the gate shut, and a mask flag set before it stays
+set. The next test's start group clears the flag before its own fails, so
+the stale flag changes no decision, and it shows only in bit 17 of the
+channel's status word. The testbench reads every history after a CLEAR and
+after a vector reset, but the mutant survived those reads, so channel 6 of
+partition NW cannot have held a set flag when they were made.
+
+Flags bench
+~~~~~~~~~~~
+
+``tests/benches/fmc_flags_tb.sv`` (top ``fmc_flags_tb``) is a second bench
+of ``fmc_top``. It uses the bus, sequencer, reset and table tasks of the
+testbench and the reference model, so the model also judges every transfer
+and decision, and it adds checks of its own with the values of the
+interface manual (sections Channel modes and Address map). Label 9 puts
+five local channels of every partition in the modes below, all others in
+mode 0, and a policy that never stops or branches. A test is a start group
+and one more group, with RUN set before them and cleared after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Local channel
+     - Mode
+     - Start group fails (lanes)
+     - Second group fails (lanes)
+     - Count, sticky, mask flag
+     - First failing vector
+   * - 6
+     - 2
+     - 1, 2
+     - 0 to 3 (masked)
+     - 2, 1, 1
+     - start group, lane 1
+   * - 25
+     - 2
+     - 3
+     - 0 to 3 (masked)
+     - 1, 1, 1
+     - start group, lane 3
+   * - 17
+     - 2
+     - none
+     - 0, 2
+     - 2, 1, 1
+     - second group, lane 0
+   * - 12
+     - 3
+     - 0, 1
+     - 2
+     - 3, 1, 0
+     - start group, lane 0
+   * - 30
+     - 0
+     - 0
+     - 0
+     - 2, 1, 0
+     - start group, lane 0
+
+The run is:
+
+1. a test, then fields 0, 1 and 2 of the 20 histories read against the
+   table;
+2. CLEAR written with RUN 0 (CTRL = 2), with no group offered, then every
+   field read as 0;
+3. a second test and the same reads against the table;
+4. ``vec_rst_n`` alone (``fab_rst_n`` stays high) for 16 ``fab_clk``
+   cycles, the minimum of the specification (160.2 ns with seed 1), then
+   CTRL read back to back until OKAY and every field read as 0. The
+   history reads are not held back further, since a partition access waits
+   for the drain by itself (interface manual, Where requests meet).
+
+Each read is an immediate assertion that calls ``$error`` on a wrong value
+or response. The bench prints the number of checks (240 a run) and fails
+when it made none. With the call of the four steps taken out of a copy of
+the bench it printed ``BENCH FAIL at 360.938 ns: no history word was
+checked``. Both runs, ``+seed=1`` and ``+seed=2``, differ in the phase and
+drift of ``fab_clk``. Each simulates about 38 us (6,100 ``vec_clk``
+cycles) and took 0.24 to 0.51 s in Verilator.
+
+The bench stands as an ``[[extra_bench]]`` in ``signoff/fmc_part_v3.toml``,
+with the top's RTL among its files as the design's own bench has it, and in
+``signoff/fmc_top_v3.toml``. ``signoff validate`` accepted both.
+
+Results
+~~~~~~~
+
+``signoff run signoff/fmc_part_v3.toml -j 4 --only lock,design,bench,mutants
+--seed 1 --out build/signoff/xbench.seed1`` gave SIGNOFF PARTIAL with all
+four checks passed in 5 min 23 s:
+
+::
+
+    PASS  bench        15 of 15 items passed, 97 s
+    PASS  mutants      2 of 2 items passed, 322 s
+          note: all: 100.0% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    95,control,caught,fmc_flags_tb.seed=1,"rtl/fmc_channel.v:86: 'reset | clear' inverted, in the
+      logic of slice[6].u_channel.u_group_gate.enable"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed 1 draw of the partition
+     - Without the flags bench
+     - With it
+   * - All mutants
+     - 30 of 30 caught (1 set aside)
+     - 30 of 30 caught (1 set aside)
+   * - Control mutants
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - Mutant 95 (``fmc_channel.v:86``)
+     - survived
+     - caught by ``fmc_flags_tb.seed=1``
+
+The first column is from the report of the earlier run of the same draw in
+``build/signoff/fmc_part_v3.seed1``. The bench check runs the design's own
+bench alone (its twelve ``fmc_tb`` runs, all BENCH PASS). The flags bench
+ran with no mutant on inside the mutant check, twice for each seed, and
+ended with BENCH PASS each time. ``signoff run signoff/fmc_top_v3.toml -j 4
+--only lock,design,bench,mutants --out build/signoff/xbench.top`` also
+passed (bench 16 of 16, mutants 30 of 30 and 20 of 20), with the flags bench
+passing with no mutant on. Its default draw holds no mutant that only the
+flags bench catches.
+
+The mutant was also made by hand in a copy of ``rtl/`` outside the
+repository, in every channel (``.enable(~(reset | clear) | group_valid)``),
+and the bench was run on it and on ``rtl/`` in the simulator
+(``SIM_RUN`` of ``tools/tools.mk``, with the kit's cell and SRAM models):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+seed=1``
+     - ``+seed=2``
+   * - ``rtl/``
+     - BENCH PASS, 240 checks
+     - BENCH PASS, 240 checks
+   * - copy with the inverted enable
+     - BENCH FAIL, 48 mismatches
+     - BENCH FAIL, 48 mismatches
+
+The 48 are 24 of the bench's own checks (bit 17 still set on the 12 flagged
+channels after CLEAR and again after the vector reset) and the model's 24
+on the same reads. Count, sticky and first-fail fields read 0 in both:
+
+::
+
+    BENCH FAIL at 11190.229 ns: after CLEAR: channel 6 field 0 OKAY 0x00020000, expected 0x00000000
+    BENCH FAIL at 29534.045 ns: after the vector reset: channel 6 field 0 OKAY 0x00020000, expected 0x00000000
+
+Open
+~~~~
+
+- At a release the mutant bars bind on the design's own bench alone, which is
+  the testbench in ``tb/``, unchanged in release 3.0, so mutant 95 still counts as a survivor
+  there (control 85%, above the bar of 70%).
+- Survivors 101 (``fmc_capture_bank.v:22``) and 106 (``fmc_part.v:61``) of
+  the same draw are not answered by this bench.
+- The flags bench was not run in test mode (``scan_mode``), in the netlist
+  simulations of the sign-off (gatesim) or for coverage.

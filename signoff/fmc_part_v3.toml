@@ -81,3 +81,17 @@ min = 0.256
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.066
+
+# mask flags, sticky and counts read back after CLEAR and after the vector
+# reset alone, with no group behind either; the partition again as
+# dut.u_part_nw, so the top's RTL comes with the bench
+[[extra_bench]]
+top = "fmc_flags_tb"
+files = ["rtl/fmc_top.v", "rtl/fmc_reset_control.v", "rtl/fmc_tag_input.v", "rtl/fmc_station.v",
+         "rtl/fmc_decision.v", "rtl/fmc_group_stage.v", "rtl/fmc_policy_table.v", "rtl/fmc_control.v",
+         "rtl/fmc_access_engine.v", "rtl/fmc_ahb_slave.v", "rtl/fmc_sram_256x32.v", "rtl/fmc_sync.v",
+         "model/fmc_model.sv", "tests/benches/fmc_flags_tb.sv"]
+inc = ["rtl", "tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]

@@ -88,3 +88,13 @@ min = 0.239
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.082
+
+# mask flags, sticky and counts read back after CLEAR and after the vector
+# reset alone, with no group behind either
+[[extra_bench]]
+top = "fmc_flags_tb"
+files = ["model/fmc_model.sv", "tests/benches/fmc_flags_tb.sv"]
+inc = ["rtl", "tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
