@@ -1,7 +1,4 @@
-# The spare clusters of both levels, placed and routed: count, reach, barred areas, ties,
-# dont_touch, clocks and open outputs (reach 150 um, the top's 30 um margins barred,
-# specification, sections Release 2.0 and Release 3.0), the quiet branches of the spare
-# clocks with the clock arriving in both modes, and each spare flop's reserved leaf.
+# spare cells of both levels, placed and routed (specification, sections Release 2.0 and Release 3.0)
 SPARES_BUILD ?= $(REPO_ROOT)/build/spares
 SPARE_FAULT_CASES ?= $(REPO_ROOT)/tests/cases/spares_faults.tsv
 
@@ -14,6 +11,8 @@ spare_plan_fmc_part = $(FMC_PART_REPORTS)/spares_plan.txt
 spare_plan_fmc_top = $(FMC_TOP_REPORTS)/spares_plan.txt
 spare_leaves_fmc_part = $(FMC_PART_REPORTS)/spare_leaves.txt
 spare_leaves_fmc_top = $(FMC_TOP_REPORTS)/spare_leaves.txt
+spare_misses_fmc_part = $(REPO_ROOT)/checks/spare_leaf_misses/fmc_part.txt
+spare_misses_fmc_top = $(REPO_ROOT)/checks/spare_leaf_misses/fmc_top.txt
 spare_margin_fmc_part = 0
 spare_margin_fmc_top = 30
 
@@ -35,19 +34,27 @@ check-spares:
 	mkdir -p $(SPARES_BUILD)
 	$(call spare_check,fmc_part,placed,)
 	$(call spare_check,fmc_top,placed,)
-	$(call spare_check,fmc_part,routed,SPARE_LEAVES=$(spare_leaves_fmc_part) SPARE_LIST=$(SPARES_BUILD)/fmc_part_spares.txt)
-	$(call spare_check,fmc_top,routed,SPARE_LEAVES=$(spare_leaves_fmc_top) SPARE_LIST=$(SPARES_BUILD)/fmc_top_spares.txt)
+	$(call spare_check,fmc_part,routed,SPARE_LEAVES=$(spare_leaves_fmc_part) SPARE_LIST=$(SPARES_BUILD)/fmc_part_spares.txt \
+	  SPARE_LEAF_MISSES=$(spare_misses_fmc_part) SPARE_LEAF_MISSES_OUT=$(SPARES_BUILD)/fmc_part_leaf_misses.txt)
+	$(call spare_check,fmc_top,routed,SPARE_LEAVES=$(spare_leaves_fmc_top) SPARE_LIST=$(SPARES_BUILD)/fmc_top_spares.txt \
+	  SPARE_LEAF_MISSES=$(spare_misses_fmc_top) SPARE_LEAF_MISSES_OUT=$(SPARES_BUILD)/fmc_top_leaf_misses.txt)
 
 # The check must fail on each case of the routed level, with the case's item failing for the
 # reason the case gives. The no_leaf case is judged with a copy of the leaf file that lacks the
-# line of the first flop with a leaf.
+# line of the first flop with a leaf, and the stale_record case with a record of leaves beyond
+# reach that names one flop more than the layout has.
 spare_faults = grep -v '^\#' $(SPARE_FAULT_CASES) | while read -r fault item reason; do \
   log=$(SPARES_BUILD)/$(1)-$$fault-$$item.log; leaves=$(spare_leaves_$(1)); \
+  misses=$(spare_misses_$(1)); \
   if [ $$fault = no_leaf ]; then \
     leaves=$(SPARES_BUILD)/$(1)-no_leaf-leaves.txt; \
     awk '!/^\#/ && $$2 != "-" && !dropped { dropped = 1; next } 1' $(spare_leaves_$(1)) > $$leaves; \
   fi; \
-  ! $(call spare_check,$(1),routed,SPARE_FAULT=$$fault SPARE_LEAVES=$$leaves) < /dev/null > $$log 2>&1 \
+  if [ $$fault = stale_record ]; then \
+    misses=$(SPARES_BUILD)/$(1)-stale-record.txt; \
+    { cat $(spare_misses_$(1)); echo "spare_99_flop 200.0"; } > $$misses; \
+  fi; \
+  ! $(call spare_check,$(1),routed,SPARE_FAULT=$$fault SPARE_LEAVES=$$leaves SPARE_LEAF_MISSES=$$misses) < /dev/null > $$log 2>&1 \
     || { echo "$(1) $$fault: the check passed"; exit 1; }; \
   grep -E "^spares $(1)-$$item FAIL.*$$reason" $$log || { echo "$(1) $$fault: $$item did not fail on $$reason"; exit 1; }; \
 done

@@ -1,35 +1,11 @@
-# Spare cluster check of a release 2.0 layout, placed or routed
-#
-# usage: $(PNR_BATCH) checks/spares.tcl, in a session of the router (checks/v2.mk)
-# env: SPARE_LEVEL (name in the report), SPARE_ODB, SPARE_PLAN (the cluster list
-# that the resize stage wrote), SPARE_CHECK_REACH (um, the specification's
-# reach), SPARE_CHECK_MARGIN (um of die edge barred to clusters), optional
-# SPARE_LIST (file for the hand-off's list of spare cells), SPARE_FAULT
-# (remove_cluster or open_input: the same check on a copy with that fault),
-# SPARE_USED (an ECO's list of used spare cells), SPARE_MISSES (the record of
-# logic cells that may stay out of reach, lines "instance distance_um") and
-# SPARE_MISSES_OUT (file for the cells found out of reach, in that form).
-#
-# Items: the clusters that the plan made are all there and complete; every
-# logic cell has a complete cluster within the reach of its centre, measured
-# to the centre of the cluster's cells, except the cells of rows that lie
-# wholly in the barred die margin (the top's compare input buffers); no
-# cluster cell stands in a macro, a macro halo, a hard blockage or the
-# margin; every input of a spare cell is tied, the flop's D, SCD and SCE low
-# and its reset high; every spare gate and tie is dont_touch and the flop is
-# not; every spare flop is clocked from a clock port; gate and flop outputs
-# are open.
-#
-# After an ECO, a cluster with a used cell is no longer complete, and the
-# items from the ties on judge the spare cells that remain. The cells out of
-# reach must then equal the record, instance and distance.
-
 read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level $::env(SPARE_LEVEL)
+set stage $::env(SPARE_STAGE)
 set reach $::env(SPARE_CHECK_REACH)
 set margin $::env(SPARE_CHECK_MARGIN)
+set fanout_limit 8
 set passed 0
 set failed 0
 
@@ -63,16 +39,87 @@ proc driver {net} {
   return NULL
 }
 
-# the plan: cluster name and its members
+proc is_tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]
+}
+
+proc is_antenna {inst} {
+  regexp {antenna} [[$inst getMaster] getName]
+}
+
+proc tie_level {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set source [driver $net]
+  if {$source eq "NULL" || ![regexp {tie(lo|hi)} [[[$source getInst] getMaster] getName] - tied]} {
+    return ""
+  }
+  return $tied
+}
+
+# the port net above a net through buffers and inverters alone, or NULL
+proc free_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set source [driver $net]
+    if {$source eq "NULL" || ![is_tree_cell [$source getInst]]} {
+      return NULL
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# loads of a net: {sinks tree_cells ports}, antenna diodes aside
+proc loads {net} {
+  set sinks {}
+  set tree {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_antenna $inst]} continue
+    if {[is_tree_cell $inst]} {
+      lappend tree $inst
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  list $sinks $tree [llength [$net getBTerms]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the plan: clusters, and the quiet branch of each clock
 set plan [dict create]
+set quiet [dict create]
+set plan_faults {}
 set handle [open $::env(SPARE_PLAN)]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  dict set plan [lindex $line 0] [lrange $line 4 end]
+  if {[string match "spare_clock_*" [lindex $line 0]]} {
+    if {[llength $line] < 8} {
+      lappend plan_faults "[lindex $line 0] has [llength $line] fields"
+    }
+    dict set quiet [lindex $line 0] [lrange $line 3 end]
+  } else {
+    dict set plan [lindex $line 0] [list [lindex $line 3] [lrange $line 4 end]]
+  }
 }
 close $handle
 
-# spare cells that an ECO has used: instance and cell
+proc members {name} {
+  global plan
+  lindex [dict get $plan $name] 1
+}
+
+# Spare cells that an ECO has used: instance and cell. A cluster with a used cell is no longer
+# complete, the items from the ties on judge the spare cells that remain, and the cells out of
+# reach must then equal the record (SPARE_MISSES), instance and distance.
 set used [dict create]
 set used_faults {}
 if {[info exists ::env(SPARE_USED)]} {
@@ -100,17 +147,38 @@ proc in_use {members} {
   return $found
 }
 
+# reserved leaves: flop, leaf net, driver, loads, distance
+set leaves [dict create]
+set reservations [dict create]
+set leaf_file_fault ""
+if {$stage eq "routed"} {
+  if {![info exists ::env(SPARE_LEAVES)] || ![file readable $::env(SPARE_LEAVES)]} {
+    set leaf_file_fault "leaf file [expr {[info exists ::env(SPARE_LEAVES)] ? $::env(SPARE_LEAVES) : {(not given)}}] cannot be read"
+  } else {
+    set handle [open $::env(SPARE_LEAVES)]
+    foreach line [split [read $handle] "\n"] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
+      dict set leaves [lindex $fields 0] [lrange $fields 1 end]
+      if {[lindex $fields 1] ne "-"} {
+        dict incr reservations [lindex $fields 1]
+      }
+    }
+    close $handle
+  }
+}
+
 # the faults that the check must fail on, in the first cluster that no ECO has used
 if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
   set victim ""
-  dict for {name members} $plan {
-    if {$victim eq "" && [llength [in_use $members]] == 0} {
+  dict for {name entry} $plan {
+    if {$victim eq "" && [llength [in_use [lindex $entry 1]]] == 0} {
       set victim $name
     }
   }
   switch $::env(SPARE_FAULT) {
     remove_cluster {
-      foreach name [dict get $plan $victim] {
+      foreach name [members $victim] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         $inst setDoNotTouch 0
@@ -122,7 +190,7 @@ if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
       puts "spares fault: cluster $victim removed"
     }
     open_input {
-      set gate [$block findInst [lindex [dict get $plan $victim] 3]]
+      set gate [$block findInst [lindex [members $victim] 3]]
       foreach iterm [$gate getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
           set net [$iterm getNet]
@@ -131,10 +199,70 @@ if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
           $iterm disconnect
           $gate setDoNotTouch 1
           $net setDoNotTouch 1
-          puts "spares fault: [$gate getName]/[[$iterm getMTerm] getName] left open"
+          puts "spares fault: [pin_name $iterm] left open"
           break
         }
       }
+    }
+    tied_enable {
+      set entry [lindex [dict values $quiet] 0]
+      set low [[[$block findInst [lindex $entry 3]] findITerm L_LO] getNet]
+      $low setDoNotTouch 0
+      foreach gate_name [concat [lindex $entry 1] [lrange $entry 5 end]] {
+        set gate [$block findInst $gate_name]
+        [$gate findITerm GATE] disconnect
+        [$gate findITerm GATE] connect $low
+      }
+      $low setDoNotTouch 1
+      puts "spares fault: GATE of [llength [concat [lindex $entry 1] [lrange $entry 5 end]]] gates of [lindex [dict keys $quiet] 0] on the tie-low net [$low getName]"
+    }
+    inverted_enable {
+      set gate [$block findInst [lindex [dict values $quiet] 0 1]]
+      set pin [$gate findITerm GATE]
+      set enable [$pin getNet]
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] fault_enable_inverter]
+      set inverted [odb::dbNet_create $block fault_enable_inverted]
+      $pin disconnect
+      [$inverter findITerm A] connect $enable
+      [$inverter findITerm Y] connect $inverted
+      $pin connect $inverted
+      puts "spares fault: [pin_name $pin] behind the inverter [$inverter getName]"
+    }
+    full_leaf {
+      # registers of the same clock move to the first reserved leaf until it holds 8 loads
+      set target NULL
+      foreach flop [lsort [dict keys $leaves]] {
+        set net [$block findNet [lindex [dict get $leaves $flop] 0]]
+        if {$net ne "NULL"} {
+          set target $net
+          break
+        }
+      }
+      if {$target eq "NULL"} {
+        error "spares: no reserved leaf in the layout for the full_leaf fault"
+      }
+      set root [free_root $target]
+      lassign [loads $target] target_sinks target_tree
+      set count [expr {[llength $target_sinks] + [llength $target_tree]}]
+      set moved {}
+      foreach inst [$block getInsts] {
+        if {$count >= $fanout_limit} break
+        if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" || [string match "spare_*" [$inst getName]]} continue
+        set clk [$inst findITerm CLK]
+        if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [$clk getNet] eq $target} continue
+        if {[free_root [$clk getNet]] ne $root} continue
+        $clk disconnect
+        $clk connect $target
+        lappend moved [$inst getName]
+        incr count
+      }
+      puts "spares fault: [llength $moved] registers moved to [$target getName], now $count loads: $moved"
+    }
+    no_leaf {
+      puts "spares fault: judged with the leaf file $::env(SPARE_LEAVES), which lacks a line"
+    }
+    stale_record {
+      puts "spares fault: judged with the record $::env(SPARE_LEAF_MISSES), which names a flop more"
     }
     default {
       error "spares: unknown fault $::env(SPARE_FAULT)"
@@ -147,7 +275,8 @@ set complete {}
 set used_clusters {}
 set missing {}
 set members_all {}
-dict for {name members} $plan {
+dict for {name entry} $plan {
+  set members [lindex $entry 1]
   set insts {}
   foreach member $members {
     set inst [$block findInst $member]
@@ -171,9 +300,14 @@ dict for {name members} $plan {
   }
   lappend complete [list $name [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $insts]
 }
+set quiet_names {}
+dict for {name entry} $quiet {
+  lappend quiet_names {*}[lrange $entry 1 end]
+}
 set strays {}
 foreach inst [$block getInsts] {
-  if {[string match "spare_*" [$inst getName]] && [lsearch -exact $members_all $inst] < 0} {
+  if {[string match "spare_*" [$inst getName]] && [lsearch -exact $members_all $inst] < 0 \
+      && [lsearch -exact $quiet_names [$inst getName]] < 0} {
     lappend strays [$inst getName]
   }
 }
@@ -338,6 +472,7 @@ set output_faults {}
 set flops 0
 set gates 0
 set remaining {}
+set spare_flops {}
 foreach inst $members_all {
   if {![dict exists $used [$inst getName]]} {
     lappend remaining $inst
@@ -349,6 +484,7 @@ foreach inst $remaining {
   set is_flop [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
   if {$is_flop} {
     incr flops
+    lappend spare_flops $inst
     if {[$inst isDoNotTouch]} { lappend touch_faults "[$inst getName] is dont_touch" }
   } else {
     if {!$is_tie} { incr gates }
@@ -394,8 +530,8 @@ foreach inst $remaining {
       lappend open_inputs "[$inst getName]/$pin"
       continue
     }
-    set source [driver $net]
-    if {$source eq "NULL" || ![regexp {tie(lo|hi)} [[[$source getInst] getMaster] getName] - level_tied]} {
+    set level_tied [tie_level $net]
+    if {$level_tied eq ""} {
       lappend open_inputs "[$inst getName]/$pin"
       continue
     }
@@ -416,11 +552,381 @@ result clocked [expr {[llength $clock_faults] == 0 && $flops > 0}] \
 result open_outputs [expr {[llength $output_faults] == 0}] \
   "outputs of spare gates and flops left open; loaded [llength $output_faults] [lrange $output_faults 0 3]"
 
-# the hand-off's list: instance, cell, lower left corner and orientation
+# quiet branches: cells, ties, the free-running clock above and the spare flops below
+# A branch may hold further gates after its ties, each beside a cluster far from the free-running
+# sinks of its clock and opened by the same enable flop.
+set quiet_cells {gate sg13g2_slgcp_1 enable_flop sg13g2_sdfrbpq_1 tielo sg13g2_tielo tiehi sg13g2_tiehi}
+set quiet_gate_cell sg13g2_slgcp_1
+set quiet_faults $plan_faults
+set reached [dict create]
+set branch_root [dict create]
+set flop_names [lmap inst $spare_flops {$inst getName}]
+set clocks_seen {}
+set gate_count 0
+dict for {name entry} $quiet {
+  set clock [lindex $entry 0]
+  if {$clock in $clocks_seen} {
+    lappend quiet_faults "a second branch $name of $clock"
+  }
+  lappend clocks_seen $clock
+  set cells [dict create]
+  foreach {role cell} $quiet_cells instance [lrange $entry 1 4] {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      lappend quiet_faults "$name has no $role $instance"
+    } else {
+      if {[[$inst getMaster] getName] ne $cell} {
+        lappend quiet_faults "$instance is [[$inst getMaster] getName], not $cell"
+      }
+      dict set cells $role $inst
+    }
+  }
+  set gates {}
+  foreach instance [lrange $entry 5 end] {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      lappend quiet_faults "$name has no gate $instance"
+    } else {
+      if {[[$inst getMaster] getName] ne $quiet_gate_cell} {
+        lappend quiet_faults "$instance is [[$inst getMaster] getName], not $quiet_gate_cell"
+      }
+      lappend gates $inst
+    }
+  }
+  dict set branch_root $name [$block findNet $clock]
+  if {[dict size $cells] != 4} continue
+  set gates [linsert $gates 0 [dict get $cells gate]]
+  incr gate_count [llength $gates]
+  set flop [dict get $cells enable_flop]
+  set own_low [[[dict get $cells tielo] findITerm L_LO] getNet]
+  set own_high [[[dict get $cells tiehi] findITerm L_HI] getNet]
+
+  foreach {pin net} [list D $own_low SCD $own_low SCE $own_low RESET_B $own_high] {
+    if {[[$flop findITerm $pin] getNet] ne $net || $net eq "NULL"} {
+      lappend quiet_faults "[$flop getName]/$pin not on the branch's tie-[expr {$pin eq {RESET_B} ? {high} : {low}}]"
+    }
+  }
+  if {[[[lindex $gates 0] findITerm SCE] getNet] ne $own_low} {
+    lappend quiet_faults "[[lindex $gates 0] getName]/SCE not on the branch's tie-low"
+  }
+  foreach gate [lrange $gates 1 end] {
+    if {[tie_level [[$gate findITerm SCE] getNet]] ne "lo"} {
+      lappend quiet_faults "[$gate getName]/SCE not tied low"
+    }
+  }
+
+  # The enable flop's Q drives the gates' GATE pins and nothing else. Repair may buffer the
+  # net and hold repair may add delay cells, so it is traced through buffers, delay cells and
+  # inverters, and an odd count of inverters would hold the gates open.
+  set enabled {}
+  set nets [list [list [[$flop findITerm Q] getNet] 0]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || $net in $seen} continue
+    lappend seen $net
+    lassign [loads $net] sinks tree ports
+    if {$ports > 0} {
+      lappend quiet_faults "[$flop getName]/Q reaches a port on [$net getName]"
+    }
+    foreach inst $tree {
+      set flip [regexp {^sg13g2_inv} [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend nets [list [$iterm getNet] [expr {$inverted ^ $flip}]] }
+      }
+    }
+    foreach iterm $sinks {
+      if {[regexp {^sg13g2_dlygate} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [list [$output getNet] $inverted] }
+        }
+      } elseif {[$iterm getInst] in $gates && [[$iterm getMTerm] getName] eq "GATE"} {
+        lappend enabled [$iterm getInst]
+        if {$inverted} {
+          lappend quiet_faults "[pin_name $iterm] inverted from [$flop getName]/Q"
+        }
+      } else {
+        lappend quiet_faults "[$flop getName]/Q drives [pin_name $iterm]"
+      }
+    }
+  }
+  foreach gate $gates {
+    if {$gate ni $enabled} {
+      lappend quiet_faults "[$gate getName]/GATE not driven by [$flop getName]/Q"
+    }
+  }
+
+  # clock pins of the gates and the enable flop on the free-running clock
+  set roots {}
+  foreach pin [concat [lmap gate $gates {$gate findITerm CLK}] [list [$flop findITerm CLK]]] {
+    set root [expr {[$pin getNet] eq "NULL" ? "NULL" : [free_root [$pin getNet]]}]
+    if {$root eq "NULL" || [$root getName] ne $clock} {
+      lappend quiet_faults "[pin_name $pin] not on the free-running tree of $clock"
+    }
+    lappend roots $root
+  }
+  if {[lindex $roots 0] ne "NULL"} {
+    dict set branch_root $name [lindex $roots 0]
+  }
+
+  # everything behind each gate, through the tree, is a spare flop
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      lappend quiet_faults "[$gate getName]/GCLK open"
+      continue
+    }
+    set nets [list $gated]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || $net in $seen} continue
+      lappend seen $net
+      lassign [loads $net] sinks tree ports
+      if {$ports > 0} {
+        lappend quiet_faults "[$gate getName] reaches a port on [$net getName]"
+      }
+      foreach inst $tree {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
+        }
+      }
+      foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$inst getName] in $flop_names} {
+          dict lappend reached [$inst getName] [list $name [$gated getName]]
+        } else {
+          lappend quiet_faults "[$gate getName] reaches [pin_name $iterm]"
+        }
+      }
+    }
+  }
+}
+set unquiet {}
+foreach flop $flop_names {
+  set branches [expr {[dict exists $reached $flop] ? [dict get $reached $flop] : {}}]
+  if {[llength $branches] != 1} {
+    lappend unquiet "$flop behind [llength $branches] gates"
+    continue
+  }
+  set cluster [regsub {_flop$} $flop ""]
+  set planned [lindex [dict get $plan $cluster] 0]
+  if {[lindex $branches 0 1] ne $planned} {
+    lappend unquiet "$flop behind [lindex $branches 0 1], planned behind $planned"
+  }
+}
+result quiet [expr {[llength $quiet_faults] == 0 && [llength $unquiet] == 0 && [dict size $quiet] > 0 && [llength $flop_names] > 0}] \
+  "[dict size $quiet] quiet branches ([dict keys $quiet]) with $gate_count gates for [llength $flop_names] spare flops, [dict size $reached] reached; faults [llength $quiet_faults] [lrange $quiet_faults 0 3], flops not behind exactly one gate [llength $unquiet] [lrange $unquiet 0 3]"
+
+# clock arrival at the spare flops in every mode: ideal clocks before the tree, propagated after it
+proc clock_arrivals {} {
+  global stage spare_flops
+  foreach name {SPARE_LIBS SPARE_SDCS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      return [list 0 "$name is not given"]
+    }
+  }
+  foreach lib $::env(SPARE_LIBS) {
+    if {![file readable $lib]} {
+      return [list 0 "library $lib cannot be read"]
+    }
+    read_liberty $lib
+  }
+  set ::clock_tree_built [expr {$stage eq "routed"}]
+  foreach {mode sdc} $::env(SPARE_SDCS) {
+    set_mode $mode
+    define_scene $mode -mode $mode -liberty $::env(SPARE_LIBS)
+    if {[catch {read_sdc $sdc} message]} {
+      return [list 0 "$sdc does not read: $message"]
+    }
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set ok [expr {[llength $spare_flops] > 0}]
+  set details {}
+  foreach {mode sdc} $::env(SPARE_SDCS) {
+    set_mode $mode
+    set early {}
+    set late {}
+    set clocks {}
+    set unclocked {}
+    foreach inst $spare_flops {
+      set pin [get_pins [$inst getName]/CLK]
+      with_output_to_variable text [list report_arrival -scene $mode -digits 3 $pin]
+      set found 0
+      foreach {match clock first last} [regexp -all -inline {\((\S+) [\^v]\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+        lappend early $first
+        lappend late $last
+        if {$clock ni $clocks} { lappend clocks $clock }
+        set found 1
+      }
+      if {!$found} {
+        lappend unclocked [$inst getName]
+      }
+    }
+    if {[llength $unclocked] > 0 || [llength $early] == 0} {
+      set ok 0
+    }
+    set range [expr {[llength $early] ? [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]] : "none"}]
+    lappend details "$mode: [expr {[llength $spare_flops] - [llength $unclocked]}] clocked by $clocks, arrival $range, without a clock [llength $unclocked] [lrange $unclocked 0 3]"
+  }
+  set kind [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+  return [list $ok "[llength $spare_flops] spare flops, $kind clocks, libraries [lmap lib $::env(SPARE_LIBS) {file rootname [file tail $lib]}]; [join $details {; }]"]
+}
+if {[catch {clock_arrivals} outcome]} {
+  result clock_arrival 0 "the timer stopped: $outcome"
+} else {
+  result clock_arrival {*}$outcome
+}
+
+# reserved leaves of the routed tree
+set leaf_faults {}
+set leaf_count 0
+set farthest 0.0
+set farthest_flop ""
+set most_sinks 0
+set most_loaded 0
+if {$stage eq "routed"} {
+  if {$leaf_file_fault ne ""} {
+    lappend leaf_faults $leaf_file_fault
+  }
+  set lacking {}
+  set empty {}
+  set over_sinks {}
+  set over_reserved {}
+  set far [dict create]
+  foreach inst $spare_flops {
+    set flop [$inst getName]
+    if {![dict exists $leaves $flop]} {
+      lappend lacking $flop
+      continue
+    }
+    lassign [dict get $leaves $flop] net_name driver_name sinks_listed distance_listed
+    if {$net_name eq "-"} {
+      lappend empty $flop
+      continue
+    }
+    incr leaf_count
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      lappend leaf_faults "$flop: no net $net_name"
+      continue
+    }
+    set source [driver $net]
+    if {$source eq "NULL" || ![is_tree_cell [$source getInst]]} {
+      lappend leaf_faults "$flop: $net_name not driven by a buffer or inverter"
+      continue
+    }
+    if {[[$source getInst] getName] ne $driver_name} {
+      lappend leaf_faults "$flop: $net_name driven by [[$source getInst] getName], listed $driver_name"
+    }
+    # A leaf reaches clock pins directly, whatever tree buffers it also drives, and all its
+    # loads count against the fanout limit.
+    lassign [loads $net] sinks tree ports
+    if {[llength $sinks] == 0 || $ports > 0} {
+      lappend leaf_faults "$flop: $net_name is no leaf"
+    }
+    set branches [expr {[dict exists $reached $flop] ? [dict get $reached $flop] : {}}]
+    set root [free_root $net]
+    if {[llength $branches] == 0} {
+      lappend leaf_faults "$flop: behind no quiet branch, so no clock to hold $net_name to"
+    } elseif {$root eq "NULL" || $root ne [dict get $branch_root [lindex $branches 0 0]]} {
+      lappend leaf_faults "$flop: $net_name not on the free-running tree of its branch's clock"
+    }
+    # the leaf has room: at most 7 loads, and at most 8 with the reservations
+    set count [expr {[llength $sinks] + [llength $tree]}]
+    set reserved_here [expr {[dict exists $reservations $net_name] ? [dict get $reservations $net_name] : 0}]
+    set loaded [expr {$count + $reserved_here}]
+    set most_sinks [expr {max($most_sinks, $count)}]
+    set most_loaded [expr {max($most_loaded, $loaded)}]
+    if {$count > $fanout_limit - 1} {
+      lappend over_sinks "$net_name $count"
+    }
+    if {$loaded > $fanout_limit} {
+      lappend over_reserved "$net_name $loaded"
+    }
+
+    # The distance runs from the flop to the nearest cell on the leaf, driver or sink, where the
+    # new wire joins it, measured on this layout.
+    set flop_box [$inst getBBox]
+    set distance 1e30
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {min($distance, abs([um [$flop_box xMin]] - [um [$box xMin]]) + abs([um [$flop_box yMin]] - [um [$box yMin]]))}]
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_flop $flop
+    }
+    if {$distance > $reach} {
+      dict set far $flop [format "%.1f" $distance]
+    }
+  }
+  foreach flop [dict keys $leaves] {
+    if {$flop ni $flop_names && ![dict exists $used $flop]} {
+      lappend leaf_faults "$flop listed but no spare flop"
+    }
+  }
+  set over_sinks [lsort -unique $over_sinks]
+  set over_reserved [lsort -unique $over_reserved]
+  # Logic that no site near a free-running sink reaches has a cluster whose nearest leaf with room
+  # may lie beyond the reach. Those flops and distances must equal the committed record
+  # (SPARE_LEAF_MISSES, lines "flop distance_um"), so that a new one, or one farther, fails.
+  set recorded [dict create]
+  if {[info exists ::env(SPARE_LEAF_MISSES)] && $::env(SPARE_LEAF_MISSES) ne ""} {
+    if {![file readable $::env(SPARE_LEAF_MISSES)]} {
+      lappend leaf_faults "record $::env(SPARE_LEAF_MISSES) cannot be read"
+    } else {
+      set handle [open $::env(SPARE_LEAF_MISSES)]
+      foreach line [split [read $handle] "\n"] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
+        if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+          lappend leaf_faults "record line unparsed: $line"
+          continue
+        }
+        dict set recorded [lindex $fields 0] [lindex $fields 1]
+      }
+      close $handle
+    }
+  }
+  if {[info exists ::env(SPARE_LEAF_MISSES_OUT)] && $::env(SPARE_LEAF_MISSES_OUT) ne ""} {
+    set out [open $::env(SPARE_LEAF_MISSES_OUT) w]
+    puts $out "# spare flops whose reserved leaf lies beyond $reach um: flop distance_um"
+    dict for {flop distance} $far { puts $out "$flop $distance" }
+    close $out
+  }
+  set unrecorded {}
+  dict for {flop distance} $far {
+    if {![dict exists $recorded $flop] || abs([dict get $recorded $flop] - $distance) > 1.0} {
+      lappend unrecorded "$flop $distance"
+    }
+  }
+  set gone {}
+  dict for {flop distance} $recorded {
+    if {![dict exists $far $flop]} {
+      lappend gone "$flop $distance"
+    }
+  }
+  result reserved_leaves [expr {[llength $leaf_faults] + [llength $lacking] + [llength $empty] + [llength $over_sinks] \
+      + [llength $over_reserved] + [llength $unrecorded] + [llength $gone] == 0 && [llength $spare_flops] > 0}] \
+    [format "%d spare flops, %d with a reserved leaf; without a line %d %s, without a leaf %d %s; over 7 loads %d %s, over 8 with reservations %d %s; beyond %s um %d (%s), of them not as recorded %d %s, recorded but not found %d %s; farthest %.1f um (%s), most loads %d, most loads with reservations %d; faults %d %s" \
+      [llength $spare_flops] $leaf_count [llength $lacking] [lrange $lacking 0 3] [llength $empty] [lrange $empty 0 3] \
+      [llength $over_sinks] [lrange $over_sinks 0 3] [llength $over_reserved] [lrange $over_reserved 0 3] \
+      $reach [dict size $far] $far [llength $unrecorded] [lrange $unrecorded 0 3] [llength $gone] [lrange $gone 0 3] \
+      $farthest $farthest_flop $most_sinks $most_loaded [llength $leaf_faults] [lrange $leaf_faults 0 3]]
+} else {
+  puts "spares $level-reserved_leaves SKIP not applicable at the placed stage, which has no clock tree and no leaf file yet"
+}
+
+# the hand-off's list: instance, cell, lower left corner, orientation, clock and the reserved leaf
 if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
   set out [open $::env(SPARE_LIST) w]
   puts $out "# spare cells of $level, written by checks/spares.tcl from [file tail $::env(SPARE_ODB)]"
-  puts $out "# instance cell x_um y_um orientation clock"
+  puts $out "# instance cell x_um y_um orientation clock leaf_net leaf_driver"
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $remaining] {
     lassign [$inst getLocation] x y
     set clock "-"
@@ -428,7 +934,11 @@ if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
     if {$clk ne "NULL" && [$clk getNet] ne "NULL"} {
       set clock [[$clk getNet] getName]
     }
-    puts $out [format "%s %s %.2f %.2f %s %s" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $clock]
+    set leaf {- -}
+    if {[dict exists $leaves [$inst getName]]} {
+      set leaf [lrange [dict get $leaves [$inst getName]] 0 1]
+    }
+    puts $out [format "%s %s %.2f %.2f %s %s %s %s" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $clock {*}$leaf]
   }
   close $out
 }
