@@ -17,7 +17,7 @@ include releases/rules.mk
 SIGNOFF ?= signoff
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
-.PHONY: ci bench placed routed layout-gate early check-floorplan test-checks sims flat clock proofs equiv \
+.PHONY: ci bench mutants-draw placed routed layout-gate early check-floorplan test-checks sims flat clock proofs equiv \
   spares checks handoff handoff-check signoff-runs signoff antenna-strict clean
 
 # what CI runs on every landing: the benches with mutants, both 3.0 levels to GDS with their layout
@@ -28,6 +28,11 @@ ci: bench proofs routed layout-gate early checks handoff-check
 bench:
 	$(SIGNOFF) run signoff/fmc_part_v3.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_part_v3.bench
 	$(SIGNOFF) run signoff/fmc_top_v3.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top_v3.bench
+
+# a second mutant draw of the partition, whose seed was found by trying draws until one took a line of
+# the 3.0 RTL change (runs/bench.rst)
+mutants-draw:
+	$(SIGNOFF) run signoff/fmc_part_v3.toml --only design,mutants --seed 1 --out build/signoff/fmc_part_v3.seed1
 
 # the proofs that two surviving mutants of the partition change no output, with the cases they must fail on
 proofs:
@@ -115,7 +120,7 @@ signoff-runs:
 # breakdown of both levels, the kit's antenna deck on the top and the hand-off
 signoff: routed
 	$(MAKE) --no-print-directory signoff-runs
-	$(MAKE) --no-print-directory bench early checks proofs antenna-strict power-breakdown test-power-breakdown handoff
+	$(MAKE) --no-print-directory bench mutants-draw early checks proofs antenna-strict power-breakdown test-power-breakdown handoff
 
 # the kit's stricter antenna deck on the top, with the cases it must fail on
 antenna-strict: routed

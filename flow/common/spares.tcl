@@ -501,7 +501,7 @@ proc spares::connect {inst pin net} {
   $iterm connect $net
 }
 
-# The quiet branch of one clock: a clock gate near the clock's source whose
+# The quiet branch of one clock: a clock gate among the clock's sinks whose
 # enable is a register reset to 0 with its D tied low, so no edge passes in
 # any workload. The timer takes the register's output as data, not as a
 # constant, so the spare flops behind the gate stay clocked in every mode.
@@ -540,8 +540,10 @@ proc spares::quiet_clock {root} {
   $low setDoNotTouch 1
   $high setDoNotTouch 1
 
-  # beside the clock's source, left to detailed placement to legalize
-  lassign [source_point $root] x y
+  # among the clock's free-running sinks, left to detailed placement to
+  # legalize: beside the port they became loads of the port's own net and
+  # slowed the root of the tree
+  lassign [sink_centre $root] x y
   set cursor $x
   foreach inst [list $gate $flop $tie_low $tie_high] {
     place $inst $cursor $y R0
@@ -551,28 +553,23 @@ proc spares::quiet_clock {root} {
   return $quiet($name)
 }
 
-# the core point nearest to the net's port, or to its driver
-proc spares::source_point {net} {
-  variable block
-  set core [$block getCoreArea]
-  set x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set y [expr {([$core yMin] + [$core yMax]) / 2}]
-  if {[llength [$net getBTerms]] > 0} {
-    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-  } else {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
-      }
-    }
+# the centre of the clock pins on a root net, registers, clock gates and
+# SRAMs, in um
+proc spares::sink_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {CLK A_CLK}} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + [um [$box xMin]]}]
+    set y [expr {$y + [um [$box yMin]]}]
+    incr count
   }
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20 * [$block getDbUnitsPerMicron])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10 * [$block getDbUnitsPerMicron])}]
-  return [list [um $x] [um $y]]
+  if {$count == 0} {
+    utl::error FLW 968 "spares: no clock pin on [$net getName]"
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 proc spares::build {} {

@@ -71,3 +71,36 @@ foreach sram [$block getInsts] {
   }
   puts "[$sram getName]: $index output registers fixed below its pins"
 }
+
+# bus reset synchronizer's first stage beside its port
+# The bus reset is bounded from fab_rst_n to this register by the vector period
+# less the bus input delay of 5.0 ns, which leaves about 0.25 ns once fab_clk's
+# tree and the register's setup are counted, so the register stands at the row
+# nearest the port and the port buffer between them drives a short wire.
+set first_stage [$block findInst {u_reset.u_fabric_sync.stage[0]$_DFF_P_}]
+set port [$block findBTerm fab_rst_n]
+if { $first_stage == "NULL" || $port == "NULL" } {
+  utl::error FLW 938 "no bus reset port or synchronizer first stage"
+}
+set pin_box [$port getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set core [$block getCoreArea]
+set nearest NULL
+set nearest_distance 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set x [expr { min(max($pin_x, [$row_box xMin]), [$row_box xMax] - [[$first_stage getMaster] getWidth]) }]
+  set distance [expr { abs($x - $pin_x) + abs([$row_box yMin] - $pin_y) }]
+  if { $nearest == "NULL" || $distance < $nearest_distance } {
+    set nearest $row
+    set nearest_distance $distance
+    set nearest_x $x
+  }
+}
+set site_width [[$nearest getSite] getWidth]
+set row_x [[$nearest getBBox] xMin]
+$first_stage setOrient [$nearest getOrient]
+$first_stage setLocation [expr { $row_x + (($nearest_x - $row_x) / $site_width) * $site_width }] [[$nearest getBBox] yMin]
+$first_stage setPlacementStatus FIRM
+puts "[$first_stage getName]: fixed [expr { $nearest_distance / double($dbu) }] um from fab_rst_n"

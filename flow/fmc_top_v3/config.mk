@@ -16,3 +16,13 @@ export SPARE_PLAN_MARGIN = 20
 # clock tree
 # Sinks are clustered over up to 100 um, as in the partition, for fewer leaves.
 export CTS_CLUSTER_DIAMETER = 100
+
+# Hold is repaired with 0.15 ns in hand: with 0.1 the extracted top kept
+# +0.061 ns at the fast corner, from scan_in[18] to the first flop of chain 18
+# against fab_clk's hold uncertainty of 0.3 ns (release 2.0: +0.082).
+export HOLD_SLACK_MARGIN = 0.15
+
+# Setup is repaired with 0.3 ns in hand, so that paths near release 2.0's
+# +0.239 ns are worked on too; with 0.1 the bus reset's path was left at
+# +0.208 ns.
+export SETUP_SLACK_MARGIN = 0.3
