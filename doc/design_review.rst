@@ -283,6 +283,58 @@ with its severity, the fix or the reason for none, and the testbench run
        replaces 2.0's.
      - ``.ci/run`` time on a clean clone, in the release record of 2.1
        (``runs/release-2.1.rst``)
+   * - P1
+     - Spare flops behind a clock gate whose enable is a tie cell: the
+       timer takes the gated clock as constant, so in both modes the spare
+       flops of the top and all four partition copies are unclocked, and
+       ``constrained``, ``clocks`` and ``--early`` fail.
+     - high
+     - The quiet gate's enable is a register with D tied low and reset
+       tied high, which the timer does not take as a constant.
+     - The spare check's ``clock_arrival`` item, from the timer in both
+       modes on both 3.0 levels, and its case with the enable on a tie
+       cell, which fails it; ``constrained``, ``clocks`` and ``--early`` at
+       both 3.0 levels
+   * - P2
+     - A quiet spare flop cannot be taken into use cleanly: waking the
+       shared gate brings back the spares' clock power and leaves the flop
+       on a branch balanced only within itself, and moving its clock pin
+       to a leaf built at the fanout limit of 8 fails ``electrical``.
+     - high
+     - Each spare flop reserves the nearest free-running leaf of its clock
+       with at most 7 loads and room after other reservations; clusters
+       stand near free-running sinks where they can; the spare list names
+       the leaf. Flops whose leaf lies beyond 150 um are a listed miss.
+     - The spare check's ``reserved_leaves`` item on both 3.0 levels, with
+       its cases of a leaf with 8 loads, a flop with no reserved leaf and
+       a stale record of leaves beyond reach
+   * - P3
+     - The whole-run figure mostly measures idle time (the stream is a
+       sixth of the run), and the SRAM enables are already qualified, so
+       only the read enable is left as an SRAM lever.
+     - medium
+     - The whole-run goals stay; the stream's power is reported beside
+       them for 2.0 and 3.0; the read enable was examined and not taken
+       (specification, section Release 3.0).
+     - Breakdown tables and stream figures of 2.0 and 3.0 in
+       ``runs/power-3.0.rst``; the mask SRAM enable proof re-run on the
+       3.0 partition
+   * - P4
+     - Holding each level's own slacks to 2.0's misses the boundary:
+       rebuilt trees move each copy's clock against the top's.
+     - medium
+     - Flat setup and hold no smaller than 2.0's and the least budget
+       margin no smaller than 0.269 ns, in all four copies.
+     - ``make flat`` on the 3.0 levels, both modes at slow and fast,
+       against 2.0's figures (``runs/release-3.0.rst``)
+   * - P5
+     - Only 2.0 has a committed layout record; once ``eco/`` leaves
+       ``main``, nothing ties a rebuild of 2.1 to what was handed off.
+     - medium
+     - The 2.1 top's DEF, netlists and GDS are recorded in ``releases/``
+       from main's 2.1 build, beside 1.0's and 2.0's.
+     - ``make release-rebuild RELEASE=2.1`` from 36df11e, compared with
+       the records (``runs/release-3.0.rst``)
 
 
 The first review also worked through the die, keep-out, notch and channel
