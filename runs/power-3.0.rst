@@ -407,3 +407,111 @@ release 3.0.
 
 Levers
 ------
+
+Each trial layout of the partition below was built from the commit that
+held its settings, judged by sign-off's power check (``--only power``, with
+``-D layout=`` for a trial folder) and broken down with ``make
+power-breakdown``. Figures are mW at typical on the whole workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings beyond the previous row
+     - Total
+     - Tree buffers
+     - Gates
+     - Register clock pins
+     - Logic
+     - Setup, hold (flow, ns)
+   * - 2.0 partition
+     - (baseline)
+     - 11.152
+     - 3.201
+     - 0.206
+     - 3.488
+     - 1.182
+     - +0.256, +0.066 (sign-off)
+   * - B
+     - quiet spare branch, channel registers on gated clocks, sink
+       clusters over 100 um
+     - 9.467
+     - 2.513
+     - 0.306
+     - 2.118
+     - 1.209
+     - +0.163, +0.068
+   * - A1
+     - as B over 60 um, SRAM read enable on the memory enable
+     - 7.808
+     -
+     -
+     -
+     -
+     - +0.078, +0.019
+   * - A2
+     - read enable tied high again; a quiet gate of its own at each
+       cluster far from free-running sinks; slew limit 0.6 ns on all nets;
+       hold margin 0.15 ns
+     - 10.390
+     - 3.143
+     - 0.347
+     - 2.118
+     - 1.563
+     - +0.392, +0.131
+   * - C
+     - as A2 over 100 um
+     - 10.188
+     - 2.894
+     - 0.342
+     - 2.118
+     - 1.563
+     - +0.345, +0.114
+   * - E
+     - slew limit 0.75 ns on data paths only, hold margin 0.10 ns
+     - 10.003
+     - 2.883
+     - 0.342
+     - 2.118
+     - 1.387
+     - +0.312, +0.085
+   * - commit 5cccca7
+     - no gates of its own; clusters near free-running sinks first; setup
+       margin 0.3 ns, hold margin 0.12 ns, slew limit on output ports
+     - 9.523
+     - 2.328
+     - 0.306
+     - 2.121
+     - 1.491
+     - +0.438, +0.101 (sign-off)
+
+What each lever gave:
+
+- Channel registers on gated clocks (the RTL change): register clock pins
+  from 3.240 to 2.111 mW, less the 32 new gates' 0.10 mW, and their leaves
+  went quiet with them.
+- Quiet spare branch: the spare flops' clock pins from 0.248 to 0.007 mW
+  (the enable register's own clock pin) and the buffers that only they need
+  from 0.241 to 0.003 mW. With the quiet gate, 0.012 mW in all against 0.80
+  at 2.0, a sixty-fifth.
+- Sink clusters over 100 um: 868 tree buffers against 1,278 at 60 um, 0.19
+  mW less in trials A2 and C.
+- Slew limit on the data paths and setup margin: logic up by 0.3 mW, for
+  setup from +0.163 to +0.438 ns. On all nets the limit also sized the
+  clock tree up, 0.38 mW more; it now leaves the clock paths alone.
+
+What failed on the way:
+
+- The SRAM read enable driven by the memory enable (A1) reported 7.81 mW,
+  with the mask SRAM's reads cut from 1.40 to 0.25 mW, because the power
+  check multiplies the duties of two pins that are the same net. The real
+  saving is the idle read energy, 0.25 mW, so the figure was false by about
+  1.3 mW and the change was taken back (specification, section Release 3.0).
+- A quiet gate of its own at each far cluster (A2 to E) gave every spare
+  flop a free-running leaf within reach, but the free-running branches that
+  reached those gates took 0.37 mW, against a budget of 0.08 mW for all the
+  spare flops' clocking.
+- The quiet gate at the centre of the clock's sinks took the partition's
+  tree buffers up by 0.42 mW (9.921 mW in all) and drew the top's fab_clk
+  tree out to five levels; beside the first free-running sink it gave 9.798
+  mW at the partition.

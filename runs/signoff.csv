@@ -35,6 +35,24 @@ fmc_part_v2,synth_cells,13782
 fmc_part_v2,timed_endpoints,16994
 fmc_part_v2,vectors_per_channel_clock,4
 fmc_part_v2,wire_length_um,1.59949e+06
+fmc_part_v3,bench_channel_vectors_per_clock,512
+fmc_part_v3,bench_channels,128
+fmc_part_v3,bench_cycles,23989
+fmc_part_v3,bench_stream_end_ns,69680
+fmc_part_v3,bench_stream_start_ns,45930
+fmc_part_v3,cell_area_um2,369575
+fmc_part_v3,core_area_um2,1.09853e+06
+fmc_part_v3,die_area_um2,1.11584e+06
+fmc_part_v3,excepted_endpoints,0
+fmc_part_v3,exceptions,3
+fmc_part_v3,hold_slack_ns,0.09631
+fmc_part_v3,period_ns,6.25
+fmc_part_v3,power_mw,9.50428
+fmc_part_v3,setup_slack_ns,0.49047
+fmc_part_v3,synth_cells,13761
+fmc_part_v3,timed_endpoints,17092
+fmc_part_v3,vectors_per_channel_clock,4
+fmc_part_v3,wire_length_um,1.65066e+06
 fmc_top,bench_channel_vectors_per_clock,512
 fmc_top,bench_channels,128
 fmc_top,bench_cycles,23973

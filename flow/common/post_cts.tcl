@@ -15,6 +15,7 @@ if {[info exists ::env(LAYOUT_SDC)]} {
 
 # setup and hold
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

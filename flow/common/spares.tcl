@@ -18,6 +18,9 @@
 #   SPARE_CLOCK_GATES  pattern of the clock gate masters that the clock
 #                      trace passes through
 #   SPARE_QUIET_GATE   master of the clock gate of each clock's quiet branch
+#   SPARE_QUIET_PLACE  where the quiet gate and its enable register stand:
+#                      port (beside the clock's port) or first_sink (beside
+#                      the free-running sink nearest the port)
 #   SPARE_LEAF_REACH   um from a cluster's site to the nearest free-running
 #                      sink, within which the cluster must stand
 #   SPARE_PLAN_FILE    where the cluster list is written
@@ -501,7 +504,7 @@ proc spares::connect {inst pin net} {
   $iterm connect $net
 }
 
-# The quiet branch of one clock: a clock gate among the clock's sinks whose
+# The quiet branch of one clock: a clock gate whose
 # enable is a register reset to 0 with its D tied low, so no edge passes in
 # any workload. The timer takes the register's output as data, not as a
 # constant, so the spare flops behind the gate stay clocked in every mode.
@@ -540,10 +543,13 @@ proc spares::quiet_clock {root} {
   $low setDoNotTouch 1
   $high setDoNotTouch 1
 
-  # among the clock's free-running sinks, left to detailed placement to
-  # legalize: beside the port they became loads of the port's own net and
-  # slowed the root of the tree
-  lassign [sink_centre $root] x y
+  # beside the clock's port, or beside its free-running sink nearest the
+  # port, left to detailed placement to legalize
+  if {[setting SPARE_QUIET_PLACE] eq "port"} {
+    lassign [source_point $root] x y
+  } else {
+    lassign [first_sink $root] x y
+  }
   set cursor $x
   foreach inst [list $gate $flop $tie_low $tie_high] {
     place $inst $cursor $y R0
@@ -553,23 +559,52 @@ proc spares::quiet_clock {root} {
   return $quiet($name)
 }
 
-# the centre of the clock pins on a root net, registers, clock gates and
-# SRAMs, in um
-proc spares::sink_centre {net} {
-  set x 0.0
-  set y 0.0
-  set count 0
+# the core point nearest to the net's port, or to its driver
+proc spares::source_point {net} {
+  variable block
+  set core [$block getCoreArea]
+  set x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set y [expr {([$core yMin] + [$core yMax]) / 2}]
+  if {[llength [$net getBTerms]] > 0} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20 * [$block getDbUnitsPerMicron])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10 * [$block getDbUnitsPerMicron])}]
+  return [list [um $x] [um $y]]
+}
+
+# the lower left corner of the clock pin on a root net nearest the net's
+# port, in um: a register, clock gate or SRAM clocked before any gate
+proc spares::first_sink {net} {
+  lassign [source_point $net] px py
+  set best {}
+  set best_distance 1e30
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {CLK A_CLK}} continue
+    if {[string match "spare_*" [[$iterm getInst] getName]]} continue
     set box [[$iterm getInst] getBBox]
-    set x [expr {$x + [um [$box xMin]]}]
-    set y [expr {$y + [um [$box yMin]]}]
-    incr count
+    set x [um [$box xMin]]
+    set y [um [$box yMin]]
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
   }
-  if {$count == 0} {
+  if {$best eq ""} {
     utl::error FLW 968 "spares: no clock pin on [$net getName]"
   }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
+  return $best
 }
 
 proc spares::build {} {

@@ -113,6 +113,6 @@ $(PART_RESULTS)/3_3_place_gp.odb: $(PART_FLOW)/place.tcl $(PART_FLOW)/strips.tcl
   $(COMMON_FLOW)/routing_layers.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_port_buffers.tcl $(COMMON_FLOW)/layer_rc.tcl
 $(PART_RESULTS)/3_4_place_resized.odb: $(COMMON_FLOW)/place_repair.tcl
 $(PART_RESULTS)/3_5_place_dp.odb: $(PART_FLOW)/placed_reports.tcl $(PART_FLOW)/utilization.tcl
-$(PART_RESULTS)/4_1_cts.odb: $(COMMON_FLOW)/post_cts.tcl
+$(PART_RESULTS)/4_1_cts.odb: $(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/port_buffers.tcl
 $(PART_RESULTS)/5_1_grt.odb: $(COMMON_FLOW)/global_route.tcl $(COMMON_FLOW)/antennas.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(PART_FLOW)/final_reports.tcl
