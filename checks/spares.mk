@@ -11,8 +11,9 @@ spare_plan_fmc_part = $(FMC_PART_REPORTS)/spares_plan.txt
 spare_plan_fmc_top = $(FMC_TOP_REPORTS)/spares_plan.txt
 spare_leaves_fmc_part = $(FMC_PART_REPORTS)/spare_leaves.txt
 spare_leaves_fmc_top = $(FMC_TOP_REPORTS)/spare_leaves.txt
-spare_misses_fmc_part = $(REPO_ROOT)/checks/spare_leaf_misses/fmc_part.txt
-spare_misses_fmc_top = $(REPO_ROOT)/checks/spare_leaf_misses/fmc_top.txt
+spare_misses_fmc_part = $(REPO_ROOT)/checks/spare_records/fmc_part_leaves.txt
+spare_misses_fmc_top = $(REPO_ROOT)/checks/spare_records/fmc_top_leaves.txt
+spare_reach_fmc_top = SPARE_MISSES=$(REPO_ROOT)/checks/spare_records/fmc_top_reach.txt
 spare_margin_fmc_part = 0
 spare_margin_fmc_top = 30
 
@@ -37,7 +38,8 @@ check-spares:
 	$(call spare_check,fmc_part,routed,SPARE_LEAVES=$(spare_leaves_fmc_part) SPARE_LIST=$(SPARES_BUILD)/fmc_part_spares.txt \
 	  SPARE_LEAF_MISSES=$(spare_misses_fmc_part) SPARE_LEAF_MISSES_OUT=$(SPARES_BUILD)/fmc_part_leaf_misses.txt)
 	$(call spare_check,fmc_top,routed,SPARE_LEAVES=$(spare_leaves_fmc_top) SPARE_LIST=$(SPARES_BUILD)/fmc_top_spares.txt \
-	  SPARE_LEAF_MISSES=$(spare_misses_fmc_top) SPARE_LEAF_MISSES_OUT=$(SPARES_BUILD)/fmc_top_leaf_misses.txt)
+	  SPARE_LEAF_MISSES=$(spare_misses_fmc_top) SPARE_LEAF_MISSES_OUT=$(SPARES_BUILD)/fmc_top_leaf_misses.txt \
+	  $(spare_reach_fmc_top) SPARE_MISSES_OUT=$(SPARES_BUILD)/fmc_top_reach_misses.txt)
 
 # The check must fail on each case of the routed level, with the case's item failing for the
 # reason the case gives. The no_leaf case is judged with a copy of the leaf file that lacks the
@@ -54,7 +56,7 @@ spare_faults = grep -v '^\#' $(SPARE_FAULT_CASES) | while read -r fault item rea
     misses=$(SPARES_BUILD)/$(1)-stale-record.txt; \
     { cat $(spare_misses_$(1)); echo "spare_99_flop 200.0"; } > $$misses; \
   fi; \
-  ! $(call spare_check,$(1),routed,SPARE_FAULT=$$fault SPARE_LEAVES=$$leaves SPARE_LEAF_MISSES=$$misses) < /dev/null > $$log 2>&1 \
+  ! $(call spare_check,$(1),routed,SPARE_FAULT=$$fault SPARE_LEAVES=$$leaves SPARE_LEAF_MISSES=$$misses $(spare_reach_$(1))) < /dev/null > $$log 2>&1 \
     || { echo "$(1) $$fault: the check passed"; exit 1; }; \
   grep -E "^spares $(1)-$$item FAIL.*$$reason" $$log || { echo "$(1) $$fault: $$item did not fail on $$reason"; exit 1; }; \
 done

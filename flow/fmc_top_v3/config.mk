@@ -26,3 +26,9 @@ export HOLD_SLACK_MARGIN = 0.15
 # +0.239 ns are worked on too; with 0.1 the bus reset's path was left at
 # +0.208 ns.
 export SETUP_SLACK_MARGIN = 0.3
+
+# The top's quiet gates stand beside the free-running sink nearest each
+# clock's port. Beside the port they were more loads on fab_clk's port net,
+# and fab_clk's mean arrival at the slow corner, from which the bus inputs
+# count, came to 0.79 ns against 0.63 ns here (runs/layout-3.0.rst).
+export SPARE_QUIET_PLACE = first_sink
