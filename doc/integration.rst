@@ -8,27 +8,87 @@ the signal ports below. Ports, registers and the address map are given in
 the interface manual (Readfield-FMC interface), and the structure, clocks
 and floorplan in the specification.
 
-These notes cover release 2.1, a metal-only change of release 2.0's top
-(section Release 2.1). Release 2.0 has release 1.1's function,
-outline, pin map, port budgets, clocks and modes, laid out afresh at both
-levels with clusters of spare cells for later metal-only ECOs (section
-Spare cells). ``make handoff`` builds the views of 2.1 from the 2.1 top and the 2.0
-partition (``make v2-eco``); ``make handoff-2.0`` builds those of release
-2.0 (commit dec16c3) into ``build/handoff-2.0/``, and ``make handoff-1.1``
-those of release 1.1 (commit e9b1d31) from its ECO top into
-``build/handoff-1.1/``. The figures in the
-tables below are those of the 2.0 hand-off and the project's checks on
-the 2.0 layouts, as ``make signoff`` built them in a clean clone of commit
-dec16c3 (run record Release 2.0). Where a 2.0 figure differs from 1.1's,
-the text gives 1.1's beside it. The clock trees of 2.0 are shorter than
-1.1's, so a chip timed against the 1.1 views must take the 2.0 arrivals
-and budgets' references below.
+These notes cover release 3.0, release 2.1's function laid out afresh at
+both levels for lower power, with 2.0's outline, pin map, budgets, clocks,
+modes and spare clusters (section Release 3.0). ``make handoff`` builds its
+views from the 3.0 partition and top (``make routed``). Earlier releases are
+rebuilt from their own commits with ``make release-rebuild RELEASE=2.1``
+(or 2.0, 1.1, 1.0), whose layouts are compared with the records in
+``releases/``; their hand-offs are built by those commits' own targets.
+Where a table below gives a figure of 2.0 or 2.1, section Release 3.0 gives
+3.0's beside it where it differs.
 
 Release 1.1 adds bit 2 of STATUS, STOPPED, which tells after DRAINED
 whether the last test stopped (interface manual, section Control
 registers). The bit was added by an ECO on the routed 1.0 top: nine cells
 were added and no cell was moved, resized or removed. Its Liberty views
 carry corrected reset arcs (section Clocks and resets), as 2.0's do.
+
+Release 3.0
+-----------
+
+Release 3.0 has 2.1's function, ports, pin map, budgets, clocks and modes.
+Its RTL differs from 2.1's only inside each channel of the partition, where
+three registers moved to gated clocks without a change of function, and
+both levels are laid out afresh.
+
+Power on the testbench's workload at the typical corner (whole run, as the
+goals take it; the compare stream, about a sixth of the run, beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 2.0 and 2.1
+     - 3.0
+     - 3.0, compare stream
+   * - ``fmc_part``, each copy
+     - 11.15 mW
+     - 9.50 mW
+     - 23.83 mW
+   * - ``fmc_top``'s own cells
+     - 6.63 mW
+     - 6.00 mW
+     - 18.43 mW
+   * - ``fmc_top`` with its four partitions
+     - 51.25 mW
+     - 44.02 mW
+     - 113.74 mW
+
+By group, the partition's register clock pins fell from 3.24 to 2.12 mW
+and its clock tree from 3.20 to 2.31 mW; its SRAMs are unchanged (1.40 mW
+mask, 0.57 mW capture), and its logic rose from 1.18 to 1.49 mW with the
+slew and setup repair. The tables by group are in ``runs/power-3.0.rst``.
+
+What changes for the chip team:
+
+- The clock trees are rebuilt and longer. At the slow corner the partition
+  copies' registers are clocked at a mean of 2.78 to 2.82 ns from
+  ``vec_clk`` (2.0: 2.33 to 2.37 ns), the top's at 2.97 ns (2.0: 2.49 ns),
+  and the top's ``fab_clk`` registers at 0.63 ns (2.0: 0.53 ns), the latest
+  0.398 ns at typical against the specification's bound of 0.400 ns.
+  Budgets count from these means, so a chip timed against the 2.0 or 2.1
+  views must take 3.0's. The tables of section Clocks and resets are 2.0's.
+- The top's worst setup path, the bound of ``fab_rst_n`` to its
+  synchronizer, has +0.151 ns at sign-off against +0.239 ns at 2.0, because
+  the bus inputs count from the later ``fab_clk`` arrival. Every other
+  sign-off figure meets 2.0's: partition setup +0.490 and hold +0.096 ns,
+  top hold +0.119 ns, flat hold +0.097 ns, least partition budget margin
+  0.335 ns.
+- The spare cells keep 2.0's contents and reach, with 43 clusters in each
+  partition and 54 in the top. The spare flops draw no clock power (section
+  Spare cells), and taking one into use moves its clock pin (below).
+
+Taking a spare flop into use is a metal-only change of three wires: cut the
+flop's clock pin from its quiet branch, join it to the leaf that the spare
+list names for it, and join its D and output to the new logic. The leaf is
+a net of the free-running tree of the same clock with at most 7 loads
+before the change, so it stays within Liberty's fanout limit of 8, and the
+flop is clocked as the registers on that leaf are. The change's
+``[frozen]`` table excepts that one connection from ``clock_tree``. Eight
+spare flops (three a partition copy, five in the top) have their leaf
+beyond 150 um, up to 358 um away (``checks/spare_records/``); a fix that
+uses one of them pays for the longer wire in the clock's arrival.
 
 Release 2.1
 -----------
@@ -67,31 +127,39 @@ hold are 2.0's to the picosecond.
 Spare cells
 -----------
 
-Each level of 2.0 holds clusters of spare cells (specification, section
-Release 2.0): 36 in each partition and 44 in the top. A cluster
-``spare_NN`` holds ``spare_NN_nand2_1``, ``_nor2_1``, ``_inv_1`` and
-``_inv_1_2``, ``_a21oi_1``, ``_o21ai_1``, ``_mux2_1``, ``_xor2_1``,
+Each level holds clusters of spare cells (specification, sections Release
+2.0 and Release 3.0): 43 in each partition and 54 in the top at 3.0. A
+cluster ``spare_NN`` holds ``spare_NN_nand2_1``, ``_nor2_1``, ``_inv_1``
+and ``_inv_1_2``, ``_a21oi_1``, ``_o21ai_1``, ``_mux2_1``, ``_xor2_1``,
 ``_buf_2``, the scan flop ``spare_NN_flop`` (``sg13g2_sdfrbpq_1``) and the
 ties ``spare_NN_tielo`` and ``spare_NN_tiehi`` on the nets
 ``spare_NN_low`` and ``spare_NN_high``. Every logic cell of the block has
-a complete cluster within 150 um, the compare input buffers in the top's
-30 um margins excepted, which drive the partitions' compare pins.
+a complete cluster within 150 um, except the compare input buffers in the
+top's 30 um margins, which drive the partitions' compare pins, and five
+buffers of the top's timing repair, 150.2 to 169.2 um away
+(``checks/spare_records/fmc_top_reach.txt``).
+
+From 3.0 the spare flops of each clock stand on a quiet branch: the gate
+``spare_clock_<clock>_gate``, whose enable is the output of the register
+``spare_clock_<clock>_enable_flop`` with D tied low, never opens, so the
+spare flops and the tree behind the gate draw no clock power, while a
+timer still sees them clocked in both modes.
 
 ``make handoff`` writes ``build/handoff/spares/fmc_part_spares.txt`` and
 ``fmc_top_spares.txt``, one line for each spare cell: instance, cell, lower
 left corner in um in the level's own frame, orientation, and for a flop
-its clock net. A partition's instances are the same in all four copies;
-the copies' placement and orientation (section Pin map) give their place
-in the block.
+its clock net and the leaf reserved for it with the leaf's driver. A
+partition's instances are the same in all four copies; the copies'
+placement and orientation (section Pin map) give their place in the block.
 
-To use a spare in a metal-only change, cut the gate's input from its tie
-net and join it to the new source, and join its open output to the new
-load. The gates and ties are dont_touch in the databases, so the
-project's layout steps never change them. A spare flop is already clocked
-by ``vec_clk`` (or ``fab_clk`` beside the AHB slave) through the tree,
-balanced with its neighbours; its D, SCD and SCE are tied low and its
-RESET_B high. It is on no scan chain, so a flop that a fix puts into use
-is not scan-tested unless the fix also threads it into a chain.
+To use a spare gate in a metal-only change, cut its input from its tie net
+and join it to the new source, and join its open output to the new load.
+The gates and ties are dont_touch in the databases, so the project's
+layout steps never change them. To use a spare flop, also move its clock
+pin to its reserved leaf (section Release 3.0). Its D, SCD and SCE are
+tied low and its RESET_B high. It is on no scan chain, so a flop that a
+fix puts into use is not scan-tested unless the fix also threads it into a
+chain.
 
 Hand-off views
 --------------

@@ -1334,7 +1334,8 @@ Spare flops and their clocks
 
 Each clock that has spare flops gets one quiet branch: a clock gate
 (``spare_clock_<clock>_gate``, an ``sg13g2_slgcp_1``) beside the clock's
-port, whose enable is the output of a register
+port in the partition and beside the free-running register nearest the
+port in the top, whose enable is the output of a register
 (``spare_clock_<clock>_enable_flop``) with D tied low and reset tied high,
 which is 0 from the first clock edge on. Every spare flop of that clock is
 clocked from the gate's output. The gate never opens, so the spare flops
@@ -1361,11 +1362,13 @@ within 130 um of such a free-running sink first, and other sites only for
 logic that no such site reaches. In the partition, 43 clusters result, and
 three of their flops find their nearest leaf with room beyond the reach of
 150 um (167 to 227 um), in corners that hold logic but no free-running
-sink. A leaf brought to them, by a quiet gate of their own whose clock pin
+sink. The top has 54 clusters, five of whose flops have their leaf 174 to
+358 um away, and five buffers that its timing repair placed after the
+clusters stand 150.2 to 169.2 um from a complete cluster. A leaf brought to them, by a quiet gate of their own whose clock pin
 draws the free-running tree there, was tried and cost 0.37 mW of clock
 power for 15 such gates, far above the spare flops' budget. These flops
-are a miss of 3.0, kept in a committed record that the spare check
-compares with the layout.
+and buffers are a miss of 3.0, kept in committed records that the spare
+check compares with the layouts (``checks/spare_records/``).
 
 Clock trees and repair
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1379,6 +1382,7 @@ The partition's repair limits the slew on the data paths and at its output
 ports to 0.75 ns once the tree is built (``constraints/fmc_part_layout.sdc``),
 so that weak drivers off the critical path are sized or buffered too, and
 repairs setup with 0.3 ns and hold with 0.12 ns in hand. The top repairs
-hold with 0.15 ns in hand. A slew limit on the clock paths as well sized the
+setup with 0.3 ns and hold with 0.15 ns in hand. At both levels an input
+port whose buffer the timing repair removed gets one again after it. A slew limit on the clock paths as well sized the
 partition's tree up for 0.38 mW more, so the clock paths keep the kit's
 limit.

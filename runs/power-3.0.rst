@@ -515,3 +515,113 @@ What failed on the way:
   tree buffers up by 0.42 mW (9.921 mW in all) and drew the top's fab_clk
   tree out to five levels; beside the first free-running sink it gave 9.798
   mW at the partition.
+
+Release 3.0 against 2.0
+-----------------------
+
+The 3.0 figures are those of the full sign-off runs with ``--record``
+(``runs/signoff.csv``): the partition on the layout of commit c65ee7d, the
+top on that of c48c4d3. Stream figures are from
+``signoff/fmc_part_v3_stream.toml`` and ``signoff/fmc_top_v3_stream.toml``,
+run with ``--only power``; the top's stream is its own cells over the
+stream plus four times the partition's stream figure, as for 2.0. All were
+broken down with ``make power-breakdown``.
+
+.. list-table:: Whole run (goal) and compare stream (reported), mW
+   :header-rows: 1
+
+   * - Level
+     - 2.0 / 2.1, whole run
+     - 3.0, whole run
+     - Goal
+     - 2.0 / 2.1, stream
+     - 3.0, stream
+   * - Partition
+     - 11.152
+     - 9.504
+     - at most 9.8
+     - 24.471
+     - 23.830
+   * - Top's own cells
+     - 6.631
+     - 6.001
+     -
+     - 19.15
+     - 18.43
+   * - Top with four partitions
+     - 51.245
+     - 44.018
+     - at most 45.0
+     - 117.03
+     - 113.74
+
+.. list-table:: By group, whole run, mW (2.0 partition and 2.1 top against 3.0)
+   :header-rows: 1
+
+   * - Group
+     - Partition 2.0
+     - Partition 3.0
+     - Top's own 2.1
+     - Top's own 3.0
+   * - Mask or policy SRAMs
+     - 1.403
+     - 1.401
+     - 1.486
+     - 1.486
+   * - Capture SRAMs
+     - 0.572
+     - 0.572
+     -
+     -
+   * - Clock-tree buffers
+     - 3.201
+     - 2.307
+     - 1.978
+     - 1.663
+   * - of which driving only spare flops
+     - 0.241
+     - 0.003
+     - 0.163
+     - 0.003
+   * - Clock gates
+     - 0.206
+     - 0.306
+     - 0.094
+     - 0.098
+   * - Register clock pins
+     - 3.240
+     - 2.115
+     - 1.434
+     - 1.155
+   * - of which spare flops
+     - 0.248
+     - 0.007
+     - 0.292
+     - 0.011
+   * - Registers, other pins
+     - 1.342
+     - 1.307
+     - 0.349
+     - 0.346
+   * - Combinational logic
+     - 1.182
+     - 1.491
+     - 1.288
+     - 1.249
+   * - Leakage
+     - 0.004
+     - 0.005
+     - 0.002
+     - 0.002
+
+The partition's 1.65 mW come from the register clock pins (-1.13 mW, the
+channel registers on gated clocks and the quiet spare flops) and the tree
+(-0.89 mW, fewer leaves and no branch to the spare flops), against +0.31
+mW of logic for the setup and slew repair and +0.10 mW for the 32 new
+gates. The top's own cells save 0.63 mW, nearly all of it the spare flops'
+clocking (0.44 mW) and a smaller tree; the RTL of the top did not change.
+The spare flops' clocking, with the quiet gates and their enable registers,
+is 0.012 mW a partition and 0.018 mW in the top, against 0.80 and 0.74 mW
+at 2.0. Over the stream the mask and policy SRAMs' reads dominate (7.94 and
+8.32 mW), and those reads are the function, so 3.0 saves less there (3%)
+than over the whole run (14%).

@@ -283,3 +283,57 @@ Runs
      - 0
      - 0
      - 2.0 DEF and netlists equal to eco/base-2.0.sha256; 2.1 DEF and netlist equal to 2981ff8's
+   * - release 3.0: power breakdown of 2.0 and 2.1 under the held bench (power-3.0)
+     - 0ee562f
+     - power-only sign-off runs, whole run and stream
+     -
+     -
+     -
+     -
+     -
+     - partition 11.152 mW, top 51.245 mW
+   * - release 3.0: partition trials B to E (power-3.0)
+     - 78539e8 to 5cccca7
+     - GDS of trial partitions, power-only sign-off runs
+     - part +0.078 to +0.392 (flow)
+     - 0
+     - part +0.019 to +0.131 (flow)
+     - 0
+     - 0
+     - 7.81 (read enable, false figure) to 10.39 mW
+   * - release 3.0: partition signed off (layout-3.0)
+     - c65ee7d
+     - GDS and views, SIGNOFF PASS with --record
+     - part +0.490
+     - 0
+     - part +0.096
+     - 0
+     - 0
+     - 9.504 mW; 43 clusters, 3 leaves beyond 150 um
+   * - release 3.0: top layouts T1 to T9 (layout-3.0)
+     - 78539e8 to c48c4d3
+     - GDS of each; the top's setup below 2.0's in all
+     - top -0.035 to +0.225 (flow)
+     - 0
+     - top +0.095 to +0.131 (flow)
+     - 0
+     - 0
+     - fab_clk mean arrival 0.54 to 0.79 ns
+   * - release 3.0: top and own checks (layout-3.0)
+     - 54bde98
+     - GDS, SIGNOFF OPEN (the setup goal listed), every own check and the hand-off read-back passed
+     - top +0.151, flat +0.138
+     - 0
+     - top +0.119, flat +0.097
+     - 0
+     - 0
+     - 44.018 mW; 54 clusters, 5 leaves beyond 150 um
+   * - rebuild of 2.0 and 2.1 from 36df11e (release-3.0)
+     - 36df11e in a worktree, from 78539e8
+     - GDS of both 2.0 levels and the 2.1 top
+     - as released
+     -
+     - as released
+     -
+     -
+     - DEF, netlists and GDS equal to releases/2.0.sha256 and 2.1.sha256

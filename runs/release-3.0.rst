@@ -1,0 +1,70 @@
+Release 3.0
+===========
+
+Release 3.0 has no release commit yet. This record holds what has been
+run towards it; a release needs a clean-clone ``make signoff`` with empty
+build and home folders that exits 0, and ``signoff run --release`` at
+``fmc_part_v3`` and ``fmc_top_v3``. Neither has been run, and the top's
+setup slack is open (``signoff/pending``), so ``--release``, where nothing
+may be open, would fail at the top.
+
+Sources and records
+-------------------
+
+The 2.1 top's layout record, ``releases/2.1.sha256`` (its DEF, routed and
+synthesized netlists, and GDS digested with its dates zeroed), was written
+at commit 415d50a from ``main``'s 2.1 build, whose four files equal those of
+the 2.1 release clone. 1.0's and 2.0's records moved from ``eco/`` beside
+it. At commit 0ee562f the STOPPED and BRANCHED patches were folded into
+``rtl/``, ``model/`` and ``tb/``: ``signoff run --only lock`` failed on 9 of
+12 held files before it and passed after it, and the folded files equal the
+sources that make built for 2.1.
+
+Rebuild of 2.0 and 2.1
+----------------------
+
+``make release-rebuild RELEASE=2.1`` made a worktree of 36df11e and ran
+its own ``make v2-eco`` there (on 8 threads, confined to 4 cores), in 353 s::
+
+    commit 36df11e5888bc47e103abedcf60749ae8359f440
+    target v2-eco
+    make exit status 0
+    record 2.0.sha256: fmc_part_v2 def/v OK, fmc_top_v2 def/v OK
+    record 2.1.sha256: fmc_top_v2_eco final def, v, gds OK; synth v OK
+
+``make test-release-record RELEASE=2.1`` then saw the comparison fail on a
+copy of the record with one digest changed. 1.0, 1.1 and 2.0 have not been
+rebuilt this way; their targets were only listed with ``make -n``.
+
+Sign-off of the 3.0 levels
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Commit of the layout
+     - Verdict
+     - Figures
+   * - ``fmc_part_v3``
+     - c65ee7d
+     - SIGNOFF PASS, 29 checks, ``--record``
+     - 9.504 mW, setup +0.490, hold +0.096 ns
+   * - ``fmc_top_v3``
+     - c48c4d3
+     - SIGNOFF OPEN, 29 checks pass, the setup goal open as listed
+     - 44.018 mW, setup +0.151, hold +0.119 ns
+
+Every own check passed on those layouts at commit 54bde98 (``make checks``:
+floorplan, the floorplan check's fault cases, scan shift through every
+chain and reset from X with their fault cases, flat timing, clock trees,
+equivalence, the spare check with its eight fault cases a level), and so
+did ``make proofs`` on the 3.0 RTL. ``make handoff`` built the views and read
+them back: at most 0.033 ns optimistic and 0.090 ns pessimistic over 105
+group checks, least abstract slack +0.129 ns, every fault case failing.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 54bde98 with an empty home folder is given
+below with its time.
