@@ -75,6 +75,11 @@ What changes for the chip team:
   sign-off figure meets 2.0's: partition setup +0.490 and hold +0.096 ns,
   top hold +0.119 ns, flat hold +0.097 ns, least partition budget margin
   0.335 ns.
+- The pin map and the budgets are 2.0's: the 3.0 hand-off's
+  ``fmc_part_pins.csv``, ``fmc_top_ports.csv`` and the budgets of
+  ``fmc_part_budgets.csv`` equal, row for row, those of the 2.1 hand-off,
+  whose pins 2.1 kept frozen from 2.0. Only the margins differ (least 0.335
+  ns at 3.0, 0.268 ns at 2.1).
 - The spare cells keep 2.0's contents and reach, with 43 clusters in each
   partition and 54 in the top. The spare flops draw no clock power (section
   Spare cells), and taking one into use moves its clock pin (below).

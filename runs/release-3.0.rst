@@ -62,6 +62,11 @@ equivalence, the spare check with its eight fault cases a level), and so
 did ``make proofs`` on the 3.0 RTL. ``make handoff`` built the views and read
 them back: at most 0.033 ns optimistic and 0.090 ns pessimistic over 105
 group checks, least abstract slack +0.129 ns, every fault case failing.
+Its pin map (``pins/fmc_part_pins.csv``, ``fmc_top_ports.csv``) and the
+budgets of ``fmc_part_budgets.csv`` were compared with a copy of the 2.1
+hand-off's, kept from its build before the 3.0 hand-off replaced it: every
+row is equal but the generator's header line; the margins differ (least
+0.335 ns against 0.268 ns).
 
 CI
 --
