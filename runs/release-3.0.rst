@@ -71,5 +71,8 @@ row is equal but the generator's header line; the margins differ (least
 CI
 --
 
-``.ci/run`` on a clean clone of 54bde98 with an empty home folder is given
-below with its time.
+``.ci/run`` (``make ci``) on a clean clone of 54bde98, with an empty build
+folder and home folder, passed in 1,640 s, run beside the hand-off's
+density run in the main checkout. The clone's routed DEF and netlists of
+both 3.0 levels equal, byte for byte, those of the main checkout that the
+sign-off runs above judged.

@@ -68,7 +68,9 @@ Open, each listed in `signoff/pending`:
   five repair buffers of the top just beyond the clusters' reach, held to
   committed records (`checks/spare_records/`);
 - the release itself: a clean-clone `make signoff` and `signoff run
-  --release` at both 3.0 levels;
+  --release` at both 3.0 levels (`.ci/run` on a clean clone of 54bde98
+  passed in 1,640 s and rebuilt both layouts byte for byte;
+  `runs/release-3.0.rst`);
 - from earlier releases: two mutant survivors of the partition proved to
   change no output (`make proofs`), the survivor at the new group gate caught
   only by the added bench, which `--release` does not count; no metal fill;
