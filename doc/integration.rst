@@ -118,7 +118,7 @@ The top's spare list of 2.1 holds the spares that remain and, after them,
 the eight used cells marked ``used`` with their new function. 42 of the
 top's 44 clusters stay complete. The two used clusters leave 217 logic
 cells of the top beyond 150 um of a complete cluster, the farthest 203.1
-um away (``checks/spare_misses_2.1.txt``). A later fix in that area can
+um away (a record of release 2.1, at its commit). A later fix in that area can
 still take gates of the used clusters that remain, or of a complete
 cluster further away at more delay. The partitions' spares are untouched.
 
@@ -169,8 +169,8 @@ chain.
 Hand-off views
 --------------
 
-``make handoff-views`` builds the views from the routed 2.0 partition and
-top (those of ``make v2``) and puts them in ``build/handoff/``. It
+``make handoff-views`` builds the views from the routed 3.0 partition and
+top (those of ``make routed``) and puts them in ``build/handoff/``. It
 stops with a list of the missing files when a routed result is not there.
 ``make handoff`` joins it with the pin map, the flat timing reports, the
 layer densities and the spare lists. The 2.0 partition's timing views
