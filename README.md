@@ -71,9 +71,12 @@ Open, each listed in `signoff/pending`:
   --release` at both 3.0 levels (`.ci/run` on a clean clone of 54bde98
   passed in 1,640 s and rebuilt both layouts byte for byte;
   `runs/release-3.0.rst`);
-- from earlier releases: two mutant survivors of the partition proved to
-  change no output (`make proofs`), the survivor at the new group gate caught
-  only by the added bench, which `--release` does not count; no metal fill;
+- mutants: two survivors of the partition's default draw, proved to change
+  no output (`make proofs`); in the seed-1 draw (`make mutants-draw`) the
+  survivor at the new group gate is caught only by the added bench, which
+  `--release` does not count, and two control survivors in unchanged lines
+  (`fmc_capture_bank.v:22`, `fmc_part.v:61`) have no better test yet;
+- from earlier releases: no metal fill;
   the bound of `fab_rst_n` carried by the hand-off SDC alone; IR drop with
   ideal supplies; the die 1.234:1.
 
