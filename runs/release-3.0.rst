@@ -68,6 +68,13 @@ hand-off's, kept from its build before the 3.0 hand-off replaced it: every
 row is equal but the generator's header line; the margins differ (least
 0.335 ns against 0.268 ns).
 
+After it, ``make mutants-draw`` (seed 1, with the added bench) passed,
+with mutant 95 at ``fmc_channel.v:86`` caught by the flags bench and two
+control survivors in unchanged lines; ``make test-power-breakdown`` saw the
+script fail on every case; and ``make antenna-strict`` found 0 markers in
+31 rules of the kit's antenna deck on the 3.0 top's GDS, its fault cases
+failing.
+
 CI
 --
 

@@ -40,7 +40,7 @@ clean-clone `make signoff` or `--release` run has been made for it.
 | Static IR drop (2.0% partition, 1.0% top) | 0.041%, 0.057% | 0.044%, 0.054% | `signoff` ir |
 | Partition start utilization (62% with spares) | met | 64.3% (62.9% without the spares) | `make check-floorplan` |
 | Spare reach (150 um), reserved leaves | every cell | 5 top buffers at 150 to 169 um; 8 of 97 spare flops' leaves at 165 to 358 um, **open** | `make spares` |
-| Routing, antennas, DRC, LVS, equivalence | clean | clean at both levels | `signoff`, `make equiv` |
+| Routing, antennas, DRC, LVS, equivalence | clean | clean at both levels; the kit's antenna deck 0 markers on the top | `signoff`, `make equiv`, `make antenna-strict` |
 | Coverage (90%), mutants (26/30, 14/20) | met | partition 100/97.4%, 28/30, 20/20; top 99.0/97.4%, 30/30, 20/20 | `signoff` |
 | Hand-off read-back | 0.016 / 0.026 ns, +0.078 ns | 0.033 ns optimistic, 0.090 ns pessimistic, least +0.129 ns | `make handoff` |
 
