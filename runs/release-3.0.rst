@@ -59,7 +59,27 @@ Every own check passed on those layouts at commit 54bde98 (``make checks``:
 floorplan, the floorplan check's fault cases, scan shift through every
 chain and reset from X with their fault cases, flat timing, clock trees,
 equivalence, the spare check with its eight fault cases a level), and so
-did ``make proofs`` on the 3.0 RTL. ``make handoff`` built the views and read
+did ``make proofs`` on the 3.0 RTL. Flat timing over both levels, in both
+modes at slow and fast with every copy placed (review row P4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 3.0
+   * - Flat setup, func, slow
+     - +0.210 ns
+     - +0.138 ns (``fab_rst_n`` to its synchronizer; listed)
+   * - Flat hold, func, fast
+     - +0.056 ns
+     - +0.097 ns
+   * - Least partition budget margin, four copies
+     - 0.269 ns
+     - 0.335 ns (``cmp-in``, NW copy, func, slow)
+   * - Copies' mean ``vec_clk`` arrival, slow
+     - 2.33 to 2.37 ns
+     - 2.78 to 2.82 ns, spread 0.039 ns ``make handoff`` built the views and read
 them back: at most 0.033 ns optimistic and 0.090 ns pessimistic over 105
 group checks, least abstract slack +0.129 ns, every fault case failing.
 Its pin map (``pins/fmc_part_pins.csv``, ``fmc_top_ports.csv``) and the
