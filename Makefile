@@ -18,7 +18,7 @@ SIGNOFF ?= signoff
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
 .PHONY: ci bench mutants-draw placed routed layout-gate early check-floorplan test-checks sims flat clock proofs equiv \
-  spares checks handoff handoff-check signoff-runs signoff antenna-strict clean
+  spares checks handoff handoff-check signoff-runs signoff antenna-strict power-stream clean
 
 # what CI runs on every landing: the benches with mutants, both 3.0 levels to GDS with their layout
 # gates and early runs, the project's own checks, and the hand-off's read-back
@@ -120,7 +120,15 @@ signoff-runs:
 # breakdown of both levels, the kit's antenna deck on the top and the hand-off
 signoff: routed
 	$(MAKE) --no-print-directory signoff-runs
-	$(MAKE) --no-print-directory bench mutants-draw early checks proofs antenna-strict power-breakdown test-power-breakdown handoff
+	$(MAKE) --no-print-directory bench mutants-draw early checks proofs antenna-strict power-breakdown power-stream test-power-breakdown handoff
+
+# power over the compare stream, the same workload windowed on the bench's stream figures, broken down
+# by group; the top's stream figure is its own cells over the stream and four times the partition's
+power-stream:
+	$(SIGNOFF) run signoff/fmc_part_v3_stream.toml --only power --out build/signoff/fmc_part_v3.stream
+	$(SIGNOFF) run signoff/fmc_top_v3_stream.toml --only power --out build/signoff/fmc_top_v3.stream
+	$(MAKE) --no-print-directory power-breakdown POWER_PART_RUN=$(REPO_ROOT)/build/signoff/fmc_part_v3.stream \
+	  POWER_TOP_RUN=$(REPO_ROOT)/build/signoff/fmc_top_v3.stream POWER_COUNTED=$(REPO_ROOT)/build/signoff/fmc_part_v3
 
 # the kit's stricter antenna deck on the top, with the cases it must fail on
 antenna-strict: routed

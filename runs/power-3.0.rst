@@ -523,7 +523,7 @@ The 3.0 figures are those of the full sign-off runs with ``--record``
 (``runs/signoff.csv``): the partition on the layout of commit c65ee7d, the
 top on that of c48c4d3. Stream figures are from
 ``signoff/fmc_part_v3_stream.toml`` and ``signoff/fmc_top_v3_stream.toml``,
-run with ``--only power``; the top's stream is its own cells over the
+run with ``--only power`` by ``make power-stream``; the top's stream is its own cells over the
 stream plus four times the partition's stream figure, as for 2.0. All were
 broken down with ``make power-breakdown``.
 
@@ -620,8 +620,10 @@ channel registers on gated clocks and the quiet spare flops) and the tree
 mW of logic for the setup and slew repair and +0.10 mW for the 32 new
 gates. The top's own cells save 0.63 mW, nearly all of it the spare flops'
 clocking (0.44 mW) and a smaller tree; the RTL of the top did not change.
-The spare flops' clocking, with the quiet gates and their enable registers,
-is 0.012 mW a partition and 0.018 mW in the top, against 0.80 and 0.74 mW
+The spare flops' clocking, with the quiet gates (the breakdown's line
+"quiet gates of spare flops", 0.002 and 0.004 mW) and their enable
+registers (in "spare flops" of the register clock pins), is 0.012 mW a
+partition and 0.018 mW in the top, against 0.80 and 0.74 mW
 at 2.0. Over the stream the mask and policy SRAMs' reads dominate (7.94 and
 8.32 mW), and those reads are the function, so 3.0 saves less there (3%)
 than over the whole run (14%).

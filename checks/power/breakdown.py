@@ -377,6 +377,8 @@ def breakdown(arguments):
             add("leakage", "spare cells", row["leakage_w"], "standard cells")
         if CLOCK_GATE.fullmatch(cell):
             add("clock gates", "cells", dynamic)
+            if spare:
+                add("clock gates", "quiet gates of spare flops", dynamic, "cells")
         elif session_row["buffer"] == "1" and name in tree:
             add("clock-tree buffers", "buffers and inverters", dynamic)
             if spare_only(name, loads, known):
