@@ -103,3 +103,7 @@ folder and home folder, passed in 1,640 s, run beside the hand-off's
 density run in the main checkout. The clone's routed DEF and netlists of
 both 3.0 levels equal, byte for byte, those of the main checkout that the
 sign-off runs above judged.
+
+After the review's mends (``make power-stream``, the breakdown's line of
+quiet gates, ``.ci/run`` without ``patch``), ``.ci/run`` on a clean clone of
+68b791b with empty build and home folders passed again, in 1,456 s.

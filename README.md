@@ -69,7 +69,8 @@ Open, each listed in `signoff/pending`:
   committed records (`checks/spare_records/`);
 - the release itself: a clean-clone `make signoff` and `signoff run
   --release` at both 3.0 levels (`.ci/run` on a clean clone of 54bde98
-  passed in 1,640 s and rebuilt both layouts byte for byte;
+  passed in 1,640 s and rebuilt both layouts byte for byte, and on 68b791b
+  in 1,456 s;
   `runs/release-3.0.rst`);
 - mutants: two survivors of the partition's default draw, proved to change
   no output (`make proofs`); in the seed-1 draw (`make mutants-draw`) the
