@@ -113,6 +113,6 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/pdn.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/global_placed.tcl $(COMMON_FLOW)/scan_stitch.tcl \
   $(COMMON_FLOW)/scan_port_buffers.tcl $(COMMON_FLOW)/layer_rc.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_FLOW)/placed_reports.tcl
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW)/post_cts.tcl $(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/port_buffers.tcl $(LAYOUT_SDC)
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/fab_clk_sizes.tcl $(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/port_buffers.tcl $(LAYOUT_SDC)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/global_route.tcl $(COMMON_FLOW)/global_route.tcl $(COMMON_FLOW)/antennas.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(TOP_FLOW)/scan_chains.tcl
