@@ -95,3 +95,17 @@ inc = ["rtl", "tb"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
+
+# bank pointers in test mode (scan_mode 1, scan enable low), read after the
+# power-on reset, a test, the vector reset alone and one more test; the
+# partition again as dut.u_part_nw, so the top's RTL comes with the bench
+[[extra_bench]]
+top = "fmc_survivors_tb"
+files = ["rtl/fmc_top.v", "rtl/fmc_reset_control.v", "rtl/fmc_tag_input.v", "rtl/fmc_station.v",
+         "rtl/fmc_decision.v", "rtl/fmc_group_stage.v", "rtl/fmc_policy_table.v", "rtl/fmc_control.v",
+         "rtl/fmc_access_engine.v", "rtl/fmc_ahb_slave.v", "rtl/fmc_sram_256x32.v", "rtl/fmc_sync.v",
+         "model/fmc_model.sv", "tests/benches/fmc_survivors_tb.sv"]
+inc = ["rtl", "tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]

@@ -98,3 +98,13 @@ inc = ["rtl", "tb"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
+
+# bank pointers in test mode (scan_mode 1, scan enable low), read after the
+# power-on reset, a test, the vector reset alone and one more test
+[[extra_bench]]
+top = "fmc_survivors_tb"
+files = ["model/fmc_model.sv", "tests/benches/fmc_survivors_tb.sv"]
+inc = ["rtl", "tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
