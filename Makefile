@@ -34,7 +34,7 @@ bench:
 mutants-draw:
 	$(SIGNOFF) run signoff/fmc_part_v3.toml --only design,mutants --seed 1 --out build/signoff/fmc_part_v3.seed1
 
-# the proofs that two surviving mutants of the partition change no output, with the cases they must fail on
+# the proofs that three surviving mutants of the partition change no output, with the cases they must fail on
 proofs:
 	$(MAKE) --no-print-directory proof-mutants test-proof-mutants
 

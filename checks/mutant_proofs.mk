@@ -6,11 +6,13 @@ PROOFS_SBY ?= sby
 
 .PHONY: proof-mutants test-proof-mutants
 
-# neither the first-fail gate of a channel fed the inverted clock nor the mask SRAM's enable stuck at 1 out of
-# reset changes an output of the partition
+# neither the first-fail gate of a channel fed the inverted clock, nor the mask SRAM's enable stuck at 1 out of
+# reset, nor capture bank 2's load stuck at 1 changes an output of the partition
 proof-mutants:
 	sh $(PROOFS_CHECKS)/prove.sh "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $(PROOFS_BUILD)/first_gate u_first_gate
 	sh $(PROOFS_CHECKS)/mask_prove.sh "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $(PROOFS_BUILD)/mask_enable/proof
+	sh $(PROOFS_CHECKS)/mask_prove.sh --unit capture "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl \
+	  $(PROOFS_BUILD)/capture_enable/proof
 
 # each proof must fail where the change does reach an output
 test-proof-mutants:
@@ -18,11 +20,12 @@ test-proof-mutants:
 	while IFS='	' read -r name proof change assertion; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
 	  case "$$proof" in \
-	    channel) script=prove.sh; work=$(PROOFS_BUILD)/$$name ;; \
-	    mask) script=mask_prove.sh; work=$(PROOFS_BUILD)/mask_enable/$$name ;; \
+	    channel) script=prove.sh; options=; work=$(PROOFS_BUILD)/$$name ;; \
+	    mask) script=mask_prove.sh; options=; work=$(PROOFS_BUILD)/mask_enable/$$name ;; \
+	    capture) script=mask_prove.sh; options='--unit capture'; work=$(PROOFS_BUILD)/capture_enable/$$name ;; \
 	    *) echo "$$name: no proof called '$$proof'"; exit 1 ;; \
 	  esac; \
-	  sh $(PROOFS_CHECKS)/$$script "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $$work "$$change" "$$assertion" \
+	  sh $(PROOFS_CHECKS)/$$script $$options "$(PROOFS_SBY)" $(PROOFS_ROOT)/rtl $$work "$$change" "$$assertion" \
 	    || exit 1; \
 	  cases=$$((cases + 1)); \
 	done < $(PROOFS_ROOT)/tests/cases/mutant_proofs.tsv && [ $$cases -gt 0 ]

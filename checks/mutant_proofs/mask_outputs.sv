@@ -1,6 +1,6 @@
-// the partition as built and the partition on the mutated mask unit, side by side in functional mode and
-// compared at every output pin. Too large to prove, it is run for a bounded number of steps to show
-// that a change which fails the mask proof reaches a pin.
+// the partition as built and the partition on the mutated mask unit or capture bank, side by side in
+// functional mode and compared at every output pin. Too large to prove, it is run for a bounded number of
+// steps to show that a change which fails the mask or capture proof reaches a pin.
 module mask_outputs (
   input  wire         clk,
   input  wire         rst_n_in,

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Keep those parts of a witness trace of the mask miter that the output miter holds as well: the input pins
-and the initial values inside the built partition, which is u_part in both.
+"""Keep those parts of a witness trace of the mask or capture miter that the output miter holds as well: the
+input pins and the initial values inside the built partition, which is u_part in both.
 
 usage: mask_witness.py MITER.yw OUT.yw
 """
@@ -14,8 +14,11 @@ def main():
     with open(sys.argv[1]) as trace_file:
         trace = json.load(trace_file)
 
+    # a register bit that the miter never reads is cut out and left as a free signal in every step, while
+    # the output miter still drives it, so only initial values are taken from u_part
     signals = trace["signals"]
-    kept = [len(signal["path"]) == 1 or signal["path"][0] == "\\u_part" for signal in signals]
+    kept = [len(signal["path"]) == 1 or (signal["path"][0] == "\\u_part" and signal["init_only"])
+            for signal in signals]
 
     # the first signal takes the last bits of a step, and only step 0 carries the init-only signals
     def select(bits, first_step):
