@@ -48,11 +48,11 @@ goals take it; the compare stream, about a sixth of the run, beside it):
      - 23.83 mW
    * - ``fmc_top``'s own cells
      - 6.63 mW
-     - 6.00 mW
-     - 18.43 mW
+     - 6.01 mW
+     - 18.42 mW
    * - ``fmc_top`` with its four partitions
      - 51.25 mW
-     - 44.02 mW
+     - 44.03 mW
      - 113.74 mW
 
 By group, the partition's register clock pins fell from 3.24 to 2.12 mW
@@ -63,22 +63,24 @@ slew and setup repair. The tables by group are in ``runs/power-3.0.rst``.
 What changes for the chip team:
 
 - The clock trees are rebuilt and longer. At the slow corner the partition
-  copies' registers are clocked at a mean of 2.78 to 2.82 ns from
+  copies' registers are clocked at a mean of 2.76 to 2.81 ns from
   ``vec_clk`` (2.0: 2.33 to 2.37 ns), the top's at 2.97 ns (2.0: 2.49 ns),
-  and the top's ``fab_clk`` registers at 0.63 ns (2.0: 0.53 ns), the latest
-  0.398 ns at typical against the specification's bound of 0.400 ns.
+  and the top's ``fab_clk`` registers at 0.60 ns (2.0: 0.53 ns), the latest
+  0.388 ns at typical against the specification's bound of 0.400 ns.
   Budgets count from these means, so a chip timed against the 2.0 or 2.1
   views must take 3.0's. The tables of section Clocks and resets are 2.0's.
-- The top's worst setup path, the bound of ``fab_rst_n`` to its
-  synchronizer, has +0.151 ns at sign-off against +0.239 ns at 2.0, because
-  the bus inputs count from the later ``fab_clk`` arrival. Every other
-  sign-off figure meets 2.0's: partition setup +0.490 and hold +0.096 ns,
-  top hold +0.119 ns, flat hold +0.097 ns, least partition budget margin
-  0.335 ns.
+- The top's worst setup path is still the bound of ``fab_rst_n`` to its
+  synchronizer, at +0.260 ns (2.0: +0.239 ns). Its first stage is now a
+  ``sg13g2_sdfbbp_1`` with ``SET_B`` tied high, which needs less setup than
+  the other scan flops, and the ``fab_clk`` tree is sized for the least
+  mean arrival, from which the bus inputs count. Every sign-off figure
+  meets 2.0's: partition setup +0.490 and hold +0.096 ns, top hold
+  +0.112 ns, flat setup +0.250 and hold +0.090 ns, least partition budget
+  margin 0.330 ns.
 - The pin map and the budgets are 2.0's: the 3.0 hand-off's
   ``fmc_part_pins.csv``, ``fmc_top_ports.csv`` and the budgets of
   ``fmc_part_budgets.csv`` equal, row for row, those of the 2.1 hand-off,
-  whose pins 2.1 kept frozen from 2.0. Only the margins differ (least 0.335
+  whose pins 2.1 kept frozen from 2.0. Only the margins differ (least 0.330
   ns at 3.0, 0.268 ns at 2.1).
 - The spare cells keep 2.0's contents and reach, with 43 clusters in each
   partition and 54 in the top. The spare flops draw no clock power (section

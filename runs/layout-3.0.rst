@@ -3,9 +3,10 @@ Layouts of release 3.0
 
 Release 3.0 lays out both levels afresh. The partition met every target on
 the layout of commit c65ee7d (SIGNOFF PASS, 9.504 mW, setup +0.490 and hold
-+0.096 ns). The top meets its power goal and hold, but its setup slack
-stays below release 2.0's +0.239 ns on one path, the bound of the bus reset
-to its synchronizer, after the attempts below. The power trials of the
++0.096 ns). The top's setup slack stayed below release 2.0's +0.239 ns on
+one path, the bound of the bus reset to its synchronizer, through nine
+layouts, and met it on the thirteenth, built at commit e317ca6 (SIGNOFF
+PASS, 44.025 mW, setup +0.260 and hold +0.112 ns). The power trials of the
 partition are in the power record (runs/power-3.0.rst).
 
 The top's setup path
@@ -88,10 +89,64 @@ the quiet gate and its enable register stood on it). None held: the tree
 builder's choices for ``fab_clk``'s 97 sinks moved the mean arrival by up
 to 0.25 ns between layouts whose inputs barely differed, with one to three
 buffer levels and root buffers from ``buf_1`` to ``buf_16``. The bound and
-the input delay are the project's and the specification's, and are not
-changed to win the slack back. The miss stays listed in signoff/pending
-with the figure of the released layout; a hand-built ``fab_clk`` tree,
-which the flow does not have, is what is left to try.
+the input delay are the project's and the specification's, and were not
+changed to win the slack back.
+
+Closing the bound
+~~~~~~~~~~~~~~~~~
+
+The path of T7 was then read term by term at the slow corner: 5.0 ns of
+input delay, a reference register at 0.645 ns, 0.011 ns of port, 0.110 ns
+in the port buffer and 0.333 ns of setup, against 6.25 ns. Eighty of
+``fab_clk``'s 99 sinks are behind the bus slave's clock gates
+(``sg13g2_slgcp_1``, the kit's only size), each with a root buffer and
+leaves of four or five registers, and the tree builder balances the free
+branches to them. In a session of the T7 placement with the tree's cells
+changed by hand, the mean arrival at placement rose when the gates drove
+their leaves without a root buffer (0.593 to 0.614 ns, the gate being too
+weak for the load), when every tree buffer became ``buf_8`` (0.597 ns) and
+when the free root and the quiet gate moved beside the port (0.598 ns). A
+buffer's intrinsic delay at the slow corner is 0.10 ns at any size, so the
+port buffer cannot be made faster. What the cells' tables do offer is the
+first stage's setup: ``sg13g2_sdfbbp_1``, the kit's scan flop with set and
+reset, has the footprint of ``sg13g2_sdfrbpq_1`` and needs 0.245 ns of
+setup on a falling D at the path's slews against 0.327 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layout
+     - Change, after the tree (``flow/fmc_top/post_cts.tcl``)
+     - Setup (flow)
+     - Setup (sign-off)
+   * - T10
+     - the first stage's D on the port net, the port buffer kept for the
+       reset's other loads
+     - +0.248 ns
+     - +0.261 ns, but sign-off's ``electrical`` fails: ``fab_rst_n``
+       meets logic with no buffer
+   * - T11
+     - the first stage made ``sg13g2_sdfbbp_1`` (``SET_B`` tied high)
+     - +0.223 ns
+     -
+   * - T12
+     - T11, and each buffer of ``fab_clk``'s tree sized for the least mean
+       arrival (``fab_clk_sizes.tcl``), the buffer before the address
+       gate taken out
+     - +0.253 ns
+     - +0.273 ns; three more spare flops reserve a leaf beyond 150 um
+   * - T13
+     - T12 without taking any buffer out
+     - +0.250 ns
+     - +0.260 ns, SIGNOFF PASS
+
+T10 was dropped because sign-off wants a buffer between every input port
+and its logic. In T13 the sizing moved the mean arrival at placement from
+0.610 to 0.589 ns with five resizes (the bus slave's read-data root from
+``buf_4`` to ``buf_8`` among them), and the first stage's setup fell from
+0.333 to 0.252 ns. T13 is the 3.0 top. Flat timing over both levels
+gives the same path +0.250 ns (2.0: +0.210), and the clock-tree bound of
+``fab_clk`` at typical kept a margin of 0.012 ns, against 0.002 ns before.
 
 Spare flops' reserved leaves
 ----------------------------

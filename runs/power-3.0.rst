@@ -521,7 +521,7 @@ Release 3.0 against 2.0
 
 The 3.0 figures are those of the full sign-off runs with ``--record``
 (``runs/signoff.csv``): the partition on the layout of commit c65ee7d, the
-top on that of c48c4d3. Stream figures are from
+top on that built at e317ca6 (its layout T13). Stream figures are from
 ``signoff/fmc_part_v3_stream.toml`` and ``signoff/fmc_top_v3_stream.toml``,
 run with ``--only power`` by ``make power-stream``; the top's stream is its own cells over the
 stream plus four times the partition's stream figure, as for 2.0. All were
@@ -544,13 +544,13 @@ broken down with ``make power-breakdown``.
      - 23.830
    * - Top's own cells
      - 6.631
-     - 6.001
+     - 6.008
      -
      - 19.15
-     - 18.43
+     - 18.42
    * - Top with four partitions
      - 51.245
-     - 44.018
+     - 44.025
      - at most 45.0
      - 117.03
      - 113.74
@@ -577,7 +577,7 @@ broken down with ``make power-breakdown``.
      - 3.201
      - 2.307
      - 1.978
-     - 1.663
+     - 1.674
    * - of which driving only spare flops
      - 0.241
      - 0.003
@@ -587,12 +587,12 @@ broken down with ``make power-breakdown``.
      - 0.206
      - 0.306
      - 0.094
-     - 0.098
+     - 0.099
    * - Register clock pins
      - 3.240
      - 2.115
      - 1.434
-     - 1.155
+     - 1.156
    * - of which spare flops
      - 0.248
      - 0.007
@@ -602,12 +602,12 @@ broken down with ``make power-breakdown``.
      - 1.342
      - 1.307
      - 0.349
-     - 0.346
+     - 0.347
    * - Combinational logic
      - 1.182
      - 1.491
      - 1.288
-     - 1.249
+     - 1.244
    * - Leakage
      - 0.004
      - 0.005
@@ -618,7 +618,7 @@ The partition's 1.65 mW come from the register clock pins (-1.13 mW, the
 channel registers on gated clocks and the quiet spare flops) and the tree
 (-0.89 mW, fewer leaves and no branch to the spare flops), against +0.31
 mW of logic for the setup and slew repair and +0.10 mW for the 32 new
-gates. The top's own cells save 0.63 mW, nearly all of it the spare flops'
+gates. The top's own cells save 0.62 mW, nearly all of it the spare flops'
 clocking (0.44 mW) and a smaller tree; the RTL of the top did not change.
 The spare flops' clocking, with the quiet gates (the breakdown's line
 "quiet gates of spare flops", 0.002 and 0.004 mW) and their enable

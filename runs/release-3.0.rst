@@ -43,23 +43,29 @@ Sign-off of the 3.0 levels
    :header-rows: 1
 
    * - Configuration
-     - Commit of the layout
+     - Layout built at
      - Verdict
      - Figures
    * - ``fmc_part_v3``
-     - c65ee7d
+     - c65ee7d (the same files again at e317ca6)
      - SIGNOFF PASS, 29 checks, ``--record``
      - 9.504 mW, setup +0.490, hold +0.096 ns
    * - ``fmc_top_v3``
-     - c48c4d3
-     - SIGNOFF OPEN, 29 checks pass, the setup goal open as listed
-     - 44.018 mW, setup +0.151, hold +0.119 ns
+     - e317ca6 (top layout T13 of the layout record)
+     - SIGNOFF PASS, 30 checks, ``--record``
+     - 44.025 mW, setup +0.260, hold +0.112 ns
 
-Every own check passed on those layouts at commit 54bde98 (``make checks``:
-floorplan, the floorplan check's fault cases, scan shift through every
-chain and reset from X with their fault cases, flat timing, clock trees,
-equivalence, the spare check with its eight fault cases a level), and so
-did ``make proofs`` on the 3.0 RTL. Flat timing over both levels, in both
+The top's earlier layout, built at c48c4d3, had been SIGNOFF OPEN with the
+setup goal listed (+0.151 ns); the layout record gives the four layouts
+that closed it. Both runs above included the benches of 711779b, with the
+added bench ``fmc_survivors_tb``.
+
+Every own check passed on those layouts (``make checks``: floorplan, the
+floorplan check's fault cases, scan shift through every chain and reset
+from X with their fault cases, flat timing, clock trees, equivalence, the
+spare check with its eight fault cases a level, its records of the top's
+misses written again for the new layout), and so did ``make proofs`` on
+the 3.0 RTL with the third proof. Flat timing over both levels, in both
 modes at slow and fast with every copy placed (review row P4):
 
 .. list-table::
@@ -70,30 +76,24 @@ modes at slow and fast with every copy placed (review row P4):
      - 3.0
    * - Flat setup, func, slow
      - +0.210 ns
-     - +0.138 ns (``fab_rst_n`` to its synchronizer; listed)
+     - +0.250 ns (``fab_rst_n`` to its synchronizer)
    * - Flat hold, func, fast
      - +0.056 ns
-     - +0.097 ns
+     - +0.090 ns
    * - Least partition budget margin, four copies
      - 0.269 ns
-     - 0.335 ns (``cmp-in``, NW copy, func, slow)
+     - 0.330 ns (``cmp-in``, NW copy, func, slow)
    * - Copies' mean ``vec_clk`` arrival, slow
      - 2.33 to 2.37 ns
-     - 2.78 to 2.82 ns, spread 0.039 ns ``make handoff`` built the views and read
-them back: at most 0.033 ns optimistic and 0.090 ns pessimistic over 105
-group checks, least abstract slack +0.129 ns, every fault case failing.
+     - 2.76 to 2.81 ns, spread 0.049 ns
+
+``make handoff`` built the views and read them back: at most 0.030 ns
+optimistic and 0.092 ns pessimistic over 105 group checks, least abstract
+slack +0.109 ns, every fault case failing.
 Its pin map (``pins/fmc_part_pins.csv``, ``fmc_top_ports.csv``) and the
 budgets of ``fmc_part_budgets.csv`` were compared with a copy of the 2.1
-hand-off's, kept from its build before the 3.0 hand-off replaced it: every
-row is equal but the generator's header line; the margins differ (least
-0.335 ns against 0.268 ns).
-
-After it, ``make mutants-draw`` (seed 1, with the added bench) passed,
-with mutant 95 at ``fmc_channel.v:86`` caught by the flags bench and two
-control survivors in unchanged lines; ``make test-power-breakdown`` saw the
-script fail on every case; and ``make antenna-strict`` found 0 markers in
-31 rules of the kit's antenna deck on the 3.0 top's GDS, its fault cases
-failing.
+hand-off's, kept from its build: every row of the pin map is equal, and
+every budget row but its margins (least 0.330 ns against 0.268 ns).
 
 CI
 --

@@ -337,3 +337,12 @@ Runs
      -
      -
      - DEF, netlists and GDS equal to releases/2.0.sha256 and 2.1.sha256
+   * - release 3.0: top layouts T10 to T13, the bound of ``fab_rst_n`` (layout-3.0)
+     - e317ca6
+     - GDS of each; T13 SIGNOFF PASS (``--record``), every own check passed
+     - T10 +0.261 (dropped, no port buffer), T11 +0.223 (flow), T12 +0.273, T13 +0.260; flat +0.250
+     - 0
+     - T13 top +0.112, flat +0.090
+     - 0
+     - 0
+     - 44.025 mW; 5 leaves and 5 cells beyond 150 um, as recorded

@@ -134,17 +134,17 @@ fmc_top_v3,bench_channels,128
 fmc_top_v3,bench_cycles,23989
 fmc_top_v3,bench_stream_end_ns,69680
 fmc_top_v3,bench_stream_start_ns,45930
-fmc_top_v3,cell_area_um2,143378
+fmc_top_v3,cell_area_um2,143394
 fmc_top_v3,core_area_um2,5.58969e+06
 fmc_top_v3,die_area_um2,5.6305e+06
 fmc_top_v3,excepted_endpoints,352
 fmc_top_v3,exceptions,19
-fmc_top_v3,hold_slack_ns,0.118886
+fmc_top_v3,hold_slack_ns,0.111957
 fmc_top_v3,max_delays_ns,6.25
 fmc_top_v3,period_ns,6.25
-fmc_top_v3,power_mw,44.0182
-fmc_top_v3,setup_slack_ns,0.151422
+fmc_top_v3,power_mw,44.0251
+fmc_top_v3,setup_slack_ns,0.260362
 fmc_top_v3,synth_cells,2697
 fmc_top_v3,timed_endpoints,8374
 fmc_top_v3,vectors_per_channel_clock,4
-fmc_top_v3,wire_length_um,666598
+fmc_top_v3,wire_length_um,665221

@@ -19,64 +19,60 @@ power on the held workload (specification, section Release 3.0). The levers:
 three registers of each channel moved to gated clocks (the one RTL change,
 frozen at 8ffeac5), the spare flops put on a quiet branch that never clocks
 them, sink clusters over 100 um in the clock trees, and repair that mends weak
-drivers by slew. The partition is signed off; the top is not: its setup slack
-misses 2.0's on one path (below). Release 3.0 has no release commit yet, so no
-clean-clone `make signoff` or `--release` run has been made for it.
+drivers by slew. Both levels are signed off. The top's bound from `fab_rst_n`
+to its synchronizer, which missed 2.0's setup slack through nine layouts, was
+met by a first synchronizer stage with less setup and a `fab_clk` tree sized
+for the least mean arrival (`runs/layout-3.0.rst`). The release record, with
+the clean-clone `make signoff` and the `--release` runs, is
+`runs/release-3.0.rst`.
 
 | Target | 2.0 / 2.1 | 3.0 | Run |
 |---|---|---|---|
-| Sign-off | PASS at both levels | partition **SIGNOFF PASS** (29 checks); top **SIGNOFF OPEN**, 29 checks pass, the setup goal open | `signoff`, commits c65ee7d and 54bde98 |
+| Sign-off | PASS at both levels | **SIGNOFF PASS** at both levels (29 and 30 checks) | `signoff --record`, layouts of c65ee7d and e317ca6 |
 | Power, partition (at most 9.8 mW) | 11.152 mW | **9.504 mW** | `signoff` power |
-| Power, top with four partitions (at most 45.0 mW) | 51.245 mW | **44.018 mW** (own cells 6.00 mW) | `signoff` power |
+| Power, top with four partitions (at most 45.0 mW) | 51.245 mW | **44.025 mW** (own cells 6.01 mW) | `signoff` power |
 | Power over the compare stream (reported) | 24.47 / 117.03 mW | 23.83 / 113.74 mW | stream configurations |
 | Spare flops' clock power (at most a tenth) | 0.80 / 0.74 mW | 0.012 / 0.018 mW | `make power-breakdown` |
 | Setup, partition (at least +0.256 ns) | +0.256 ns | +0.490 ns | `signoff` slack |
 | Hold, partition (at least +0.066 ns) | +0.066 ns | +0.096 ns | `signoff` slack |
-| Setup, top (at least +0.239 ns) | +0.239 ns | **+0.151 ns, open** | `signoff` slack, goals |
-| Hold, top (at least +0.082 ns) | +0.082 ns | +0.119 ns | `signoff` slack |
-| Flat setup, hold (at least +0.210, +0.056 ns) | +0.210, +0.056 ns | **+0.138 ns, open**; +0.097 ns | `make flat` |
-| Least partition budget margin, four copies (at least 0.269 ns) | 0.269 ns | 0.335 ns | `make flat` |
-| Clock-tree bounds | met | met; least margin 0.002 ns (`fab_clk` at typical) | `make clock` |
-| Static IR drop (2.0% partition, 1.0% top) | 0.041%, 0.057% | 0.044%, 0.054% | `signoff` ir |
+| Setup, top (at least +0.239 ns) | +0.239 ns | +0.260 ns | `signoff` slack, goals |
+| Hold, top (at least +0.082 ns) | +0.082 ns | +0.112 ns | `signoff` slack |
+| Flat setup, hold (at least +0.210, +0.056 ns) | +0.210, +0.056 ns | +0.250, +0.090 ns | `make flat` |
+| Least partition budget margin, four copies (at least 0.269 ns) | 0.269 ns | 0.330 ns | `make flat` |
+| Clock-tree bounds | met | met; least margin 0.012 ns (`fab_clk` at typical) | `make clock` |
+| Static IR drop (2.0% partition, 1.0% top) | 0.041%, 0.057% | 0.044%, 0.056% | `signoff` ir |
 | Partition start utilization (62% with spares) | met | 64.3% (62.9% without the spares) | `make check-floorplan` |
-| Spare reach (150 um), reserved leaves | every cell | 5 top buffers at 150 to 169 um; 8 of 97 spare flops' leaves at 165 to 358 um, **open** | `make spares` |
+| Spare reach (150 um), reserved leaves | every cell | 5 top buffers at 151 to 172 um; 8 of 97 spare flops' leaves at 165 to 358 um, **open** | `make spares` |
 | Routing, antennas, DRC, LVS, equivalence | clean | clean at both levels; the kit's antenna deck 0 markers on the top | `signoff`, `make equiv`, `make antenna-strict` |
 | Coverage (90%), mutants (26/30, 14/20) | met | partition 100/97.4%, 28/30, 20/20; top 99.0/97.4%, 30/30, 20/20 | `signoff` |
-| Hand-off read-back | 0.016 / 0.026 ns, +0.078 ns | 0.033 ns optimistic, 0.090 ns pessimistic, least +0.129 ns | `make handoff` |
+| Hand-off read-back | 0.016 / 0.026 ns, +0.078 ns | 0.030 ns optimistic, 0.092 ns pessimistic, least +0.109 ns | `make handoff` |
 
 Figures of 3.0 come from the full sign-off runs with `--record`
 (`runs/signoff.csv`, `runs/excerpts/fmc_part_v3-signoff.txt`,
-`fmc_top_v3-signoff.txt`) and the project's own checks run at commit
-54bde98. The power work, tables by group and what failed on the way are in
-`runs/power-3.0.rst`; the layouts and the top's setup attempts in
-`runs/layout-3.0.rst`.
+`fmc_top_v3-signoff.txt`) on the layouts built at commit e317ca6 (the
+partition's equal to c65ee7d's) and from the project's own checks and the
+hand-off on the same layouts. The power work, tables by group and what
+failed on the way are in `runs/power-3.0.rst`; the layouts and the top's
+setup attempts in `runs/layout-3.0.rst`.
 
 Closed for 3.0: the sources folded and held, the 2.1 layout record and the
 rebuild of 2.0 and 2.1 from their commit, the power breakdown and its baseline,
-both power goals, the spare flops' clocking, every partition target, the
-mask SRAM enable proof and the channel gate proof on the 3.0 RTL, the
-mutant draw of the RTL change (seed 1) with an added bench for its survivor,
-the hand-off with its read-back, and review rows P1 to P5 with their checks.
+both power goals, the spare flops' clocking, the sign-off of both levels with
+every slack at or above 2.0's, flat timing, the mask SRAM enable, channel gate
+and capture bank enable proofs on the 3.0 RTL, the mutant draw of the RTL
+change (seed 1) with added benches for its survivors, the hand-off with its
+read-back, and review rows P1 to P5 with their checks.
 
-Open, each listed in `signoff/pending`:
+Open (the first item is listed in `signoff/pending`):
 
-- the top's setup slack, +0.151 ns against 2.0's +0.239 ns, and flat setup
-  +0.138 ns against +0.210 ns, on the bound of `fab_rst_n` to its
-  synchronizer, whose slack follows `fab_clk`'s mean arrival; nine top
-  layouts moved that arrival between 0.54 and 0.79 ns (`runs/layout-3.0.rst`);
 - eight spare flops whose nearest free-running leaf lies beyond 150 um, and
   five repair buffers of the top just beyond the clusters' reach, held to
   committed records (`checks/spare_records/`);
-- the release itself: a clean-clone `make signoff` and `signoff run
-  --release` at both 3.0 levels (`.ci/run` on a clean clone of 54bde98
-  passed in 1,640 s and rebuilt both layouts byte for byte, and on 68b791b
-  in 1,456 s;
-  `runs/release-3.0.rst`);
-- mutants: two survivors of the partition's default draw, proved to change
-  no output (`make proofs`); in the seed-1 draw (`make mutants-draw`) the
-  survivor at the new group gate is caught only by the added bench, which
-  `--release` does not count, and two control survivors in unchanged lines
-  (`fmc_capture_bank.v:22`, `fmc_part.v:61`) have no better test yet;
+- mutants: in the seed-1 draw (`make mutants-draw`) the survivor at the new
+  group gate and the one at `fmc_part.v:61` are caught only by the added
+  benches, which `--release` does not count, and the one at
+  `fmc_capture_bank.v:22` is proved to change no output (`make proofs`), as
+  are the two survivors of the partition's default draw;
 - from earlier releases: no metal fill;
   the bound of `fab_rst_n` carried by the hand-off SDC alone; IR drop with
   ideal supplies; the die 1.234:1.
