@@ -12,6 +12,8 @@ the ports and registers are in `doc/interface.rst`, and the chip team's notes in
 
 ![routed 3.0 top: the four partitions, the policy SRAMs and the top's logic in the band between them](runs/fmc_top_v3_final.png)
 
+![routed 3.0 partition: the mask SRAM and four capture SRAMs in a column on the west, the channel logic to the east, the notch in the south-east corner](runs/fmc_part_v3_final.png)
+
 **Release 3.0, in progress.** `main` builds release 3.0 alone: release 2.1's
 function laid out afresh at both levels (`fmc_part_v3`, `fmc_top_v3`) with
 2.0's outline, pin map, budgets, clocks, modes and spare clusters, and less
@@ -46,6 +48,24 @@ the clean-clone `make signoff` and the `--release` runs, is
 | Routing, antennas, DRC, LVS, equivalence | clean | clean at both levels; the kit's antenna deck 0 markers on the top | `signoff`, `make equiv`, `make antenna-strict` |
 | Coverage (90%), mutants (26/30, 14/20) | met | partition 100/97.4%, 28/30, 20/20; top 99.0/97.4%, 30/30, 20/20 | `signoff` |
 | Hand-off read-back | 0.016 / 0.026 ns, +0.078 ns | 0.030 ns optimistic, 0.092 ns pessimistic, least +0.109 ns | `make handoff` |
+
+Power by group on the held workload, whole run, in mW (sign-off's power
+check at typical, broken down by `make power-breakdown`; the top's column is
+its own cells, without its four partitions):
+
+| Group | Partition 2.0 | Partition 3.0 | Top's own 2.1 | Top's own 3.0 |
+|---|---|---|---|---|
+| Mask or policy SRAMs | 1.403 | 1.401 | 1.486 | 1.486 |
+| Capture SRAMs | 0.572 | 0.572 | | |
+| Clock-tree buffers | 3.201 | 2.307 | 1.978 | 1.674 |
+| of which driving only spare flops | 0.241 | 0.003 | 0.163 | 0.003 |
+| Clock gates | 0.206 | 0.306 | 0.094 | 0.099 |
+| Register clock pins | 3.240 | 2.115 | 1.434 | 1.156 |
+| of which spare flops | 0.248 | 0.007 | 0.292 | 0.011 |
+| Registers, other pins | 1.342 | 1.307 | 0.349 | 0.347 |
+| Combinational logic | 1.182 | 1.491 | 1.288 | 1.244 |
+| Leakage | 0.004 | 0.005 | 0.002 | 0.002 |
+| Total | 11.152 | 9.504 | 6.631 | 6.008 |
 
 Figures of 3.0 come from the full sign-off runs with `--record`
 (`runs/signoff.csv`, `runs/excerpts/fmc_part_v3-signoff.txt`,
