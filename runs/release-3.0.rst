@@ -1,12 +1,12 @@
 Release 3.0
 ===========
 
-Release 3.0 has no release commit yet. This record holds what has been
-run towards it; a release needs a clean-clone ``make signoff`` with empty
-build and home folders that exits 0, and ``signoff run --release`` at
-``fmc_part_v3`` and ``fmc_top_v3``. Neither has been run, and the top's
-setup slack is open (``signoff/pending``), so ``--release``, where nothing
-may be open, would fail at the top.
+Release 3.0 of Readfield-FMC is commit 37c5e5a. It is release 2.1's
+function laid out afresh at both levels (``fmc_part_v3``, ``fmc_top_v3``)
+with 2.0's outline, pin map, budgets, clocks, modes, limits and spare
+clusters, at 9.504 mW a partition and 44.025 mW in all on the held
+workload. This record gives what was run towards it and on the release
+commit. Commits after 37c5e5a change records and documents only.
 
 Sources and records
 -------------------
@@ -95,6 +95,73 @@ budgets of ``fmc_part_budgets.csv`` were compared with a copy of the 2.1
 hand-off's, kept from its build: every row of the pin map is equal, and
 every budget row but its margins (least 0.330 ns against 0.268 ns).
 
+Clean-clone ``make signoff``
+----------------------------
+
+``git clone`` of the repository at commit 37c5e5a into a new folder, with
+``build/`` a link to a new, empty cache folder and an empty home folder
+(``HOME`` set to a new, empty folder), then ``make signoff``. It started at
+09:33 UTC and ended with exit status 0 after 5,432 s (90.5 minutes), at 8
+threads for the layout flow, beside the full ``--release`` runs of the main
+checkout for its first 50 minutes and beside a CI run (below) from its 40th
+to its 75th minute. In that run:
+
+- both 3.0 levels from the RTL to GDS, the top with its first synchronizer
+  stage of ``fab_rst_n`` made ``sg13g2_sdfbbp_1`` and its ``fab_clk`` tree
+  sized (mean arrival 0.610 to 0.589 ns at placement, five resizes);
+- ``signoff run`` in full at both levels: ``fmc_part_v3`` SIGNOFF PASS, 30
+  checks, and ``fmc_top_v3`` SIGNOFF PASS, 31 checks, ``lock`` comparing
+  the locked limits and ``record`` passing in each, which compares every
+  figure with ``runs/signoff.csv``;
+- the benches with their mutant draws at both levels, and the seed-1 draw
+  of the partition (``make mutants-draw``) with the added benches, which
+  left survivor 101 (``fmc_capture_bank.v:22``) alone;
+- ``--early`` on both placed levels;
+- every own check with its fault cases (``make checks``): floorplan, scan
+  shift and reset from X, flat timing (140 items, setup +0.250 and hold
+  +0.090 ns), clock trees (63 items, the least margin 0.012 ns at
+  ``fab_clk``'s typical insertion), equivalence, and the spare check (10
+  items a level, its eight fault cases failing as they must);
+- ``make proofs``: the channel gate, mask SRAM enable and capture bank
+  enable proofs passed, and each of their five fault cases failed as it
+  must;
+- ``make antenna-strict``: 0 markers in 31 rules of the kit's antenna deck
+  on the top's GDS, its fault cases failing;
+- ``make power-breakdown power-stream test-power-breakdown``: own cells
+  6.008 mW plus four partitions of 9.504 mW, 44.025 mW as sign-off gives,
+  and 18.416 mW of own cells over the stream; the script failed on every
+  fault case;
+- ``make handoff``: the read-back passed with every view read, at most
+  0.030 ns optimistic and 0.092 ns pessimistic over 105 group checks,
+  least abstract slack +0.109 ns, its fault cases failing; then the pin
+  map and budgets, the flat timing reports, the layer densities and the
+  spare lists.
+
+The DEF and netlists of both 3.0 levels that the clone built equal, byte
+for byte, those that the main checkout built and signed off with
+``--record``, and the GDS files differ only in their library and structure
+dates (``flow/common/gds_same.py``). The lines that report results are in
+``runs/excerpts/release-3.0-make-signoff.txt``.
+
+Release bars
+------------
+
+``signoff run signoff/fmc_part_v3.toml --release`` and then ``signoff run
+signoff/fmc_top_v3.toml --release``, in the same clone right after its
+``make signoff``, took 1,048 s together:
+
+- ``fmc_part_v3``: SIGNOFF PASS, 30 checks passed, nothing open
+  (``runs/excerpts/fmc_part_v3-release.txt``);
+- ``fmc_top_v3``: SIGNOFF PASS, 31 checks passed, nothing open
+  (``runs/excerpts/fmc_top_v3-release.txt``).
+
+The same two runs had been made before in the main checkout on the same
+layouts. The partition's passed. The top's first run failed in
+``mutants`` alone, on the sign-off's own runner: ``the bench did not
+start: prlimit: failed to execute .../bench0/test=reset_phases.sh: Text
+file busy``, under the load of the clone's layout runs; run again
+unchanged, it passed with every check.
+
 CI
 --
 
@@ -107,3 +174,12 @@ sign-off runs above judged.
 After the review's mends (``make power-stream``, the breakdown's line of
 quiet gates, ``.ci/run`` without ``patch``), ``.ci/run`` on a clean clone of
 68b791b with empty build and home folders passed again, in 1,456 s.
+
+On the release commit, ``.ci/run`` on a clean clone of 37c5e5a with empty
+build and home folders passed in 2,086 s, over the 30-minute aim. It ran
+beside the release clone's ``make signoff`` (its own checks, proofs,
+antenna deck and hand-off) and the top's ``--release`` run in the main
+checkout. Its layouts equal the
+release clone's byte for byte. The third proof and its two fault cases
+add about two minutes to ``make proofs``, which took 6 minutes in the
+release clone. No CI run of 37c5e5a alone has been timed here.

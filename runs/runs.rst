@@ -346,3 +346,12 @@ Runs
      - 0
      - 0
      - 44.025 mW; 5 leaves and 5 cells beyond 150 um, as recorded
+   * - release 3.0: clean-clone ``make signoff`` and ``--release`` (release-3.0)
+     - 37c5e5a in a clean clone
+     - GDS of both levels, SIGNOFF PASS with ``--release`` at both (30 and 31 checks), exit 0 in 5,432 s
+     - partition +0.490, top +0.260, flat +0.250
+     - 0
+     - partition +0.096, top +0.112, flat +0.090
+     - 0
+     - 0
+     - 9.504 and 44.025 mW; layouts equal to main's byte for byte

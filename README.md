@@ -14,23 +14,24 @@ the ports and registers are in `doc/interface.rst`, and the chip team's notes in
 
 ![routed 3.0 partition: the mask SRAM and four capture SRAMs in a column on the west, the channel logic to the east, the notch in the south-east corner](runs/fmc_part_v3_final.png)
 
-**Release 3.0, in progress.** `main` builds release 3.0 alone: release 2.1's
-function laid out afresh at both levels (`fmc_part_v3`, `fmc_top_v3`) with
-2.0's outline, pin map, budgets, clocks, modes and spare clusters, and less
-power on the held workload (specification, section Release 3.0). The levers:
-three registers of each channel moved to gated clocks (the one RTL change,
-frozen at 8ffeac5), the spare flops put on a quiet branch that never clocks
-them, sink clusters over 100 um in the clock trees, and repair that mends weak
-drivers by slew. Both levels are signed off. The top's bound from `fab_rst_n`
-to its synchronizer, which missed 2.0's setup slack through nine layouts, was
-met by a first synchronizer stage with less setup and a `fab_clk` tree sized
-for the least mean arrival (`runs/layout-3.0.rst`). The release record, with
-the clean-clone `make signoff` and the `--release` runs, is
-`runs/release-3.0.rst`.
+**Release 3.0 is commit 37c5e5a.** `main` builds release 3.0 alone: release
+2.1's function laid out afresh at both levels (`fmc_part_v3`, `fmc_top_v3`)
+with 2.0's outline, pin map, budgets, clocks, modes and spare clusters, and
+less power on the held workload (specification, section Release 3.0). The
+levers: three registers of each channel moved to gated clocks (the one RTL
+change, frozen at 8ffeac5), the spare flops put on a quiet branch that never
+clocks them, sink clusters over 100 um in the clock trees, and repair that
+mends weak drivers by slew. Both levels are signed off. The top's bound from
+`fab_rst_n` to its synchronizer, which missed 2.0's setup slack through nine
+layouts, was met by a first synchronizer stage with less setup and a
+`fab_clk` tree sized for the least mean arrival (`runs/layout-3.0.rst`).
+`make signoff` on a clean clone of 37c5e5a exited 0 in 5,432 s, and
+`signoff run --release` passed at both levels there
+(`runs/release-3.0.rst`).
 
 | Target | 2.0 / 2.1 | 3.0 | Run |
 |---|---|---|---|
-| Sign-off | PASS at both levels | **SIGNOFF PASS** at both levels (29 and 30 checks) | `signoff --record`, layouts of c65ee7d and e317ca6 |
+| Sign-off | PASS at both levels | **SIGNOFF PASS** at both levels (29 and 30 checks; 30 and 31 with `--release`) | `signoff --record` on the layouts of c65ee7d and e317ca6; `--release` on 37c5e5a |
 | Power, partition (at most 9.8 mW) | 11.152 mW | **9.504 mW** | `signoff` power |
 | Power, top with four partitions (at most 45.0 mW) | 51.245 mW | **44.025 mW** (own cells 6.01 mW) | `signoff` power |
 | Power over the compare stream (reported) | 24.47 / 117.03 mW | 23.83 / 113.74 mW | stream configurations |
