@@ -21,8 +21,15 @@ FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
   spares checks handoff handoff-check signoff-runs signoff antenna-strict power-stream clean
 
 # what CI runs on every landing: the benches with mutants, both 3.0 levels to GDS with their layout
-# gates and early runs, the project's own checks, and the hand-off's read-back
-ci: bench proofs routed layout-gate early checks handoff-check
+# gates and early runs, the project's own checks, and the hand-off's read-back. The proofs take one
+# core for about eight minutes and share no file with the rest, so they run beside it, and their
+# log follows once both are done.
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory proofs > build/ci-proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory bench routed layout-gate early checks handoff-check; rest=$$?; \
+	wait $$proofs; status=$$?; cat build/ci-proofs.log; \
+	echo "ci: proofs exit status $$status, the rest $$rest"; [ $$rest -eq 0 ] && [ $$status -eq 0 ]
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
