@@ -182,4 +182,10 @@ antenna deck and hand-off) and the top's ``--release`` run in the main
 checkout. Its layouts equal the
 release clone's byte for byte. The third proof and its two fault cases
 add about two minutes to ``make proofs``, which took 6 minutes in the
-release clone. No CI run of 37c5e5a alone has been timed here.
+release clone. Run again alone on a clean clone of 37c5e5a, ``.ci/run``
+passed in 2,249 s, of which the proofs took 8 minutes on one core and the
+benches with their mutant runs 6 minutes. From commit 574c711 ``make ci``
+runs the proofs beside the benches, the layouts and the checks, with which
+they share no file, and prints their log at the end; ``.ci/run`` on a
+clean clone of 574c711 with empty build and home folders then passed in
+1,880 s, 80 s over the 30-minute aim.
