@@ -6,7 +6,10 @@ function laid out afresh at both levels (``fmc_part_v3``, ``fmc_top_v3``)
 with 2.0's outline, pin map, budgets, clocks, modes, limits and spare
 clusters, at 9.504 mW a partition and 44.025 mW in all on the held
 workload. This record gives what was run towards it and on the release
-commit. Commits after 37c5e5a change records and documents only.
+commit. Commits after 37c5e5a change records and documents, the CI target
+(the proofs run beside the rest, 574c711) and the two added benches (their
+shared harness moved to one include file); the RTL, constraints, flow and
+layouts are those of 37c5e5a.
 
 Sources and records
 -------------------

@@ -91,7 +91,7 @@ files = ["rtl/fmc_top.v", "rtl/fmc_reset_control.v", "rtl/fmc_tag_input.v", "rtl
          "rtl/fmc_decision.v", "rtl/fmc_group_stage.v", "rtl/fmc_policy_table.v", "rtl/fmc_control.v",
          "rtl/fmc_access_engine.v", "rtl/fmc_ahb_slave.v", "rtl/fmc_sram_256x32.v", "rtl/fmc_sync.v",
          "model/fmc_model.sv", "tests/benches/fmc_flags_tb.sv"]
-inc = ["rtl", "tb"]
+inc = ["rtl", "tb", "tests/benches"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
@@ -105,7 +105,7 @@ files = ["rtl/fmc_top.v", "rtl/fmc_reset_control.v", "rtl/fmc_tag_input.v", "rtl
          "rtl/fmc_decision.v", "rtl/fmc_group_stage.v", "rtl/fmc_policy_table.v", "rtl/fmc_control.v",
          "rtl/fmc_access_engine.v", "rtl/fmc_ahb_slave.v", "rtl/fmc_sram_256x32.v", "rtl/fmc_sync.v",
          "model/fmc_model.sv", "tests/benches/fmc_survivors_tb.sv"]
-inc = ["rtl", "tb"]
+inc = ["rtl", "tb", "tests/benches"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]

@@ -94,7 +94,7 @@ min = 0.082
 [[extra_bench]]
 top = "fmc_flags_tb"
 files = ["model/fmc_model.sv", "tests/benches/fmc_flags_tb.sv"]
-inc = ["rtl", "tb"]
+inc = ["rtl", "tb", "tests/benches"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
@@ -104,7 +104,7 @@ plusargs = ["+seed=1", "+seed=2"]
 [[extra_bench]]
 top = "fmc_survivors_tb"
 files = ["model/fmc_model.sv", "tests/benches/fmc_survivors_tb.sv"]
-inc = ["rtl", "tb"]
+inc = ["rtl", "tb", "tests/benches"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
