@@ -8,6 +8,7 @@ release_1.0 := 63965b4 routed 1.0.sha256
 release_1.1 := e9b1d31 eco 1.0.sha256
 release_2.0 := dec16c3 v2 2.0.sha256
 release_2.1 := 36df11e v2-eco 2.0.sha256 2.1.sha256
+release_3.0 := 37c5e5a routed 3.0.sha256
 
 RELEASE_ENTRY = $(release_$(RELEASE))
 RELEASE_TREE = $(RELEASE_BUILD)/$(RELEASE)
@@ -16,7 +17,7 @@ RELEASE_LOG = $(RELEASE_BUILD)/$(RELEASE).log
 .PHONY: release-rebuild test-release-record release-known
 
 release-known:
-	@test -n "$(RELEASE_ENTRY)" || { echo "unknown RELEASE '$(RELEASE)', known: 1.0 1.1 2.0 2.1"; exit 1; }
+	@test -n "$(RELEASE_ENTRY)" || { echo "unknown RELEASE '$(RELEASE)', known: 1.0 1.1 2.0 2.1 3.0"; exit 1; }
 
 # fresh worktree
 release-rebuild: release-known
