@@ -103,8 +103,11 @@ $(FMC_PART_PICTURE): $(FMC_PART_PLACED_DEF) $(COMMON_FLOW)/picture.tcl
 fmc_part-placed: $(FMC_PART_PLACED_DEF) $(FMC_PART_PICTURE)
 
 # routed layout, installed in final/ when its content changes
+# An ECO build, whose routed database comes from its own sessions, names the
+# flow's final report and GDS steps alone.
+FMC_PART_FINISH ?= finish
 $(FMC_PART_FINAL)/fmc_part.odb $(FMC_PART_FINAL)/fmc_part.def &: fmc_part-synth
-	$(FMC_PART_LAYOUT) finish
+	$(FMC_PART_LAYOUT) $(FMC_PART_FINISH)
 	mkdir -p $(FMC_PART_FINAL) $(FMC_PART_SESSION_LOGS)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.odb,$(FMC_PART_FINAL)/fmc_part.odb)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.def,$(FMC_PART_FINAL)/fmc_part.def)

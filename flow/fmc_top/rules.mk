@@ -37,7 +37,7 @@ FMC_TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_FLOW_ARGS) -o $(FMC_TOP_RESULTS)/1_2_yosys.v -o $(FMC_TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: fmc_top-synth fmc_top-floorplan fmc_top-place fmc_top-placed fmc_top-cts fmc_top-route \
-  fmc_top-final fmc_top-report fmc_top-install fmc_top-elapsed \
+  fmc_top-final fmc_top-report fmc_top-gds fmc_top-install fmc_top-elapsed \
   fmc_top-clean-layout fmc_top-clean
 
 # the partition's views and layout, from its own flow
@@ -126,6 +126,10 @@ fmc_top-final: fmc_top-synth
 # the flow's final step and GDS alone, for a build whose routed database comes from the ECO
 fmc_top-report:
 	$(FMC_TOP_LAYOUT) do-6_final.sdc do-6_report do-gds
+
+# the flow's GDS step alone, for a build that takes a routed top as it stands with other partition views
+fmc_top-gds:
+	$(FMC_TOP_LAYOUT) do-gds
 
 # The flow's last results are installed in final/ when their content changes, and checked there.
 # An ECO build installs its own the same way, with FMC_TOP_BUILD naming its folder.

@@ -1,0 +1,114 @@
+FMC_PART_V3_ECO_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Release 3.1 is a metal-only ECO on the routed 3.0 partition, with the 3.0 partition's spare cells.
+FMC_PART_V3_ECO_BUILD ?= $(REPO_ROOT)/build/fmc_part_v3_eco
+FMC_PART_V3_ECO_RESULTS := $(FMC_PART_V3_ECO_BUILD)/results/ihp-sg13g2/fmc_part/base
+FMC_PART_V3_ECO_REPORTS := $(FMC_PART_V3_ECO_BUILD)/reports/ihp-sg13g2/fmc_part/base
+FMC_PART_V3_ECO_LOGS := $(FMC_PART_V3_ECO_BUILD)/logs/ihp-sg13g2/fmc_part/base
+FMC_PART_V3_ECO_FINAL := $(FMC_PART_V3_ECO_BUILD)/final
+FMC_PART_V3_ECO_VIEWS := $(FMC_PART_V3_ECO_BUILD)/views
+FMC_PART_V3_ECO_USED := $(FMC_PART_V3_ECO_REPORTS)/spares_used.txt
+FMC_PART_V3_BUILD := $(REPO_ROOT)/build/fmc_part_v3
+FMC_PART_V3_FINAL := $(FMC_PART_V3_BUILD)/final
+FMC_PART_V3_REPORTS := $(FMC_PART_V3_BUILD)/reports/ihp-sg13g2/fmc_part/base
+FMC_PART_V3_RESULTS := $(FMC_PART_V3_BUILD)/results/ihp-sg13g2/fmc_part/base
+DROPPED_SOURCES ?= $(REPO_ROOT)/build/dropped/src
+FMC_PART_V3_ECO_SOURCES = $(foreach unit,$(FMC_PART_UNITS),$(DROPPED_SOURCES)/rtl/$(unit).v)
+
+# every session of the ECO: the 3.0 partition's libraries, routing settings and estimates
+FMC_PART_V3_ECO_SESSION = NUM_CORES=$(FLOW_THREADS) \
+  SLOW_LIBS="$(FMC_PART_LIBS_slow)" FAST_LIBS="$(FMC_PART_LIBS_fast)" \
+  PLATFORM_DIR=$(KIT_PLATFORM) LAYER_RC=$(COMMON_FLOW)/layer_rc.tcl \
+  CORNER_CAP_SCALES="slow $(KIT_CAP_SCALE_slow) fast $(KIT_CAP_SCALE_fast)" \
+  ROUTING_LAYERS=$(COMMON_FLOW)/global_route.tcl \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+  ROUTING_LAYER_ADJUSTMENTS="Metal2 0 Metal3 0.05 Metal4 0 Metal5 0.05" \
+  ANTENNA_RATIO_MARGIN=30 REPORTS_DIR=$(FMC_PART_V3_ECO_REPORTS)
+
+# The edit session of each mode: both make the same edit and time it, the
+# functional one writes the database. The floors are the partition's goals
+# (specification, section Release 3.1).
+define fmc_part_v3_eco_edit
+	$(FMC_PART_V3_ECO_SESSION) EDIT_MODE=$(1) MODE_SDC=$(REPO_ROOT)/constraints/fmc_part_$(1).sdc \
+	BASE_ODB=$(FMC_PART_V3_FINAL)/fmc_part.odb SLOW_SPEF=$(FMC_PART_V3_FINAL)/fmc_part_slow.spef \
+	FAST_SPEF=$(FMC_PART_V3_FINAL)/fmc_part_fast.spef SPARE_LEAVES=$(FMC_PART_V3_REPORTS)/spare_leaves.txt \
+	SPARE_REACH=150 SETUP_FLOOR=0.256 HOLD_FLOOR=0.066 \
+	BASE_SCAN_RECORD=$(FMC_PART_V3_REPORTS)/scan_chains.txt USED_SPARES=$(FMC_PART_V3_ECO_USED) \
+	EDIT_ODB=$(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb EDIT_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.def \
+	TOUCHED_NETS=$(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt EDIT_REPORT=$(FMC_PART_V3_ECO_REPORTS)/eco_edit_$(1).txt \
+	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/edit.tcl > $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log 2>&1 \
+	  || (grep '^eco:' $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log; tail -20 $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log; exit 1)
+	grep '^eco:' $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log | grep -v ' from '
+
+endef
+
+.PHONY: fmc_part_v3_eco-base fmc_part_v3_eco-synth fmc_part_v3_eco-final fmc_part_v3_eco-views fmc_part_v3_eco
+
+# The ECO names 3.0 cells and nets, so it starts only from the 3.0 layouts as released:
+# their DEF, netlists and GDS must equal those of the release record.
+fmc_part_v3_eco-base:
+	cd $(REPO_ROOT) && python3 releases/digest.py check releases/3.0.sha256
+
+# the patched RTL, synthesized as 3.0 was, for the equivalence check alone
+fmc_part_v3_eco-synth: $(DROPPED_SOURCES)/patched
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile FMC_PART_BUILD=$(FMC_PART_V3_ECO_BUILD) \
+	  FMC_PART_SOURCES="$(FMC_PART_V3_ECO_SOURCES)" $(FMC_PART_V3_ECO_BUILD)/synth/fmc_part.v
+
+# the edit on spare cells, incremental global route and the timing of what it touches, in both modes
+$(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb: $(FMC_PART_V3_FINAL)/fmc_part.odb $(FMC_PART_V3_ECO_FLOW)/edit.tcl \
+  $(REPO_ROOT)/constraints/fmc_part_func.sdc $(REPO_ROOT)/constraints/fmc_part_shift.sdc \
+  $(COMMON_FLOW)/layer_rc.tcl $(COMMON_FLOW)/global_route.tcl
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_part_v3_eco-base
+	mkdir -p $(FMC_PART_V3_ECO_RESULTS) $(FMC_PART_V3_ECO_REPORTS) $(FMC_PART_V3_ECO_LOGS)
+	rm -f $@
+	$(call fmc_part_v3_eco_edit,shift)
+	$(call fmc_part_v3_eco_edit,func)
+	cp $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_func.log $(FMC_PART_V3_ECO_LOGS)/5_1_grt.log
+
+# Detailed route of the touched nets alone. A first route on the edit's
+# database lets the router move other wires, which gives the touched nets
+# direct paths; the wires of 3.0 are then put back and held as special wiring
+# in a scratch design, in which the router mends the touched nets around them,
+# and the result is spliced back into the edit's DEF, so that no wire of 3.0
+# that the edit did not touch moves. Held alone from the start, the touched
+# nets took detours of up to twice their length.
+FMC_PART_V3_ECO_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_lef,256x64)
+$(FMC_PART_V3_ECO_RESULTS)/6_1_fill.odb: $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb $(FMC_PART_V3_ECO_FLOW)/route.tcl \
+  $(FMC_PART_V3_ECO_FLOW)/first_route.tcl $(FMC_PART_V3_ECO_FLOW)/held_nets.py $(FMC_PART_V3_ECO_FLOW)/load.tcl
+	NUM_CORES=$(FLOW_THREADS) EDIT_ODB=$< FIRST_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_2_first.def \
+	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/first_route.tcl > $(FMC_PART_V3_ECO_LOGS)/eco_2_first_route.log 2>&1 \
+	  || (tail -20 $(FMC_PART_V3_ECO_LOGS)/eco_2_first_route.log; exit 1)
+	python3 $(FMC_PART_V3_ECO_FLOW)/held_nets.py splice $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.def \
+	  $(FMC_PART_V3_ECO_RESULTS)/eco_2_first.def $(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt \
+	  $(FMC_PART_V3_FINAL)/fmc_part.def $(FMC_PART_V3_ECO_RESULTS)/eco_2_start.def
+	python3 $(FMC_PART_V3_ECO_FLOW)/held_nets.py hold $(FMC_PART_V3_ECO_RESULTS)/eco_2_start.def \
+	  $(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt $(KIT_TECH_LEF) $(FMC_PART_V3_ECO_RESULTS)/eco_2_held.def
+	$(FMC_PART_V3_ECO_SESSION) LEFS="$(FMC_PART_V3_ECO_LEFS)" HELD_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_2_held.def \
+	  ROUTED_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_2_routed.def USED_SPARES=$(FMC_PART_V3_ECO_USED) \
+	  RELEASED_NETS=$(FMC_PART_V3_ECO_RESULTS)/eco_released_nets.txt \
+	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/route.tcl > $(FMC_PART_V3_ECO_LOGS)/5_2_route.log 2>&1 \
+	  || (tail -20 $(FMC_PART_V3_ECO_LOGS)/5_2_route.log; exit 1)
+	cat $(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt $(FMC_PART_V3_ECO_RESULTS)/eco_released_nets.txt \
+	  > $(FMC_PART_V3_ECO_RESULTS)/eco_routed_nets.txt
+	python3 $(FMC_PART_V3_ECO_FLOW)/held_nets.py splice $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.def \
+	  $(FMC_PART_V3_ECO_RESULTS)/eco_2_routed.def $(FMC_PART_V3_ECO_RESULTS)/eco_routed_nets.txt \
+	  $(FMC_PART_V3_FINAL)/fmc_part.def $(FMC_PART_V3_ECO_RESULTS)/eco_3_spliced.def
+	LEFS="$(FMC_PART_V3_ECO_LEFS)" SPLICED_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_3_spliced.def ROUTE_ODB=$@.new \
+	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/load.tcl > $(FMC_PART_V3_ECO_LOGS)/eco_3_load.log 2>&1 \
+	  || (tail -20 $(FMC_PART_V3_ECO_LOGS)/eco_3_load.log; exit 1)
+	cp $(FMC_PART_V3_RESULTS)/6_final.sdc $(FMC_PART_V3_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FMC_PART_V3_RESULTS)/6_final.sdc $(FMC_PART_V3_ECO_RESULTS)/5_route.sdc
+	mv $@.new $@
+
+# The flow's final report and GDS, then the partition's own install: netlist,
+# parasitics, timing of each mode and corner, and the views for the top.
+FMC_PART_V3_ECO_MAKE = $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile FMC_PART_BUILD=$(FMC_PART_V3_ECO_BUILD) \
+  FMC_PART_SOURCES="$(FMC_PART_V3_ECO_SOURCES)" FMC_PART_FINISH="do-6_final.sdc do-6_report do-gds"
+
+fmc_part_v3_eco-final: $(FMC_PART_V3_ECO_RESULTS)/6_1_fill.odb fmc_part_v3_eco-synth
+	$(FMC_PART_V3_ECO_MAKE) fmc_part-final
+
+fmc_part_v3_eco-views: fmc_part_v3_eco-final
+	$(FMC_PART_V3_ECO_MAKE) fmc_part-views
+
+fmc_part_v3_eco: fmc_part_v3_eco-views
