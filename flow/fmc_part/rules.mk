@@ -33,7 +33,7 @@ FMC_PART_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FMC_PART_CONFIG) WORK_HOME=$(FMC_PART_BUILD) SDC_FILE=$(FMC_PART_SDC) \
   $(PNR_FLOW_ARGS) -o $(FMC_PART_RESULTS)/1_2_yosys.v -o $(FMC_PART_RESULTS)/1_2_yosys.sdc
 
-.PHONY: fmc_part-synth fmc_part-floorplan fmc_part-place fmc_part-placed fmc_part-cts fmc_part-route \
+.PHONY: fmc_part-synth fmc_part-floorplan fmc_part-place fmc_part-placed fmc_part-cts fmc_part-route fmc_part-report \
   fmc_part-final fmc_part-views fmc_part-elapsed fmc_part-clean-layout fmc_part-clean
 
 # synthesis
@@ -82,6 +82,10 @@ fmc_part-cts: fmc_part-synth
 fmc_part-route: fmc_part-synth
 	$(FMC_PART_LAYOUT) route
 
+# the flow's final report and GDS alone, for a build whose routed database comes from an ECO
+fmc_part-report:
+	$(FMC_PART_LAYOUT) do-6_final.sdc do-6_report do-gds
+
 # The flow is asked on every make and redoes only what changed. Each stage below it reads files whose
 # dates change with their content alone, and runs when one of them is newer than its own result.
 $(FMC_PART_RESULTS)/3_place.odb $(FMC_PART_RESULTS)/3_place.sdc &: fmc_part-synth
@@ -103,11 +107,11 @@ $(FMC_PART_PICTURE): $(FMC_PART_PLACED_DEF) $(COMMON_FLOW)/picture.tcl
 fmc_part-placed: $(FMC_PART_PLACED_DEF) $(FMC_PART_PICTURE)
 
 # routed layout, installed in final/ when its content changes
-# An ECO build, whose routed database comes from its own sessions, names the
-# flow's final report and GDS steps alone.
+# An ECO build, whose final results come from its own sessions and
+# fmc_part-report, leaves the flow's finish out.
 FMC_PART_FINISH ?= finish
 $(FMC_PART_FINAL)/fmc_part.odb $(FMC_PART_FINAL)/fmc_part.def &: fmc_part-synth
-	$(FMC_PART_LAYOUT) $(FMC_PART_FINISH)
+	$(if $(FMC_PART_FINISH),$(FMC_PART_LAYOUT) $(FMC_PART_FINISH))
 	mkdir -p $(FMC_PART_FINAL) $(FMC_PART_SESSION_LOGS)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.odb,$(FMC_PART_FINAL)/fmc_part.odb)
 	$(call install_changed,$(FMC_PART_RESULTS)/6_final.def,$(FMC_PART_FINAL)/fmc_part.def)

@@ -257,6 +257,14 @@ foreach inst [$block getInsts] {
 set clusters [lsort $clusters]
 set taken {}
 
+# set clusters that an earlier edit dropped, since they took a slack below the floors
+set dropped_choices {}
+if { [file exists $::env(DROPPED_CHOICES)] } {
+  set handle [open $::env(DROPPED_CHOICES)]
+  set dropped_choices [string trim [read $handle]]
+  close $handle
+}
+
 proc nearest_clusters { registers } {
   global clusters taken
   set ranked {}
@@ -328,6 +336,10 @@ proc choose_set_clusters { banks } {
     set found {}
     foreach candidate $ranked {
       lassign $candidate cluster cost
+      if { $cluster in $::dropped_choices } {
+        puts "eco: bank $bank: $cluster dropped, an earlier edit with it took a slack below the floors"
+        continue
+      }
       set leaves [cluster_leaves $bank $cluster $registers]
       if { [llength $leaves] == 0 } continue
       foreach leaf [lrange $leaves 0 2] {
@@ -711,8 +723,12 @@ puts "eco: nets of 3.0 touched: [lsort [lmap net $touched { if { [lsearch -exact
 # floors stops the ECO before routing.
 estimate_parasitics -global_routing
 set endpoints {}
-foreach flop $flops {
+set owners [dict create]
+foreach flop $flops bank {0 1 2 3} {
   lappend endpoints [$flop findITerm D] [$flop findITerm SCD]
+  foreach pin {D SCD} {
+    dict set owners "[$flop getName]/$pin" $bank
+  }
 }
 lappend endpoints [$response findITerm D]
 foreach flop $flops {
@@ -728,9 +744,11 @@ foreach bank {0 1 2 3} {
   foreach iterm [leaf_sinks $leaf] {
     foreach pin {D SCD} {
       lappend endpoints [[$iterm getInst] findITerm $pin]
+      dict set owners "[[$iterm getInst] getName]/$pin" $bank
     }
   }
 }
+set rejected {}
 
 set floors [dict create max $::env(SETUP_FLOOR) min $::env(HOLD_FLOOR)]
 set failures 0
@@ -752,6 +770,10 @@ foreach iterm [lsort -unique $endpoints] {
       if { $slack < [dict get $floors $delay] } {
         incr failures
         puts "eco: mode $mode: $delay slack [format %.3f $slack] at $corner on $name, under the floor"
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if { [dict exists $owners $key] } {
+          lappend rejected [lindex [dict get $chosen [dict get $owners $key]] 0]
+        }
       }
     }
   }
@@ -774,7 +796,16 @@ foreach corner {slow fast} {
 close $report
 puts "eco: mode $mode: [llength [lsort -unique $endpoints]] endpoints timed, $failures slacks under the floors"
 
+# A choice whose flop or joined leaf takes a slack below the floors is
+# dropped for the next edit.
 if { $failures > 0 } {
+  set rejected [lsort -unique $rejected]
+  if { [llength $rejected] > 0 } {
+    set handle [open $::env(DROPPED_CHOICES) w]
+    puts $handle [lsort -unique [concat $dropped_choices $rejected]]
+    close $handle
+    puts "eco: mode $mode: dropped for the next edit: $rejected"
+  }
   error "eco: $failures slacks under the floors in mode $mode"
 }
 

@@ -35,14 +35,21 @@ define fmc_part_v3_eco_edit
 	SPARE_REACH=150 SETUP_FLOOR=0.256 HOLD_FLOOR=0.066 \
 	BASE_SCAN_RECORD=$(FMC_PART_V3_REPORTS)/scan_chains.txt USED_SPARES=$(FMC_PART_V3_ECO_USED) \
 	EDIT_ODB=$(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb EDIT_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.def \
-	TOUCHED_NETS=$(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt EDIT_REPORT=$(FMC_PART_V3_ECO_REPORTS)/eco_edit_$(1).txt \
+	TOUCHED_NETS=$(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt DROPPED_CHOICES=$(FMC_PART_V3_ECO_RESULTS)/eco_dropped_choices.txt \
+	EDIT_REPORT=$(FMC_PART_V3_ECO_REPORTS)/eco_edit_$(1).txt \
 	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/edit.tcl > $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log 2>&1 \
 	  || (grep '^eco:' $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log; tail -20 $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log; exit 1)
 	grep '^eco:' $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log | grep -v ' from '
 
 endef
 
-.PHONY: fmc_part_v3_eco-base fmc_part_v3_eco-synth fmc_part_v3_eco-final fmc_part_v3_eco-views fmc_part_v3_eco
+.PHONY: fmc_part_v3_eco-base fmc_part_v3_eco-synth fmc_part_v3_eco-final fmc_part_v3_eco-views fmc_part_v3_eco \
+  fmc_part_v3_eco-edit-modes
+
+# one edit, timed in shift mode and then in func mode, which writes the database
+fmc_part_v3_eco-edit-modes:
+	$(call fmc_part_v3_eco_edit,shift)
+	$(call fmc_part_v3_eco_edit,func)
 
 # The ECO names 3.0 cells and nets, so it starts only from the 3.0 layouts as released:
 # their DEF, netlists and GDS must equal those of the release record.
@@ -60,9 +67,12 @@ $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb: $(FMC_PART_V3_FINAL)/fmc_part.odb $(F
   $(COMMON_FLOW)/layer_rc.tcl $(COMMON_FLOW)/global_route.tcl
 	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_part_v3_eco-base
 	mkdir -p $(FMC_PART_V3_ECO_RESULTS) $(FMC_PART_V3_ECO_REPORTS) $(FMC_PART_V3_ECO_LOGS)
-	rm -f $@
-	$(call fmc_part_v3_eco_edit,shift)
-	$(call fmc_part_v3_eco_edit,func)
+	rm -f $@ $(FMC_PART_V3_ECO_RESULTS)/eco_dropped_choices.txt
+	for try in 1 2 3; do \
+	  $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_part_v3_eco-edit-modes && break; \
+	  [ -s $(FMC_PART_V3_ECO_RESULTS)/eco_dropped_choices.txt ] && [ $$try -lt 3 ] || exit 1; \
+	  echo "fmc_part_v3_eco: edit $$try dropped $$(cat $(FMC_PART_V3_ECO_RESULTS)/eco_dropped_choices.txt)"; \
+	done
 	cp $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_func.log $(FMC_PART_V3_ECO_LOGS)/5_1_grt.log
 
 # Detailed route of the touched nets alone. A first route on the edit's
@@ -103,12 +113,49 @@ $(FMC_PART_V3_ECO_RESULTS)/6_1_fill.odb: $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.o
 # The flow's final report and GDS, then the partition's own install: netlist,
 # parasitics, timing of each mode and corner, and the views for the top.
 FMC_PART_V3_ECO_MAKE = $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile FMC_PART_BUILD=$(FMC_PART_V3_ECO_BUILD) \
-  FMC_PART_SOURCES="$(FMC_PART_V3_ECO_SOURCES)" FMC_PART_FINISH="do-6_final.sdc do-6_report do-gds"
+  FMC_PART_SOURCES="$(FMC_PART_V3_ECO_SOURCES)" FMC_PART_FINISH=
 
-fmc_part_v3_eco-final: $(FMC_PART_V3_ECO_RESULTS)/6_1_fill.odb fmc_part_v3_eco-synth
+$(FMC_PART_V3_ECO_RESULTS)/6_final.odb: $(FMC_PART_V3_ECO_RESULTS)/6_1_fill.odb
+	$(FMC_PART_V3_ECO_MAKE) fmc_part-report
+
+fmc_part_v3_eco-final: fmc_part_v3_eco-synth
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile $(FMC_PART_V3_ECO_RESULTS)/6_final.odb
 	$(FMC_PART_V3_ECO_MAKE) fmc_part-final
 
 fmc_part_v3_eco-views: fmc_part_v3_eco-final
 	$(FMC_PART_V3_ECO_MAKE) fmc_part-views
 
 fmc_part_v3_eco: fmc_part_v3_eco-views
+
+# The ECO's database is read from its DEF, so its abstract writes the supply
+# pins first; the 3.1 abstract must still give 3.0's pins and obstructions,
+# shape for shape. The check must fail on a copy with one shape moved by a
+# grid step.
+FMC_PART_V3_ECO_ABSTRACT_FAULT := $(FMC_PART_V3_ECO_BUILD)/abstract_fault.lef
+.PHONY: fmc_part_v3_eco-abstract
+fmc_part_v3_eco-abstract: fmc_part_v3_eco-views
+	python3 $(FMC_PART_V3_ECO_FLOW)/abstract_same.py $(FMC_PART_V3_BUILD)/views/fmc_part.lef $(FMC_PART_V3_ECO_VIEWS)/fmc_part.lef
+	awk '!moved && $$1 == "RECT" { $$5 = sprintf("%.3f", $$5 + 0.005); moved = 1 } 1' \
+	  $(FMC_PART_V3_ECO_VIEWS)/fmc_part.lef > $(FMC_PART_V3_ECO_ABSTRACT_FAULT)
+	! python3 $(FMC_PART_V3_ECO_FLOW)/abstract_same.py $(FMC_PART_V3_BUILD)/views/fmc_part.lef $(FMC_PART_V3_ECO_ABSTRACT_FAULT)
+
+# The edit session must stop, and drop the choices whose own endpoints miss,
+# when a floor stands above what the edit gives: a setup floor of 2 ns.
+FMC_PART_V3_ECO_TEST := $(FMC_PART_V3_ECO_BUILD)/test
+.PHONY: test-fmc_part_v3_eco-edit
+test-fmc_part_v3_eco-edit: $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb
+	rm -rf $(FMC_PART_V3_ECO_TEST)
+	mkdir -p $(FMC_PART_V3_ECO_TEST)
+	! $(FMC_PART_V3_ECO_SESSION) REPORTS_DIR=$(FMC_PART_V3_ECO_TEST) EDIT_MODE=func \
+	  MODE_SDC=$(REPO_ROOT)/constraints/fmc_part_func.sdc BASE_ODB=$(FMC_PART_V3_FINAL)/fmc_part.odb \
+	  SLOW_SPEF=$(FMC_PART_V3_FINAL)/fmc_part_slow.spef FAST_SPEF=$(FMC_PART_V3_FINAL)/fmc_part_fast.spef \
+	  SPARE_LEAVES=$(FMC_PART_V3_REPORTS)/spare_leaves.txt SPARE_REACH=150 SETUP_FLOOR=2.0 HOLD_FLOOR=0.066 \
+	  BASE_SCAN_RECORD=$(FMC_PART_V3_REPORTS)/scan_chains.txt USED_SPARES=$(FMC_PART_V3_ECO_TEST)/spares_used.txt \
+	  EDIT_ODB=$(FMC_PART_V3_ECO_TEST)/edit.odb EDIT_DEF=$(FMC_PART_V3_ECO_TEST)/edit.def \
+	  TOUCHED_NETS=$(FMC_PART_V3_ECO_TEST)/touched.txt DROPPED_CHOICES=$(FMC_PART_V3_ECO_TEST)/dropped.txt \
+	  EDIT_REPORT=$(FMC_PART_V3_ECO_TEST)/edit.txt \
+	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/edit.tcl > $(FMC_PART_V3_ECO_TEST)/edit.log 2>&1
+	grep -m3 'under the floor' $(FMC_PART_V3_ECO_TEST)/edit.log
+	grep 'dropped for the next edit' $(FMC_PART_V3_ECO_TEST)/edit.log
+	test -s $(FMC_PART_V3_ECO_TEST)/dropped.txt && test ! -e $(FMC_PART_V3_ECO_TEST)/edit.odb
+	@echo "test-fmc_part_v3_eco-edit: the edit stopped below the floor and dropped $$(cat $(FMC_PART_V3_ECO_TEST)/dropped.txt)"
