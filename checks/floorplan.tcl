@@ -354,7 +354,7 @@ proc is_unused_spare {inst} {
 }
 
 # utilization: cells over the core less macros with halos and less the notch,
-# spare clusters counted in and also given apart
+# spare clusters counted in and also given apart, the cells an ECO used among the logic
 set cell_area 0.0
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -362,7 +362,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK" || [is_filler $master]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[is_spare $inst]} {
+  if {[is_unused_spare $inst]} {
     set spare_area [expr {$spare_area + $area}]
   }
 }

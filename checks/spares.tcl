@@ -117,10 +117,11 @@ proc members {name} {
   lindex [dict get $plan $name] 1
 }
 
-# Spare cells that an ECO has used: instance and cell. A cluster with a used cell is no longer
-# complete, the items from the ties on judge the spare cells that remain, and the cells out of
-# reach must then equal the record (SPARE_MISSES), instance and distance.
+# Spare cells that an ECO has used: instance, cell and function. A cluster with a used cell is no
+# longer complete, the items from the ties on judge the spare cells that remain, and the cells out
+# of reach, used cells among them, must then equal the record (SPARE_MISSES), instance and distance.
 set used [dict create]
+set used_function [dict create]
 set used_faults {}
 if {[info exists ::env(SPARE_USED)]} {
   if {[file exists $::env(SPARE_USED)]} {
@@ -129,6 +130,7 @@ if {[info exists ::env(SPARE_USED)]} {
       set fields [regexp -all -inline {\S+} $line]
       if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
       dict set used [lindex $fields 0] [lindex $fields 1]
+      dict set used_function [lindex $fields 0] [join [lrange $fields 2 end]]
     }
     close $handle
   } else {
@@ -149,7 +151,6 @@ proc in_use {members} {
 
 # reserved leaves: flop, leaf net, driver, loads, distance
 set leaves [dict create]
-set reservations [dict create]
 set leaf_file_fault ""
 if {$stage eq "routed"} {
   if {![info exists ::env(SPARE_LEAVES)] || ![file readable $::env(SPARE_LEAVES)]} {
@@ -160,12 +161,108 @@ if {$stage eq "routed"} {
       set fields [regexp -all -inline {\S+} $line]
       if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
       dict set leaves [lindex $fields 0] [lrange $fields 1 end]
-      if {[lindex $fields 1] ne "-"} {
-        dict incr reservations [lindex $fields 1]
-      }
     }
     close $handle
   }
+}
+
+# sinks of a net other than the clock pins of registers: SRAM clocks, clock gates and data pins
+proc foreign_sinks {net} {
+  set found {}
+  foreach iterm [lindex [loads $net] 0] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" \
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend found [pin_name $iterm]
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  lassign [loads $net] sinks tree
+  expr {[llength $sinks] + [llength $tree]}
+}
+
+# reserved leaves by net, with the spare flops that hold them; a used flop holds none
+proc reservers {} {
+  global leaves used block
+  set found [dict create]
+  foreach flop [lsort [dict keys $leaves]] {
+    set net_name [lindex [dict get $leaves $flop] 0]
+    if {$net_name eq "-" || [dict exists $used $flop] || [$block findInst $flop] eq "NULL"} continue
+    dict lappend found $net_name $flop
+  }
+  return $found
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# registers of the leaf's clock move onto it until it holds the given loads
+proc fill_leaf {target wanted} {
+  global block
+  set root [free_root $target]
+  set count [load_count $target]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {$count >= $wanted} break
+    if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" || [string match "spare_*" [$inst getName]]} continue
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [$clk getNet] eq $target} continue
+    if {[free_root [$clk getNet]] ne $root} continue
+    move_pin $clk $target
+    lappend moved [$inst getName]
+    incr count
+  }
+  return $moved
+}
+
+# A leaf of registers that two spare flops or more reserve, the fullest first, is filled to 8 loads
+# with the reservations and takes the first of them, as an ECO would.
+proc join_leaf {} {
+  global block used used_function fanout_limit
+  set candidates {}
+  dict for {net_name flops} [reservers] {
+    set net [$block findNet $net_name]
+    if {[llength $flops] < 2 || $net eq "NULL" || [llength [foreign_sinks $net]] > 0} continue
+    lappend candidates [list $net_name [expr {[load_count $net] + [llength $flops]}] $flops]
+  }
+  if {[llength $candidates] == 0} {
+    error "spares: no leaf of registers reserved by two spare flops for the join_leaf fault"
+  }
+  set candidates [lsort -integer -decreasing -index 1 [lsort -index 0 $candidates]]
+  lassign [lindex $candidates 0] net_name - flops
+  set net [$block findNet $net_name]
+  set moved [fill_leaf $net [expr {$fanout_limit - [llength $flops]}]]
+  set flop [lindex $flops 0]
+  set inst [$block findInst $flop]
+  move_pin [$inst findITerm CLK] $net
+  dict set used $flop [[$inst getMaster] getName]
+  dict set used_function $flop "joined to its leaf by the fault"
+  puts "spares fault: $flop joins $net_name, reserved by [join $flops {, }], after [llength $moved] registers moved to it: [load_count $net] loads"
+  list $flop $net
+}
+
+# a used flop and its leaf: the used flop with the fewest loads on its leaf, or a spare flop joined
+# to its leaf
+proc used_subject {} {
+  global block used
+  set found {}
+  foreach flop [lsort [dict keys $used]] {
+    set inst [$block findInst $flop]
+    if {$inst eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      lappend found [list $flop $net [load_count $net]]
+    }
+  }
+  if {[llength $found] == 0} {
+    return [join_leaf]
+  }
+  lrange [lindex [lsort -integer -index 2 $found] 0] 0 1
 }
 
 # the faults that the check must fail on, in the first cluster that no ECO has used
@@ -231,38 +328,86 @@ if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
     full_leaf {
       # registers of the same clock move to the first reserved leaf until it holds 8 loads
       set target NULL
-      foreach flop [lsort [dict keys $leaves]] {
-        set net [$block findNet [lindex [dict get $leaves $flop] 0]]
-        if {$net ne "NULL"} {
-          set target $net
-          break
-        }
+      foreach net_name [dict keys [reservers]] {
+        set target [$block findNet $net_name]
+        if {$target ne "NULL"} break
       }
       if {$target eq "NULL"} {
         error "spares: no reserved leaf in the layout for the full_leaf fault"
       }
-      set root [free_root $target]
-      lassign [loads $target] target_sinks target_tree
-      set count [expr {[llength $target_sinks] + [llength $target_tree]}]
-      set moved {}
+      set moved [fill_leaf $target $fanout_limit]
+      puts "spares fault: [llength $moved] registers moved to [$target getName], now [load_count $target] loads: $moved"
+    }
+    join_leaf {
+      join_leaf
+    }
+    crowded_leaf {
+      lassign [join_leaf] flop net
+      set moved [fill_leaf $net [expr {[load_count $net] + 1}]]
+      puts "spares fault: $moved moved to [$net getName] as well, now [load_count $net] loads"
+    }
+    overfull_leaf {
+      lassign [used_subject] flop net
+      set moved [fill_leaf $net [expr {$fanout_limit + 1}]]
+      puts "spares fault: [llength $moved] registers moved to [$net getName], the leaf of $flop, now [load_count $net] loads"
+    }
+    gate_on_leaf {
+      lassign [used_subject] flop net
       foreach inst [$block getInsts] {
-        if {$count >= $fanout_limit} break
-        if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" || [string match "spare_*" [$inst getName]]} continue
         set clk [$inst findITerm CLK]
-        if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [$clk getNet] eq $target} continue
-        if {[free_root [$clk getNet]] ne $root} continue
-        $clk disconnect
-        $clk connect $target
-        lappend moved [$inst getName]
-        incr count
+        if {[$inst findITerm GCLK] eq "NULL" || [string match "spare_*" [$inst getName]] || $clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+        move_pin $clk $net
+        puts "spares fault: [pin_name $clk] moved to [$net getName], the leaf of $flop"
+        break
       }
-      puts "spares fault: [llength $moved] registers moved to [$target getName], now $count loads: $moved"
+    }
+    sram_on_leaf {
+      lassign [used_subject] flop net
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clk [$inst findITerm A_CLK]
+        if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+        move_pin $clk $net
+        puts "spares fault: [pin_name $clk] moved to [$net getName], the leaf of $flop"
+        break
+      }
+    }
+    used_quiet {
+      # a used flop left on, or moved back to, the quiet branch of a spare flop that remains
+      set quiet_net NULL
+      dict for {name entry} $plan {
+        set spare [$block findInst ${name}_flop]
+        if {$quiet_net eq "NULL" && [llength [in_use [lindex $entry 1]]] == 0 && $spare ne "NULL"} {
+          set quiet_net [[$spare findITerm CLK] getNet]
+        }
+      }
+      set flop ""
+      foreach name [lsort [dict keys $used]] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+          set flop $name
+          move_pin [$inst findITerm CLK] $quiet_net
+          break
+        }
+      }
+      if {$flop eq ""} {
+        set flop ${victim}_flop
+        dict set used $flop [[[$block findInst $flop] getMaster] getName]
+        dict set used_function $flop "marked used by the fault"
+      }
+      puts "spares fault: $flop used, its clock pin on the quiet net [$quiet_net getName]"
     }
     no_leaf {
       puts "spares fault: judged with the leaf file $::env(SPARE_LEAVES), which lacks a line"
     }
     stale_record {
       puts "spares fault: judged with the record $::env(SPARE_LEAF_MISSES), which names a flop more"
+    }
+    stale_reach {
+      puts "spares fault: judged with the record $::env(SPARE_MISSES), which names a cell more"
+    }
+    unmarked - misnamed {
+      puts "spares fault: judged with the used list $::env(SPARE_USED), $::env(SPARE_FAULT)"
     }
     default {
       error "spares: unknown fault $::env(SPARE_FAULT)"
@@ -369,7 +514,7 @@ foreach inst $members_all {
 }
 result barred [expr {[llength $intruders] == 0}] "[llength $intruders] cluster cells in a macro, halo, blockage or the ${margin} um margin [lrange $intruders 0 3]"
 
-# reach: rows wholly in the margin hold the excepted cells
+# reach of the used cells and other logic: rows wholly in the margin hold the excepted cells
 set excepted_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -386,7 +531,8 @@ set worst 0.0
 set worst_cell ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [string match "spare_*" [$inst getName]]} continue
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[string match "spare_*" [$inst getName]] && ![dict exists $used [$inst getName]]} continue
   if {[regexp {fill|antenna|decap} [$master getName]]} continue
   lassign [centre $inst] x y
   set in_margin 0
@@ -473,9 +619,12 @@ set flops 0
 set gates 0
 set remaining {}
 set spare_flops {}
+set used_flops {}
 foreach inst $members_all {
   if {![dict exists $used [$inst getName]]} {
     lappend remaining $inst
+  } elseif {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend used_flops $inst
   }
 }
 foreach inst $remaining {
@@ -722,7 +871,7 @@ result quiet [expr {[llength $quiet_faults] == 0 && [llength $unquiet] == 0 && [
 
 # clock arrival at the spare flops in every mode: ideal clocks before the tree, propagated after it
 proc clock_arrivals {} {
-  global stage spare_flops
+  global stage spare_flops used_flops
   foreach name {SPARE_LIBS SPARE_SDCS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       return [list 0 "$name is not given"]
@@ -753,7 +902,7 @@ proc clock_arrivals {} {
     set late {}
     set clocks {}
     set unclocked {}
-    foreach inst $spare_flops {
+    foreach inst [concat $spare_flops $used_flops] {
       set pin [get_pins [$inst getName]/CLK]
       with_output_to_variable text [list report_arrival -scene $mode -digits 3 $pin]
       set found 0
@@ -771,10 +920,11 @@ proc clock_arrivals {} {
       set ok 0
     }
     set range [expr {[llength $early] ? [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]] : "none"}]
-    lappend details "$mode: [expr {[llength $spare_flops] - [llength $unclocked]}] clocked by $clocks, arrival $range, without a clock [llength $unclocked] [lrange $unclocked 0 3]"
+    lappend details "$mode: [expr {[llength $spare_flops] + [llength $used_flops] - [llength $unclocked]}] clocked by $clocks, arrival $range, without a clock [llength $unclocked] [lrange $unclocked 0 3]"
   }
   set kind [expr {$::clock_tree_built ? "propagated" : "ideal"}]
-  return [list $ok "[llength $spare_flops] spare flops, $kind clocks, libraries [lmap lib $::env(SPARE_LIBS) {file rootname [file tail $lib]}]; [join $details {; }]"]
+  set counted [expr {[llength $used_flops] > 0 ? "[llength $spare_flops] spare flops and [llength $used_flops] used flops" : "[llength $spare_flops] spare flops"}]
+  return [list $ok "$counted, $kind clocks, libraries [lmap lib $::env(SPARE_LIBS) {file rootname [file tail $lib]}]; [join $details {; }]"]
 }
 if {[catch {clock_arrivals} outcome]} {
   result clock_arrival 0 "the timer stopped: $outcome"
@@ -798,6 +948,15 @@ if {$stage eq "routed"} {
   set over_sinks {}
   set over_reserved {}
   set far [dict create]
+
+  # A used flop's reservation is released: its clock pin counts among the loads if it joined the
+  # leaf, and only the spare flops that remain hold a reservation.
+  set reservations [dict create]
+  foreach flop $flop_names {
+    if {[dict exists $leaves $flop] && [lindex [dict get $leaves $flop] 0] ne "-"} {
+      dict incr reservations [lindex [dict get $leaves $flop] 0]
+    }
+  }
   foreach inst $spare_flops {
     set flop [$inst getName]
     if {![dict exists $leaves $flop]} {
@@ -836,7 +995,7 @@ if {$stage eq "routed"} {
     } elseif {$root eq "NULL" || $root ne [dict get $branch_root [lindex $branches 0 0]]} {
       lappend leaf_faults "$flop: $net_name not on the free-running tree of its branch's clock"
     }
-    # the leaf has room: at most 7 loads, and at most 8 with the reservations
+    # the leaf has room: at most 7 loads, and at most 8 with the reservations that remain
     set count [expr {[llength $sinks] + [llength $tree]}]
     set reserved_here [expr {[dict exists $reservations $net_name] ? [dict get $reservations $net_name] : 0}]
     set loaded [expr {$count + $reserved_here}]
@@ -922,12 +1081,55 @@ if {$stage eq "routed"} {
   puts "spares $level-reserved_leaves SKIP not applicable at the placed stage, which has no clock tree and no leaf file yet"
 }
 
-# the hand-off's list: instance, cell, lower left corner, orientation, clock and the reserved leaf
+# used flops: each on a free-running leaf of its branch's clock, among register clock pins alone,
+# with at most 8 loads once it has joined
+set used_leaves [dict create]
+if {[info exists ::env(SPARE_USED)] && $stage eq "routed"} {
+  set off_tree {}
+  set foreign {}
+  set over_loads {}
+  set placed_on {}
+  foreach inst $used_flops {
+    set flop [$inst getName]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      lappend off_tree "$flop open"
+      continue
+    }
+    set source [driver $net]
+    set branch [lindex [dict get $plan [regsub {_flop$} $flop ""]] 0]
+    set want [expr {[dict exists $branch_root $branch] ? [dict get $branch_root $branch] : "NULL"}]
+    set root [free_root $net]
+    if {$source eq "NULL" || ![is_tree_cell [$source getInst]] || $root eq "NULL" || $root ne $want} {
+      lappend off_tree "$flop [$net getName]"
+    }
+    lappend foreign {*}[foreign_sinks $net]
+    set count [load_count $net]
+    if {$count > $fanout_limit} {
+      lappend over_loads "[$net getName] $count"
+    }
+    set reserved [expr {[dict exists $leaves $flop] ? [lindex [dict get $leaves $flop] 0] : "-"}]
+    set driver_name [expr {$source eq "NULL" ? "-" : [[$source getInst] getName]}]
+    dict set used_leaves $flop [list [$net getName] $driver_name $count]
+    lappend placed_on "$flop on [$net getName] with $count loads ([expr {[$net getName] eq $reserved ? {its reserved leaf} : "reserved $reserved"}])"
+  }
+  set over_loads [lsort -unique $over_loads]
+  result used_flops [expr {[llength $off_tree] + [llength $foreign] + [llength $over_loads] == 0}] \
+    "[llength $used_flops] used flops: [join $placed_on {; }]; not on a free-running leaf of their clock [llength $off_tree] [lrange $off_tree 0 3], sinks other than register clock pins [llength $foreign] [lrange $foreign 0 3], over 8 loads [llength $over_loads] [lrange $over_loads 0 3]"
+}
+
+# The hand-off's list: instance, cell, lower left corner, orientation, clock and the reserved leaf.
+# A used cell's line goes on with "used", the loads of a used flop's leaf and its function, and a
+# used flop's leaf is the one it joined.
 if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
   set out [open $::env(SPARE_LIST) w]
   puts $out "# spare cells of $level, written by checks/spares.tcl from [file tail $::env(SPARE_ODB)]"
   puts $out "# instance cell x_um y_um orientation clock leaf_net leaf_driver"
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $remaining] {
+  if {[dict size $used] > 0} {
+    puts $out "# a used cell: instance cell x_um y_um orientation clock leaf_net leaf_driver used leaf_loads function"
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members_all] {
+    set name [$inst getName]
     lassign [$inst getLocation] x y
     set clock "-"
     set clk [$inst findITerm CLK]
@@ -935,10 +1137,18 @@ if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
       set clock [[$clk getNet] getName]
     }
     set leaf {- -}
-    if {[dict exists $leaves [$inst getName]]} {
-      set leaf [lrange [dict get $leaves [$inst getName]] 0 1]
+    set tail ""
+    if {[dict exists $used $name]} {
+      set loads_here "-"
+      if {[dict exists $used_leaves $name]} {
+        lassign [dict get $used_leaves $name] leaf_net leaf_driver loads_here
+        set leaf [list $leaf_net $leaf_driver]
+      }
+      set tail " used $loads_here [dict get $used_function $name]"
+    } elseif {[dict exists $leaves $name]} {
+      set leaf [lrange [dict get $leaves $name] 0 1]
     }
-    puts $out [format "%s %s %.2f %.2f %s %s %s %s" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $clock {*}$leaf]
+    puts $out "[format "%s %s %.2f %.2f %s %s %s %s" $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $clock {*}$leaf]$tail"
   }
   close $out
 }

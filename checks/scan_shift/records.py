@@ -4,6 +4,9 @@
 import argparse
 import sys
 
+# chains 0 to 15 of the top run through its four partitions, four chains each
+PART_CHAINS = 16
+
 
 def read_record(path):
     """Flops of each chain in the order the stitching wrote them (lines "CHAIN FLOP")."""
@@ -17,6 +20,15 @@ def read_record(path):
                 raise ValueError(f"{path} line {number}: not a chain and a flop: {line.strip()}")
             record.setdefault(int(fields[0]), []).append(fields[1].strip().replace("\\", ""))
     return record
+
+
+def record_lengths(record, part_record=None):
+    """Chain lengths of a stitching record, with the top's chains through the partitions from the partition's record."""
+    lengths = {chain: len(flops) for chain, flops in record.items()}
+    for chain in range(PART_CHAINS if part_record else 0):
+        if chain not in lengths and chain % 4 in part_record:
+            lengths[chain] = len(part_record[chain % 4])
+    return lengths
 
 
 def read_lengths(path, level):
@@ -50,14 +62,17 @@ def main():
     lengths = commands.add_parser("lengths", help="print LEVEL CHAIN LENGTH for every chain of a stitching record")
     lengths.add_argument("level")
     lengths.add_argument("record")
+    lengths.add_argument("--part-record", help="the partition's stitching record, for the top's chains through it")
     args = parser.parse_args()
 
     record = read_record(args.record)
-    if not record:
-        print(f"{args.record} holds no chain", file=sys.stderr)
+    part_record = read_record(args.part_record) if args.part_record else None
+    if not record or part_record == {}:
+        print(f"{args.record} or {args.part_record} holds no chain", file=sys.stderr)
         return 1
-    for chain in sorted(record):
-        print(args.level, chain, len(record[chain]))
+    chains = record_lengths(record, part_record)
+    for chain in sorted(chains):
+        print(args.level, chain, chains[chain])
     return 0
 
 

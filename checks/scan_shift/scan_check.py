@@ -12,7 +12,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
-from records import read_lengths, read_record, read_used
+from records import PART_CHAINS, read_lengths, read_record, read_used
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SHIFT_PERIOD = 20.0
@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--lengths-of", help="file of an earlier release's chain lengths (LEVEL CHAIN LENGTH) that must hold")
     parser.add_argument("--grown-from", help="file of chain lengths (LEVEL CHAIN LENGTH) of which exactly one chain must be one flop longer")
     parser.add_argument("--used-spares", help="list of the level's used spare cells (INSTANCE CELL FUNCTION)")
+    parser.add_argument("--part-used-spares", help="list of the partition's used spare cells, for the top")
     parser.add_argument("--simulator", required=True, help="simulator command")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -153,11 +154,14 @@ def main():
 
     # a used spare flop is an ordinary scan flop
     used = {}
-    if args.used_spares:
-        if os.path.exists(args.used_spares):
-            used = read_used(args.used_spares)
+    part_used = {}
+    for path, cells in ((args.used_spares, used), (args.part_used_spares, part_used)):
+        if path is None:
+            continue
+        if os.path.exists(path):
+            cells.update(read_used(path))
         else:
-            result("used spares", False, f"{args.used_spares} is missing")
+            result("used spares", False, f"{path} is missing")
 
     # trace
     started = time.time()
@@ -166,7 +170,7 @@ def main():
     sources = [args.netlist]
     if args.level == "fmc_top":
         part = netlist.read_modules(args.part_netlist)["fmc_part"]
-        sublevels["fmc_part"] = Level(part, library, {})
+        sublevels["fmc_part"] = Level(part, library, {}, part_used)
         sources.insert(0, args.part_netlist)
     level = Level(netlist.read_modules(args.netlist)[args.level], library, sublevels, used)
     print(f"traced in {time.time() - started:.1f} s", flush=True)
@@ -182,6 +186,7 @@ def main():
         else:
             result("chain record", False, f"{path} is missing")
     expected = {}
+    now = {}
     for chain, (flops, length, inverted, fault) in level.chains.items():
         if fault is not None:
             result(f"chain {chain} trace", False, f"{fault} after {length} flops")
@@ -192,7 +197,7 @@ def main():
 
         if chain in record:
             stitched = record[chain]
-        elif args.level == "fmc_top" and chain < 16 and chain % 4 in part_record:
+        elif args.level == "fmc_top" and chain < PART_CHAINS and chain % 4 in part_record:
             stitched = part_record[chain % 4]
         else:
             stitched = None
@@ -200,7 +205,7 @@ def main():
             print(f"chain {chain} record SKIP: no stitching record, the simulation takes the traced length", flush=True)
             expected[chain] = length if fault is None else 0
             continue
-        expected[chain] = len(stitched)
+        expected[chain] = now[chain] = len(stitched)
         names = [name.split("/")[-1] for name in flops]
         if fault is None and names == stitched:
             result(f"chain {chain} record", True, f"{len(stitched)} flops in the order the stitching wrote")
@@ -214,19 +219,28 @@ def main():
     result("chain lengths", traced == level.scan_flops,
            f"{traced} flops on the chains, {level.scan_flops} scan flops in the netlist, "
            f"{level.spare_flops} spare flops counted apart")
+    # the used cells of the level, and those of the partition in each of its instances
+    listed = dict(used)
+    cells = {instance.name: instance.cell for instance in level.module.instances}
+    if args.level == "fmc_top":
+        part_cells = {instance.name: instance.cell for instance in sublevels["fmc_part"].module.instances}
+        for instance in level.module.instances:
+            if instance.cell == "fmc_part":
+                for name, cell in part_used.items():
+                    listed[f"{instance.name}/{name}"] = cell
+                    cells[f"{instance.name}/{name}"] = part_cells.get(name)
     spares_on_chains = [name for flops, _, _, _ in level.chains.values() for name in flops
-                        if name.split("/")[-1].startswith("spare_") and name not in used]
+                        if name.split("/")[-1].startswith("spare_") and name not in listed]
     result("spare flops", not spares_on_chains,
            f"{len(spares_on_chains)} spare flops on a chain" + (f", first {spares_on_chains[0]}" if spares_on_chains else "")
-           + (f", {len(used)} used spare cells listed" if args.used_spares else ""))
+           + (f", {len(listed)} used spare cells listed" if args.used_spares or args.part_used_spares else ""))
 
     # each used spare flop between two ordinary flops of one chain, never beside a synchronizer stage
-    if used:
-        cells = {instance.name: instance.cell for instance in level.module.instances}
-        faults = [f"{name} is not in the netlist" if name not in cells else f"{name} is {cells[name]}, listed as {cell}"
-                  for name, cell in sorted(used.items()) if cells.get(name) != cell]
+    if listed:
+        faults = [f"{name} is not in the netlist" if cells.get(name) is None else f"{name} is {cells[name]}, listed as {cell}"
+                  for name, cell in sorted(listed.items()) if cells.get(name) != cell]
         places = []
-        for name in sorted(used):
+        for name in sorted(listed):
             if cells.get(name) not in level.scan_cells:
                 continue
             found = [(chain, flops) for chain, (flops, _, _, _) in level.chains.items() if name in flops]
@@ -242,10 +256,9 @@ def main():
                 faults.append(f"{name} on chain {chain} beside {' and '.join(neighbours) or 'the ports'}")
             else:
                 places.append(f"{name} on chain {chain} between {neighbours[0]} and {neighbours[1]}")
-        result("used spares", not faults, f"{len(used)} listed; " + "; ".join(faults + places))
+        result("used spares", not faults, f"{len(listed)} listed; " + "; ".join(faults + places))
 
-    # lines "LEVEL CHAIN LENGTH" of a release's stitching
-    now = {chain: len(names) for chain, names in record.items()}
+    # lines "LEVEL CHAIN LENGTH" of a release's stitching, the top's chains through the partitions among them
     if args.lengths_of:
         if os.path.exists(args.lengths_of):
             then = read_lengths(args.lengths_of, args.level)
