@@ -821,6 +821,20 @@ if { $mode == "func" } {
     puts $handle [join $entry " "]
   }
   close $handle
+  # DEF holds no dont_touch, so the routed database gets it back from this list
+  set handle [open $::env(DONT_TOUCH) w]
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] } {
+      puts $handle "inst [$inst getName]"
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net isDoNotTouch] } {
+      puts $handle "net [$net getName]"
+    }
+  }
+  close $handle
+
   set handle [open $::env(TOUCHED_NETS) w]
   foreach net $touched {
     puts $handle [$net getName]

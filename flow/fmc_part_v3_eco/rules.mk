@@ -35,7 +35,8 @@ define fmc_part_v3_eco_edit
 	SPARE_REACH=150 SETUP_FLOOR=0.256 HOLD_FLOOR=0.066 \
 	BASE_SCAN_RECORD=$(FMC_PART_V3_REPORTS)/scan_chains.txt USED_SPARES=$(FMC_PART_V3_ECO_USED) \
 	EDIT_ODB=$(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb EDIT_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.def \
-	TOUCHED_NETS=$(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt DROPPED_CHOICES=$(FMC_PART_V3_ECO_RESULTS)/eco_dropped_choices.txt \
+	TOUCHED_NETS=$(FMC_PART_V3_ECO_RESULTS)/eco_touched_nets.txt DONT_TOUCH=$(FMC_PART_V3_ECO_RESULTS)/eco_dont_touch.txt \
+	DROPPED_CHOICES=$(FMC_PART_V3_ECO_RESULTS)/eco_dropped_choices.txt \
 	EDIT_REPORT=$(FMC_PART_V3_ECO_REPORTS)/eco_edit_$(1).txt \
 	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/edit.tcl > $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log 2>&1 \
 	  || (grep '^eco:' $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log; tail -20 $(FMC_PART_V3_ECO_LOGS)/eco_1_edit_$(1).log; exit 1)
@@ -104,6 +105,7 @@ $(FMC_PART_V3_ECO_RESULTS)/6_1_fill.odb: $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.o
 	  $(FMC_PART_V3_ECO_RESULTS)/eco_2_routed.def $(FMC_PART_V3_ECO_RESULTS)/eco_routed_nets.txt \
 	  $(FMC_PART_V3_FINAL)/fmc_part.def $(FMC_PART_V3_ECO_RESULTS)/eco_3_spliced.def
 	LEFS="$(FMC_PART_V3_ECO_LEFS)" SPLICED_DEF=$(FMC_PART_V3_ECO_RESULTS)/eco_3_spliced.def ROUTE_ODB=$@.new \
+	  DONT_TOUCH=$(FMC_PART_V3_ECO_RESULTS)/eco_dont_touch.txt \
 	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/load.tcl > $(FMC_PART_V3_ECO_LOGS)/eco_3_load.log 2>&1 \
 	  || (tail -20 $(FMC_PART_V3_ECO_LOGS)/eco_3_load.log; exit 1)
 	cp $(FMC_PART_V3_RESULTS)/6_final.sdc $(FMC_PART_V3_ECO_RESULTS)/6_1_fill.sdc
@@ -152,7 +154,7 @@ test-fmc_part_v3_eco-edit: $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb
 	  SPARE_LEAVES=$(FMC_PART_V3_REPORTS)/spare_leaves.txt SPARE_REACH=150 SETUP_FLOOR=2.0 HOLD_FLOOR=0.066 \
 	  BASE_SCAN_RECORD=$(FMC_PART_V3_REPORTS)/scan_chains.txt USED_SPARES=$(FMC_PART_V3_ECO_TEST)/spares_used.txt \
 	  EDIT_ODB=$(FMC_PART_V3_ECO_TEST)/edit.odb EDIT_DEF=$(FMC_PART_V3_ECO_TEST)/edit.def \
-	  TOUCHED_NETS=$(FMC_PART_V3_ECO_TEST)/touched.txt DROPPED_CHOICES=$(FMC_PART_V3_ECO_TEST)/dropped.txt \
+	  TOUCHED_NETS=$(FMC_PART_V3_ECO_TEST)/touched.txt DONT_TOUCH=$(FMC_PART_V3_ECO_TEST)/dont_touch.txt DROPPED_CHOICES=$(FMC_PART_V3_ECO_TEST)/dropped.txt \
 	  EDIT_REPORT=$(FMC_PART_V3_ECO_TEST)/edit.txt \
 	$(PNR_BATCH) $(FMC_PART_V3_ECO_FLOW)/edit.tcl > $(FMC_PART_V3_ECO_TEST)/edit.log 2>&1
 	grep -m3 'under the floor' $(FMC_PART_V3_ECO_TEST)/edit.log
