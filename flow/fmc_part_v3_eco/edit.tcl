@@ -492,6 +492,7 @@ proc pointer_registers { bank } {
 set banks {}
 foreach bank {0 1 2 3} {
   lappend banks [list $bank [pointer_registers $bank] [lmap name [dict get $fail_terms $bank] { find_net $name }]]
+  puts "eco: bank $bank: pointer registers [arrival_text [lmap register [pointer_registers $bank] { $register findITerm CLK }]]"
 }
 set choices [choose_set_clusters $banks]
 
@@ -507,7 +508,6 @@ foreach bank {0 1 2 3} choice $choices {
   set flop [use_spare ${cluster}_flop "DROPPED register of bank $bank, capture\[$bank\].u_bank.dropped, clocked by [$leaf getName]"]
   lappend flops $flop
   puts "eco: bank $bank: $cluster, flop [format %.1f [distance $flop $full_register]] um from the pointer's top bit"
-  puts "eco: bank $bank: pointer registers [arrival_text [lmap register $pointers { $register findITerm CLK }]]"
   puts "eco: bank $bank: leaf [$leaf getName] [arrival_text [leaf_sinks $leaf]], [loads $leaf] loads before the join"
 
   set dropped [new_net "dropped_bank_$bank"]
