@@ -61,8 +61,9 @@ for both clocks. Shorter pulses are not supported.
      - Ports while in reset
    * - ``vec_rst_n``
      - RUN, CLEAR, the drain counter, counters C and K, STOPPED,
-       BRANCHED, every fail history, bank pointer and bank-full flag, the tag and decision
-       pipelines, the access engine, the vector half of the bus crossing
+       BRANCHED, every fail history, bank pointer, bank-full flag and
+       DROPPED flag, the tag and decision pipelines, the access engine,
+       the vector half of the bus crossing
      - Every SRAM word (mask tables, capture banks, policy table)
      - ``seq_ready`` is 0 and no group is taken. ``dec_valid`` is 0.
        Every NONSEQ or SEQ transfer ends with ERROR. Decisions of groups in flight
@@ -221,7 +222,10 @@ group in which at least one channel fails with its fail taken into the
 decision (mode 0, or mode 2 with the flag clear) writes one 64-bit record
 into its lane's bank, at the bank's write pointer, which then advances.
 When the pointer reaches 256 the bank is full and later records of that
-lane are dropped. Records are written in group order.
+lane are dropped. The first dropped record sets the bank's DROPPED flag,
+so software can tell a bank that took exactly 256 records from one that
+lost some (section Address map, Bank status word). Records are written in
+group order.
 
 .. list-table:: Capture record
    :header-rows: 1
@@ -365,8 +369,7 @@ Inside a partition region, ``W`` is the word offset (``ahb_haddr[13:2]``):
        W[8:7] is ignored.
      - read
    * - ``0xC00`` to ``0xDFF``
-     - Bank status: bank W[1:0]. Bits ``[8:0]`` are the records written
-       (0 to 256) and bit 16 is the full flag. W[8:2] is ignored.
+     - Bank status of bank W[1:0] (table below). W[8:2] is ignored.
      - read
    * - ``0xE00`` to ``0xFFF``
      - Reserved
@@ -385,6 +388,37 @@ Inside a partition region, ``W`` is the word offset (``ahb_haddr[13:2]``):
      - ``[7:0]`` first failing label
    * - 3
      - reads 0
+
+.. list-table:: Bank status word
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Contents
+   * - ``[8:0]``
+     - records
+     - Records written since the pointer was last cleared, 0 to 256
+   * - ``[16]``
+     - FULL
+     - 1 when 256 records have been written
+   * - ``[17]``
+     - DROPPED
+     - 1 when a record of the bank's lane has been dropped because the bank
+       was full, since the pointer was last cleared
+
+The other bits read 0. DROPPED was added in release 3.1 (bit 17 reads 0
+in the releases before it). It is set at the edge at which the dropped
+record would have been written, in the bank of that record's lane alone.
+A group with RUN clear writes no record and so never sets it. DROPPED is
+cleared wherever the pointer is cleared, by CLEAR and by ``vec_rst_n``,
+and ``fab_rst_n`` leaves it alone. A bank that has taken exactly 256
+records reads FULL 1 and DROPPED 0, and the 257th record of its lane sets
+DROPPED.
+
+A read takes the record count, FULL and DROPPED from one ``vec_clk`` edge.
+A partition is read only after the drain, so a bank status read shows every
+record written or dropped by the groups with RUN set before it, the last
+group before RUN fell included.
 
 First-fail fields read 0 while the sticky flag is 0. Writes to the fail
 history, bank status and reserved words are ignored and end with OKAY.
@@ -563,8 +597,8 @@ another. The rules below settle every other meeting.
      - ERROR, no effect on RUN or on any state.
    * - CTRL write with CLEAR while RUN is 0
      - Waits for the drain, then clears fail histories, bank pointers, full
-       flags, mask flags, C, K, STOPPED and BRANCHED, and then writes RUN
-       from bit 0.
+       flags, DROPPED flags, mask flags, C, K, STOPPED and BRANCHED, and
+       then writes RUN from bit 0.
        A write of 3 therefore clears and starts a test.
    * - CTRL write without CLEAR
      - Served at once; RUN takes bit 0.
@@ -578,8 +612,8 @@ another. The rules below settle every other meeting.
    * - ``cmp_*_valid`` 0 for a group with a valid tag
      - That partition adds no fails, no counts and no records for the group.
    * - Full bank
-     - Later records of that lane are dropped; counts, first fail and the
-       decision are unaffected.
+     - Later records of that lane are dropped and set the bank's DROPPED
+       flag. Counts, first fail and the decision are unaffected.
    * - Saturated fail count or C
      - Holds at 65535.
    * - Threshold 0, threshold 65535
@@ -657,8 +691,8 @@ from the mean clock arrival at the partition's registers.
        (0 to 128).
    * - ``clear``
      - in
-     - One-cycle pulse: clear fail histories, mask flags, bank pointers and
-       full flags.
+     - One-cycle pulse: clear fail histories, mask flags, bank pointers,
+       full flags and DROPPED flags.
    * - ``acc_req``, ``acc_we``, ``acc_addr[11:0]``, ``acc_wdata[31:0]``
      - in
      - One-cycle access request, with the word offset W of the address map.
@@ -672,3 +706,24 @@ from the mean clock arrival at the partition's registers.
 
 The top issues no request before the previous acknowledge, and none while a
 group with ``tag_valid`` is in the partition.
+
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change of the interface
+   * - 1.0
+     - First release
+   * - 1.1
+     - STATUS bit 2, STOPPED
+   * - 2.0
+     - None, 1.1's function laid out afresh with spare cells
+   * - 2.1
+     - STATUS bit 3, BRANCHED
+   * - 3.0
+     - None, 2.1's function laid out afresh for lower power
+   * - 3.1
+     - Bank status bit 17, DROPPED
