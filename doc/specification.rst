@@ -1386,3 +1386,197 @@ setup with 0.3 ns and hold with 0.15 ns in hand. At both levels an input
 port whose buffer the timing repair removed gets one again after it. A slew limit on the clock paths as well sized the
 partition's tree up for 0.38 mW more, so the clock paths keep the kit's
 limit.
+
+Release 3.1: bank DROPPED in the partition's metal
+--------------------------------------------------
+
+Release 3.1 changes the routed 3.0 partition in the metal and via layers
+alone, with the spare cells that 3.0 placed, so that one changed partition
+serves all four copies. The top's own cells and wires are 3.0's; it is
+assembled again with the 3.1 partition's layout and judged on its views.
+It is the first change that takes 3.0's quiet spare flops into use.
+
+Function
+~~~~~~~~
+
+Bank status bit 17 is DROPPED: 1 once a record of that lane has been
+dropped because its bank was full, since the bank's pointer was last
+cleared. A record is dropped when the lane's any-fail term is 1 with the
+record valid flag while the bank is full, and DROPPED is set at the edge at
+which that record would have been written. CLEAR and the vector reset clear
+it with the pointer; the bus reset never reaches the partition. A bank that
+takes exactly 256 records reads FULL 1 and DROPPED 0. A bank status read
+takes the count, FULL and DROPPED from one ``vec_clk`` edge, into
+``held_word``. The bit and its rules are given in the interface manual,
+section Address map. The change is a patch, ``eco/dropped.patch``, that
+make applies to a copy of the RTL, the reference model and the testbench
+(``build/dropped/src``); ``rtl/``, ``model/`` and ``tb/`` stay as 3.0 froze
+them.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the routed 3.0 partition, whose DEF, netlists and GDS
+must equal the release record (``releases/3.0.sha256``), because the edit
+names 3.0 cells and nets. The edit session (``flow/fmc_part_v3_eco/``)
+cuts inputs of spares from their ties and joins them, and the spares'
+open outputs, to nets of 3.0 or of the edit. No cell is added, removed,
+moved or resized.
+
+The lane's any-fail term exists in the 3.0 netlist as one net or as two
+halves of 16 channels, each already qualified by the record valid flag
+through the channels' group valid flag. These nets lie on each bank's
+critical path, the enable of its data clock gate (0.59 to 1.16 ns of slack
+at slow in 3.0), and the wire that the edit hangs on them slows that path.
+The clusters are therefore chosen by that wire, in parts of the net's slack
+above the setup floor, and not by their distance from the pointer
+registers alone; the pointer's top bit, with over 3 ns of slack, does not
+count. The four clusters are chosen together, so that no two banks take
+the same leaf beyond its fanout.
+
+A used flop leaves the quiet branch for a leaf of the free-running tree
+whose sinks are registers alone, whose arrival lies within the arrivals of
+its bank's pointer registers at slow and at fast, and which has at most 8
+loads after the join (design review, row D2). Bank 0's pointer registers
+arrive within 19 ps of each other, so only two leaves within reach of the
+clusters qualify for it. Three of the four flops take another leaf than the
+one 3.0 reserved for them: 3.0's reservation of ``spare_12_flop`` is a leaf
+that also drives a tree buffer, and the others are taken by banks that
+need them more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Cluster
+     - Leaf, distance, loads after the join
+     - Leaf arrival, slow and fast
+     - Pointer registers' arrivals
+   * - 0
+     - ``spare_22``
+     - ``clknet_leaf_53_clk``, 93 um, 8
+     - 2.130, 0.808 to 0.809 ns
+     - 2.111 to 2.130, 0.801 to 0.809 ns
+   * - 1
+     - ``spare_18``
+     - ``clknet_leaf_52_clk``, 82 um, 7
+     - 2.133, 0.809 ns
+     - 2.110 to 2.133, 0.800 to 0.809 ns
+   * - 2
+     - ``spare_12``
+     - ``clknet_leaf_51_clk``, 136 um, 8
+     - 2.130 to 2.131, 0.806 to 0.807 ns
+     - 2.084 to 2.201, 0.792 to 0.822 ns
+   * - 3
+     - ``spare_14``
+     - ``clknet_leaf_49_clk``, 10 um, 8
+     - 2.128 to 2.129, 0.808 to 0.809 ns
+     - 2.085 to 2.207, 0.793 to 0.825 ns
+
+The edit list, per bank and for the read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Function
+   * - NAND2 (banks 0 and 2) or inverter (bank 1)
+     - the any-fail term, high, from its two halves or its inverted net;
+       bank 3 has it as one net
+   * - AOI21
+     - ``!(any_fail & full | dropped)``, with full the pointer's top bit
+   * - NOR2
+     - ``!(reset_or_clear | that)``, the next state, with reset or CLEAR
+       taken from the pointers' own tree of that term
+   * - flop
+     - DROPPED; D from the NOR2, RESET_B tied high as before, SCD and SCE
+       from the chain
+   * - MUX2 in the clusters of banks 1 and 3
+     - banks 0 and 1, and banks 2 and 3, by address bit 0
+   * - inverter, NOR2, AOI21 in ``spare_17``, beside ``held_word[17]``
+     - the addressed bank by address bit 1, inverted
+   * - OAI21 and inverter in ``spare_17``
+     - an input of ``held_word[17]``'s NAND4, ANDed with the inverse of
+       (status read and DROPPED)
+
+The read enters ``held_word[17]``'s next value through the NAND4 that feeds
+its final OR4, at the NAND4 input with the most slack (1.28 ns): held low on
+a status read of a dropped bank, that input forces the NAND4 high and with
+it the register's input. The OR4's own output carries the register's
+critical path (0.80 ns in 3.0), and a gate after it, 90 um away, took that
+path to +0.23 ns. Equivalence holds with the patched RTL, which ORs DROPPED
+into bit 17 of the register word before ``held_word``.
+
+Each flop is stitched into a partition chain between the two ordinary
+flops, neither a pipeline stage of reset or CLEAR, that cost the least
+wire: chain 0 grows by one flop and chain 1 by three. The scan enable comes from
+the net of its buffer tree nearest the flop with room. The flops keep their
+spare names, and the 3.1 spare list marks every used cell with its
+function.
+
+Before routing the session times, at slow and fast in both modes, every new
+path, every endpoint clocked by a joined leaf and the worst path of the
+partition, from the global routes, and stops if one lies below the floors
+of the targets below (design review, row D3); a choice whose flop or leaf
+missed is dropped for the next edit. The global routes read up to 0.2 ns
+more setup slack than the extracted layout on the tapped nets, so the
+floors are judged again by sign-off.
+
+The route holds every wire of 3.0 that the edit did not touch. A first
+route on the edit's database gives the touched nets direct paths; the
+3.0 wires are then put back as special wiring in a scratch design read from
+the edit's DEF, the router mends the touched nets around them, and their
+wires are spliced into the edit's DEF. A held net whose first-metal shapes
+come within reach of a spare output pin that the router cannot enter is let
+go and routed anew. Held from the start, the touched nets took detours of
+up to twice their length, and an any-fail net carried 0.8 ns more delay.
+Antennas are cured with jumpers alone.
+
+The ECO's targets, which its sign-off configuration holds as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - Cells added, removed, moved or resized, both levels
+     - 0
+     - a metal-only change uses only spares that 3.0 placed
+   * - Nets rerouted, partition
+     - at most 100
+     - 22 new nets; 41 nets of 3.0 that gain or lose a pin (six any-fail
+       nets, four pointer top bits, two reset-or-CLEAR taps, four
+       scan-enable taps, four scan nets, four joined leaves and two quiet
+       leaves, three address taps, the status read term, the NAND4 input,
+       and the ten tie nets of five clusters); the held nets let go at
+       shut-in spare pins (10 in this layout); room for hold buffers and a
+       farther leaf
+   * - Nets rerouted, top
+     - 0
+     - the top's wires are 3.0's
+
+Spares after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses 22 cells of five clusters, which are no longer complete:
+38 of the partition's 43 clusters are, with 369 spare gates and 39 spare
+flops left. Used cells count as logic, since a later fix may need them.
+The five incomplete clusters stand where the partition has few, around the
+banks' pointer logic and the access port, and leave 1,143 of its 20,691
+logic cells beyond 150 um of a complete cluster, the farthest at 259 um.
+This is a miss of release 3.1, kept in a committed record that the spare
+check compares with the layout (``checks/spare_records/``), and it is not
+mended: a new cluster would change the base layers. Two quiet leaves lose
+their last spare flop, and their buffers stay in place driving nothing.
+
+Targets
+~~~~~~~
+
+Nothing of 3.0 is given away: the partition's setup and hold at least
++0.256 and +0.066 ns, the top's at least +0.239 and +0.082 ns, flat setup
+and hold at least +0.210 and +0.056 ns in both modes at slow and fast with
+the 3.1 partition in all four places, the least partition budget margin at
+least 0.269 ns, power at most 9.8 mW a partition and 45.0 mW in all on the
+workload, the clock-tree bounds, IR drop, coverage, the mutant bars and
+every own check of 3.0.

@@ -53,6 +53,24 @@ fmc_part_v3,synth_cells,13761
 fmc_part_v3,timed_endpoints,17092
 fmc_part_v3,vectors_per_channel_clock,4
 fmc_part_v3,wire_length_um,1.65066e+06
+fmc_part_v3_eco,bench_channel_vectors_per_clock,512
+fmc_part_v3_eco,bench_channels,128
+fmc_part_v3_eco,bench_cycles,23989
+fmc_part_v3_eco,bench_stream_end_ns,69680
+fmc_part_v3_eco,bench_stream_start_ns,45930
+fmc_part_v3_eco,cell_area_um2,369575
+fmc_part_v3_eco,core_area_um2,1.09853e+06
+fmc_part_v3_eco,die_area_um2,1.11584e+06
+fmc_part_v3_eco,excepted_endpoints,0
+fmc_part_v3_eco,exceptions,3
+fmc_part_v3_eco,hold_slack_ns,0.095544
+fmc_part_v3_eco,period_ns,6.25
+fmc_part_v3_eco,power_mw,9.54117
+fmc_part_v3_eco,setup_slack_ns,0.346584
+fmc_part_v3_eco,synth_cells,13967
+fmc_part_v3_eco,timed_endpoints,17112
+fmc_part_v3_eco,vectors_per_channel_clock,4
+fmc_part_v3_eco,wire_length_um,1.6537e+06
 fmc_top,bench_channel_vectors_per_clock,512
 fmc_top,bench_channels,128
 fmc_top,bench_cycles,23973
@@ -148,3 +166,22 @@ fmc_top_v3,synth_cells,2697
 fmc_top_v3,timed_endpoints,8374
 fmc_top_v3,vectors_per_channel_clock,4
 fmc_top_v3,wire_length_um,665221
+fmc_top_v3_eco,bench_channel_vectors_per_clock,512
+fmc_top_v3_eco,bench_channels,128
+fmc_top_v3_eco,bench_cycles,23989
+fmc_top_v3_eco,bench_stream_end_ns,69680
+fmc_top_v3_eco,bench_stream_start_ns,45930
+fmc_top_v3_eco,cell_area_um2,143394
+fmc_top_v3_eco,core_area_um2,5.58969e+06
+fmc_top_v3_eco,die_area_um2,5.6305e+06
+fmc_top_v3_eco,excepted_endpoints,352
+fmc_top_v3_eco,exceptions,19
+fmc_top_v3_eco,hold_slack_ns,0.111957
+fmc_top_v3_eco,max_delays_ns,6.25
+fmc_top_v3_eco,period_ns,6.25
+fmc_top_v3_eco,power_mw,44.1727
+fmc_top_v3_eco,setup_slack_ns,0.260362
+fmc_top_v3_eco,synth_cells,2697
+fmc_top_v3_eco,timed_endpoints,8374
+fmc_top_v3_eco,vectors_per_channel_clock,4
+fmc_top_v3_eco,wire_length_um,665221

@@ -134,8 +134,11 @@ fmc_part_v3_eco: fmc_part_v3_eco-views
 # shape for shape. The check must fail on a copy with one shape moved by a
 # grid step.
 FMC_PART_V3_ECO_ABSTRACT_FAULT := $(FMC_PART_V3_ECO_BUILD)/abstract_fault.lef
-.PHONY: fmc_part_v3_eco-abstract
+.PHONY: fmc_part_v3_eco-abstract fmc_part_v3_eco-abstract-check
 fmc_part_v3_eco-abstract: fmc_part_v3_eco-views
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_part_v3_eco-abstract-check
+
+fmc_part_v3_eco-abstract-check:
 	python3 $(FMC_PART_V3_ECO_FLOW)/abstract_same.py $(FMC_PART_V3_BUILD)/views/fmc_part.lef $(FMC_PART_V3_ECO_VIEWS)/fmc_part.lef
 	awk '!moved && $$1 == "RECT" { $$5 = sprintf("%.3f", $$5 + 0.005); moved = 1 } 1' \
 	  $(FMC_PART_V3_ECO_VIEWS)/fmc_part.lef > $(FMC_PART_V3_ECO_ABSTRACT_FAULT)

@@ -41,8 +41,11 @@ fmc_top_v3_eco-final: fmc_part_v3_eco-views
 # (signoff/pending), so this stands in. It must fail on a copy of the DEF
 # with one cell moved by a site.
 FMC_TOP_V3_ECO_FROZEN_FAULT := $(FMC_TOP_V3_ECO_BUILD)/frozen_fault.def
-.PHONY: fmc_top_v3_eco-frozen
+.PHONY: fmc_top_v3_eco-frozen fmc_top_v3_eco-frozen-check
 fmc_top_v3_eco-frozen: fmc_top_v3_eco-final
+	$(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile fmc_top_v3_eco-frozen-check
+
+fmc_top_v3_eco-frozen-check:
 	for file in final/fmc_top.def final/fmc_top.v final/fmc_top.spef; do \
 	  cmp $(REPO_ROOT)/build/fmc_top_v3/$$file $(FMC_TOP_V3_ECO_BUILD)/$$file || exit 1; \
 	done
