@@ -35,11 +35,12 @@ equiv-3.1:
 antenna-strict-3.1:
 	$(V3_ECO_MAKE) check-antenna-strict ANTENNA_GDS=$(V3_ECO_TOP_FINAL)/fmc_top.gds
 
-# power by group of both 3.1 levels, against 3.0's
+# power by group of both 3.1 levels, against 3.0's breakdown (make power-breakdown)
 power-breakdown-3.1:
 	$(V3_ECO_MAKE) power-breakdown POWER_BUILD=$(REPO_ROOT)/build/power-3.1 \
 	  POWER_PART_RUN=$(REPO_ROOT)/build/signoff/fmc_part_v3_eco POWER_TOP_RUN=$(REPO_ROOT)/build/signoff/fmc_top_v3_eco \
-	  POWER_AGAINST_PART=$(REPO_ROOT)/build/signoff/fmc_part_v3 POWER_AGAINST_TOP=$(REPO_ROOT)/build/signoff/fmc_top_v3
+	  POWER_AGAINST_PART=$(REPO_ROOT)/build/power/fmc_part_v3/fmc_part_v3.csv \
+	  POWER_AGAINST_TOP=$(REPO_ROOT)/build/power/fmc_top_v3/fmc_top_v3.csv
 
 # power over the compare stream on the 3.1 levels, as power-stream does for 3.0
 power-stream-3.1:
