@@ -164,3 +164,11 @@ test-fmc_part_v3_eco-edit: $(FMC_PART_V3_ECO_RESULTS)/eco_1_edit.odb
 	grep 'dropped for the next edit' $(FMC_PART_V3_ECO_TEST)/edit.log
 	test -s $(FMC_PART_V3_ECO_TEST)/dropped.txt && test ! -e $(FMC_PART_V3_ECO_TEST)/edit.odb
 	@echo "test-fmc_part_v3_eco-edit: the edit stopped below the floor and dropped $$(cat $(FMC_PART_V3_ECO_TEST)/dropped.txt)"
+
+# the used spares framed on the routed GDS
+FMC_PART_V3_ECO_PICTURE := $(FMC_PART_V3_ECO_BUILD)/fmc_part_spares_used.png
+.PHONY: fmc_part_v3_eco-picture
+fmc_part_v3_eco-picture:
+	klayout -b -r $(FMC_PART_V3_ECO_FLOW)/close_up.py -rd gds=$(FMC_PART_V3_ECO_FINAL)/fmc_part.gds \
+	  -rd def_file=$(FMC_PART_V3_ECO_FINAL)/fmc_part.def -rd lef=$(KIT_CELL_LEF) -rd used=$(FMC_PART_V3_ECO_USED) \
+	  -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(FMC_PART_V3_ECO_PICTURE)
