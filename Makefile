@@ -1,6 +1,8 @@
 include tools/tools.mk
 include flow/fmc_part/rules.mk
 include flow/fmc_top/rules.mk
+include flow/fmc_part_v3_eco/rules.mk
+include flow/fmc_top_v3_eco/rules.mk
 include checks/sims.mk
 include checks/flat.mk
 include checks/clock_tree.mk
@@ -10,26 +12,38 @@ include checks/mutant_proofs.mk
 include flow/handoff/pins.mk
 include flow/handoff/density.mk
 include flow/handoff/views.mk
+include flow/handoff/masks.mk flow/handoff/releases.mk
 include checks/antenna.mk
 include checks/power.mk
 include releases/rules.mk
+include eco/sources.mk
+include checks/v3_eco.mk
+include checks/floorplan.mk
 
 SIGNOFF ?= signoff
 FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
 .PHONY: ci bench mutants-draw placed routed layout-gate early check-floorplan test-checks sims flat clock proofs equiv \
-  spares checks handoff handoff-check signoff-runs signoff antenna-strict power-stream clean
+  spares checks handoff handoff-check signoff-runs signoff antenna-strict power-stream clean \
+  bench-3.1 mutants-draw-3.1 eco-3.1 layout-gate-3.1 checks-3.1 signoff-runs-3.1 release-3.0-record \
+  signoff-3.0 signoff-3.1
 
-# what CI runs on every landing: the benches with mutants, both 3.0 levels to GDS with their layout
-# gates and early runs, the project's own checks, and the hand-off's read-back. The proofs take one
-# core for about eight minutes and share no file with the rest, so they run beside it, and their
-# log follows once both are done.
+# What CI runs on every landing: release 3.1's bench with mutants at both levels, both 3.0 levels to
+# GDS with their layout gates and early runs, the 3.1 ECO on them with its layout gates, the
+# project's own checks of 3.0, and 3.1's hand-off read-back. 3.1's bench holds 3.0's function, so
+# 3.0's bench and read-back run in make signoff alone. The proofs take one core for about eight
+# minutes and share no file with the rest, so they run beside it from the start, and the ECO's own
+# checks beside them once the ECO is built; their logs follow once all are done.
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory proofs > build/ci-proofs.log 2>&1 & proofs=$$!; \
-	$(MAKE) --no-print-directory bench routed layout-gate early checks handoff-check; rest=$$?; \
-	wait $$proofs; status=$$?; cat build/ci-proofs.log; \
-	echo "ci: proofs exit status $$status, the rest $$rest"; [ $$rest -eq 0 ] && [ $$status -eq 0 ]
+	$(MAKE) --no-print-directory bench-3.1 routed eco-3.1; built=$$?; eco=""; \
+	if [ $$built -eq 0 ]; then $(MAKE) --no-print-directory checks-3.1 > build/ci-checks-3.1.log 2>&1 & eco=$$!; fi; \
+	$(MAKE) --no-print-directory layout-gate layout-gate-3.1 early checks handoff-check-3.1; rest=$$?; \
+	wait $$proofs; status=$$?; checks=1; if [ -n "$$eco" ]; then wait $$eco; checks=$$?; fi; \
+	cat build/ci-proofs.log; [ -f build/ci-checks-3.1.log ] && cat build/ci-checks-3.1.log; \
+	echo "ci: proofs exit status $$status, 3.1 checks $$checks, build $$built, the rest $$rest"; \
+	[ $$built -eq 0 ] && [ $$rest -eq 0 ] && [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
@@ -45,6 +59,15 @@ mutants-draw:
 proofs:
 	$(MAKE) --no-print-directory proof-mutants test-proof-mutants
 
+# release 3.1's patched RTL, model and testbench, with mutants, at both configurations
+bench-3.1: dropped-sources
+	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_part_v3_eco.bench
+	$(SIGNOFF) run signoff/fmc_top_v3_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top_v3_eco.bench
+
+# a second mutant draw of the patched partition, as for 3.0
+mutants-draw-3.1: dropped-sources
+	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml --only design,mutants --seed 1 --out build/signoff/fmc_part_v3_eco.seed1
+
 # both levels placed at full size, with their pictures
 placed: fmc_part-placed fmc_top-placed
 
@@ -53,11 +76,20 @@ routed: placed
 	$(MAKE) --no-print-directory fmc_part-final fmc_part-views
 	$(MAKE) --no-print-directory fmc_top-final
 
+# release 3.1: the metal-only ECO of the routed 3.0 partition, its views, and the 3.0 top assembled with it
+eco-3.1: routed
+	$(MAKE) --no-print-directory fmc_top_v3_eco-final
+
 # the routed layouts, judged by sign-off: slack, constraints, placement, macros, supplies, routing and antennas
 LAYOUT_GATE := slack,constrained,sdc,exceptions,placement,macros,grid,routing,antenna
 layout-gate: routed
 	$(SIGNOFF) run signoff/fmc_part_v3.toml --only $(LAYOUT_GATE) --out build/signoff/fmc_part_v3.layout
 	$(SIGNOFF) run signoff/fmc_top_v3.toml --only $(LAYOUT_GATE) --out build/signoff/fmc_top_v3.layout
+
+# the 3.1 layouts, judged the same way and against 3.0's by [frozen]
+layout-gate-3.1: eco-3.1
+	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml --only $(LAYOUT_GATE),frozen --out build/signoff/fmc_part_v3_eco.layout
+	$(SIGNOFF) run signoff/fmc_top_v3_eco.toml --only $(LAYOUT_GATE),frozen --out build/signoff/fmc_top_v3_eco.layout
 
 # constraints and taps of each placed level, in every mode and corner, spare flops among the registers
 early: placed
@@ -105,6 +137,13 @@ spares: routed
 # every own check of the routed levels
 checks: check-floorplan test-checks sims flat clock equiv spares
 
+# the project's own checks of the 3.1 layouts, on the results of eco-3.1: the ECO's record (abstract
+# and top against 3.0's, the edit's floors), floorplan and scan, scan and reset simulations, spares,
+# flat timing, clock trees and equivalence, each with its fault cases
+checks-3.1:
+	$(MAKE) --no-print-directory eco-3.1-checks test-fmc_part_v3_eco-edit check-floorplan-3.1 test-checks-3.1 \
+	  sims-3.1 check-spares-3.1 test-spares-3.1 flat-3.1 clock-3.1 equiv-3.1
+
 # the hand-off views read back as the chip team would, with the cases the read-back must fail on
 handoff-check: routed
 	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback
@@ -117,17 +156,43 @@ handoff: handoff-check
 	cp $(SPARES_BUILD)/fmc_part_spares.txt $(SPARES_BUILD)/fmc_top_spares.txt build/handoff/spares/
 	wc -l build/handoff/spares/*.txt
 
-# The full sign-off of both levels. The top's run reads the partition's report for the block that
-# its DRC and LVS take as a black box, so it waits for that run.
+# The full sign-off of both levels of each release. The top's run reads the partition's report for
+# the block that its DRC and LVS take as a black box, so it waits for that run.
 signoff-runs:
 	$(SIGNOFF) run signoff/fmc_part_v3.toml
 	$(SIGNOFF) run signoff/fmc_top_v3.toml
 
-# release 3.0 from its sources to GDS and judged in full, with the project's own checks, the power
-# breakdown of both levels, the kit's antenna deck on the top and the hand-off
+signoff-runs-3.1:
+	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml
+	$(SIGNOFF) run signoff/fmc_top_v3_eco.toml
+
+# Release 3.0 from its sources to GDS, checked against its layout record, and release 3.1 as its
+# metal-only ECO, each judged in full, with the project's own checks, the power breakdowns, the
+# kit's antenna deck on each top and the hand-off of both releases. Once both are built the two
+# releases are judged side by side, 3.1's own checks first, before 3.0's side reinstalls its routed
+# results; 3.1's power against 3.0's and its hand-off, whose pins are judged against 3.0's, follow.
 signoff: routed
+	$(MAKE) --no-print-directory release-3.0-record
+	$(MAKE) --no-print-directory eco-3.1
+	$(MAKE) --no-print-directory signoff-3.0 > build/signoff-3.0.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-3.1 > build/signoff-3.1.log 2>&1; eco=$$?; \
+	wait $$base; status=$$?; cat build/signoff-3.0.log build/signoff-3.1.log; \
+	echo "signoff: 3.0 exit status $$status, 3.1 $$eco"; [ $$status -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory power-breakdown-3.1 handoff-3.1
+
+signoff-3.0:
 	$(MAKE) --no-print-directory signoff-runs
-	$(MAKE) --no-print-directory bench mutants-draw early checks proofs antenna-strict power-breakdown power-stream test-power-breakdown handoff
+	$(MAKE) --no-print-directory bench mutants-draw early checks proofs antenna-strict power-breakdown power-stream \
+	  test-power-breakdown handoff-3.0
+
+signoff-3.1:
+	$(MAKE) --no-print-directory checks-3.1
+	$(MAKE) --no-print-directory signoff-runs-3.1
+	$(MAKE) --no-print-directory mutants-draw-3.1 antenna-strict-3.1 power-stream-3.1
+
+# the 3.0 layouts as this checkout built them, against the release record
+release-3.0-record:
+	cd $(REPO_ROOT) && python3 releases/digest.py check releases/3.0.sha256
 
 # power over the compare stream, the same workload windowed on the bench's stream figures, broken down
 # by group; the top's stream figure is its own cells over the stream and four times the partition's

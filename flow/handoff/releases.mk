@@ -1,0 +1,79 @@
+RELEASE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+release_make = $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile
+
+# Each release's hand-off is built in its own folder from routed results that must already exist:
+# make routed for 3.0, and the 3.1 partition and top for 3.1.
+
+# release 3.0, as make handoff builds it
+HANDOFF_30_DIR ?= $(REPO_ROOT)/build/handoff-3.0
+HANDOFF_30 = HANDOFF_DIR=$(HANDOFF_30_DIR) HANDOFF_WORK=$(HANDOFF_30_DIR)-work
+
+# Release 3.1, from the metal-only ECO of the partition and the 3.0 top assembled with it. Its own
+# flat check runs beside 3.0's.
+HANDOFF_31_DIR ?= $(REPO_ROOT)/build/handoff-3.1
+HANDOFF_31_PART ?= $(REPO_ROOT)/build/fmc_part_v3_eco
+HANDOFF_31_TOP ?= $(REPO_ROOT)/build/fmc_top_v3_eco
+HANDOFF_31_FLAT ?= $(REPO_ROOT)/build/flat-3.1
+HANDOFF_31_PART_SPARES ?= $(REPO_ROOT)/build/spares/fmc_part_v3_eco_spares.txt
+HANDOFF_31 = HANDOFF_DIR=$(HANDOFF_31_DIR) HANDOFF_WORK=$(HANDOFF_31_DIR)-work \
+  HANDOFF_PART_FINAL=$(HANDOFF_31_PART)/final HANDOFF_PART_VIEWS=$(HANDOFF_31_PART)/views \
+  HANDOFF_TOP_FINAL=$(HANDOFF_31_TOP)/final \
+  PINMAP_PART_DEF=$(HANDOFF_31_PART)/final/fmc_part.def PINMAP_TOP_DEF=$(HANDOFF_31_TOP)/final/fmc_top.def \
+  FLAT_BUILD=$(HANDOFF_31_FLAT) FLAT_PART_NETLIST=$(HANDOFF_31_PART)/final/fmc_part.v \
+  FLAT_PART_SPEF_SLOW=$(HANDOFF_31_PART)/final/fmc_part_slow.spef \
+  FLAT_PART_SPEF_FAST=$(HANDOFF_31_PART)/final/fmc_part_fast.spef \
+  FLAT_TOP_NETLIST=$(HANDOFF_31_TOP)/final/fmc_top.v FLAT_TOP_SPEF_SLOW=$(HANDOFF_31_TOP)/final/fmc_top_slow.spef \
+  FLAT_TOP_SPEF_FAST=$(HANDOFF_31_TOP)/final/fmc_top_fast.spef DENSITY_GDS=$(HANDOFF_31_TOP)/final/fmc_top.gds \
+  MASK_DIR=$(HANDOFF_31_DIR)/masks MASK_PART_NEW=$(HANDOFF_31_PART)/final/fmc_part.gds \
+  MASK_TOP_NEW=$(HANDOFF_31_TOP)/final/fmc_top.gds
+
+# 3.1's pin map against 3.0's
+PINS_BASE ?= $(HANDOFF_30_DIR)/pins
+PINS_NEW ?= $(HANDOFF_31_DIR)/pins
+PINS_TEST ?= $(REPO_ROOT)/build/handoff-pins-same-test
+
+.PHONY: handoff-3.0 handoff-check-3.1 handoff-3.1 handoff-pins-same test-handoff-pins-same
+
+handoff-3.0:
+	$(release_make) handoff-views handoff-readback test-handoff-readback $(HANDOFF_30)
+	$(release_make) handoff-pins handoff-timing handoff-density check-spares $(HANDOFF_30)
+	mkdir -p $(HANDOFF_30_DIR)/spares
+	cp $(SPARES_BUILD)/fmc_part_spares.txt $(SPARES_BUILD)/fmc_top_spares.txt $(HANDOFF_30_DIR)/spares/
+	wc -l $(HANDOFF_30_DIR)/spares/*.txt
+
+# The mask change list comes first: the top's spare list is 3.0's only while the top changes
+# inside its partitions alone.
+handoff-check-3.1:
+	$(release_make) handoff-masks test-handoff-masks $(HANDOFF_31)
+	$(release_make) handoff-views handoff-readback test-handoff-readback $(HANDOFF_31)
+
+# The densities are 3.0's: the change moves 0.2% of the partition's wire and adds no fill.
+handoff-3.1: handoff-check-3.1
+	$(release_make) handoff-pins handoff-pins-same test-handoff-pins-same handoff-timing $(HANDOFF_31)
+	mkdir -p $(HANDOFF_31_DIR)/spares
+	cp $(HANDOFF_31_PART_SPARES) $(HANDOFF_31_DIR)/spares/fmc_part_spares.txt
+	cp $(SPARES_BUILD)/fmc_top_spares.txt $(HANDOFF_31_DIR)/spares/
+	wc -l $(HANDOFF_31_DIR)/spares/*.txt
+
+# pins and budgets row for row; the margins are listed beside each other
+handoff-pins-same:
+	python3 $(RELEASE_FLOW)/pins_same.py $(PINS_BASE) $(PINS_NEW) --report $(PINS_NEW)/pins_same.txt
+
+# It must fail on a copy of the new pin map with one partition pin moved by a site, and on one with a
+# budget raised by 0.1 ns.
+test-handoff-pins-same:
+	rm -rf $(PINS_TEST)
+	mkdir -p $(PINS_TEST)
+	cp -r $(PINS_NEW) $(PINS_TEST)/pin_moved
+	awk -F, -v OFS=, 'NR == 5 { $$6 = sprintf("%.3f", $$6 + 0.48) } 1' $(PINS_NEW)/fmc_part_pins.csv \
+	  > $(PINS_TEST)/pin_moved/fmc_part_pins.csv
+	! python3 $(RELEASE_FLOW)/pins_same.py $(PINS_BASE) $(PINS_TEST)/pin_moved --report $(PINS_TEST)/pin_moved.txt \
+	  > /dev/null
+	grep '^FAIL fmc_part_pins.csv row 3: ' $(PINS_TEST)/pin_moved.txt
+	cp -r $(PINS_NEW) $(PINS_TEST)/budget_raised
+	awk -F, -v OFS=, 'NR == 3 { $$4 = sprintf("%.3f", $$4 + 0.1) } 1' $(PINS_NEW)/fmc_part_budgets.csv \
+	  > $(PINS_TEST)/budget_raised/fmc_part_budgets.csv
+	! python3 $(RELEASE_FLOW)/pins_same.py $(PINS_BASE) $(PINS_TEST)/budget_raised --report $(PINS_TEST)/budget_raised.txt \
+	  > /dev/null
+	grep '^FAIL fmc_part_budgets.csv row 1: ' $(PINS_TEST)/budget_raised.txt
+	@echo "test-handoff-pins-same: the comparison failed on the moved pin and on the raised budget"
