@@ -4,8 +4,9 @@ Readfield-FMC design review
 This table keeps every fault that the reviews of the plan showed with a
 failing case (R1 to R10 from the first review, S1 to S4 from a second, E1
 to E5 from the review of the release 1.1 change, B1 to B4 from the review
-of the release 2.0 plan, M1 to M3 from the review of the release 2.1 plan),
-with its severity, the fix or the reason for none, and the testbench run
+of the release 2.0 plan, M1 to M3 from the review of the release 2.1 plan,
+P1 to P5 from the review of the release 3.0 plan, D1 to D4 from the review
+of the release 3.1 plan), with its severity, the fix or the reason for none, and the testbench run
 (by its ``test=`` plusarg) or run record that covers it.
 
 .. list-table::
@@ -335,6 +336,52 @@ with its severity, the fix or the reason for none, and the testbench run
        from main's 2.1 build, beside 1.0's and 2.0's.
      - ``make release-rebuild RELEASE=2.1`` from 36df11e, compared with
        the records (``runs/release-3.0.rst``)
+   * - D1
+     - CI on 3.0 took 1,880 s, 80 s over its aim, and 3.1 adds a patched
+       bench at two configurations, the ECO, its views, its checks in four
+       copies and a second read-back.
+     - medium
+     - CI runs 3.1's bench and read-back in place of 3.0's (3.1's bench
+       holds 3.0's function); 3.0's move to ``make signoff``; the ECO's
+       own checks run beside the proofs once the ECO is built.
+     - ``.ci/run`` time on a clean clone, in the release record of 3.1
+       (``runs/release-3.1.rst``)
+   * - D2
+     - 3.0's leaf reservations count SRAM and clock-gate clock pins as
+       sinks, so a cluster beside a bank may hold a leaf clocked about
+       0.85 ns early at slow: a flop joined to it fails hold in shift mode
+       and loses setup on its set path.
+     - medium
+     - A used flop takes a leaf whose sinks are registers alone, with its
+       arrival within its bank's pointer registers' arrivals at slow and
+       fast, or another cluster's or the nearest such leaf with room,
+       named in ``except``.
+     - The edit session's choice and arrival report
+       (``runs/excerpts/fmc_part_v3_eco-edit.txt``); the ``used_flops``
+       item of the 3.1 spare check (``make check-spares-3.1``), with
+       fault cases of a clock gate and an SRAM on the leaf; ``slack`` in
+       the 3.1 sign-off at both corners and modes
+   * - D3
+     - Joining a flop and its wire delays every sink already on the leaf
+       by some tens of picoseconds, against a hold floor 30 ps under 3.0's
+       partition hold, and the plan times only the new paths.
+     - medium
+     - Before routing, the edit session times every endpoint clocked by a
+       joined leaf, every new path and the worst path of the partition at
+       slow and fast in both modes, and drops a choice whose own endpoints
+       miss a floor.
+     - The edit session's reports (``eco_edit_func.txt``,
+       ``eco_edit_shift.txt``) and their fault case
+       (``make test-fmc_part_v3_eco-edit``); ``hold_slack_ns`` in the 3.1
+       sign-off and flat hold in all four copies (``make flat-3.1``)
+   * - D4
+     - The spare check counts every reservation of the leaf file on top of
+       the loads now on the leaf, so a leaf that took its reserving flop
+       and keeps another reservation reads one load too many.
+     - low
+     - A used flop's reservation leaves the count.
+     - Fault cases of the 3.1 spare check (``make test-spares-3.1``): such
+       a leaf passes, a leaf over 8 loads fails
 
 
 The first review also worked through the die, keep-out, notch and channel
@@ -348,3 +395,15 @@ final before DRAINED (the decision at edges 11 to 12 after RUN falls,
 against 16), the bit survives ``fab_rst_n`` alone, the read adds no
 crossing, the read path has ample slack at the slow corner, and the
 partitions and the 1.0 rebuild are untouched.
+
+The review of the release 3.1 plan found no fault in these: the drop term
+(record valid, any fail and full), a bank at exactly 256 records, the
+pointer never passing 256, records never meeting a bus access of a bank,
+set, hold and clear within one cluster, bit 17 of ``held_word`` already
+carrying the mask flag, the 4-to-1 read, the count, FULL and DROPPED read
+from one edge, the synchronous vector reset in test mode, CLEAR through its
+pipeline, the bus reset never reaching the partition, the drain covering
+the set edge, equivalence with ``scan_en`` at 0, the ``[frozen]`` keeps and
+exceptions, the chain walk accepting marked spares, the ceiling on
+rerouted nets, the power added and the port budgets with ``acc_rdata``
+registered.

@@ -8,10 +8,14 @@ the signal ports below. Ports, registers and the address map are given in
 the interface manual (Readfield-FMC interface), and the structure, clocks
 and floorplan in the specification.
 
-These notes cover release 3.0, release 2.1's function laid out afresh at
-both levels for lower power, with 2.0's outline, pin map, budgets, clocks,
-modes and spare clusters (section Release 3.0). ``make handoff`` builds its
-views from the 3.0 partition and top (``make routed``). Earlier releases are
+These notes cover release 3.1, a metal-only change of the 3.0 partition
+that adds bank status bit 17, DROPPED (section Release 3.1), and release
+3.0, release 2.1's function laid out afresh at both levels for lower power,
+with 2.0's outline, pin map, budgets, clocks, modes and spare clusters
+(section Release 3.0). ``make handoff-3.1`` builds 3.1's views into
+``build/handoff-3.1`` from the 3.1 partition and the 3.0 top assembled with
+it (``make eco-3.1``), and ``make handoff-3.0`` (or ``make handoff``) builds
+3.0's. Earlier releases are
 rebuilt from their own commits with ``make release-rebuild RELEASE=2.1``
 (or 2.0, 1.1, 1.0), whose layouts are compared with the records in
 ``releases/``; their hand-offs are built by those commits' own targets.
@@ -23,6 +27,53 @@ whether the last test stopped (interface manual, section Control
 registers). The bit was added by an ECO on the routed 1.0 top: nine cells
 were added and no cell was moved, resized or removed. Its Liberty views
 carry corrected reset arcs (section Clocks and resets), as 2.0's do.
+
+Release 3.1
+-----------
+
+Release 3.1 adds bit 17 of each bank status word, DROPPED: 1 once a record
+of that bank's lane was dropped because the bank was full, since its
+pointer was last cleared (interface manual, section Address map). A bank
+that took exactly 256 records reads FULL 1 and DROPPED 0. Software that
+reads bank status should mask bit 17 where it compares the whole word with
+a value of an earlier release.
+
+The change lies in the partition's metal and via layers alone, with spare
+cells that 3.0 placed, so one changed partition serves all four copies.
+
+- Pins, the pin map and the budgets are 3.0's: the 3.1 hand-off's
+  ``fmc_part_pins.csv``, ``fmc_top_ports.csv`` and budgets equal 3.0's row
+  for row (``make handoff-pins-same``), and the top's own cells and wires
+  are 3.0's byte for byte. The partition's abstract gives 3.0's pins and
+  obstructions shape for shape; it writes the supply pins first, since the
+  3.1 database is read from its DEF.
+- Timing: the partition's worst setup falls from +0.490 to +0.347 ns (the
+  any-fail nets of the banks now also feed DROPPED) and its hold stays at
+  +0.096 ns; the top's +0.260 and +0.112 ns, flat +0.250 and +0.091 ns, and
+  the least partition budget margin, 0.330 ns, are 3.0's. The Liberty views
+  are characterized again from the 3.1 layout at the three corners.
+- Power on the workload: 9.541 mW a partition (3.0: 9.504) and 44.17 mW
+  in all (3.0: 44.03); over the compare stream 23.87 and 113.90 mW.
+- Masks: the partition changes on Metal2 to Metal5 and Via1 to Via4, the
+  top only inside the four partitions; no base layer and no Metal1 shape
+  changes (the mask change list, ``build/handoff-3.1/masks/``).
+- Spares: 22 cells of five partition clusters are used, four of them
+  spare flops now on leaves of the free-running tree. The 3.1 spare list
+  marks each used cell with its function, and its flops with their leaf
+  and loads. 38 of the partition's 43 clusters remain complete, and 1,143
+  of its logic cells now lie beyond 150 um of a complete cluster, around
+  the banks and the access port (``checks/spare_records/``): a later fix
+  there pays for the longer wire.
+
+Taking a further partition spare into use now follows 3.1's edit
+(``flow/fmc_part_v3_eco/``): choose the cluster by the wire it adds to the
+nets it taps against their slack, join the flop to a leaf of the
+free-running tree whose sinks are registers alone and whose arrival lies
+within that of the registers it works with, time the new paths and every
+register on the joined leaf before routing, route the touched nets with
+every other wire held, and mark the used cells in the spare list. The
+``[frozen]`` table of such a change excepts the used flops' clock moves,
+and the quiet leaf buffers left with no sink.
 
 Release 3.0
 -----------

@@ -355,3 +355,12 @@ Runs
      - 0
      - 0
      - 9.504 and 44.025 mW; layouts equal to main's byte for byte
+   * - release 3.1: ECO of the partition, both 3.1 configurations (eco-3.1)
+     - c4d689e (layouts), 4c522ef (records)
+     - GDS of the 3.1 partition and of the 3.0 top assembled with it; partition SIGNOFF PASS (``--record``, 30 checks); top 29 checks passed, ``frozen`` open on a tool refusal; every own check of 3.1 passed
+     - partition +0.347, top +0.260, flat +0.250
+     - 0
+     - partition +0.096, top +0.112, flat +0.091
+     - 0
+     - 0
+     - 9.541 and 44.173 mW; 0 cells changed, 71 nets rerouted; 1,143 cells beyond 150 um of a complete cluster, as recorded

@@ -10,11 +10,65 @@ serves a 32-bit AHB-Lite slave. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`.
 
+**Release 3.1 is release 3.0 (commit 37c5e5a) with bank status bit 17,
+DROPPED, added in the partition's metal alone.** The routed 3.0 partition,
+checked against its layout record (`releases/3.0.sha256`), is changed by a
+scripted edit on 22 of its spare cells (`flow/fmc_part_v3_eco/`): four spare
+flops become the four banks' DROPPED registers on leaves of the free-running
+tree, and the read enters `held_word[17]` through its NAND4 input with the
+most slack. No cell is added, removed, moved or resized, no wire of 3.0 that
+the edit did not touch moves, and the top's own cells and wires are 3.0's;
+the top is assembled again with the 3.1 partition and judged on its views
+(specification, section Release 3.1; `runs/eco-3.1.rst`). The RTL, model
+and testbench change only through `eco/dropped.patch`, which make applies to
+a copy.
+
+![used spares of the 3.1 partition, framed in red: four set clusters around the banks' pointer logic and one beside held_word[17]](runs/fmc_part_v3_eco_spares_used.png)
+
+| Target | 3.0 | 3.1 | Run |
+|---|---|---|---|
+| Sign-off, partition | PASS | **SIGNOFF PASS** (30 checks) | `signoff --record` on the layouts of c4d689e |
+| Sign-off, top | PASS | 29 checks passed; `frozen` and its goals **open** (`tool:` sign-off refuses a start equal to the final layout, which the unchanged top is; `make fmc_top_v3_eco-frozen-check` stands in: DEF, netlist and parasitics equal 3.0's) | the same |
+| Cells added, removed, moved, resized (0) | | 0, 0, 0, 0 in the partition; the top equal to 3.0's | `frozen`; stand-in check |
+| Nets rerouted (partition at most 100, top 0) | | 71; top 0 | `frozen`; stand-in check |
+| Power, partition (at most 9.8 mW) | 9.504 mW | **9.541 mW** | `signoff` power |
+| Power, top with four partitions (at most 45.0 mW) | 44.025 mW | **44.173 mW** | `signoff` power |
+| Power over the compare stream (reported) | 23.83 / 113.74 mW | 23.87 / 113.90 mW | `make power-stream-3.1` |
+| Setup, hold, partition (+0.256, +0.066 ns) | +0.490, +0.096 ns | +0.347, +0.096 ns | `signoff` slack |
+| Setup, hold, top (+0.239, +0.082 ns) | +0.260, +0.112 ns | +0.260, +0.112 ns | `signoff` slack |
+| Flat setup, hold, all four copies (+0.210, +0.056 ns) | +0.250, +0.090 ns | +0.250, +0.091 ns | `make flat-3.1` |
+| Least partition budget margin (0.269 ns) | 0.330 ns | 0.330 ns | `make flat-3.1` |
+| Clock-tree bounds | met | met; least margin 0.012 ns (`fab_clk` at typical) | `make clock-3.1` |
+| Static IR drop | 0.044%, 0.056% | 0.044%, 0.056% | `signoff` ir |
+| Coverage, mutants | 100/97.4%, 28/30, 20/20 | partition 100/97.5%, 28/30, 20/20 (seed 1: 30/30, 19/20, a mutant of the patch caught); top 99.0/97.5%, 30/30, 20/20 | `make bench-3.1`, `make mutants-draw-3.1` |
+| Equivalence | | `equiv` and `rtl` against the patched RTL; the project's own proof on the ECO netlist | `signoff`, `make equiv-3.1` |
+| Spare reach (150 um) | 5 top buffers beyond | **open**: 1,143 partition cells beyond a complete cluster, five clusters used | `make check-spares-3.1` |
+| Mask change list | | partition: Metal2 to Metal5, Via1 to Via4 alone; top: inside the partitions alone | `make handoff-masks` |
+
+Figures of 3.1 come from the sign-off runs with `--record`
+(`runs/signoff.csv`, `runs/excerpts/fmc_part_v3_eco-signoff.txt`,
+`fmc_top_v3_eco-signoff.txt`) on the layouts that `make eco-3.1` built at
+commit c4d689e, and from the project's own checks on the same layouts.
+
+Closed for 3.1: the patch with its tests and model, the 3.0 layout record,
+the ECO with the spares chosen by slack and leaf (review rows D2 and D3),
+the route that holds every untouched wire, the partition's sign-off with
+every target of 3.0 kept, the abstract shown equal to 3.0's shape for
+shape, Liberty characterized again at three corners, the own checks of 3.0
+on 3.1 in all four copies (spares with review row D4, floorplan and scan,
+scan and reset simulations, flat timing, clock trees, equivalence), the
+mask change list and the hand-off of 3.1 beside 3.0's.
+
+Open for 3.1 (listed in `signoff/pending`): the top's `frozen` check and
+its goals, which sign-off refuses on a top that does not change; the 1,143
+partition cells beyond the reach of a complete cluster, which only a new
+base mends.
+
 ![routed 3.0 top: the four partitions, the policy SRAMs and the top's logic in the band between them](runs/fmc_top_v3_final.png)
 
 ![routed 3.0 partition: the mask SRAM and four capture SRAMs in a column on the west, the channel logic to the east, the notch in the south-east corner](runs/fmc_part_v3_final.png)
 
-**Release 3.0 is commit 37c5e5a.** `main` builds release 3.0 alone: release
+**Release 3.0 is commit 37c5e5a**, the base of 3.1: release
 2.1's function laid out afresh at both levels (`fmc_part_v3`, `fmc_top_v3`)
 with 2.0's outline, pin map, budgets, clocks, modes and spare clusters, and
 less power on the held workload (specification, section Release 3.0). The
@@ -100,8 +154,10 @@ Open (the first item is listed in `signoff/pending`):
 
 ## Earlier releases
 
-Release 2.1 (commit 36df11e), 2.0 (dec16c3), 1.1 (e9b1d31) and 1.0 (63965b4)
-are built from their own commits, not from `main`:
+`main` builds release 3.0 and its 3.1 ECO. Release 2.1 (commit 36df11e),
+2.0 (dec16c3), 1.1 (e9b1d31) and 1.0 (63965b4) are built from their own
+commits, not from `main`, and so can 3.0 be (`RELEASE=3.0`, against
+`releases/3.0.sha256`):
 
     make release-rebuild RELEASE=2.1
 
@@ -118,14 +174,18 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the benches and mutants through `signoff`, the mutant proofs, builds
-both 3.0 levels at full size to GDS, judges them with `signoff`'s layout and
-timing checks and `--early` on the placed ones, runs the project's own checks
-(floorplan, spares, scan and reset simulations, flat timing, clock trees,
-equivalence, each with its fault cases), and reads back the hand-off views.
-`make signoff` adds the full sign-off of both levels, the second mutant draw,
-the kit's antenna deck on the top, the power breakdown and the whole hand-off
-in `build/handoff`. Results go to `build/`, best made a link to a cache folder.
+It runs release 3.1's bench and mutants at both levels through `signoff`,
+the mutant proofs, builds both 3.0 levels at full size to GDS and the 3.1
+ECO on them, judges them with `signoff`'s layout and timing checks (3.1's
+against 3.0's with `frozen`) and `--early` on the placed 3.0 levels, runs
+the project's own checks of 3.0 and, beside them, of 3.1 (floorplan,
+spares, scan and reset simulations, flat timing, clock trees, equivalence,
+the ECO's record, each with its fault cases), and reads back 3.1's
+hand-off views. `make signoff` adds the full sign-off of both levels of
+each release, 3.0's bench and second mutant draw, 3.1's second draw, the
+kit's antenna deck on each top, the power breakdowns and the hand-offs in
+`build/handoff-3.0` and `build/handoff-3.1`. `make eco-3.1` builds the 3.1
+layouts alone. Results go to `build/`, best made a link to a cache folder.
 Stages are redone when the content of a committed file that they read
 changes, not its date (`flow/common/content_dates.py`).
 
