@@ -166,8 +166,8 @@ class Pair:
             cells = [layout.cell(name) for layout in self.full]
             if name == self.top or None in cells:
                 continue
-            parents = {layout.cell(index).name for layout, each in zip(self.full, cells)
-                       for index in each.each_parent_cell()}
+            parents = {layout.cell(parent).name for layout, each in zip(self.full, cells)
+                       for parent in each.each_parent_cell()}
             if parents <= aligned and all(self.placed(0, parent).get(name) == self.placed(1, parent).get(name)
                                           for parent in parents):
                 aligned.add(name)

@@ -8,8 +8,8 @@ release_make = $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile
 HANDOFF_30_DIR ?= $(REPO_ROOT)/build/handoff-3.0
 HANDOFF_30 = HANDOFF_DIR=$(HANDOFF_30_DIR) HANDOFF_WORK=$(HANDOFF_30_DIR)-work
 
-# Release 3.1, from the metal-only ECO of the partition and the 3.0 top assembled with it. Its own
-# flat check runs beside 3.0's.
+# Release 3.1, from the metal-only ECO of the partition and the 3.0 top assembled with it. Its flat
+# check writes to a folder of its own.
 HANDOFF_31_DIR ?= $(REPO_ROOT)/build/handoff-3.1
 HANDOFF_31_PART ?= $(REPO_ROOT)/build/fmc_part_v3_eco
 HANDOFF_31_TOP ?= $(REPO_ROOT)/build/fmc_top_v3_eco
@@ -41,13 +41,15 @@ handoff-3.0:
 	cp $(SPARES_BUILD)/fmc_part_spares.txt $(SPARES_BUILD)/fmc_top_spares.txt $(HANDOFF_30_DIR)/spares/
 	wc -l $(HANDOFF_30_DIR)/spares/*.txt
 
-# The mask change list comes first: the top's spare list is 3.0's only while the top changes
-# inside its partitions alone.
+# The mask change list comes first, because the top's spare list of 3.0 holds for 3.1 only while
+# the top changes inside its partitions alone.
 handoff-check-3.1:
 	$(release_make) handoff-masks test-handoff-masks $(HANDOFF_31)
 	$(release_make) handoff-views handoff-readback test-handoff-readback $(HANDOFF_31)
 
-# The densities are 3.0's: the change moves 0.2% of the partition's wire and adds no fill.
+# The layer densities are left to 3.0's hand-off: a run of the density step on 3.1 moved none by
+# more than 0.01 point (Metal2 18.21%, Metal3 23.04%, Metal5 18.52% against 3.0's 18.20, 23.03 and
+# 18.51%), and it takes half an hour.
 handoff-3.1: handoff-check-3.1
 	$(release_make) handoff-pins handoff-pins-same test-handoff-pins-same handoff-timing $(HANDOFF_31)
 	mkdir -p $(HANDOFF_31_DIR)/spares
