@@ -47,6 +47,12 @@ cells that 3.0 placed, so one changed partition serves all four copies.
   are 3.0's byte for byte. The partition's abstract gives 3.0's pins and
   obstructions shape for shape; it writes the supply pins first, since the
   3.1 database is read from its DEF.
+- Views: ``build/handoff-3.1`` holds the assembled top's GDS, abstract,
+  Liberty at slow, typical and fast, netlists, parasitics and SDC as 3.0's
+  does, and the 3.1 partition's abstract and Liberty in ``partition/``. Read
+  back against flat timing, the top's views are at most 0.030 ns optimistic
+  and 0.092 ns pessimistic, with a least abstract slack of +0.109 ns, as
+  3.0's.
 - Timing: the partition's worst setup falls from +0.490 to +0.347 ns (the
   any-fail nets of the banks now also feed DROPPED) and its hold stays at
   +0.096 ns; the top's +0.260 and +0.112 ns, flat +0.250 and +0.091 ns, and

@@ -47,11 +47,15 @@ handoff-check-3.1:
 	$(release_make) handoff-masks test-handoff-masks $(HANDOFF_31)
 	$(release_make) handoff-views handoff-readback test-handoff-readback $(HANDOFF_31)
 
-# The layer densities are left to 3.0's hand-off: a run of the density step on 3.1 moved none by
+# The 3.1 partition's abstract and timing views go beside the top's, since the partition is what
+# changed. The layer densities are left to 3.0's hand-off: a run of the density step on 3.1 moved none by
 # more than 0.01 point (Metal2 18.21%, Metal3 23.04%, Metal5 18.52% against 3.0's 18.20, 23.03 and
 # 18.51%), and it takes half an hour.
 handoff-3.1: handoff-check-3.1
 	$(release_make) handoff-pins handoff-pins-same test-handoff-pins-same handoff-timing $(HANDOFF_31)
+	mkdir -p $(HANDOFF_31_DIR)/partition
+	cp $(HANDOFF_31_PART)/views/fmc_part.lef $(foreach corner,slow typ fast,$(HANDOFF_31_PART)/views/fmc_part_$(corner).lib) \
+	  $(HANDOFF_31_DIR)/partition/
 	mkdir -p $(HANDOFF_31_DIR)/spares
 	cp $(HANDOFF_31_PART_SPARES) $(HANDOFF_31_DIR)/spares/fmc_part_spares.txt
 	cp $(SPARES_BUILD)/fmc_top_spares.txt $(HANDOFF_31_DIR)/spares/
