@@ -19,7 +19,11 @@ tree, and the read enters `held_word[17]` through its NAND4 input with the
 most slack. No cell is added, removed, moved or resized, no wire of 3.0 that
 the edit did not touch moves, and the top's own cells and wires are 3.0's;
 the top is assembled again with the 3.1 partition and judged on its views
-(specification, section Release 3.1; `runs/eco-3.1.rst`). The RTL, model
+(specification, section Release 3.1; `runs/eco-3.1.rst`). `make signoff` on
+a clean clone of 3e4b9e0 exited 0, and `signoff run --release` passed at
+`fmc_part_v3_eco` and failed at `fmc_top_v3_eco` on its `frozen` check
+alone, which sign-off refuses on a top that does not change
+(`runs/release-3.1.rst`). The RTL, model
 and testbench change only through `eco/dropped.patch`, which make applies to
 a copy.
 
@@ -27,7 +31,7 @@ a copy.
 
 | Target | 3.0 | 3.1 | Run |
 |---|---|---|---|
-| Sign-off, partition | PASS | **SIGNOFF PASS** (30 checks) | `signoff --record` on the layouts of c4d689e |
+| Sign-off, partition | PASS | **SIGNOFF PASS** (30 checks; 31 with `--release`) | `signoff --record` on the layouts of c4d689e; `--release` on 3e4b9e0 |
 | Sign-off, top | PASS | 29 checks passed; `frozen` and its goals **open** (`tool:` sign-off refuses a start equal to the final layout, which the unchanged top is; `make fmc_top_v3_eco-frozen-check` stands in: DEF, netlist and parasitics equal 3.0's) | the same |
 | Cells added, removed, moved, resized (0) | | 0, 0, 0, 0 in the partition; the top equal to 3.0's | `frozen`; stand-in check |
 | Nets rerouted (partition at most 100, top 0) | | 71; top 0 | `frozen`; stand-in check |
