@@ -26,7 +26,8 @@ Clean-clone make signoff
 
 A clone of 3e4b9e0 with an empty build folder and an empty home folder ran
 ``make signoff`` (15 cores, beside the CI run below for its first 39
-minutes):
+minutes). It exited 0 in 6,025 s; an excerpt of its log is
+``runs/excerpts/release-3.1-make-signoff.txt``:
 
 .. code-block:: none
 
@@ -71,7 +72,9 @@ Liberty views, and both GDS apart from their dates.
 Release runs
 ------------
 
-``signoff run --release`` in the clone, each into a folder of its own:
+``signoff run --release`` in the clone, each into a folder of its own
+(``runs/excerpts/fmc_part_v3_eco-release.txt``,
+``fmc_top_v3_eco-release.txt``):
 
 .. list-table::
    :header-rows: 1
