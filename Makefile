@@ -148,13 +148,14 @@ checks-3.1:
 handoff-check: routed
 	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback
 
-# everything for chip integration in build/handoff: views, pin map and budgets, flat timing
-# reports, layer densities, and the spare cells of both levels with each spare flop's reserved leaf
-handoff: handoff-check
-	$(MAKE) --no-print-directory handoff-pins handoff-timing handoff-density check-spares
-	mkdir -p build/handoff/spares
-	cp $(SPARES_BUILD)/fmc_part_spares.txt $(SPARES_BUILD)/fmc_top_spares.txt build/handoff/spares/
-	wc -l build/handoff/spares/*.txt
+# everything for chip integration of release 3.1 in build/handoff-3.1: views of the top assembled
+# with the 3.1 partition and of that partition, pin map and budgets against 3.0's, flat timing
+# reports, the mask change list, and the spare lists with the used spares marked; 3.0's hand-off
+# is make handoff-3.0
+handoff: eco-3.1
+	$(MAKE) --no-print-directory check-spares check-spares-3.1
+	$(MAKE) --no-print-directory handoff-pins $(HANDOFF_30)
+	$(MAKE) --no-print-directory handoff-3.1
 
 # The full sign-off of both levels of each release. The top's run reads the partition's report for
 # the block that its DRC and LVS take as a black box, so it waits for that run.

@@ -12,10 +12,10 @@ These notes cover release 3.1, a metal-only change of the 3.0 partition
 that adds bank status bit 17, DROPPED (section Release 3.1), and release
 3.0, release 2.1's function laid out afresh at both levels for lower power,
 with 2.0's outline, pin map, budgets, clocks, modes and spare clusters
-(section Release 3.0). ``make handoff-3.1`` builds 3.1's views into
+(section Release 3.0). ``make handoff`` builds 3.1's views into
 ``build/handoff-3.1`` from the 3.1 partition and the 3.0 top assembled with
-it (``make eco-3.1``), and ``make handoff-3.0`` (or ``make handoff``) builds
-3.0's. Earlier releases are
+it (``make eco-3.1``), and ``make handoff-3.0`` builds 3.0's into
+``build/handoff-3.0``. Earlier releases are
 rebuilt from their own commits with ``make release-rebuild RELEASE=2.1``
 (or 2.0, 1.1, 1.0), whose layouts are compared with the records in
 ``releases/``; their hand-offs are built by those commits' own targets.
@@ -209,8 +209,10 @@ From 3.0 the spare flops of each clock stand on a quiet branch: the gate
 spare flops and the tree behind the gate draw no clock power, while a
 timer still sees them clocked in both modes.
 
-``make handoff`` writes ``build/handoff/spares/fmc_part_spares.txt`` and
-``fmc_top_spares.txt``, one line for each spare cell: instance, cell, lower
+``make handoff-3.0`` writes ``build/handoff-3.0/spares/fmc_part_spares.txt``
+and ``fmc_top_spares.txt`` (``make handoff``, 3.1's, into
+``build/handoff-3.1/spares/``, with the used cells marked), one line for
+each spare cell: instance, cell, lower
 left corner in um in the level's own frame, orientation, and for a flop
 its clock net and the leaf reserved for it with the leaf's driver. A
 partition's instances are the same in all four copies; the copies'
@@ -231,8 +233,10 @@ Hand-off views
 ``make handoff-views`` builds the views from the routed 3.0 partition and
 top (those of ``make routed``) and puts them in ``build/handoff/``. It
 stops with a list of the missing files when a routed result is not there.
-``make handoff`` joins it with the pin map, the flat timing reports, the
-layer densities and the spare lists. The 2.0 partition's timing views
+``make handoff-3.0`` builds them into ``build/handoff-3.0/`` and joins them
+with the pin map, the flat timing reports, the layer densities and the
+spare lists; ``make handoff`` does the same for 3.1 into
+``build/handoff-3.1/`` (section Release 3.1), without the densities. The 2.0 partition's timing views
 leave ``scan_en`` and ``scan_mode`` free, so the top's shift-mode Liberty
 view holds the ``scan_en`` paths inside the partitions (run record Release
 2.0: both levels laid out afresh with spare clusters). The read-back of

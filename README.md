@@ -189,7 +189,7 @@ hand-off views. `make signoff` adds the full sign-off of both levels of
 each release, 3.0's bench and second mutant draw, 3.1's second draw, the
 kit's antenna deck on each top, the power breakdowns and the hand-offs in
 `build/handoff-3.0` and `build/handoff-3.1`. `make eco-3.1` builds the 3.1
-layouts alone. Results go to `build/`, best made a link to a cache folder.
+layouts alone, `make handoff` the 3.1 hand-off and `make handoff-3.0` 3.0's. Results go to `build/`, best made a link to a cache folder.
 Stages are redone when the content of a committed file that they read
 changes, not its date (`flow/common/content_dates.py`).
 
