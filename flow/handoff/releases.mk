@@ -1,4 +1,5 @@
 RELEASE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+comma := ,
 release_make = $(MAKE) --no-print-directory -f $(REPO_ROOT)/Makefile
 
 # Each release's hand-off is built in its own folder from routed results that must already exist:
@@ -65,21 +66,20 @@ handoff-3.1: handoff-check-3.1
 handoff-pins-same:
 	python3 $(RELEASE_FLOW)/pins_same.py $(PINS_BASE) $(PINS_NEW) --report $(PINS_NEW)/pins_same.txt
 
+# one case: its name, the table it changes, the awk program that changes it, the line its report must hold
+define pins_case
+	cp -r $(PINS_NEW) $(PINS_TEST)/$(1)
+	awk -F, -v OFS=, '$(3)' $(PINS_NEW)/$(2) > $(PINS_TEST)/$(1)/$(2)
+	! python3 $(RELEASE_FLOW)/pins_same.py $(PINS_BASE) $(PINS_TEST)/$(1) --report $(PINS_TEST)/$(1).txt > /dev/null
+	grep '$(4)' $(PINS_TEST)/$(1).txt
+
+endef
+
 # It must fail on a copy of the new pin map with one partition pin moved by a site, and on one with a
 # budget raised by 0.1 ns.
 test-handoff-pins-same:
 	rm -rf $(PINS_TEST)
 	mkdir -p $(PINS_TEST)
-	cp -r $(PINS_NEW) $(PINS_TEST)/pin_moved
-	awk -F, -v OFS=, 'NR == 5 { $$6 = sprintf("%.3f", $$6 + 0.48) } 1' $(PINS_NEW)/fmc_part_pins.csv \
-	  > $(PINS_TEST)/pin_moved/fmc_part_pins.csv
-	! python3 $(RELEASE_FLOW)/pins_same.py $(PINS_BASE) $(PINS_TEST)/pin_moved --report $(PINS_TEST)/pin_moved.txt \
-	  > /dev/null
-	grep '^FAIL fmc_part_pins.csv row 3: ' $(PINS_TEST)/pin_moved.txt
-	cp -r $(PINS_NEW) $(PINS_TEST)/budget_raised
-	awk -F, -v OFS=, 'NR == 3 { $$4 = sprintf("%.3f", $$4 + 0.1) } 1' $(PINS_NEW)/fmc_part_budgets.csv \
-	  > $(PINS_TEST)/budget_raised/fmc_part_budgets.csv
-	! python3 $(RELEASE_FLOW)/pins_same.py $(PINS_BASE) $(PINS_TEST)/budget_raised --report $(PINS_TEST)/budget_raised.txt \
-	  > /dev/null
-	grep '^FAIL fmc_part_budgets.csv row 1: ' $(PINS_TEST)/budget_raised.txt
+	$(call pins_case,pin_moved,fmc_part_pins.csv,NR == 5 { $$6 = sprintf("%.3f"$(comma) $$6 + 0.48) } 1,^FAIL fmc_part_pins.csv row 3: )
+	$(call pins_case,budget_raised,fmc_part_budgets.csv,NR == 3 { $$4 = sprintf("%.3f"$(comma) $$4 + 0.1) } 1,^FAIL fmc_part_budgets.csv row 1: )
 	@echo "test-handoff-pins-same: the comparison failed on the moved pin and on the raised budget"
