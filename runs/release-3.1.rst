@@ -104,7 +104,9 @@ CI
 ``.ci/run`` on a clean clone of 3e4b9e0 with an empty home folder passed
 in 2,307 s, beside the release run's layouts and sign-off runs, and on a
 clean clone of cef8a0f, whose CI is the same, in 1,706 s, beside a
-``make handoff`` of 12 minutes on ``main`` (review row D1): under the
+``make handoff`` of 12 minutes on ``main`` (review row D1), and on a
+clean clone of 961fb14 (the pin-map fault cases sharing one define) in
+1,652 s with nothing else running: under the
 30-minute aim, which 3.0 had missed by 80 s alone. It
 ran 3.1's bench at both levels, both 3.0 levels to GDS with their layout
 gates and early runs, the ECO with the layout gates of both 3.1

@@ -366,7 +366,7 @@ Runs
      - 9.541 and 44.173 mW; 0 cells changed, 71 nets rerouted; 1,143 cells beyond 150 um of a complete cluster, as recorded
    * - release 3.1: clean-clone ``make signoff`` and ``--release`` (release-3.1)
      - 3e4b9e0 in a clean clone
-     - 3.0 PASS at both levels; 3.1 partition PASS with ``--release`` (31 checks); 3.1 top 30 checks passed, ``frozen`` refused (tool row); CI passed in 2,307 s (1,706 s on cef8a0f)
+     - 3.0 PASS at both levels; 3.1 partition PASS with ``--release`` (31 checks); 3.1 top 30 checks passed, ``frozen`` refused (tool row); CI passed in 2,307 s (1,706 s on cef8a0f, 1,652 s alone on 961fb14)
      - partition +0.347, top +0.260, flat +0.250
      - 0
      - partition +0.096, top +0.112, flat +0.091
