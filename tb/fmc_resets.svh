@@ -48,13 +48,19 @@
     if (phase < 0.1 || phase > vec_period - 0.1) #0.3;
   endtask
 
+  // the edge, counted from the last one, at which the top's registers take or leave the reset: the fourth
+  // through the synchronizer, or in scan mode the first edge that samples the pin
+  function longint reset_edge_after_change();
+    return vec_edges + (scan_mode ? 1 : 4);
+  endfunction
+
   task automatic vector_reset_fall();
     away_from_vec_edge();
     vec_rst_n = 0;
     vec_low = 1;
     vec_fall_time = $realtime;
-    reset_edges.push_back(vec_edges + (scan_mode ? 1 : 4));
-    ready_low_from = vec_edges + 4;
+    reset_edges.push_back(reset_edge_after_change());
+    ready_low_from = reset_edge_after_change();
     ready_high_at = -1;
     trace($sformatf("vec_rst_n falls after edge %0d", vec_edges));
   endtask
@@ -63,11 +69,15 @@
     if ($realtime < vec_fall_time + 16 * fab_period) #(vec_fall_time + 16 * fab_period - $realtime);
     away_from_vec_edge();
     if (in_flight.size() != 0) fail("bench released the vector reset before the dropped decisions were due");
+    vector_reset_release();
+  endtask
+
+  task automatic vector_reset_release();
     vec_rst_n = 1;
     vec_low = 0;
     vec_rise_time = $realtime;
     okay_since_rise = 0;
-    ready_high_at = vec_edges + 4;
+    ready_high_at = reset_edge_after_change();
     trace($sformatf("vec_rst_n rises after edge %0d", vec_edges));
     model.vector_reset();
     clear_flags($realtime);

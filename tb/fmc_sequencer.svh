@@ -12,9 +12,8 @@
   bit junk_offers = 0;
   bit [23:0] next_vaddr;
 
-  // vector resets: the edge at which the top enters reset, and where seq_ready must be low. In scan mode the
-  // registers enter reset at the first edge while seq_ready still follows the synchronizer, and a group taken up
-  // to three edges after it is lost as well.
+  // vector resets: the edge at which the top's registers take the reset, and where seq_ready must be low. A
+  // group's decision is dropped only when the reset takes effect at or after its transfer edge.
   longint reset_edges [$];
   longint ready_low_from = -1;
   longint ready_high_at = -1;
@@ -54,7 +53,7 @@
 
   function bit is_dropped(fmc_group group);
     foreach (reset_edges[i])
-      if (reset_edges[i] >= group.transfer_edge - (scan_mode ? 3 : 0) && reset_edges[i] <= group.transfer_edge + 11)
+      if (reset_edges[i] >= group.transfer_edge && reset_edges[i] <= group.transfer_edge + 11)
         return 1;
     return 0;
   endfunction
@@ -102,9 +101,9 @@
     expected = 1;
     if (ready_low_from >= 0 && slot >= ready_low_from && (ready_high_at < 0 || slot < ready_high_at)) expected = 0;
 
-    // the manual leaves open whether seq_ready follows the top's registers into and out of reset at the same
-    // edge or one edge ahead of them, so that no offer meets an input register in reset
-    if ((slot == ready_low_from - 1 || slot == ready_high_at - 1) && seq_ready !== 1'bx) return;
+    // in function, seq_ready may change at the edge before the top's registers take or leave the reset, so
+    // that no offer meets an input register in reset; in scan mode it changes at the same edge as they do
+    if (!scan_mode && (slot == ready_low_from - 1 || slot == ready_high_at - 1) && seq_ready !== 1'bx) return;
     if (verbose && ready_low_from >= 0 && slot >= ready_low_from - 1 && slot <= ready_high_at + 1)
       trace($sformatf("seq_ready %b after edge %0d", seq_ready, slot));
     if (seq_ready !== expected) fail($sformatf("seq_ready %b after edge %0d, expected %b", seq_ready, slot, expected));

@@ -127,6 +127,7 @@ module fmc_tb;
   `include "fmc_sequencer.svh"
   `include "fmc_resets.svh"
   `include "fmc_tables.svh"
+  `include "fmc_runs_scan.svh"
   `include "fmc_runs_stream.svh"
   `include "fmc_runs_bus.svh"
   `include "fmc_runs_reset.svh"
@@ -212,6 +213,7 @@ module fmc_tb;
       "vector_reset": run_vector_reset();
       "fabric_reset": run_fabric_reset();
       "reset_phases": run_reset_phases();
+      "scan_vector_reset": run_scan_vector_reset();
       default: fail({"unknown test ", test_name});
     endcase
 
