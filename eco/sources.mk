@@ -24,3 +24,24 @@ $(DROPPED_SOURCES)/patched: $(DROPPED_BASE_FILES) $(DROPPED_PATCH_SUM)
 	cp -r $(REPO_ROOT)/rtl $(REPO_ROOT)/model $(REPO_ROOT)/tb $(DROPPED_SOURCES)/
 	patch -p1 --no-backup-if-mismatch -d $(DROPPED_SOURCES) < $(DROPPED_PATCH)
 	touch $@
+
+# release 3.2 sources: those of 3.1 with the scan-mode seq_ready patch applied
+SCAN_READY_SOURCES ?= $(REPO_ROOT)/build/scan_ready/src
+SCAN_READY_PATCH := $(ECO_DIR)/scan_ready.patch
+SCAN_READY_PATCH_SUM := $(dir $(SCAN_READY_SOURCES))scan_ready.patch.sha256
+
+$(SCAN_READY_PATCH_SUM): every-time
+	mkdir -p $(@D)
+	sha256sum < $(SCAN_READY_PATCH) > $@.new
+	$(call install_changed,$@.new,$@)
+
+.PHONY: scan-ready-sources
+
+scan-ready-sources: $(SCAN_READY_SOURCES)/patched
+
+$(SCAN_READY_SOURCES)/patched: $(DROPPED_SOURCES)/patched $(SCAN_READY_PATCH_SUM)
+	rm -rf $(SCAN_READY_SOURCES)
+	mkdir -p $(SCAN_READY_SOURCES)
+	cp -r $(DROPPED_SOURCES)/rtl $(DROPPED_SOURCES)/model $(DROPPED_SOURCES)/tb $(SCAN_READY_SOURCES)/
+	patch -p1 --no-backup-if-mismatch -d $(SCAN_READY_SOURCES) < $(SCAN_READY_PATCH)
+	touch $@
