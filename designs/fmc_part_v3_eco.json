@@ -1,17 +1,17 @@
 {
   "top": "fmc_part",
   "files": [
-    "build/dropped/src/rtl/fmc_part.v",
-    "build/dropped/src/rtl/fmc_access_port.v",
-    "build/dropped/src/rtl/fmc_mask_unit.v",
-    "build/dropped/src/rtl/fmc_channel.v",
-    "build/dropped/src/rtl/fmc_capture_bank.v",
-    "build/dropped/src/rtl/fmc_summary.v",
-    "build/dropped/src/rtl/fmc_sram_256x64.v",
-    "build/dropped/src/rtl/fmc_clock_gate.v"
+    "build/scan_ready/src/rtl/fmc_part.v",
+    "build/scan_ready/src/rtl/fmc_access_port.v",
+    "build/scan_ready/src/rtl/fmc_mask_unit.v",
+    "build/scan_ready/src/rtl/fmc_channel.v",
+    "build/scan_ready/src/rtl/fmc_capture_bank.v",
+    "build/scan_ready/src/rtl/fmc_summary.v",
+    "build/scan_ready/src/rtl/fmc_sram_256x64.v",
+    "build/scan_ready/src/rtl/fmc_clock_gate.v"
   ],
   "inc": [
-    "build/dropped/src/rtl"
+    "build/scan_ready/src/rtl"
   ],
   "clocks": [
     {
@@ -28,24 +28,24 @@
   "bench": {
     "top": "fmc_tb",
     "files": [
-      "build/dropped/src/rtl/fmc_top.v",
-      "build/dropped/src/rtl/fmc_reset_control.v",
-      "build/dropped/src/rtl/fmc_tag_input.v",
-      "build/dropped/src/rtl/fmc_station.v",
-      "build/dropped/src/rtl/fmc_decision.v",
-      "build/dropped/src/rtl/fmc_group_stage.v",
-      "build/dropped/src/rtl/fmc_policy_table.v",
-      "build/dropped/src/rtl/fmc_control.v",
-      "build/dropped/src/rtl/fmc_access_engine.v",
-      "build/dropped/src/rtl/fmc_ahb_slave.v",
-      "build/dropped/src/rtl/fmc_sram_256x32.v",
-      "build/dropped/src/rtl/fmc_sync.v",
-      "build/dropped/src/model/fmc_model.sv",
-      "build/dropped/src/tb/fmc_tb.sv"
+      "build/scan_ready/src/rtl/fmc_top.v",
+      "build/scan_ready/src/rtl/fmc_reset_control.v",
+      "build/scan_ready/src/rtl/fmc_tag_input.v",
+      "build/scan_ready/src/rtl/fmc_station.v",
+      "build/scan_ready/src/rtl/fmc_decision.v",
+      "build/scan_ready/src/rtl/fmc_group_stage.v",
+      "build/scan_ready/src/rtl/fmc_policy_table.v",
+      "build/scan_ready/src/rtl/fmc_control.v",
+      "build/scan_ready/src/rtl/fmc_access_engine.v",
+      "build/scan_ready/src/rtl/fmc_ahb_slave.v",
+      "build/scan_ready/src/rtl/fmc_sram_256x32.v",
+      "build/scan_ready/src/rtl/fmc_sync.v",
+      "build/scan_ready/src/model/fmc_model.sv",
+      "build/scan_ready/src/tb/fmc_tb.sv"
     ],
     "inc": [
-      "build/dropped/src/rtl",
-      "build/dropped/src/tb"
+      "build/scan_ready/src/rtl",
+      "build/scan_ready/src/tb"
     ],
     "defines": [
       "FUNCTIONAL"
@@ -66,11 +66,13 @@
       "+test=run_changes",
       "+test=compare_valid",
       "+test=reset_phases +seed=2",
-      "+test=run_changes +seed=2 +scan_mode"
+      "+test=run_changes +seed=2 +scan_mode",
+      "+test=scan_vector_reset",
+      "+test=scan_vector_reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/dropped/src/model/fmc_model.sv",
+  "model": "build/scan_ready/src/model/fmc_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],

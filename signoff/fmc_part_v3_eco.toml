@@ -1,6 +1,8 @@
-# release 3.1: bank status bit 17, DROPPED, in the metal of the 3.0
-# partition, under the partition's locked limits; RTL, model and testbench
-# from the patched copy (make dropped-sources)
+# releases 3.1 and 3.2: bank status bit 17, DROPPED, in the metal of the
+# 3.0 partition, under the partition's locked limits. RTL, model and
+# testbench come from release 3.2's patched copy (make scan-ready-sources),
+# whose partition RTL is 3.1's: the bench runs the partition inside the top,
+# and 3.1's top fails the testbench's scan-mode checks.
 include = "signoff/fmc_part.limits.toml"
 name = "fmc_part_v3_eco"
 design = "designs/fmc_part_v3_eco.json"
@@ -85,14 +87,14 @@ max = 9.8
 # dut.u_part_nw, so the top's RTL comes with the bench
 [[extra_bench]]
 top = "fmc_flags_tb"
-files = ["build/dropped/src/rtl/fmc_top.v", "build/dropped/src/rtl/fmc_reset_control.v",
-         "build/dropped/src/rtl/fmc_tag_input.v", "build/dropped/src/rtl/fmc_station.v",
-         "build/dropped/src/rtl/fmc_decision.v", "build/dropped/src/rtl/fmc_group_stage.v",
-         "build/dropped/src/rtl/fmc_policy_table.v", "build/dropped/src/rtl/fmc_control.v",
-         "build/dropped/src/rtl/fmc_access_engine.v", "build/dropped/src/rtl/fmc_ahb_slave.v",
-         "build/dropped/src/rtl/fmc_sram_256x32.v", "build/dropped/src/rtl/fmc_sync.v",
-         "build/dropped/src/model/fmc_model.sv", "tests/benches/fmc_flags_tb.sv"]
-inc = ["build/dropped/src/rtl", "build/dropped/src/tb", "tests/benches"]
+files = ["build/scan_ready/src/rtl/fmc_top.v", "build/scan_ready/src/rtl/fmc_reset_control.v",
+         "build/scan_ready/src/rtl/fmc_tag_input.v", "build/scan_ready/src/rtl/fmc_station.v",
+         "build/scan_ready/src/rtl/fmc_decision.v", "build/scan_ready/src/rtl/fmc_group_stage.v",
+         "build/scan_ready/src/rtl/fmc_policy_table.v", "build/scan_ready/src/rtl/fmc_control.v",
+         "build/scan_ready/src/rtl/fmc_access_engine.v", "build/scan_ready/src/rtl/fmc_ahb_slave.v",
+         "build/scan_ready/src/rtl/fmc_sram_256x32.v", "build/scan_ready/src/rtl/fmc_sync.v",
+         "build/scan_ready/src/model/fmc_model.sv", "tests/benches/fmc_flags_tb.sv"]
+inc = ["build/scan_ready/src/rtl", "build/scan_ready/src/tb", "tests/benches"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
@@ -102,14 +104,14 @@ plusargs = ["+seed=1", "+seed=2"]
 # partition again as dut.u_part_nw, so the top's RTL comes with the bench
 [[extra_bench]]
 top = "fmc_survivors_tb"
-files = ["build/dropped/src/rtl/fmc_top.v", "build/dropped/src/rtl/fmc_reset_control.v",
-         "build/dropped/src/rtl/fmc_tag_input.v", "build/dropped/src/rtl/fmc_station.v",
-         "build/dropped/src/rtl/fmc_decision.v", "build/dropped/src/rtl/fmc_group_stage.v",
-         "build/dropped/src/rtl/fmc_policy_table.v", "build/dropped/src/rtl/fmc_control.v",
-         "build/dropped/src/rtl/fmc_access_engine.v", "build/dropped/src/rtl/fmc_ahb_slave.v",
-         "build/dropped/src/rtl/fmc_sram_256x32.v", "build/dropped/src/rtl/fmc_sync.v",
-         "build/dropped/src/model/fmc_model.sv", "tests/benches/fmc_survivors_tb.sv"]
-inc = ["build/dropped/src/rtl", "build/dropped/src/tb", "tests/benches"]
+files = ["build/scan_ready/src/rtl/fmc_top.v", "build/scan_ready/src/rtl/fmc_reset_control.v",
+         "build/scan_ready/src/rtl/fmc_tag_input.v", "build/scan_ready/src/rtl/fmc_station.v",
+         "build/scan_ready/src/rtl/fmc_decision.v", "build/scan_ready/src/rtl/fmc_group_stage.v",
+         "build/scan_ready/src/rtl/fmc_policy_table.v", "build/scan_ready/src/rtl/fmc_control.v",
+         "build/scan_ready/src/rtl/fmc_access_engine.v", "build/scan_ready/src/rtl/fmc_ahb_slave.v",
+         "build/scan_ready/src/rtl/fmc_sram_256x32.v", "build/scan_ready/src/rtl/fmc_sync.v",
+         "build/scan_ready/src/model/fmc_model.sv", "tests/benches/fmc_survivors_tb.sv"]
+inc = ["build/scan_ready/src/rtl", "build/scan_ready/src/tb", "tests/benches"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
