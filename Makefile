@@ -2,7 +2,7 @@ include tools/tools.mk
 include flow/fmc_part/rules.mk
 include flow/fmc_top/rules.mk
 include flow/fmc_part_v3_eco/rules.mk
-include flow/fmc_top_v3_eco/rules.mk
+include flow/fmc_top_v3_eco/rules.mk flow/fmc_top_v3_eco2/rules.mk
 include checks/sims.mk
 include checks/flat.mk
 include checks/clock_tree.mk
@@ -17,7 +17,7 @@ include checks/antenna.mk
 include checks/power.mk
 include releases/rules.mk
 include eco/sources.mk
-include checks/v3_eco.mk
+include checks/v3_eco.mk checks/v3_eco2.mk
 include checks/floorplan.mk
 
 SIGNOFF ?= signoff
@@ -25,24 +25,25 @@ FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 
 .PHONY: ci bench mutants-draw placed routed layout-gate early check-floorplan test-checks sims flat clock proofs equiv \
   spares checks handoff handoff-check signoff-runs signoff antenna-strict power-stream clean \
-  bench-3.1 mutants-draw-3.1 eco-3.1 layout-gate-3.1 checks-3.1 signoff-runs-3.1 release-3.0-record \
-  signoff-3.0 signoff-3.1
+  eco-3.1 layout-gate-3.1 checks-3.1 release-3.0-record \
+  bench-3.2 mutants-draw-3.2 eco-3.2 layout-gate-3.2 checks-3.2 signoff-runs-3.2 signoff-3.0 signoff-3.2
 
-# What CI runs on every landing: release 3.1's bench with mutants at both levels, both 3.0 levels to
-# GDS with their layout gates and early runs, the 3.1 ECO on them with its layout gates, the
-# project's own checks of 3.0, and 3.1's hand-off read-back. 3.1's bench holds 3.0's function, so
-# 3.0's bench and read-back run in make signoff alone. The proofs take one core for about eight
-# minutes and share no file with the rest, so they run beside it from the start, and the ECO's own
-# checks beside them once the ECO is built; their logs follow once all are done.
+# What CI runs on every landing: release 3.2's bench with mutants at both levels, both 3.0 levels to
+# GDS with their layout gates and early runs, the 3.1 partition ECO and the 3.2 top ECO on them with
+# their layout gates, the project's own checks of 3.0, 3.1 and 3.2, and 3.2's hand-off read-back.
+# 3.2's bench holds the function of 3.0 and 3.1 with the scan-mode mend, which their tops fail. The
+# proofs take one core for about eight minutes and share no file with the rest, so they run beside
+# it from the start, and the ECOs' own checks beside them once the ECOs are built; their logs follow
+# once all are done.
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory proofs > build/ci-proofs.log 2>&1 & proofs=$$!; \
-	$(MAKE) --no-print-directory bench-3.1 routed eco-3.1; built=$$?; eco=""; \
-	if [ $$built -eq 0 ]; then $(MAKE) --no-print-directory checks-3.1 > build/ci-checks-3.1.log 2>&1 & eco=$$!; fi; \
-	$(MAKE) --no-print-directory layout-gate layout-gate-3.1 early checks handoff-check-3.1; rest=$$?; \
+	$(MAKE) --no-print-directory bench-3.2 routed eco-3.2; built=$$?; eco=""; \
+	if [ $$built -eq 0 ]; then $(MAKE) --no-print-directory checks-3.1 checks-3.2 > build/ci-checks-eco.log 2>&1 & eco=$$!; fi; \
+	$(MAKE) --no-print-directory layout-gate layout-gate-3.1 layout-gate-3.2 early checks handoff-check-3.2; rest=$$?; \
 	wait $$proofs; status=$$?; checks=1; if [ -n "$$eco" ]; then wait $$eco; checks=$$?; fi; \
-	cat build/ci-proofs.log; [ -f build/ci-checks-3.1.log ] && cat build/ci-checks-3.1.log; \
-	echo "ci: proofs exit status $$status, 3.1 checks $$checks, build $$built, the rest $$rest"; \
+	cat build/ci-proofs.log; [ -f build/ci-checks-eco.log ] && cat build/ci-checks-eco.log; \
+	echo "ci: proofs exit status $$status, ECO checks $$checks, build $$built, the rest $$rest"; \
 	[ $$built -eq 0 ] && [ $$rest -eq 0 ] && [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
@@ -59,14 +60,16 @@ mutants-draw:
 proofs:
 	$(MAKE) --no-print-directory proof-mutants test-proof-mutants
 
-# release 3.1's patched RTL, model and testbench, with mutants, at both configurations
-bench-3.1: dropped-sources
+# Release 3.2's patched RTL, model and testbench, with mutants, at both configurations. The
+# partition's RTL is 3.1's; its bench runs it inside 3.2's top.
+bench-3.2: scan-ready-sources
 	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_part_v3_eco.bench
-	$(SIGNOFF) run signoff/fmc_top_v3_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top_v3_eco.bench
+	$(SIGNOFF) run signoff/fmc_top_v3_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc_top_v3_eco2.bench
 
-# a second mutant draw of the patched partition, as for 3.0
-mutants-draw-3.1: dropped-sources
+# a second mutant draw of each level, as for 3.0: the partition's RTL changed in 3.1, the top's in 3.2
+mutants-draw-3.2: scan-ready-sources
 	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml --only design,mutants --seed 1 --out build/signoff/fmc_part_v3_eco.seed1
+	$(SIGNOFF) run signoff/fmc_top_v3_eco2.toml --only design,mutants --seed 1 --out build/signoff/fmc_top_v3_eco2.seed1
 
 # both levels placed at full size, with their pictures
 placed: fmc_part-placed fmc_top-placed
@@ -80,6 +83,10 @@ routed: placed
 eco-3.1: routed
 	$(MAKE) --no-print-directory fmc_top_v3_eco-final
 
+# release 3.2: the metal-only ECO of the routed 3.0 top, assembled with the 3.1 partition
+eco-3.2: eco-3.1
+	$(MAKE) --no-print-directory fmc_top_v3_eco2-final
+
 # the routed layouts, judged by sign-off: slack, constraints, placement, macros, supplies, routing and antennas
 LAYOUT_GATE := slack,constrained,sdc,exceptions,placement,macros,grid,routing,antenna
 layout-gate: routed
@@ -90,6 +97,10 @@ layout-gate: routed
 layout-gate-3.1: eco-3.1
 	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml --only $(LAYOUT_GATE),frozen --out build/signoff/fmc_part_v3_eco.layout
 	$(SIGNOFF) run signoff/fmc_top_v3_eco.toml --only $(LAYOUT_GATE),frozen --out build/signoff/fmc_top_v3_eco.layout
+
+# the 3.2 top, judged the same way and against 3.0's by [frozen]; its partition is 3.1's
+layout-gate-3.2: eco-3.2
+	$(SIGNOFF) run signoff/fmc_top_v3_eco2.toml --only $(LAYOUT_GATE),frozen --out build/signoff/fmc_top_v3_eco2.layout
 
 # constraints and taps of each placed level, in every mode and corner, spare flops among the registers
 early: placed
@@ -144,18 +155,25 @@ checks-3.1:
 	$(MAKE) --no-print-directory eco-3.1-checks test-fmc_part_v3_eco-edit check-floorplan-3.1 test-checks-3.1 \
 	  sims-3.1 check-spares-3.1 test-spares-3.1 flat-3.1 clock-3.1 equiv-3.1
 
+# the project's own checks of the 3.2 top, on the results of eco-3.2: the edit's floors, floorplan and
+# scan, scan and reset simulations, spares, flat timing, clock trees and equivalence, with the ECO top
+# against 3.1's RTL, each with its fault cases
+checks-3.2:
+	$(MAKE) --no-print-directory test-fmc_top_v3_eco2-edit check-floorplan-3.2 test-checks-3.2 sims-3.2 \
+	  check-spares-3.2 test-spares-3.2 flat-3.2 clock-3.2 equiv-3.2 test-equiv-3.2
+
 # the hand-off views read back as the chip team would, with the cases the read-back must fail on
 handoff-check: routed
 	$(MAKE) --no-print-directory handoff-views handoff-readback test-handoff-readback
 
-# everything for chip integration of release 3.1 in build/handoff-3.1: views of the top assembled
-# with the 3.1 partition and of that partition, pin map and budgets against 3.0's, flat timing
-# reports, the mask change list, and the spare lists with the used spares marked; 3.0's hand-off
-# is make handoff-3.0
-handoff: eco-3.1
-	$(MAKE) --no-print-directory check-spares check-spares-3.1
+# everything for chip integration of release 3.2 in build/handoff-3.2: views of the 3.2 top
+# assembled with the 3.1 partition and of that partition, pin map and budgets against 3.0's, flat
+# timing reports, the mask change list, and the spare lists with the used spares marked; the
+# hand-offs of 3.0 and 3.1 are make handoff-3.0 and make handoff-3.1
+handoff: eco-3.2
+	$(MAKE) --no-print-directory check-spares check-spares-3.1 check-spares-3.2
 	$(MAKE) --no-print-directory handoff-pins $(HANDOFF_30)
-	$(MAKE) --no-print-directory handoff-3.1
+	$(MAKE) --no-print-directory handoff-3.2
 
 # The full sign-off of both levels of each release. The top's run reads the partition's report for
 # the block that its DRC and LVS take as a black box, so it waits for that run.
@@ -163,33 +181,36 @@ signoff-runs:
 	$(SIGNOFF) run signoff/fmc_part_v3.toml
 	$(SIGNOFF) run signoff/fmc_top_v3.toml
 
-signoff-runs-3.1:
+signoff-runs-3.2:
 	$(SIGNOFF) run signoff/fmc_part_v3_eco.toml
-	$(SIGNOFF) run signoff/fmc_top_v3_eco.toml
+	$(SIGNOFF) run signoff/fmc_top_v3_eco2.toml
 
-# Release 3.0 from its sources to GDS, checked against its layout record, and release 3.1 as its
-# metal-only ECO, each judged in full, with the project's own checks, the power breakdowns, the
-# kit's antenna deck on each top and the hand-off of both releases. Once both are built the two
-# releases are judged side by side, 3.1's own checks first, before 3.0's side reinstalls its routed
-# results; 3.1's power against 3.0's and its hand-off, whose pins are judged against 3.0's, follow.
+# Release 3.0 from its sources to GDS, checked against its layout record, release 3.1 as its
+# partition's metal-only ECO and release 3.2 as its top's, with the project's own checks, the power
+# breakdowns, the kit's antenna deck on each top and the hand-offs of 3.0 and 3.2. 3.0 and 3.2 are
+# judged in full; 3.0's tops and 3.1's fail the testbench's scan-mode checks that 3.2 mends (listed
+# in signoff/pending), and 3.1's top is judged on its layout alone, its partition being 3.2's. Once
+# all are built the releases are judged side by side, the ECOs' own checks first, before 3.0's side
+# reinstalls its routed results; 3.2's power against 3.0's and its hand-off, whose pins are judged
+# against 3.0's, follow.
 signoff: routed
 	$(MAKE) --no-print-directory release-3.0-record
-	$(MAKE) --no-print-directory eco-3.1
+	$(MAKE) --no-print-directory eco-3.2
 	$(MAKE) --no-print-directory signoff-3.0 > build/signoff-3.0.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-3.1 > build/signoff-3.1.log 2>&1; eco=$$?; \
-	wait $$base; status=$$?; cat build/signoff-3.0.log build/signoff-3.1.log; \
-	echo "signoff: 3.0 exit status $$status, 3.1 $$eco"; [ $$status -eq 0 ] && [ $$eco -eq 0 ]
-	$(MAKE) --no-print-directory power-breakdown-3.1 handoff-3.1
+	$(MAKE) --no-print-directory signoff-3.2 > build/signoff-3.2.log 2>&1; eco=$$?; \
+	wait $$base; status=$$?; cat build/signoff-3.0.log build/signoff-3.2.log; \
+	echo "signoff: 3.0 exit status $$status, 3.2 $$eco"; [ $$status -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory power-breakdown-3.2 handoff-3.2
 
 signoff-3.0:
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) --no-print-directory bench mutants-draw early checks proofs antenna-strict power-breakdown power-stream \
 	  test-power-breakdown handoff-3.0
 
-signoff-3.1:
-	$(MAKE) --no-print-directory checks-3.1
-	$(MAKE) --no-print-directory signoff-runs-3.1
-	$(MAKE) --no-print-directory mutants-draw-3.1 antenna-strict-3.1 power-stream-3.1
+signoff-3.2:
+	$(MAKE) --no-print-directory checks-3.1 checks-3.2
+	$(MAKE) --no-print-directory signoff-runs-3.2
+	$(MAKE) --no-print-directory layout-gate-3.1 mutants-draw-3.2 antenna-strict-3.2 power-stream-3.2
 
 # the 3.0 layouts as this checkout built them, against the release record
 release-3.0-record:
