@@ -7,7 +7,11 @@ AHB-Lite slave. This manual gives every port, register and rule that a user
 or a testbench needs. Channel numbers are global (0 to 127). Partition NW
 holds channels 0 to 31, NE 32 to 63, SW 64 to 95 and SE 96 to 127. The
 number of channels in a partition is the parameter ``CHANNELS`` (32 in this
-design), and every width below that depends on it is given for 32.
+design), and every width below that depends on it is given for 32. With
+``CHANNELS`` below 32 each compare bus is 8 x ``CHANNELS`` bits wide, and
+local channels ``CHANNELS`` to 31 do not exist: their fail-history words
+and fail-map bits read 0, and their mask-table bits are stored without
+function.
 
 Clocks and resets
 -----------------
@@ -76,12 +80,14 @@ for both clocks. Shorter pulses are not supported.
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY (the bus master is
        in reset too)
 
-A transfer that starts in the first cycle after ``fab_rst_n`` rises is
-served normally, with a few more wait states while the vector half of the
-crossing leaves reset, and never with ERROR. A group or a transfer offered in the first cycle after
-``vec_rst_n``'s release has taken effect is served normally: the
-sequencer sees this as ``seq_ready`` rising, and the slave answers OKAY
-from the first transfer that follows the end of the ERROR period.
+A transfer whose address phase ends at the first ``fab_clk`` edge that
+samples ``fab_rst_n`` 1 is served normally, with a few more wait states
+while the vector half of the crossing leaves reset, and never with ERROR. A
+group or a transfer offered in the first cycle after ``vec_rst_n``'s
+release has taken effect is served normally: the sequencer sees this as
+``seq_ready`` rising, and the slave answers OKAY from the first transfer
+that follows the end of the ERROR period.
+
 
 Sequencer port (west edge)
 --------------------------
@@ -110,10 +116,11 @@ Sequencer port (west edge)
    * - ``seq_ready``
      - out
      - 1 while the design takes groups. It is registered, is 0 while the
-       vector domain is in reset. It rises at the edge at which the
-       internal reset is released, so a group offered while it is 1 is
-       taken at the next edge, and it falls at the edge at which the
-       internal reset is asserted.
+       vector domain is in reset. It changes at the third ``vec_clk`` edge
+       after ``vec_rst_n`` changes (the fourth when the change falls inside
+       the first stage's sampling window), one edge before the top's
+       registers, so a group is transferred exactly at the edges at which
+       those registers are out of reset.
    * - ``dec_valid``
      - out
      - A decision for one group is present.
@@ -311,10 +318,31 @@ taken in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are 1. IDLE and BUSY transfers get a zero-wait OKAY. A
 transfer with ``ahb_hsize`` other than 2 or with ``ahb_haddr[1:0]`` not 0
 ends with ERROR and has no effect. Every other transfer crosses to the
-vector domain, which serves it and returns the response. A transfer
-therefore takes several wait states: about 8 ``fab_clk`` cycles for a
-control register, 10 for the policy table and 12 for a partition, and more
-while it waits for the drain.
+vector domain, which serves it and returns the response. Counted from the
+``fab_clk`` edge that ends its address phase (edge 0) to the edge that ends
+it, a transfer therefore takes 8 or 9 ``fab_clk`` cycles for a control
+register, 9 for a policy write, 11 for a policy read and 13 or 14 for a
+partition, each one more when its request waits for the previous
+transfer's acknowledge to fall, and more while it waits for the drain.
+
+The ranges follow from the handshake as the DRAINED window does (Control
+registers), with each two-stage synchronizer passing a change at the first
+edge of its clock after the change. The request rises at edge 2 (20 ns),
+and the first ``vec_clk`` edge after it comes 0 to 6.25 ns later. The
+vector side raises the acknowledge at the fifth ``vec_clk`` edge after the
+request rises for a control register (two synchronizer stages, then the
+command, response and acknowledge registers), at the sixth for a policy
+write and for a write of CTRL with CLEAR (one more, the drain check), at
+the ninth for a policy read (three more: the table's address register,
+macro and output register) and at the 13th for a partition (seven more: the
+pair's station on the way out, the partition's request register, three
+stages and acknowledge register, and the station on the way back). That is
+45 to 51.25 ns, 51.25 to 57.5 ns, 70 to 76.25 ns and 95 to 101.25 ns after
+edge 0. The transfer ends at the third ``fab_clk`` edge after the first one
+that follows the acknowledge's rise: edge 8 or 9, 9, 11, and 13 or 14. A
+request that waits for the previous acknowledge to fall rises at edge 3,
+and every edge moves one later.
+
 
 Address map
 -----------
@@ -439,7 +467,7 @@ Control registers, at ``0x10000`` plus the offset:
    * - ``0x4``
      - STATUS
      - ``[0]`` RUN; ``[1]`` DRAINED (RUN is 0 and 16 clocks have passed
-       since it fell, or since reset); ``[2]`` STOPPED (the current or
+       since it fell; a vector reset sets it); ``[2]`` STOPPED (the current or
        last test had a STOP decision); ``[3]`` BRANCHED (the current or
        last test had a BRANCH decision). Read only.
    * - ``0x8``
@@ -448,6 +476,9 @@ Control registers, at ``0x10000`` plus the offset:
    * - ``0xC`` to ``0x3FFC``
      - reserved
      - reads 0, writes ignored
+
+Bits not named read 0. Writes to STATUS, COUNTERS and to bits not named are
+ignored and end with OKAY.
 
 DRAINED rises at the 16th ``vec_clk`` edge after the edge at which RUN
 falls (100 ns). A read of STATUS sees it through the bus crossing, so after
@@ -474,19 +505,19 @@ write reads 0 on its first read, which ends 9 or 10 ``fab_clk`` cycles after
 the write, and 1 on its second, which ends 18 to 20 cycles after it.
 
 The window follows from the handshake, with each two-stage synchronizer
-passing a change at the first edge of its clock after the change. RUN falls
-one ``vec_clk`` edge before the acknowledge of the write rises, and the write
-ends three ``fab_clk`` edges after the first edge that follows, so 36.25 to
-46.25 ns after RUN falls. The read's request rises two ``fab_clk`` edges
-after its address phase, but never before edge 3, because the write's
-acknowledge must first fall. The write's request falls at the edge before
-edge 0, and its acknowledge falls 12.5 to 18.75 ns later, at least 1.25 ns
-before edge 1, so that the slave sees it at edge 2. The vector side samples
-DRAINED at the third ``vec_clk`` edge after the request rises, 12.5 to
-18.75 ns later. From RUN's fall to the sampling edge this gives 78.75 to
-95 ns for edges 0 and 1, 88.75 to 105 ns for edge 2, and more than 98.75 ns
-from edge 3 on, where the sampling edge, a ``vec_clk`` edge, is then at
-100 ns or later.
+passing a change at the first edge of its clock after the change. A CTRL
+write changes RUN, rising or falling, one ``vec_clk`` edge before its
+acknowledge rises, and the write ends three ``fab_clk`` edges after the
+first edge that follows, so 36.25 to 46.25 ns after RUN falls. The read's
+request rises two ``fab_clk`` edges after its address phase, but never
+before edge 3, because the write's acknowledge must first fall. The write's
+request falls at the edge before edge 0, and its acknowledge falls 12.5 to
+18.75 ns later, at least 1.25 ns before edge 1, so that the slave sees it
+at edge 2. The vector side samples DRAINED at the third ``vec_clk`` edge
+after the request rises, 12.5 to 18.75 ns later. From RUN's fall to the
+sampling edge this gives 78.75 to 95 ns for edges 0 and 1, 88.75 to 105 ns
+for edge 2, and more than 98.75 ns from edge 3 on, where the sampling edge,
+a ``vec_clk`` edge, is then at 100 ns or later.
 
 STOPPED was added in release 1.1 (bit 2 reads 0 in release 1.0). It is
 set at edge ``t + 10`` of a group transferred at edge ``t`` whose decision

@@ -269,13 +269,16 @@ given in the interface manual, sections Address map and Where requests
 meet.
 
 Partition and policy accesses are served only while RUN is 0 and the drain
-has ended (STATUS.DRAINED). The drain is 16 clocks after RUN falls or after
-a vector reset. The last group with RUN set reaches its decision register
-11 edges after it was qualified, and it uses an SRAM for the last time at
-edge 5, so the drain leaves five clocks of margin. Because groups with RUN
-clear touch no SRAM, the bus is the only user of all 22 SRAMs after the
-drain. After a vector reset the drain also holds the first access until
-the partitions, which leave reset two clocks after the top, are running.
+has ended (STATUS.DRAINED). The drain is 16 clocks after RUN falls. The
+last group with RUN set reaches its decision register 11 edges after it was
+qualified, and it uses an SRAM for the last time at edge 5, so the drain
+leaves five clocks of margin. Because groups with RUN clear touch no SRAM,
+the bus is the only user of all 22 SRAMs after the drain. A vector reset
+sets DRAINED. What keeps the first partition access after a vector reset
+behind the partitions' release, two clocks after the top's, is the
+crossing: the slave sees the vector side leave reset through its
+``fab_clk`` synchronizer, and the request then passes the ``vec_clk``
+request synchronizer.
 
 The access engine serves one transfer at a time. Control registers are
 read and written at once. A partition word is reached by ``acc_req``
@@ -297,9 +300,9 @@ of the vector side only through a ``fab_clk`` synchronizer. While that
 state shows the vector domain in reset, each NONSEQ or SEQ transfer ends
 with ERROR, and the fabric end is held idle. After ``fab_rst_n`` alone
 a request waits at the vector end until that end has left reset, and is
-then served, so a transfer that starts in the first cycle after
-``fab_rst_n`` rises may take a few more wait states but does not end with
-ERROR.
+then served, so a transfer whose address phase ends at the first
+``fab_clk`` edge that samples ``fab_rst_n`` 1 may take a few more wait
+states but does not end with ERROR.
 
 Reset
 -----
@@ -325,8 +328,9 @@ dropped.
 ``fab_rst_n`` is the bus reset (HRESETn). The fabric's reset controller
 drives it synchronously to ``fab_clk`` on both edges, so it is used without
 a synchronizer and resets the fabric registers synchronously. Only the
-request payload and the synchronizer stages have no reset. A transfer in
-the first cycle after ``fab_rst_n`` rises is taken.
+request payload and the synchronizer stages have no reset. A transfer whose
+address phase ends at the first ``fab_clk`` edge that samples ``fab_rst_n``
+1 is served normally, and so is every later one.
 
 A reset of the vector domain alone ends a running test. It clears RUN, C
 and K, the fail histories, bank pointers and pipelines, drops the decisions
