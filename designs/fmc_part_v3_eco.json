@@ -66,9 +66,7 @@
       "+test=run_changes",
       "+test=compare_valid",
       "+test=reset_phases +seed=2",
-      "+test=run_changes +seed=2 +scan_mode",
-      "+test=scan_vector_reset",
-      "+test=scan_vector_reset +seed=2"
+      "+test=run_changes +seed=2 +scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,12 +3,15 @@
   // A group offered in every vec_clk cycle, RUN at 0, and vector resets that fall and rise half a period before
   // an edge: in scan mode the reset pin reaches the top's registers directly, so seq_ready must be 0 from the
   // first edge that samples vec_rst_n 0 and 1 from the first edge that samples it 1 (interface manual, Sequencer
-  // port and Test ports). Every group transferred before the reset edge is dropped, every later one is decided.
+  // port and Test ports). A group in flight at the reset edge is dropped, and every later one is decided. The
+  // vector_reset run ends with this case, and scan_vector_reset runs it alone.
   task automatic run_scan_vector_reset();
     int low_cycles;
     int resets;
     int dropped_before;
     int decisions_before;
+    set_run(0);
+    wait_pipeline_empty();
     scan_mode = 1;
     resets = 0;
     dropped_before = dropped;

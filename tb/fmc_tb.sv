@@ -210,7 +210,10 @@ module fmc_tb;
       "compare_valid": run_compare_valid();
       "bus_rules": run_bus_rules();
       "capture": run_capture();
-      "vector_reset": run_vector_reset();
+      "vector_reset": begin
+        run_vector_reset();
+        run_scan_vector_reset();
+      end
       "fabric_reset": run_fabric_reset();
       "reset_phases": run_reset_phases();
       "scan_vector_reset": run_scan_vector_reset();
