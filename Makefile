@@ -155,12 +155,13 @@ checks-3.1:
 	$(MAKE) --no-print-directory eco-3.1-checks test-fmc_part_v3_eco-edit check-floorplan-3.1 test-checks-3.1 \
 	  sims-3.1 check-spares-3.1 test-spares-3.1 flat-3.1 clock-3.1 equiv-3.1
 
-# the project's own checks of the 3.2 top, on the results of eco-3.2: the edit's floors, floorplan and
+# the project's own checks of the 3.2 top, on the results of eco-3.2: the bench's scan-mode reset case
+# against 3.1's sources and 3.2's, the edit's floors, floorplan and
 # scan, scan and reset simulations, spares, flat timing, clock trees and equivalence, with the ECO top
 # against 3.1's RTL, each with its fault cases
 checks-3.2:
-	$(MAKE) --no-print-directory test-fmc_top_v3_eco2-edit check-floorplan-3.2 test-checks-3.2 sims-3.2 \
-	  check-spares-3.2 test-spares-3.2 flat-3.2 clock-3.2 equiv-3.2 test-equiv-3.2
+	$(MAKE) --no-print-directory test-scan-ready-bench test-fmc_top_v3_eco2-edit check-floorplan-3.2 test-checks-3.2 \
+	  sims-3.2 check-spares-3.2 test-spares-3.2 flat-3.2 clock-3.2 equiv-3.2 test-equiv-3.2
 
 # the hand-off views read back as the chip team would, with the cases the read-back must fail on
 handoff-check: routed

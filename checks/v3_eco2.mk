@@ -140,3 +140,27 @@ power-stream-3.2:
 	$(V3_ECO2_MAKE) power-breakdown POWER_BUILD=$(REPO_ROOT)/build/power-3.2-stream \
 	  POWER_PART_RUN=$(REPO_ROOT)/build/signoff/fmc_part_v3_eco.stream \
 	  POWER_TOP_RUN=$(REPO_ROOT)/build/signoff/fmc_top_v3_eco2.stream POWER_COUNTED=$(REPO_ROOT)/build/signoff/fmc_part_v3_eco
+
+# The testbench's scan-mode vector reset case must fail on release 3.1's
+# sources, whose seq_ready follows the synchronizer in scan mode, and pass on
+# 3.2's. The clock gate cell is the statetable model of the mutant proofs.
+SCAN_READY_TEST = $(REPO_ROOT)/build/scan_ready_test
+scan_ready_files = $(foreach unit,$(sort $(FMC_TOP_UNITS) $(FMC_PART_UNITS)),$(1)/rtl/$(unit).v) \
+  $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_SRAM)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(REPO_ROOT)/checks/mutant_proofs/clock_gate_cell.v \
+  $(1)/model/fmc_model.sv $(1)/tb/fmc_tb.sv
+define scan_ready_case
+	mkdir -p $(SCAN_READY_TEST)/$(1)
+	printf '%s\n' +incdir+$(2)/rtl +incdir+$(2)/tb +define+FUNCTIONAL $(call scan_ready_files,$(2)) > $(SCAN_READY_TEST)/$(1)/files.f
+	cd $(SCAN_READY_TEST)/$(1) && $(SIM_RUN) -f files.f --top fmc_tb +test=scan_vector_reset +seed=1 > run.log 2>&1; \
+	  status=$$?; grep -m3 -E 'BENCH|scan_vector_reset:' run.log; [ $$status $(3) 0 ]
+
+endef
+
+.PHONY: test-scan-ready-bench
+test-scan-ready-bench: $(DROPPED_SOURCES)/patched $(SCAN_READY_SOURCES)/patched
+	$(call scan_ready_case,3.1,$(DROPPED_SOURCES),-ne)
+	grep -q 'seq_ready 1 after edge' $(SCAN_READY_TEST)/3.1/run.log
+	$(call scan_ready_case,3.2,$(SCAN_READY_SOURCES),-eq)
+	grep -q '^BENCH PASS' $(SCAN_READY_TEST)/3.2/run.log
+	@echo "test-scan-ready-bench: the case fails on 3.1's sources and passes on 3.2's"
