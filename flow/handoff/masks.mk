@@ -7,19 +7,22 @@ MASK_PART_NEW ?= $(REPO_ROOT)/build/fmc_part_v3_eco/final/fmc_part.gds
 MASK_TOP_BASE ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.gds
 MASK_TOP_NEW ?= $(REPO_ROOT)/build/fmc_top_v3_eco/final/fmc_top.gds
 MASK_TOP_DEF ?= $(REPO_ROOT)/build/fmc_top_v3/final/fmc_top.def
+# where the top may change: inside the partitions alone (3.1), or anywhere in its metal (3.2)
+MASK_TOP_SCOPE ?= --partitions $(MASK_TOP_DEF)
 MASK_THREADS ?= 4
 mask_changes = python3 $(MASK_FLOW)/mask_changes.py --threads $(MASK_THREADS)
 
 .PHONY: handoff-masks test-handoff-masks
 
 # The partition may change in its metal and via layers alone, and the top only inside the four
-# partitions. Both lists are written before the target fails on either.
+# partitions, or in its own metal and via layers where MASK_TOP_SCOPE is empty. Both lists are
+# written before the target fails on either.
 handoff-masks:
 	rm -rf $(MASK_DIR)
 	mkdir -p $(MASK_DIR)
 	status=0; \
 	$(mask_changes) $(MASK_PART_BASE) $(MASK_PART_NEW) --top fmc_part --list $(MASK_DIR)/fmc_part.txt || status=1; \
-	$(mask_changes) $(MASK_TOP_BASE) $(MASK_TOP_NEW) --top fmc_top --partitions $(MASK_TOP_DEF) \
+	$(mask_changes) $(MASK_TOP_BASE) $(MASK_TOP_NEW) --top fmc_top $(MASK_TOP_SCOPE) \
 	  --list $(MASK_DIR)/fmc_top.txt || status=1; \
 	exit $$status
 
