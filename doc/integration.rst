@@ -8,14 +8,16 @@ the signal ports below. Ports, registers and the address map are given in
 the interface manual (Readfield-FMC interface), and the structure, clocks
 and floorplan in the specification.
 
-These notes cover release 3.1, a metal-only change of the 3.0 partition
-that adds bank status bit 17, DROPPED (section Release 3.1), and release
-3.0, release 2.1's function laid out afresh at both levels for lower power,
-with 2.0's outline, pin map, budgets, clocks, modes and spare clusters
-(section Release 3.0). ``make handoff`` builds 3.1's views into
-``build/handoff-3.1`` from the 3.1 partition and the 3.0 top assembled with
-it (``make eco-3.1``), and ``make handoff-3.0`` builds 3.0's into
-``build/handoff-3.0``. Earlier releases are
+These notes cover release 3.2, a metal-only change of the 3.0 top, around
+the 3.1 partition, that makes ``seq_ready`` follow the scan-mode reset
+bypass (section Release 3.2), release 3.1, a metal-only change of the 3.0
+partition that adds bank status bit 17, DROPPED (section Release 3.1), and
+release 3.0, release 2.1's function laid out afresh at both levels for
+lower power, with 2.0's outline, pin map, budgets, clocks, modes and spare
+clusters (section Release 3.0). ``make handoff`` builds 3.2's views into
+``build/handoff-3.2`` from the 3.1 partition and the 3.2 top (``make
+eco-3.2``); ``make handoff-3.1`` and ``make handoff-3.0`` build 3.1's and
+3.0's into ``build/handoff-3.1`` and ``build/handoff-3.0``. Earlier releases are
 rebuilt from their own commits with ``make release-rebuild RELEASE=2.1``
 (or 2.0, 1.1, 1.0), whose layouts are compared with the records in
 ``releases/``; their hand-offs are built by those commits' own targets.
@@ -27,6 +29,40 @@ whether the last test stopped (interface manual, section Control
 registers). The bit was added by an ECO on the routed 1.0 top: nine cells
 were added and no cell was moved, resized or removed. Its Liberty views
 carry corrected reset arcs (section Clocks and resets), as 2.0's do.
+
+Release 3.2
+-----------
+
+Release 3.2 changes ``seq_ready`` in scan mode alone (interface manual,
+sections Sequencer port and Test ports): with ``scan_mode`` 1 the top's
+registers take and leave the vector reset at the first ``vec_clk`` edge
+that samples ``vec_rst_n``, and ``seq_ready`` now changes at that same edge,
+where 3.0 and 3.1 changed it two edges later; the input registers take
+``seq_valid`` only with ``seq_ready``. A tester program that offers groups
+across a vector reset in scan mode loses none that 3.2 transfers and
+transfers none into logic in reset. Functional mode is unchanged.
+
+The change lies in the top's metal and via layers alone, with a MUX2 and a
+NAND2 of one spare cluster that 3.0 placed, around the 3.1 partition, which
+does not change.
+
+- Pins, the pin map and the budgets are 3.0's (``make handoff-pins-same``
+  on the 3.2 hand-off). The partition's views are 3.1's.
+- Views: ``build/handoff-3.2`` holds the 3.2 top's GDS, abstract, Liberty at
+  slow, typical and fast, netlists, parasitics and SDC, and the 3.1
+  partition's abstract and Liberty in ``partition/``. Read back against flat
+  timing, the top's views are at most 0.030 ns optimistic and 0.092 ns
+  pessimistic, with a least abstract slack of +0.129 ns.
+- Timing and power are 3.1's: the top's setup +0.260 ns and hold +0.112
+  ns, flat +0.250 and +0.096 ns, the least partition budget margin 0.330
+  ns, 44.17 mW in all on the workload.
+- Masks: the top changes on Metal2 to TopMetal1 and their vias, the
+  partition as in 3.1; no base layer and no Metal1 shape changes (the mask
+  change list, ``build/handoff-3.2/masks/``).
+- Spares: the top's ``spare_27`` is no longer complete, and 44 of the top's
+  logic cells, against 5 in 3.0, now lie beyond 150 um of a complete
+  cluster (``checks/spare_records/``). The 3.2 spare list of the top marks
+  the two used cells with their function.
 
 Release 3.1
 -----------

@@ -120,7 +120,8 @@ Sequencer port (west edge)
        after ``vec_rst_n`` changes (the fourth when the change falls inside
        the first stage's sampling window), one edge before the top's
        registers, so a group is transferred exactly at the edges at which
-       those registers are out of reset.
+       those registers are out of reset. In scan mode it follows
+       ``vec_rst_n`` as Test ports gives.
    * - ``dec_valid``
      - out
      - A decision for one group is present.
@@ -674,7 +675,12 @@ Test ports
    * - ``scan_mode``
      - in
      - 1 in test: bypasses the reset synchronizers, so that the reset pins
-       drive the registers' resets directly.
+       drive the registers' resets directly. The top's registers then take
+       and leave the reset at the first ``vec_clk`` edge that samples
+       ``vec_rst_n`` 0 or 1, and ``seq_ready`` changes at that same edge:
+       a group transferred at the edge at which the registers take the
+       reset is dropped, and the input registers take no group at the edge
+       at which they leave it, since ``seq_ready`` was 0 before it.
    * - ``scan_en``
      - in
      - 1 shifts the scan chains; it also opens every clock gate.
@@ -758,3 +764,6 @@ Release history
      - None, 2.1's function laid out afresh for lower power
    * - 3.1
      - Bank status bit 17, DROPPED
+   * - 3.2
+     - ``seq_ready`` in scan mode changes at the edge at which the top's
+       registers take or leave the reset

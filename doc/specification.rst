@@ -255,10 +255,13 @@ the first group with RUN set still shows the old C and K. CLEAR waits for
 the drain and clears C and K at once.
 
 ``seq_ready`` is a register at the west pins. It is 0 while the top's
-vector registers are in reset and 1 at all other times. A group is transferred only
-at an edge at which ``seq_valid`` and ``seq_ready`` are both 1, so no group
-is taken while the logic behind the port is in reset, and a group can be
-taken in each clock in operation.
+vector registers are in reset and 1 at all other times: in function it
+changes one edge before they take or leave the reset, and in scan mode,
+where the reset pin reaches them directly, at the same edge. A group is
+transferred only at an edge at which ``seq_valid`` and ``seq_ready`` are
+both 1, and the input registers take ``seq_valid`` only with ``seq_ready``,
+so no group is taken while the logic behind the port is in reset, and a
+group can be taken in each clock in operation.
 
 Control and access
 ------------------
@@ -1414,8 +1417,7 @@ takes the count, FULL and DROPPED from one ``vec_clk`` edge, into
 ``held_word``. The bit and its rules are given in the interface manual,
 section Address map. The change is a patch, ``eco/dropped.patch``, that
 make applies to a copy of the RTL, the reference model and the testbench
-(``build/dropped/src``); ``rtl/``, ``model/`` and ``tb/`` stay as 3.0 froze
-them.
+(``build/dropped/src``); ``rtl/`` and ``model/`` stay as 3.0 froze them.
 
 How the change is made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1584,3 +1586,94 @@ the 3.1 partition in all four places, the least partition budget margin at
 least 0.269 ns, power at most 9.8 mW a partition and 45.0 mW in all on the
 workload, the clock-tree bounds, IR drop, coverage, the mutant bars and
 every own check of 3.0.
+
+Release 3.2: ``seq_ready`` in scan mode, in the top's metal
+-----------------------------------------------------------
+
+Release 3.2 changes the routed 3.0 top in the metal and via layers alone,
+with two spare cells that 3.0 placed, and assembles it with the 3.1
+partition, which does not change.
+
+Function
+~~~~~~~~
+
+In scan mode the reset pins reach the registers' resets directly, so the
+top's registers take and leave the vector reset at the first ``vec_clk``
+edge that samples ``vec_rst_n``. ``seq_ready`` is loaded there from
+``vec_rst_n`` and changes at that same edge; in function it is loaded from
+the synchronizer's second stage as before, one edge before the registers.
+The input registers take ``seq_valid`` only with ``seq_ready``: in scan
+mode they leave the reset at the edge at which ``seq_ready`` rises, and
+would otherwise take the group offered there although it is not
+transferred. In function ``seq_ready`` is 0 only while ``reset_hold``
+holds those registers in reset, so nothing changes there. A group
+transferred at the edge at which the registers take the reset is dropped,
+and every later transferred group gets its decision. The change is a
+patch, ``eco/scan_ready.patch``, applied after 3.1's to a copy of the
+sources (``build/scan_ready/src``); its lines are those of
+``fmc_reset_control`` and the input registers' valid in ``fmc_top``. The
+other outputs that tell whether the logic behind them runs, the slave's
+view of the vector side, the crossing's reset and the partitions' reset,
+already take the same scan-mode selection as the reset they stand for.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The edit session (``flow/fmc_top_v3_eco2/``) starts from the routed 3.0
+top, checked against the release record, and uses one cluster, the one
+whose MUX2 and NAND2 stand nearest ``seq_ready``'s register and the loads
+of the inverted ``seq_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - MUX2
+     - ``seq_ready``'s next state: the synchronizer's second stage, or
+       ``vec_rst_n`` when ``scan_mode`` is 1, from the nets of their trees
+       nearest the cell with room under the fanout limit
+   * - NAND2
+     - ``!(seq_valid & seq_ready)``, which drives the inverted
+       ``seq_valid`` net in place of its inverter; the inverter stays, its
+       output open
+
+Before routing the session times every path through the edit's pins and
+the worst path of the top, at slow and fast in both modes, from the global
+routes, and stops if one lies below the top's floors. The route is 3.1's:
+every 3.0 wire that the edit did not touch is held.
+
+The ECO's targets, which its sign-off configuration holds as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - Cells added, removed, moved or resized
+     - 0
+     - a metal-only change uses only spares that 3.0 placed
+   * - Nets rerouted, top
+     - at most 20
+     - one new net; eight nets of 3.0 that gain or lose a pin (the
+       synchronizer's second stage, the ``vec_rst_n``, ``scan_mode`` and
+       ``seq_valid`` taps, ``seq_ready``'s register output, the inverted
+       ``seq_valid`` and the two tie nets of the cluster); room for held
+       nets let go at the two spare outputs and at the inverter's open
+       pin
+
+The used cluster is no longer complete, and 44 of the top's logic cells
+then stand beyond 150 um of a complete cluster, against 5 in 3.0. This is a
+miss of release 3.2, kept in a committed record
+(``checks/spare_records/``), for the reason given for 3.1.
+
+Targets
+~~~~~~~
+
+Nothing of 3.0 or 3.1 is given away: the top's setup and hold at least
++0.239 and +0.082 ns, flat setup and hold at least +0.210 and +0.056 ns in
+both modes at slow and fast with the 3.1 partition in all four places, the
+least partition budget margin at least 0.269 ns, power at most 45.0 mW in
+all on the workload, the clock-tree bounds, IR drop, coverage, the mutant
+bars and every own check of 3.1.

@@ -373,3 +373,12 @@ Runs
      - 0
      - 0
      - 9.541 and 44.173 mW; 3.1 layouts equal to main's byte for byte
+   * - release 3.2: ECO of the top, sign-off of both 3.2 configurations (eco-3.2)
+     - 4e99eb2 (layouts), 904af13 (bench)
+     - GDS of the 3.2 top with the 3.1 partition; partition SIGNOFF PASS (31 checks); top SIGNOFF PASS (``--record``, 31 checks, ``frozen`` against 3.0); ``make checks-3.2`` and ``make handoff`` passed
+     - partition +0.347, top +0.260, flat +0.250
+     - 0
+     - partition +0.096, top +0.112, flat +0.096
+     - 0
+     - 0
+     - 9.541 and 44.173 mW; 0 cells changed, 9 nets rerouted; 44 top cells beyond 150 um of a complete cluster, as recorded

@@ -185,3 +185,22 @@ fmc_top_v3_eco,synth_cells,2697
 fmc_top_v3_eco,timed_endpoints,8374
 fmc_top_v3_eco,vectors_per_channel_clock,4
 fmc_top_v3_eco,wire_length_um,665221
+fmc_top_v3_eco2,bench_channel_vectors_per_clock,512
+fmc_top_v3_eco2,bench_channels,128
+fmc_top_v3_eco2,bench_cycles,23989
+fmc_top_v3_eco2,bench_stream_end_ns,69680
+fmc_top_v3_eco2,bench_stream_start_ns,45930
+fmc_top_v3_eco2,cell_area_um2,143394
+fmc_top_v3_eco2,core_area_um2,5.58969e+06
+fmc_top_v3_eco2,die_area_um2,5.6305e+06
+fmc_top_v3_eco2,excepted_endpoints,352
+fmc_top_v3_eco2,exceptions,19
+fmc_top_v3_eco2,hold_slack_ns,0.111957
+fmc_top_v3_eco2,max_delays_ns,6.25
+fmc_top_v3_eco2,period_ns,6.25
+fmc_top_v3_eco2,power_mw,44.1727
+fmc_top_v3_eco2,setup_slack_ns,0.260362
+fmc_top_v3_eco2,synth_cells,2673
+fmc_top_v3_eco2,timed_endpoints,8373
+fmc_top_v3_eco2,vectors_per_channel_clock,4
+fmc_top_v3_eco2,wire_length_um,666328

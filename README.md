@@ -10,6 +10,62 @@ serves a 32-bit AHB-Lite slave. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`.
 
+**Release 3.2 is release 3.1 with `seq_ready` mended in scan mode, in the
+top's metal alone.** In 3.0 and 3.1, with `scan_mode` 1, the top's registers
+took the vector reset from the pin while `seq_ready` still followed the
+synchronizer, so groups were transferred into logic in reset and refused
+while it ran. In 3.2 `seq_ready` is loaded from `vec_rst_n` in scan mode and
+the input registers take `seq_valid` only with `seq_ready`; function is
+unchanged (specification, section Release 3.2). The testbench's scan-mode
+checks, which had been widened to accept the loss, follow the rule of
+function again, and a scan-mode vector reset case ends the `vector_reset`
+run; on 3.1's sources it fails and on 3.2's it passes (`make
+test-scan-ready-bench`). The routed 3.0 top is changed by a scripted edit
+on a MUX2 and a NAND2 of one spare cluster (`flow/fmc_top_v3_eco2/`, with
+3.1's held route), and assembled with the 3.1 partition, which does not
+change (`runs/eco-3.2.rst`). The sources of 3.2 are the 3.0 RTL and model
+with `eco/dropped.patch` and `eco/scan_ready.patch` applied to a copy
+(`make scan-ready-sources`), and the testbench of `tb/`.
+
+![used spares of the 3.2 top, framed in red: the NAND2 (left) and MUX2 of spare_27 beside seq_ready's register](runs/fmc_top_v3_eco2_spares_used.png)
+
+| Target | 3.1 | 3.2 | Run |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (31 checks), the 3.1 layout with its bench inside the 3.2 top | `signoff` on the layouts of 4e99eb2's `make eco-3.2` |
+| Sign-off, top | 29 checks passed, `frozen` refused on an unchanged top (`tool:`) | **SIGNOFF PASS** (31 checks, `--record`), `frozen` against the 3.0 top | the same |
+| Cells added, removed, moved, resized (0) | 0 in the partition | 0, 0, 0, 0 in the top | `frozen` |
+| Nets rerouted (top at most 20) | top 0 | 9 | `frozen` |
+| Setup, hold, top (+0.239, +0.082 ns) | +0.260, +0.112 ns | +0.260, +0.112 ns | `signoff` slack |
+| Setup, hold, partition (+0.256, +0.066 ns) | +0.347, +0.096 ns | +0.347, +0.096 ns | `signoff` slack |
+| Flat setup, hold, all four copies (+0.210, +0.056 ns) | +0.250, +0.091 ns | +0.250, +0.096 ns | `make flat-3.2` |
+| Least partition budget margin (0.269 ns) | 0.330 ns | 0.330 ns | `make flat-3.2` |
+| Power, partition and top with four partitions (9.8, 45.0 mW) | 9.541, 44.173 mW | 9.541, 44.173 mW | `signoff` power |
+| Static IR drop | 0.044%, 0.056% | 0.044%, 0.056% | `signoff` ir |
+| Coverage, mutants | partition 100/97.5%, 28/30, 20/20; top 99.0/97.5%, 30/30, 20/20 | partition 100/97.5%, 28/30, 20/20; top 99.0/97.5%, 30/30, 20/20 | `signoff` |
+| Equivalence | | `equiv` and `rtl` against the 3.2 RTL; the project's own proof on the ECO netlist, and the ECO top not equal to 3.1's top RTL (at `seq_ready`) | `signoff`, `make equiv-3.2 test-equiv-3.2` |
+| Clock-tree bounds | met | met | `make clock-3.2` |
+| Hand-off read-back | 0.030 / 0.092 ns, +0.109 ns | 0.030 ns optimistic, 0.092 ns pessimistic, least +0.129 ns | `make handoff-check-3.2` |
+| Mask change list | partition metal and vias; top inside the partitions | top: Metal2 to TopMetal1 and their vias alone; partition as 3.1 | `make handoff-check-3.2` |
+| Spare reach (150 um) | 1,143 partition cells beyond, **open** | and 44 top cells beyond (5 in 3.0), **open** | `make check-spares-3.2` |
+
+Figures of 3.2 come from the sign-off runs of `fmc_part_v3_eco` and, with
+`--record`, `fmc_top_v3_eco2` (`runs/signoff.csv`,
+`runs/excerpts/fmc_top_v3_eco2-signoff.txt`) on the layouts that `make
+eco-3.2` built with the edit script of commit 4e99eb2, and from the
+project's own checks (`make checks-3.2`) and hand-off on the same layouts.
+
+Closed for 3.2: the RTL mend and the input registers' valid, the restored
+scan-mode checks and their case, which fails on 3.1's sources, the ECO of
+the top on one spare cluster with its floors, sign-off of both levels with
+every target of 3.1 kept and the top's `frozen` comparison with 3.0
+passing, flat timing, clock trees, equivalence, the spare, floorplan, scan
+and reset checks, the mask change list and the hand-off.
+
+Open for 3.2 (listed in `signoff/pending`): the 44 top cells beyond the
+reach of a complete cluster, which only a new base mends; the benches of
+3.0's and 3.1's tops, and of the 3.0 partition inside 3.0's top, fail the
+restored scan-mode checks, which is the fault that 3.2 mends.
+
 **Release 3.1 is release 3.0 (commit 37c5e5a) with bank status bit 17,
 DROPPED, added in the partition's metal alone.** The routed 3.0 partition,
 checked against its layout record (`releases/3.0.sha256`), is changed by a
@@ -23,9 +79,9 @@ the top is assembled again with the 3.1 partition and judged on its views
 a clean clone of 3e4b9e0 exited 0, and `signoff run --release` passed at
 `fmc_part_v3_eco` and failed at `fmc_top_v3_eco` on its `frozen` check
 alone, which sign-off refuses on a top that does not change
-(`runs/release-3.1.rst`). The RTL, model
-and testbench change only through `eco/dropped.patch`, which make applies to
-a copy.
+(`runs/release-3.1.rst`); tried again with sign-off 1.6d on 2026-12-26,
+the refusal stands. The RTL and model change only through
+`eco/dropped.patch`, which make applies to a copy.
 
 ![used spares of the 3.1 partition, framed in red: four set clusters around the banks' pointer logic and one beside held_word[17]](runs/fmc_part_v3_eco_spares_used.png)
 
@@ -44,7 +100,7 @@ a copy.
 | Least partition budget margin (0.269 ns) | 0.330 ns | 0.330 ns | `make flat-3.1` |
 | Clock-tree bounds | met | met; least margin 0.012 ns (`fab_clk` at typical) | `make clock-3.1` |
 | Static IR drop | 0.044%, 0.056% | 0.044%, 0.056% | `signoff` ir |
-| Coverage, mutants | 100/97.4%, 28/30, 20/20 | partition 100/97.5%, 28/30, 20/20 (seed 1: 30/30, 19/20, a mutant of the patch caught); top 99.0/97.5%, 30/30, 20/20 | `make bench-3.1`, `make mutants-draw-3.1` |
+| Coverage, mutants | 100/97.4%, 28/30, 20/20 | partition 100/97.5%, 28/30, 20/20 (seed 1: 30/30, 19/20, a mutant of the patch caught); top 99.0/97.5%, 30/30, 20/20 | `make bench-3.1`, `make mutants-draw-3.1` at 3e4b9e0 |
 | Equivalence | | `equiv` and `rtl` against the patched RTL; the project's own proof on the ECO netlist | `signoff`, `make equiv-3.1` |
 | Spare reach (150 um) | 5 top buffers beyond | **open**: 1,143 partition cells beyond a complete cluster, five clusters used | `make check-spares-3.1` |
 | Mask change list | | partition: Metal2 to Metal5, Via1 to Via4 alone; top: inside the partitions alone | `make handoff-masks` |
@@ -158,7 +214,8 @@ Open (the first item is listed in `signoff/pending`):
 
 ## Earlier releases
 
-`main` builds release 3.0 and its 3.1 ECO. Release 2.1 (commit 36df11e),
+`main` builds release 3.0, its 3.1 ECO of the partition and its 3.2 ECO of
+the top. Release 2.1 (commit 36df11e),
 2.0 (dec16c3), 1.1 (e9b1d31) and 1.0 (63965b4) are built from their own
 commits, not from `main`, and so can 3.0 be (`RELEASE=3.0`, against
 `releases/3.0.sha256`):
@@ -178,18 +235,22 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs release 3.1's bench and mutants at both levels through `signoff`,
-the mutant proofs, builds both 3.0 levels at full size to GDS and the 3.1
-ECO on them, judges them with `signoff`'s layout and timing checks (3.1's
-against 3.0's with `frozen`) and `--early` on the placed 3.0 levels, runs
-the project's own checks of 3.0 and, beside them, of 3.1 (floorplan,
-spares, scan and reset simulations, flat timing, clock trees, equivalence,
-the ECO's record, each with its fault cases), and reads back 3.1's
-hand-off views. `make signoff` adds the full sign-off of both levels of
-each release, 3.0's bench and second mutant draw, 3.1's second draw, the
-kit's antenna deck on each top, the power breakdowns and the hand-offs in
-`build/handoff-3.0` and `build/handoff-3.1`. `make eco-3.1` builds the 3.1
-layouts alone, `make handoff` the 3.1 hand-off and `make handoff-3.0` 3.0's. Results go to `build/`, best made a link to a cache folder.
+It runs release 3.2's bench and mutants at both levels through `signoff`,
+the mutant proofs, builds both 3.0 levels at full size to GDS, the 3.1 ECO
+of the partition and the 3.2 ECO of the top on them, judges them with
+`signoff`'s layout and timing checks (3.1's and 3.2's against 3.0's with
+`frozen`) and `--early` on the placed 3.0 levels, runs the project's own
+checks of 3.0 and, beside them, of 3.1 and 3.2 (floorplan, spares, scan
+and reset simulations, flat timing, clock trees, equivalence, the ECOs'
+records and floors, the bench's scan-mode case against 3.1's and 3.2's
+sources, each with its fault cases), and reads back 3.2's hand-off views.
+`make signoff` adds the full sign-off of 3.0's and 3.2's levels (3.0's
+benches are listed as failing in `signoff/pending`), 3.1's top on its
+layout, 3.0's bench and second mutant draw, 3.2's second draw, the kit's
+antenna deck on the 3.0 and 3.2 tops, the power breakdowns and the
+hand-offs in `build/handoff-3.0` and `build/handoff-3.2`. `make eco-3.2`
+builds the 3.1 and 3.2 layouts alone, `make handoff` the 3.2 hand-off, and
+`make handoff-3.1` and `make handoff-3.0` those of 3.1 and 3.0. Results go to `build/`, best made a link to a cache folder.
 Stages are redone when the content of a committed file that they read
 changes, not its date (`flow/common/content_dates.py`).
 
@@ -202,9 +263,10 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `model/`, `tb/` | Verilog of both levels, reference model and the held self-checking testbench |
+| `rtl/`, `model/`, `tb/` | Verilog of both levels and reference model of release 3.0, and the self-checking testbench |
+| `eco/` | the patches of releases 3.1 and 3.2 to copies of the RTL, model and testbench, and the rules that apply them |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout settings and scripts of each level (`flow/fmc_part/`, `flow/fmc_top/`, the 3.0 configs `flow/fmc_part_v3/`, `flow/fmc_top_v3/`), shared scripts with the spare cells in `flow/common/`, and the hand-off |
+| `flow/` | layout settings and scripts of each level (`flow/fmc_part/`, `flow/fmc_top/`, the 3.0 configs `flow/fmc_part_v3/`, `flow/fmc_top_v3/`, the ECOs `flow/fmc_part_v3_eco/`, `flow/fmc_top_v3_eco/`, `flow/fmc_top_v3_eco2/`), shared scripts with the spare cells in `flow/common/`, and the hand-off |
 | `checks/`, `tests/` | the project's own checks, the added bench and the cases the checks must fail on |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and open items |
 | `releases/` | layout records of earlier releases and their rebuild |
