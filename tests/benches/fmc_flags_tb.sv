@@ -7,8 +7,12 @@ module fmc_flags_tb;
   `include "fmc_added_harness.svh"
 
   // channels under test, the same local channels in every partition
-  localparam int PROBES = 5;
   localparam bit [7:0] LABEL = 8'd9;
+  localparam bit [7:0] SATURATE_LABEL = 8'd10;
+
+  // every fail count is read once it stands at 65532, four below saturation, where any bit of its upper part
+  // taken as 1 by the saturation test would already have given 65535
+  localparam int SATURATE_GROUPS = 16383;
 
   typedef struct {
     int channel;
@@ -22,8 +26,10 @@ module fmc_flags_tb;
   } probe_t;
 
   // what each history must read after the two groups of a test: a mode-2 channel is masked from the group after
-  // its first fail, and fails in modes 0 and 3 count without setting the flag
-  probe_t probes [PROBES] = '{
+  // its first fail, and fails in modes 0 and 3 count without setting the flag. Every other local channel is a
+  // mode-2 probe whose first fail is lane 1 of the first group, so that each channel's mask flag, sticky flag
+  // and first-fail address from lane 1 are read, and cleared, in every partition.
+  probe_t probes [$] = '{
     '{6, 2'd2, 4'b0110, 4'b1111, 2, 1, 0, 1},
     '{25, 2'd2, 4'b1000, 4'b1111, 1, 1, 0, 3},
     '{17, 2'd2, 4'b0000, 4'b0101, 2, 1, 1, 0},
@@ -32,6 +38,13 @@ module fmc_flags_tb;
   };
 
   fmc_group test_groups [2];
+
+  function void add_probes();
+    bit probed [CHANNELS];
+    foreach (probes[i]) probed[probes[i].channel] = 1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (!probed[channel]) probes.push_back('{channel, 2'd2, 4'b0010, 4'b1111, 1, 1, 0, 1});
+  endfunction
 
   function void check(bit condition, string message);
     checks++;
@@ -50,7 +63,9 @@ module fmc_flags_tb;
   endtask
 
   // a start group and one more, then RUN clear and the drain over
+  // The groups' addresses have bit 18 set, and a carry from lane 0 to lane 3 cannot clear it.
   task automatic run_test();
+    next_vaddr = (rng.next() & 24'hFBFFF0) | 24'h040000;
     set_run(1);
     for (int index = 0; index < 2; index++) begin
       test_groups[index] = new_group(LABEL, index == 0);
@@ -106,6 +121,34 @@ module fmc_flags_tb;
     check_histories(1, "after the vector reset");
   endtask
 
+  // every channel of every partition fails on all four lanes of each group, in mode 0, until its count stands
+  // at 65532; a CLEAR starts the test
+  task automatic run_saturation();
+    bit [31:0] data;
+    for (int part = 0; part < PARTS; part++) begin
+      bus_write(part_address(part, 2 * SATURATE_LABEL), same_modes(0));
+      bus_write(part_address(part, 2 * SATURATE_LABEL + 1), same_modes(0));
+    end
+    write_policy(SATURATE_LABEL, 65535, 0, 0, 0, 0);
+    set_run(1, 1);
+    for (int index = 0; index < SATURATE_GROUPS; index++) begin
+      fmc_group group;
+      group = new_group(SATURATE_LABEL, index == 0);
+      for (int channel = 0; channel < ALL_CHANNELS; channel++) group.fail_channel(channel, 4'b1111);
+      while (offers.size() > 32) @(negedge vec_clk);
+      offer(group);
+    end
+    wait_pipeline_empty();
+    set_run(0);
+    wait_drained();
+    for (int channel = 0; channel < ALL_CHANNELS; channel++) begin
+      bus_read(history_address(channel, 0), data);
+      check(bus_status == OKAY && data === {14'd0, 1'b0, 1'b1, 16'd65532},
+            $sformatf("saturation: channel %0d count word %s 0x%08h, expected 0x%08h", channel, status_name(bus_status),
+                      data, {14'd0, 1'b0, 1'b1, 16'd65532}));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
@@ -113,12 +156,14 @@ module fmc_flags_tb;
     fab_period = 10.0;
     rng = new(seed);
     model = new;
-    watchdog_ns = 2.0e5;
+    watchdog_ns = 6.0e5;
     choose_clocks(rng.between(3, 29));
 
     bench_idle();
     reset_both(20);
+    add_probes();
     run_flags();
+    run_saturation();
 
     wait_pipeline_empty();
     if (model.unknown_reads != 0) fail($sformatf("the model used a table word never loaded, last %s", model.unknown_word));
