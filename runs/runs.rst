@@ -382,3 +382,12 @@ Runs
      - 0
      - 0
      - 9.541 and 44.173 mW; 0 cells changed, 9 nets rerouted; 44 top cells beyond 150 um of a complete cluster, as recorded
+   * - release 3.2: clean-clone ``make signoff`` and ``--release`` (release-3.2)
+     - e2cd0f3 in a clean clone
+     - 3.0 OPEN at both levels (the restored scan-mode checks, listed); 3.2 partition and top SIGNOFF PASS, and PASS with ``--release`` (30 and 31 checks, lock not applicable in the clone); exit 0 in 6,672 s; CI passed in 2,593 s beside it
+     - partition +0.347, top +0.260, flat +0.250
+     - 0
+     - partition +0.096, top +0.112, flat +0.096
+     - 0
+     - 0
+     - 9.541 and 44.173 mW; 3.2 layouts equal to main's byte for byte

@@ -25,7 +25,10 @@ on a MUX2 and a NAND2 of one spare cluster (`flow/fmc_top_v3_eco2/`, with
 3.1's held route), and assembled with the 3.1 partition, which does not
 change (`runs/eco-3.2.rst`). The sources of 3.2 are the 3.0 RTL and model
 with `eco/dropped.patch` and `eco/scan_ready.patch` applied to a copy
-(`make scan-ready-sources`), and the testbench of `tb/`.
+(`make scan-ready-sources`), and the testbench of `tb/`. **Release 3.2
+is commit e2cd0f3**: `make signoff` on a clean clone of it exited 0 in
+6,672 s, and `signoff run --release` passed at `fmc_part_v3_eco` and at
+`fmc_top_v3_eco2` (`runs/release-3.2.rst`).
 
 ![used spares of the 3.2 top, framed in red: the NAND2 (left) and MUX2 of spare_27 beside seq_ready's register](runs/fmc_top_v3_eco2_spares_used.png)
 
@@ -64,7 +67,11 @@ and reset checks, the mask change list and the hand-off.
 Open for 3.2 (listed in `signoff/pending`): the 44 top cells beyond the
 reach of a complete cluster, which only a new base mends; the benches of
 3.0's and 3.1's tops, and of the 3.0 partition inside 3.0's top, fail the
-restored scan-mode checks, which is the fault that 3.2 mends.
+restored scan-mode checks, which is the fault that 3.2 mends. Also open:
+survivor 93 of the top's second mutant draw (the slave's `answered` taken
+in every state), which by reasoning changes no output but is not proved;
+the draw's four other survivors are caught by the added bench
+`fmc_flags_tb` since commit aefd818.
 
 **Release 3.1 is release 3.0 (commit 37c5e5a) with bank status bit 17,
 DROPPED, added in the partition's metal alone.** The routed 3.0 partition,
