@@ -95,9 +95,13 @@ the first-fail address), and one in the slave (survivor 93,
 ``state == STATE_WAIT`` stuck at 1 in ``answered``). The added bench of
 aefd818 catches the four; the draw run again with it reports survivor 93
 alone. That mutant reloads ``ahb_hrdata`` with the response while the
-acknowledge is still seen high after a transfer, and by reasoning on the
-handshake the response cannot change then, so it changes no output; this
-is not proved, and it stays a listed weakness.
+acknowledge is still seen high after a transfer. Commit 76f4922 proves
+(``make proofs``, ``checks/mutant_proofs/slave_miter.sv``) that it
+changes no output of the slave where a master takes it, with the vector
+side held to the four-phase handshake; compared at every cycle, the read
+data does differ after a transfer that a vector reset ended with ERROR,
+when an acknowledge is seen late. A fault case (``answered`` without the
+acknowledge) fails that proof, as it must.
 
 CI
 --

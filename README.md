@@ -67,11 +67,13 @@ and reset checks, the mask change list and the hand-off.
 Open for 3.2 (listed in `signoff/pending`): the 44 top cells beyond the
 reach of a complete cluster, which only a new base mends; the benches of
 3.0's and 3.1's tops, and of the 3.0 partition inside 3.0's top, fail the
-restored scan-mode checks, which is the fault that 3.2 mends. Also open:
-survivor 93 of the top's second mutant draw (the slave's `answered` taken
-in every state), which by reasoning changes no output but is not proved;
-the draw's four other survivors are caught by the added bench
-`fmc_flags_tb` since commit aefd818.
+restored scan-mode checks, which is the fault that 3.2 mends. The top's
+second mutant draw, new in 3.2, left five survivors: the added bench
+`fmc_flags_tb` catches four since commit aefd818, and `make proofs` proves
+since 76f4922 that the fifth (the slave's `answered` taken in every state)
+changes no output as a master takes it, with the vector side held to the
+handshake; compared at every cycle, its read data can differ after a
+transfer that a vector reset ended with ERROR.
 
 **Release 3.1 is release 3.0 (commit 37c5e5a) with bank status bit 17,
 DROPPED, added in the partition's metal alone.** The routed 3.0 partition,
