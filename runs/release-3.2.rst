@@ -6,10 +6,11 @@ Release 3.2 of Readfield-FMC is commit e2cd0f3. It is release 3.1 with
 taking ``seq_valid`` only with ``seq_ready``, made in the 3.0 top's metal
 and via layers with two spare cells, around the 3.1 partition
 (``runs/eco-3.2.rst``). This record gives what was run on the release commit
-in a clean clone. Commit aefd818, after it, changes the added bench
-``fmc_flags_tb`` alone (every channel probed, counts read at 65532), which
-catches four survivors of the top's second mutant draw; the RTL patches,
-constraints, flow and layouts are those of e2cd0f3.
+in a clean clone. The commits after it change records, the added bench
+``fmc_flags_tb`` (aefd818: every channel probed, counts read at 65532),
+which catches four survivors of the top's second mutant draw, the proof of
+the fifth (76f4922), and the order of CI's steps (531351f); the RTL
+patches, constraints, flow and layouts are those of e2cd0f3.
 
 Clean-clone make signoff
 ------------------------
