@@ -32,25 +32,26 @@ FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 # GDS with their layout gates and early runs, the 3.1 partition ECO and the 3.2 top ECO on them with
 # their layout gates, the project's own checks of 3.0, 3.1 and 3.2, and 3.2's hand-off read-back.
 # 3.2's bench holds the function of 3.0 and 3.1 with the scan-mode mend, which their tops fail. The
-# proofs take one core for about eight minutes and share no file with the rest, so they run beside
-# it from the start; the ECOs' own checks and 3.2's hand-off read-back, which read the built layouts
-# and write folders of their own, run beside the layout gates once the ECOs are built. Their logs
-# follow once all are done.
+# proofs and the bench read sources alone and write folders of their own, so once the patched copies
+# of the sources are made they run beside the layouts; the ECOs' own checks and 3.2's hand-off read-back, which read the built
+# layouts, run beside the layout gates once the ECOs are built. Their logs follow once all are done.
 ci:
 	mkdir -p build
+	$(MAKE) --no-print-directory scan-ready-sources
 	$(MAKE) --no-print-directory proofs > build/ci-proofs.log 2>&1 & proofs=$$!; \
-	$(MAKE) --no-print-directory bench-3.2 routed eco-3.2; built=$$?; eco=""; handoff=""; \
+	$(MAKE) --no-print-directory bench-3.2 > build/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory routed eco-3.2; built=$$?; eco=""; handoff=""; \
 	if [ $$built -eq 0 ]; then \
 	  $(MAKE) --no-print-directory checks-3.1 checks-3.2 > build/ci-checks-eco.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory handoff-check-3.2 > build/ci-handoff.log 2>&1 & handoff=$$!; \
 	fi; \
 	$(MAKE) --no-print-directory layout-gate layout-gate-3.1 layout-gate-3.2 early checks; rest=$$?; \
-	wait $$proofs; status=$$?; checks=1; readback=1; \
+	wait $$proofs; status=$$?; wait $$bench; benches=$$?; checks=1; readback=1; \
 	if [ -n "$$eco" ]; then wait $$eco; checks=$$?; fi; \
 	if [ -n "$$handoff" ]; then wait $$handoff; readback=$$?; fi; \
-	cat build/ci-proofs.log; for log in build/ci-checks-eco.log build/ci-handoff.log; do [ -f $$log ] && cat $$log; done; \
-	echo "ci: proofs exit status $$status, ECO checks $$checks, hand-off read-back $$readback, build $$built, the rest $$rest"; \
-	[ $$built -eq 0 ] && [ $$rest -eq 0 ] && [ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$readback -eq 0 ]
+	cat build/ci-proofs.log build/ci-bench.log; for log in build/ci-checks-eco.log build/ci-handoff.log; do [ -f $$log ] && cat $$log; done; \
+	echo "ci: proofs exit status $$status, bench $$benches, ECO checks $$checks, hand-off read-back $$readback, build $$built, the rest $$rest"; \
+	[ $$built -eq 0 ] && [ $$rest -eq 0 ] && [ $$status -eq 0 ] && [ $$benches -eq 0 ] && [ $$checks -eq 0 ] && [ $$readback -eq 0 ]
 
 # the RTL and testbench against the specification, with mutants, each level in its own folder
 bench:
