@@ -107,7 +107,26 @@ acknowledge) fails that proof, as it must.
 CI
 --
 
-``.ci/run`` on a clean clone of e2cd0f3 with an empty home folder passed
-in 2,593 s beside the release run's layouts and sign-off runs, over the
-30-minute aim (review row D1) while it shared the machine; its run on a
-clean clone of aefd818 follows in the run table.
+``.ci/run`` on clean clones with an empty home folder passed each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Time
+     - Beside it
+   * - e2cd0f3 (release)
+     - 2,593 s
+     - the release run's layouts and sign-off runs
+   * - aefd818
+     - 2,683 s
+     - nothing; 3.2's hand-off read-back took the last 16 minutes alone
+   * - 1b3f34a (read-back beside the layout gates)
+     - 2,092 s
+     - nothing; the 3.2 bench and mutants took the first eight minutes alone
+   * - 0f93a0e (bench beside the layouts)
+     - 1,573 s
+     - nothing
+
+The last is under the 30-minute aim (review row D1). A run on 531351f was
+stopped, since proofs run by hand on main shared the machine with it.

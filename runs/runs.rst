@@ -391,3 +391,12 @@ Runs
      - 0
      - 0
      - 9.541 and 44.173 mW; 3.2 layouts equal to main's byte for byte
+   * - release 3.2: CI on clean clones (release-3.2)
+     - e2cd0f3, aefd818, 1b3f34a, 0f93a0e
+     - ``.ci/run`` passed each time: 2,593 s beside the release run, then 2,683, 2,092 and 1,573 s alone, as the read-back and the bench moved beside the layouts
+     -
+     -
+     -
+     -
+     -
+     - under the 30-minute aim at 0f93a0e
