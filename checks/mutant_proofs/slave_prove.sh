@@ -24,26 +24,5 @@ cp "$here/clock_gate_cell.v" "$here/slave_miter.sv" "$here/slave_miter.sby" \
   "$rtl/fmc_clock_gate.v" "$rtl/fmc_sync.v" "$rtl/fmc_ahb_slave.v" "$work/" || exit 1
 
 cd "$work" || exit 1
-timeout 900 $sby -f slave_miter.sby > sby.log 2>&1
-status=$?
-done_line=$(grep 'DONE (' sby.log | tail -1)
-echo "answered = $answered: ${done_line:-no verdict, exit $status}"
-
-if [ -z "$assertion" ]; then
-  case "$done_line" in
-    *'DONE (PASS, rc=0)'*) [ "$status" -eq 0 ] && exit 0 ;;
-  esac
-  tail -20 sby.log
-  exit 1
-fi
-
-case "$done_line" in
-  *'DONE (FAIL, rc=2)'*) ;;
-  *) echo "answered = $answered: expected the proof to fail on '$assertion'"; exit 1 ;;
-esac
-line=$(sed -n 's/.*failed assertion .* at slave_miter\.sv:\([0-9]*\)\..*/\1/p' sby.log | head -1)
-if [ -z "$line" ] || ! sed -n "${line}p" slave_miter.sv | grep -qF "$assertion"; then
-  echo "answered = $answered: failed on line ${line:-unknown} of the miter, not on '$assertion'"
-  exit 1
-fi
-echo "answered = $answered: failed on '$assertion', as it must"
+. "$here/verdict.sh"
+run_miter slave_miter "answered = $answered" "$assertion"
