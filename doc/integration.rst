@@ -38,9 +38,13 @@ sections Sequencer port and Test ports): with ``scan_mode`` 1 the top's
 registers take and leave the vector reset at the first ``vec_clk`` edge
 that samples ``vec_rst_n``, and ``seq_ready`` now changes at that same edge,
 where 3.0 and 3.1 changed it two edges later; the input registers take
-``seq_valid`` only with ``seq_ready``. A tester program that offers groups
-across a vector reset in scan mode loses none that 3.2 transfers and
-transfers none into logic in reset. Functional mode is unchanged.
+``seq_valid`` only with ``seq_ready``. When a tester program offers groups
+across a vector reset in scan mode, 3.2 transfers no group into logic in
+reset, and every group that it transfers after the reset gets its
+decision. The groups in flight at the reset, those transferred at the
+reset edge and at the 11 edges before it, get no decision; in functional
+mode too the decisions of groups in flight are dropped (interface manual,
+sections Clocks and resets and Test ports). Functional mode is unchanged.
 
 The change lies in the top's metal and via layers alone, with a MUX2 and a
 NAND2 of one spare cluster that 3.0 placed, around the 3.1 partition, which

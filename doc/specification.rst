@@ -1606,12 +1606,14 @@ The input registers take ``seq_valid`` only with ``seq_ready``: in scan
 mode they leave the reset at the edge at which ``seq_ready`` rises, and
 would otherwise take the group offered there although it is not
 transferred. In function ``seq_ready`` is 0 only while ``reset_hold``
-holds those registers in reset, so nothing changes there. A group
-transferred at the edge at which the registers take the reset is dropped,
-and every later transferred group gets its decision. The change is a
-patch, ``eco/scan_ready.patch``, applied after 3.1's to a copy of the
-sources (``build/scan_ready/src``); its lines are those of
-``fmc_reset_control`` and the input registers' valid in ``fmc_top``. The
+holds those registers in reset, so nothing changes there. The groups in
+flight at the reset, those transferred at the edge at which the registers
+take the reset and at the 11 edges before it, get no decision; in function
+too the decisions of groups in flight are dropped. Every group transferred
+after the reset gets its decision. The change is a patch,
+``eco/scan_ready.patch``, applied after 3.1's to a copy of the sources
+(``build/scan_ready/src``); its lines are those of ``fmc_reset_control``
+and the input registers' valid in ``fmc_top``. The
 other outputs that tell whether the logic behind them runs, the slave's
 view of the vector side, the crossing's reset and the partitions' reset,
 already take the same scan-mode selection as the reset they stand for.

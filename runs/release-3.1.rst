@@ -98,6 +98,11 @@ and parasitics equal 3.0's byte for byte, and a copy of the DEF with one
 cell moved by a site fails it. Every other check of the top passed at the
 release bars, so 3.1 is signed off at the partition and not at the top.
 
+The refusal was tried again with sign-off 1.6d on 2026-12-26, on the 3.1
+top that ``make eco-3.2`` built with the edit script of commit 4e99eb2
+(``signoff run signoff/fmc_top_v3_eco.toml --only frozen``, 2 s twice
+that day): the check stops at the same line, and the ``tool:`` row stands.
+
 CI
 --
 

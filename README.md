@@ -10,23 +10,25 @@ serves a 32-bit AHB-Lite slave. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`.
 
-**Release 3.2 is release 3.1 with `seq_ready` mended in scan mode, in the
-top's metal alone.** In 3.0 and 3.1, with `scan_mode` 1, the top's registers
-took the vector reset from the pin while `seq_ready` still followed the
-synchronizer, so groups were transferred into logic in reset and refused
-while it ran. In 3.2 `seq_ready` is loaded from `vec_rst_n` in scan mode and
-the input registers take `seq_valid` only with `seq_ready`; function is
-unchanged (specification, section Release 3.2). The testbench's scan-mode
-checks, which had been widened to accept the loss, follow the rule of
-function again, and a scan-mode vector reset case ends the `vector_reset`
-run; on 3.1's sources it fails and on 3.2's it passes (`make
-test-scan-ready-bench`). The routed 3.0 top is changed by a scripted edit
-on a MUX2 and a NAND2 of one spare cluster (`flow/fmc_top_v3_eco2/`, with
-3.1's held route), and assembled with the 3.1 partition, which does not
-change (`runs/eco-3.2.rst`). The sources of 3.2 are the 3.0 RTL and model
-with `eco/dropped.patch` and `eco/scan_ready.patch` applied to a copy
-(`make scan-ready-sources`), and the testbench of `tb/`. **Release 3.2
-is commit e2cd0f3**: `make signoff` on a clean clone of it exited 0 in
+**Release 3.2 is release 3.1 with `seq_ready` following the scan-mode
+reset bypass, in the top's metal alone.** With `scan_mode` 1 the top's
+registers take and leave the vector reset at the first `vec_clk` edge that
+samples `vec_rst_n`; `seq_ready` is loaded from `vec_rst_n` and changes at
+that same edge, and the input registers take `seq_valid` only with
+`seq_ready`, so no group is transferred into logic in reset and every group
+transferred after the reset gets its decision (groups in flight at the
+reset get none, as the interface manual's reset table gives). Function is
+unchanged
+(specification, section Release 3.2). The testbench's scan-mode vector
+reset case, at the end of the `vector_reset` run, checks this handshake
+(`make test-scan-ready-bench` runs it on 3.1's and 3.2's sources). The
+3.2 top is the routed 3.0 top changed by a scripted edit on a MUX2 and a
+NAND2 of one spare cluster (`flow/fmc_top_v3_eco2/`, on 3.1's held route),
+assembled with the 3.1 partition, which does not change
+(`runs/eco-3.2.rst`). The sources of 3.2 are the 3.0 RTL and model with
+`eco/dropped.patch` and `eco/scan_ready.patch` applied to a copy (`make
+scan-ready-sources`), and the testbench of `tb/`. **Release 3.2 is commit
+e2cd0f3**: `make signoff` on a clean clone of it exited 0 in
 6,672 s, and `signoff run --release` passed at `fmc_part_v3_eco` and at
 `fmc_top_v3_eco2` (`runs/release-3.2.rst`).
 
@@ -57,18 +59,18 @@ Figures of 3.2 come from the sign-off runs of `fmc_part_v3_eco` and, with
 eco-3.2` built with the edit script of commit 4e99eb2, and from the
 project's own checks (`make checks-3.2`) and hand-off on the same layouts.
 
-Closed for 3.2: the RTL mend and the input registers' valid, the restored
-scan-mode checks and their case, which fails on 3.1's sources, the ECO of
-the top on one spare cluster with its floors, sign-off of both levels with
-every target of 3.1 kept and the top's `frozen` comparison with 3.0
-passing, flat timing, clock trees, equivalence, the spare, floorplan, scan
+Closed for 3.2: the RTL change and the input registers' valid, the
+testbench's scan-mode checks and their case, which fails on 3.1's sources,
+the ECO of the top on one spare cluster with its floors, sign-off of both
+levels with every target of 3.1 kept and the top's `frozen` comparison with
+3.0 passing, flat timing, clock trees, equivalence, the spare, floorplan, scan
 and reset checks, the mask change list and the hand-off.
 
 Open for 3.2 (listed in `signoff/pending`): the 44 top cells beyond the
 reach of a complete cluster, which only a new base mends; the benches of
 3.0's and 3.1's tops, and of the 3.0 partition inside 3.0's top, fail the
-restored scan-mode checks, which is the fault that 3.2 mends. The top's
-second mutant draw, new in 3.2, left five survivors: the added bench
+testbench's scan-mode checks at `seq_ready`, the fault that 3.2 mends.
+The top's second mutant draw, new in 3.2, left five survivors: the added bench
 `fmc_flags_tb` catches four since commit aefd818, and `make proofs` proves
 since 76f4922 that the fifth (the slave's `answered` taken in every state)
 changes no output as a master takes it, with the vector side held to the
@@ -88,8 +90,7 @@ the top is assembled again with the 3.1 partition and judged on its views
 a clean clone of 3e4b9e0 exited 0, and `signoff run --release` passed at
 `fmc_part_v3_eco` and failed at `fmc_top_v3_eco` on its `frozen` check
 alone, which sign-off refuses on a top that does not change
-(`runs/release-3.1.rst`); tried again with sign-off 1.6d on 2026-12-26,
-the refusal stands. The RTL and model change only through
+(`runs/release-3.1.rst`). The RTL and model change only through
 `eco/dropped.patch`, which make applies to a copy.
 
 ![used spares of the 3.1 partition, framed in red: four set clusters around the banks' pointer logic and one beside held_word[17]](runs/fmc_part_v3_eco_spares_used.png)
@@ -145,9 +146,9 @@ levers: three registers of each channel moved to gated clocks (the one RTL
 change, frozen at 8ffeac5), the spare flops put on a quiet branch that never
 clocks them, sink clusters over 100 um in the clock trees, and repair that
 mends weak drivers by slew. Both levels are signed off. The top's bound from
-`fab_rst_n` to its synchronizer, which missed 2.0's setup slack through nine
-layouts, was met by a first synchronizer stage with less setup and a
-`fab_clk` tree sized for the least mean arrival (`runs/layout-3.0.rst`).
+`fab_rst_n` to its synchronizer meets 2.0's setup slack with a first
+synchronizer stage with less setup and a `fab_clk` tree sized for the least
+mean arrival (`runs/layout-3.0.rst`).
 `make signoff` on a clean clone of 37c5e5a exited 0 in 5,432 s, and
 `signoff run --release` passed at both levels there
 (`runs/release-3.0.rst`).
