@@ -64,61 +64,31 @@ printf '%s\n' clock_gate_cell.v sram_macro.v $mirror top_pins.sv $miter.sv mask_
   fmc_channel.v fmc_capture_bank.v fmc_summary.v fmc_part.v > "$work/files.f"
 cd "$work" || exit 1
 
-# one task, with its verdict and the place of its first failed assertion
-run() {
-  timeout 900 $sby -f $miter.sby "$1" > "$1.log" 2>&1
-  status=$?
-  verdict=$(grep 'DONE (' "$1.log" | tail -1)
-  elapsed=$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\)).*/\1/p' "$1.log" | tail -1)
-  failed=$(sed -n 's/.*failed assertion .* at \([^ ]*\) step .*/\1/p' "$1.log" | head -1)
-  echo "$name, $1: ${verdict:-no verdict, exit $status}${elapsed:+ in $elapsed s}"
-}
+. "$here/verdict.sh"
 
-# line of the first failed assertion, if it is in the given file
-failed_text() {
-  line=$(echo "$failed" | sed -n "s/^$1:\([0-9]*\)\..*/\1/p")
-  [ -n "$line" ] && sed -n "${line}p" "$1"
-}
-
-run proof$suffix
+run_task $miter "$name" proof$suffix
 if [ -z "$change" ]; then
-  case "$verdict" in
-    *'DONE (PASS, rc=0)'*) [ "$status" -eq 0 ] && exit 0 ;;
-  esac
-  tail -20 proof.log
-  exit 1
+  passed
+  exit
 fi
-
-case "$verdict" in
-  *'DONE (FAIL, rc=2)'*) ;;
-  *) echo "$name: expected the proof to fail on '$assertion'"; exit 1 ;;
-esac
-if ! failed_text $miter.sv | grep -qF "$assertion"; then
-  echo "$name: failed at ${failed:-an unknown place}, not on '$assertion'"
+if ! failed_on $miter.sv "$assertion"; then
+  echo "$name: expected the proof to fail on '$assertion'; it failed at ${failed:-no assertion}"
   exit 1
 fi
 echo "$name: fails on '$assertion' as expected"
 
 # a counterexample of the proof need not reach a pin, so the shortest run to a bus read is replayed instead
-run bus_read$suffix
-case "$verdict" in
-  *'DONE (FAIL, rc=2)'*) ;;
-  *) echo "$name: no bus read returns differing $word words within 40 steps"; exit 1 ;;
-esac
-if ! failed_text $miter.sv | grep -qF "${word}_read"; then
-  echo "$name: the bus read search failed at ${failed:-an unknown place}, not on the $word word read"
+run_task $miter "$name" bus_read$suffix
+if ! failed_on $miter.sv "${word}_read"; then
+  echo "$name: no bus read returns differing $word words within 40 steps (failed at ${failed:-no assertion})"
   exit 1
 fi
 
 python3 -B "$here/mask_witness.py" ${miter}_bus_read$suffix/engine_0/trace.yw trace.yw || exit 1
-run outputs$suffix
-case "$verdict" in
-  *'DONE (FAIL, rc=2)'*) ;;
-  *) echo "$name: the bus read changed no pin of the partition"; exit 1 ;;
-esac
-pin=$(failed_text mask_outputs.sv | sed -n 's/^ *assert (\([a-z_]*\)_a == .*/\1/p')
+run_task $miter "$name" outputs$suffix
+pin=$(failed_on mask_outputs.sv "assert (" && failed_text mask_outputs.sv | sed -n 's/^ *assert (\([a-z_]*\)_a == .*/\1/p')
 if [ -z "$pin" ]; then
-  echo "$name: the replay failed at ${failed:-an unknown place}, which compares no pin"
+  echo "$name: the bus read changed no pin of the partition (failed at ${failed:-no assertion})"
   exit 1
 fi
 echo "$name: the bus read changes $pin as expected"
