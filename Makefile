@@ -31,10 +31,11 @@ FLOORPLAN_CHECK = $(PNR_BATCH) checks/floorplan.tcl
 # What CI runs on every landing: release 3.2's bench with mutants at both levels, both 3.0 levels to
 # GDS with their layout gates and early runs, the 3.1 partition ECO and the 3.2 top ECO on them with
 # their layout gates, the project's own checks of 3.0, 3.1 and 3.2, and 3.2's hand-off read-back.
-# 3.2's bench holds the function of 3.0 and 3.1 with the scan-mode mend, which their tops fail. The
-# proofs and the bench read sources alone and write folders of their own, so once the patched copies
-# of the sources are made they run beside the layouts; the ECOs' own checks and 3.2's hand-off read-back, which read the built
-# layouts, run beside the layout gates once the ECOs are built. Their logs follow once all are done.
+# 3.2's bench holds the function of 3.0 and 3.1 with 3.2's scan-mode handshake, which their tops
+# fail. The proofs and the bench read sources alone and write folders of their own, so once the
+# patched copies of the sources are made they run beside the layouts; the ECOs' own checks and 3.2's
+# hand-off read-back, which read the built layouts, run beside the layout gates once the ECOs are
+# built. Their logs follow once all are done.
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory scan-ready-sources
@@ -63,7 +64,8 @@ bench:
 mutants-draw:
 	$(SIGNOFF) run signoff/fmc_part_v3.toml --only design,mutants --seed 1 --out build/signoff/fmc_part_v3.seed1
 
-# the proofs that three surviving mutants of the partition change no output, with the cases they must fail on
+# the proofs that three surviving mutants of the partition and one of the top change no output, with the
+# cases they must fail on
 proofs:
 	$(MAKE) --no-print-directory proof-mutants test-proof-mutants
 
