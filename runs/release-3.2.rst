@@ -104,6 +104,14 @@ data does differ after a transfer that a vector reset ended with ERROR,
 when an acknowledge is seen late. A fault case (``answered`` without the
 acknowledge) fails that proof, as it must.
 
+At commit 2069a18 the mask and capture proofs were moved onto the run and
+verdict functions that the channel and slave proofs share
+(``checks/mutant_proofs/verdict.sh``), with no check changed. ``make
+proofs`` passed there in 7 min 15 s: the four proofs, and the six fault
+cases, each failing on its assertion, the mask and capture cases with
+their bus read and pin replay. Given a wrong assertion text, the slave
+and mask cases exit 1.
+
 CI
 --
 
@@ -126,6 +134,9 @@ CI
      - nothing; the 3.2 bench and mutants took the first eight minutes alone
    * - 0f93a0e (bench beside the layouts)
      - 1,573 s
+     - nothing
+   * - b2a66a5 (documents)
+     - 1,423 s
      - nothing
 
 The last is under the 30-minute aim (review row D1). A run on 531351f was

@@ -400,3 +400,30 @@ Runs
      -
      -
      - under the 30-minute aim at 0f93a0e
+   * - release 3.1: the top's ``frozen`` check tried again (release-3.1)
+     - 154ce96, the 3.1 top of ``make eco-3.2`` (edit script of 4e99eb2)
+     - ``signoff run --only frozen`` with sign-off 1.6d: OPEN, ``frozen.start is the final layout itself``; the ``tool:`` row stands
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mutant proofs on the shared verdict functions (release-3.2)
+     - 2069a18
+     - ``make proofs`` passed: four proofs and six fault cases, each failing on its assertion, in 7 min 15 s; a wrong assertion text fails the slave and mask cases
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 3.2: CI after the documents change (release-3.2)
+     - b2a66a5
+     - ``.ci/run`` passed in 1,423 s alone
+     -
+     -
+     -
+     -
+     -
+     - under the 30-minute aim
