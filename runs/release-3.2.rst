@@ -138,6 +138,9 @@ CI
    * - b2a66a5 (documents)
      - 1,423 s
      - nothing
+   * - c48aa96 (proofs on the shared verdict functions)
+     - 1,459 s
+     - nothing
 
 The last is under the 30-minute aim (review row D1). A run on 531351f was
 stopped, since proofs run by hand on main shared the machine with it.

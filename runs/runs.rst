@@ -418,9 +418,9 @@ Runs
      -
      -
      -
-   * - release 3.2: CI after the documents change (release-3.2)
-     - b2a66a5
-     - ``.ci/run`` passed in 1,423 s alone
+   * - release 3.2: CI after the documents change and the proofs' clean-up (release-3.2)
+     - b2a66a5, c48aa96
+     - ``.ci/run`` passed in 1,423 s and 1,459 s alone
      -
      -
      -
